@@ -1,0 +1,181 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the plan and their coverage
+.. ============================================================================
+
+==========================================
+Zapala-PSF Payload Pattern-Search Filter
+==========================================
+
+Design Review Record
+====================
+
+1. Scope
+--------
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the statement of work and the plan. They worked concrete cases
+through it and reported only faults that they could show. Table 1 holds the
+first round (R1 to R10), table 2 the second (S1 to S5). Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. A row stays open until that test or run has passed on the
+design as built, and section 4 records the state of each.
+
+2. First round
+--------------
+
+Table 1 lists the findings of the first round.
+
+.. list-table:: Table 1. First-round findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A configuration packet with a three-cycle hole after a data word. The
+       word waited for a lookahead of four words, so its answer was not ready
+       when the word reached the output register.
+     - high
+     - Configuration words need no window and are evaluated in a fixed slot
+       (specification 4.3).
+     - Bench run ``test=config``: a word every other cycle and a three-cycle
+       hole, each answer checked in place.
+   * - R2
+     - A TLP followed at once by a two-word DLLP. The header vector was
+       sampled on the core clock when the TLP's end word left the buffer, by
+       which time it belonged to the DLLP.
+     - high
+     - The vector is sampled on ``word_clk`` with the end word and stored
+       with it (interface 4.3).
+     - Bench run ``test=header``: back-to-back one- and two-word packets
+       with different vectors under a backlog.
+   * - R3
+     - A core reset alone cleared the read pointer while the write pointer
+       stayed at 9, so nine stale words were read. A word reset alone made
+       the Gray write pointer jump by three bits.
+     - high
+     - Both pointers are cleared through a flush handshake, each only while
+       the other domain ignores it (specification 3.3).
+     - Bench runs ``test=word_reset`` and ``test=core_reset``: each reset in
+       mid-packet, and a start word in the first cycle after release.
+   * - R4
+     - A lost end word stalled evaluation for good, and an overflow could
+       store an end with no start.
+     - high
+     - Open-packet bit, a truncation mark in place of a start inside an open
+       packet, whole-packet drop when a start cannot be stored (interface 4.2).
+     - Bench run ``test=overflow``: a missing end word, and an overflow whose
+       next start meets a full buffer.
+   * - R5
+     - A packet of K characters only, or a truncation mark, gave no dense
+       word and no result, so later packets took their predecessors'
+       results. A carried last word plus a full start word broke a bound of
+       four cycles.
+     - high
+     - An empty last dense word for every packet, and a bound of stage 8 for
+       the last dense word (specification 4.2, 4.3).
+     - Bench run ``test=short``: zero-payload packets between data packets
+       and the carried case, with the queue's assertions in the RTL.
+   * - R6
+     - SATA start-of-frame data characters were searched as payload, and a
+       configuration start word shifted every command by three bytes. The
+       carry was one byte short.
+     - medium
+     - No byte of a primitive is payload, configuration words enter whole,
+       the carry holds four bytes (interface 3, specification 4.2).
+     - Bench run ``test=framing``: SATA and PCIe framing, patterns at the
+       first and last payload bytes.
+   * - R7
+     - HOLD, CONT and twenty scrambled filler words inside a SATA frame were
+       kept and searched.
+     - medium
+     - Data words after CONT are dropped up to the next primitive other than
+       ALIGN (interface 4.1).
+     - Bench run ``test=framing``: a pattern straddling HOLD, CONT and filler,
+       and filler holding a pattern that must not match.
+   * - R8
+     - About 177 long signals had to cross a channel of about 150 usable
+       tracks.
+     - high
+     - Header masks in the west end, answers in place, queue copies in the
+       columns: about 120 long signals.
+     - Global route of the placed design, crossing count and congestion per
+       channel segment.
+   * - R9
+     - The word domain's 1,230 flops did not fit one chain of the planned
+       length.
+     - medium
+     - Two word-domain chains and six core chains.
+     - Scan check script and the shift simulation of every chain.
+   * - R10
+     - With a 3% base margin every endpoint would fail at 75 MHz, beyond what
+       three ECO rounds may touch.
+     - medium
+     - The base flow repairs setup against about 0.55 ns.
+     - Base sign-off slack at 72 MHz, and a report of the routed base at
+       13.333 ns.
+
+3. Second round
+---------------
+
+Table 2 lists the cases of the second round. Each held for the plan.
+
+.. list-table:: Table 2. Second-round findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A configuration packet sent while a SATA link idles in CONT. K28.1 did
+       not end the CONT state, so every command word was dropped as filler,
+       the packet stayed open and the next frame was truncated.
+     - high
+     - A start word ends the CONT state, and start and end words are never
+       dropped as filler (interface 4.1).
+     - Bench run ``test=framing``: configuration during CONT filler, then a
+       SATA frame.
+   * - S2
+     - One domain's reset cleared buffer pointers asynchronously under the
+       other domain's running read or write logic.
+     - high
+     - Flush handshake with synchronous pointer clears (specification 3.3).
+     - Bench runs ``test=word_reset`` and ``test=core_reset``, and the RTL's
+       assertion that a pointer never changes by more than one Gray step
+       while the other domain uses it.
+   * - S3
+     - An asynchronous core reset during a table write could leave an enabled
+       write with a mixed address and damage an unrelated entry.
+     - high
+     - SRAM input registers and the stage before them are reset
+       synchronously, and their address and data paths have no reset
+       (specification 3.2).
+     - RTL structure (no asynchronous reset on any flop that reaches an SRAM
+       pin) and bench run ``test=core_reset`` with a table write in flight.
+   * - S4
+     - Configuration answers were produced at a variable time but had to
+       enter a fixed egress slot.
+     - high
+     - Every configuration word is evaluated in a fixed slot, so its answer
+       has a fixed place in the delay line (specification 4.3, 4.4).
+     - Bench run ``test=config``: a configuration packet directly behind a
+       search packet and on an idle filter.
+   * - S5
+     - The keep and trigger of a configuration answer were undefined, so a
+       downstream store could discard a readback.
+     - medium
+     - Configuration answers bypass the rules and carry keep 1, trigger 0,
+       and error only when truncated (interface 6).
+     - Bench run ``test=config``: every answer's result checked.
+
+4. State
+--------
+
+Every row is open until the bench runs and the global route named above
+have landed and passed.
