@@ -96,8 +96,8 @@ that word, and a SATA start of frame (K28.3 D21.5 D23.1 D23.1) contributes none.
 4.1 Fill drop
 ~~~~~~~~~~~~~
 
-The write side keeps an *open* bit, set while a packet is being stored, a
-*discard* bit, set while the rest of a packet is dropped, and a *CONT* bit.
+The write side keeps an *open* bit, set while a packet is being stored, and a
+*CONT* bit.
 Every word with ``ingress_valid`` at 1 is handled by the first matching row of
 the table below. A word with ``ingress_valid`` at 0 is ignored.
 
@@ -128,14 +128,13 @@ free entries and an end word needs one.
 Event                                  Outcome
 =====================================  ==========================================================================
 Start word, packet not open            Stored if two entries are free, and the packet is open. Otherwise the
-                                       whole packet is dropped, with no mark, and the discard bit is set.
+                                       whole packet is dropped by row 2 of section 4.1, with no mark.
 Start word, packet open                A truncation mark is stored in its place and ends the open packet.
-                                       The discard bit is set, so the new packet is dropped too.
+                                       The packet is closed, so the new packet is dropped too.
 Packet word, two entries free          Stored.
-Packet word, fewer than two free       A truncation mark is stored in its place, ending the packet. The discard
-                                       bit is set.
+Packet word, fewer than two free       A truncation mark is stored in its place and closes the packet, so
+                                       the rest of it is dropped.
 End word, packet open                  Stored (an entry is always free). The packet is closed.
-Any word while the discard bit is set  Dropped, until the next start word.
 =====================================  ==========================================================================
 
 A start word that is also an end word is a one-word packet and follows the
@@ -164,7 +163,9 @@ written at *W* can be seen from the second ``core_clk``
 edge strictly after *W*, and is loaded into the read register at the third
 ``core_clk`` edge strictly after *W*, or one cycle after the word before it,
 whichever is later. An entry freed at a ``core_clk`` edge *R* counts as free on
-the write side from the second ``word_clk`` edge strictly after *R*.
+the write side from the second ``word_clk`` edge strictly after *R*: a word
+sampled into the port registers at that edge or later is judged with the
+entry free, and is written at the following edge.
 
 5. Search
 ---------
