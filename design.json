@@ -27,17 +27,19 @@
   "more_resets": [{"port": "word_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "psf_tb",
-    "files": ["model/psf_model.sv", "tb/psf_tb.sv"],
+    "files": ["model/psf_model.sv", "tb/psf_stimulus.sv", "tb/psf_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=config", "+test=rules", "+test=framing",
+                 "+test=backlog", "+test=overflow", "+test=word_reset", "+test=core_reset",
+                 "+test=power_up", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/psf_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/psf_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/psf_func.sdc"]},
   "goal": {"figure": "bench_latency_cycles", "claimed": 12},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,303 @@
+// ============================================================================
+// psf_table.v  Hashed pattern table of five columns
+// ============================================================================
+
+module psf_table (
+    input  wire        core_clk,
+    input  wire        core_reset_n,
+    input  wire        core_sync_reset_n,
+    input  wire        scan_en,
+
+    input  wire        lookup_valid,
+    input  wire [8:0]  lookup_address_0,
+    input  wire [8:0]  lookup_address_1,
+    input  wire [8:0]  lookup_address_2,
+    input  wire [8:0]  lookup_address_3,
+
+    input  wire        command_valid,
+    input  wire        command_write,
+    input  wire [15:0] command_address,
+    input  wire [31:0] command_data,
+
+    input  wire        bus_push,
+    input  wire [31:0] bus_data,
+    input  wire [2:0]  bus_count,
+    input  wire        bus_last,
+    input  wire [1:0]  bus_type,
+    input  wire        bus_evaluate,
+
+    output reg  [3:0]  table_match,
+    output reg  [5:0]  table_group_0,
+    output reg  [5:0]  table_group_1,
+    output reg  [5:0]  table_group_2,
+    output reg  [5:0]  table_group_3,
+
+    output wire        answer_valid,
+    output reg  [31:0] answer_data
+);
+
+    // ------------------------------------------------------------------------
+    // Table commands at stage 9
+    // ------------------------------------------------------------------------
+
+    wire [2:0] command_slice = command_address[2:0];
+    wire [8:0] command_entry = command_address[11:3];
+    wire       table_select  = command_valid & (command_address[15:12] == 4'b1000) & (command_slice <= 3'd4);
+    wire [4:0] slice_select;
+
+    genvar s;
+
+    generate
+        for (s = 0; s < 5; s = s + 1) begin : g_slice
+            assign slice_select[s] = table_select & (command_slice == s);
+        end
+    endgenerate
+
+    wire [4:0] read_select  = slice_select & {5{~command_write}};
+    wire [4:0] write_select = slice_select & {5{command_write}};
+
+    // A command's slot carries no lookup, so port 0 takes the entry then.
+    wire [8:0] address_0 = lookup_valid ? lookup_address_0 : command_entry;
+    wire [8:0] address_2 = lookup_valid ? lookup_address_2 : command_entry;
+
+    // ------------------------------------------------------------------------
+    // Columns, chained west to east
+    // ------------------------------------------------------------------------
+
+    wire [3:0]  chain_0;
+    wire [3:0]  chain_1;
+    wire [3:0]  chain_2;
+    wire [3:0]  chain_3;
+    wire [3:0]  chain_4;
+    wire [3:0]  byte15_low;
+    wire [19:0] spare_3;
+    wire [19:0] spare_4;
+    wire [31:0] read_data_0;
+    wire [31:0] read_data_1;
+    wire [31:0] read_data_2;
+    wire [31:0] read_data_3;
+    wire [31:0] read_data_4;
+
+    psf_column #(
+        .SLICE (0)
+    ) u_column_0 (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .lookup_valid (lookup_valid),
+        .read_select  (read_select[0]),
+        .write_select (write_select[0]),
+        .address_0    (address_0),
+        .address_1    (lookup_address_1),
+        .address_2    (address_2),
+        .address_3    (lookup_address_3),
+        .write_data   (command_data),
+        .bus_push     (bus_push),
+        .bus_data     (bus_data),
+        .bus_count    (bus_count),
+        .bus_last     (bus_last),
+        .bus_type     (bus_type),
+        .bus_evaluate (bus_evaluate),
+        .chain_in     (4'b1111),
+        .byte15_in    (4'b0000),
+        .chain_out    (chain_0),
+        .byte15_out   (byte15_low),
+        .spare_out    (),
+        .read_data    (read_data_0)
+    );
+
+    psf_column #(
+        .SLICE (1)
+    ) u_column_1 (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .lookup_valid (lookup_valid),
+        .read_select  (read_select[1]),
+        .write_select (write_select[1]),
+        .address_0    (address_0),
+        .address_1    (lookup_address_1),
+        .address_2    (address_2),
+        .address_3    (lookup_address_3),
+        .write_data   (command_data),
+        .bus_push     (bus_push),
+        .bus_data     (bus_data),
+        .bus_count    (bus_count),
+        .bus_last     (bus_last),
+        .bus_type     (bus_type),
+        .bus_evaluate (bus_evaluate),
+        .chain_in     (chain_0),
+        .byte15_in    (byte15_low),
+        .chain_out    (chain_1),
+        .byte15_out   (),
+        .spare_out    (),
+        .read_data    (read_data_1)
+    );
+
+    psf_column #(
+        .SLICE (2)
+    ) u_column_2 (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .lookup_valid (lookup_valid),
+        .read_select  (read_select[2]),
+        .write_select (write_select[2]),
+        .address_0    (address_0),
+        .address_1    (lookup_address_1),
+        .address_2    (address_2),
+        .address_3    (lookup_address_3),
+        .write_data   (command_data),
+        .bus_push     (bus_push),
+        .bus_data     (bus_data),
+        .bus_count    (bus_count),
+        .bus_last     (bus_last),
+        .bus_type     (bus_type),
+        .bus_evaluate (bus_evaluate),
+        .chain_in     (chain_1),
+        .byte15_in    (4'b0000),
+        .chain_out    (chain_2),
+        .byte15_out   (),
+        .spare_out    (),
+        .read_data    (read_data_2)
+    );
+
+    psf_column #(
+        .SLICE (3)
+    ) u_column_3 (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .lookup_valid (lookup_valid),
+        .read_select  (read_select[3]),
+        .write_select (write_select[3]),
+        .address_0    (address_0),
+        .address_1    (lookup_address_1),
+        .address_2    (address_2),
+        .address_3    (lookup_address_3),
+        .write_data   (command_data),
+        .bus_push     (bus_push),
+        .bus_data     (bus_data),
+        .bus_count    (bus_count),
+        .bus_last     (bus_last),
+        .bus_type     (bus_type),
+        .bus_evaluate (bus_evaluate),
+        .chain_in     (chain_2),
+        .byte15_in    (4'b0000),
+        .chain_out    (chain_3),
+        .byte15_out   (),
+        .spare_out    (spare_3),
+        .read_data    (read_data_3)
+    );
+
+    psf_column #(
+        .SLICE (4)
+    ) u_column_4 (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .lookup_valid (lookup_valid),
+        .read_select  (read_select[4]),
+        .write_select (write_select[4]),
+        .address_0    (address_0),
+        .address_1    (lookup_address_1),
+        .address_2    (address_2),
+        .address_3    (lookup_address_3),
+        .write_data   (command_data),
+        .bus_push     (bus_push),
+        .bus_data     (bus_data),
+        .bus_count    (bus_count),
+        .bus_last     (bus_last),
+        .bus_type     (bus_type),
+        .bus_evaluate (bus_evaluate),
+        .chain_in     (chain_3),
+        .byte15_in    (4'b0000),
+        .chain_out    (chain_4),
+        .byte15_out   (),
+        .spare_out    (spare_4),
+        .read_data    (read_data_4)
+    );
+
+    // ------------------------------------------------------------------------
+    // Lookup valid, stages 10 and 11
+    // ------------------------------------------------------------------------
+
+    reg lookup_valid_10;
+    reg lookup_valid_11;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            lookup_valid_10 <= 1'b0;
+            lookup_valid_11 <= 1'b0;
+        end else begin
+            lookup_valid_10 <= lookup_valid;
+            lookup_valid_11 <= lookup_valid_10;
+
+            assert (!(lookup_valid & table_select)) else $error("table command and lookup in one slot");
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Hits at the east end
+    // ------------------------------------------------------------------------
+
+    // Slice 4 keeps the valid bit in spare bit 1 and group bit 5 in spare bit 0.
+    wire [3:0] entry_valid = {spare_4[16], spare_4[11], spare_4[6], spare_4[1]};
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            table_match <= 4'b0000;
+        else
+            table_match <= {4{lookup_valid_11}} & chain_4 & entry_valid;
+    end
+
+    always @(posedge core_clk) begin
+        table_group_0 <= {spare_4[0],  spare_3[4:0]};
+        table_group_1 <= {spare_4[5],  spare_3[9:5]};
+        table_group_2 <= {spare_4[10], spare_3[14:10]};
+        table_group_3 <= {spare_4[15], spare_3[19:15]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Answer, stages 10 and 11
+    // ------------------------------------------------------------------------
+
+    reg        answer_10;
+    reg        answer_11;
+    reg        write_10;
+    reg        write_11;
+    reg [2:0]  slice_10;
+    reg [2:0]  slice_11;
+    reg [31:0] data_10;
+    reg [31:0] data_11;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            answer_10 <= 1'b0;
+            answer_11 <= 1'b0;
+        end else begin
+            answer_10 <= table_select;
+            answer_11 <= answer_10;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        write_10 <= command_write;
+        write_11 <= write_10;
+        slice_10 <= command_slice;
+        slice_11 <= slice_10;
+        data_10  <= command_data;
+        data_11  <= data_10;
+    end
+
+    assign answer_valid = answer_11;
+
+    // Written data or copy A word
+    always @(*) begin
+        case (slice_11)
+            3'd0:    answer_data = read_data_0;
+            3'd1:    answer_data = read_data_1;
+            3'd2:    answer_data = read_data_2;
+            3'd3:    answer_data = read_data_3;
+            default: answer_data = read_data_4;
+        endcase
+        if (write_11)
+            answer_data = data_11;
+    end
+
+endmodule

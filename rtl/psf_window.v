@@ -1,0 +1,140 @@
+// ============================================================================
+// psf_window.v  Queue copy and window bytes for a column
+// ============================================================================
+
+module psf_window (
+    input  wire         core_clk,
+    input  wire         core_reset_n,
+
+    input  wire         bus_push,
+    input  wire [31:0]  bus_data,
+    input  wire [2:0]   bus_count,
+    input  wire         bus_last,
+    input  wire [1:0]   bus_type,
+    input  wire         bus_evaluate,
+
+    output reg  [151:0] column_data,
+    output reg  [18:0]  column_present
+);
+
+    localparam DEPTH = 6;
+
+    // ------------------------------------------------------------------------
+    // Bus register at the column
+    // ------------------------------------------------------------------------
+
+    // The bus is registered again on arrival so that the long wire from the
+    // west end gets a whole cycle. The window then follows the queue's own
+    // window register by two cycles, at stage 11.
+    reg        push;
+    reg        evaluate;
+    reg [31:0] push_data;
+    reg [2:0]  push_count;
+    reg        push_last;
+    reg        push_config;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            push     <= 1'b0;
+            evaluate <= 1'b0;
+        end else begin
+            push     <= bus_push;
+            evaluate <= bus_evaluate;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        push_data   <= bus_data;
+        push_count  <= bus_count;
+        push_last   <= bus_last;
+        push_config <= bus_type != 2'd0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue copy, entry 0 is the head
+    // ------------------------------------------------------------------------
+
+    // record fields
+    localparam WIDTH  = 37;
+    localparam COUNT  = 32;
+    localparam LAST   = 35;
+    localparam CONFIG = 36;
+
+    reg [DEPTH-1:0]       entry_valid;
+    reg [WIDTH*DEPTH-1:0] entry_record;
+
+    wire [WIDTH-1:0] push_record = {push_config, push_last, push_count, push_data};
+
+    wire [3:0] entry_last;
+
+    genvar j;
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : g_entry
+            assign entry_last[j] = entry_record[WIDTH*j + LAST];
+        end
+    endgenerate
+
+    wire [DEPTH:0] valid_above = {1'b0, entry_valid};
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            entry_valid <= {DEPTH{1'b0}};
+        end else if (evaluate) begin
+            entry_valid <= valid_above[DEPTH:1] | ({DEPTH{push}} & entry_valid);
+        end else begin
+            entry_valid <= entry_valid | ({DEPTH{push}} & {entry_valid[DEPTH-2:0], 1'b1});
+        end
+    end
+
+    wire [WIDTH*(DEPTH+1)-1:0] record_above = {{WIDTH{1'b0}}, entry_record};
+
+    integer e;
+
+    always @(posedge core_clk) begin
+        for (e = 0; e < DEPTH; e = e + 1) begin
+            if (evaluate & valid_above[e+1]) begin
+                entry_record[WIDTH*e +: WIDTH] <= record_above[WIDTH*(e+1) +: WIDTH];
+            end else if (evaluate | ~entry_valid[e]) begin
+                entry_record[WIDTH*e +: WIDTH] <= push_record;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Window of the head's packet
+    // ------------------------------------------------------------------------
+
+    wire         head_data = entry_valid[0] & ~entry_record[CONFIG];
+    wire [4:0]   entry_in_packet;
+    wire [151:0] window_next;
+    wire [18:0]  present_next;
+
+    assign entry_in_packet[0] = head_data;
+
+    generate
+        for (j = 1; j < 5; j = j + 1) begin : g_packet
+            assign entry_in_packet[j] = entry_in_packet[j-1] & ~entry_last[j-1] & entry_valid[j];
+        end
+
+        for (j = 0; j < 19; j = j + 1) begin : g_window
+            localparam integer ENTRY = j / 4;
+            localparam integer BYTE  = j % 4;
+
+            wire [2:0] count   = entry_record[WIDTH*ENTRY + COUNT +: 3];
+            wire [7:0] value   = entry_record[WIDTH*ENTRY + 8*BYTE +: 8];
+            wire       present = entry_in_packet[ENTRY] & (count > BYTE[2:0]);
+
+            assign present_next[j]       = present;
+            assign window_next[8*j +: 8] = present ? value : 8'h00;
+        end
+    endgenerate
+
+    always @(posedge core_clk) begin
+        if (evaluate & head_data) begin
+            column_data    <= window_next;
+            column_present <= present_next;
+        end
+    end
+
+endmodule

@@ -1,0 +1,1253 @@
+// ============================================================================
+// psf_stimulus.sv  Ingress traffic, configuration and test scenarios
+// ============================================================================
+
+package psf_stimulus_pkg;
+
+  import psf_model_pkg::*;
+
+  // ==========================================================================
+  // Driver slots
+  // ==========================================================================
+
+  // Reset actions take effect 2 ns after a word clock edge, and a release
+  // applies the next word at once so that it is sampled at the first edge.
+  // ARM starts a stretch of traffic that stops at the round's reset point,
+  // DISARM ends it, DRAIN waits for the buffer and pipeline to empty.
+  typedef enum bit [3:0] {
+    SLOT_WORD, SLOT_IDLE, ASSERT_WORD, ASSERT_CORE, ASSERT_BOTH,
+    RELEASE_WORD, RELEASE_CORE, RELEASE_BOTH, ARM, DISARM, DRAIN
+  } slot_kind_t;
+
+  typedef struct packed {
+    slot_kind_t kind;
+    bit         forced;
+    bit [1:0]   round;
+    bit [1:0]   reset;
+    link_word_t word;
+  } slot_t;
+
+  typedef enum {RAW, PCIE, PCIE_DLLP, SATA, K28_5_FRAMED} framing_t;
+
+  typedef struct packed {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] data;
+  } command_t;
+
+  typedef struct packed {
+    bit [127:0] bytes;
+    bit [15:0]  care;
+    bit [5:0]   group;
+    bit [8:0]   index;
+    int         length;
+  } table_pattern_t;
+
+  typedef struct packed {
+    bit [95:0] bits;
+    bit [95:0] care;
+    bit [5:0]  group;
+    bit        enable;
+    int        length;
+  } trigger_pattern_t;
+
+  // ==========================================================================
+  // Link words
+  // ==========================================================================
+
+  localparam bit [31:0] ALIGN      = 32'h7B4A_4ABC;
+  localparam bit [31:0] SATA_SYNC  = 32'hB5B5_957C;
+  localparam bit [31:0] SATA_HOLD  = 32'hD5D5_AA7C;
+  localparam bit [31:0] SATA_HOLDA = 32'h9595_AA7C;
+  localparam bit [31:0] SATA_X_RDY = 32'h5757_B57C;
+  localparam bit [31:0] SATA_R_IP  = 32'h5555_B57C;
+  localparam bit [31:0] SATA_SOF   = 32'h3737_B57C;
+  localparam bit [31:0] SATA_EOF   = 32'hD5D5_B57C;
+  localparam bit [31:0] K28_5_SOF  = 32'h1F16_18BC;
+  localparam bit [31:0] K28_5_EOF  = 32'h7F7F_D5BC;
+  localparam bit [7:0]  PCIE_STP   = 8'hFB;
+  localparam bit [7:0]  PCIE_SDP   = 8'h5C;
+  localparam bit [7:0]  PCIE_END   = 8'hFD;
+  localparam bit [7:0]  PCIE_PAD   = 8'hF7;
+  localparam bit [7:0]  K28_0      = 8'h1C;
+
+  class psf_stimulus;
+
+    slot_t            burst [$];
+    string            faults [$];
+    bit               unthrottled;
+
+    bit [63:0]        random_state;
+    byte unsigned     payload [$];
+    link_word_t       packet [$];
+    bit [7:0]         symbols [$];
+    bit               symbol_k [$];
+    command_t         commands [$];
+
+    table_pattern_t   table_patterns [$];
+    trigger_pattern_t triggers [TRIGGER_PATTERNS];
+    bit [8:0]         hash_rows [HASH_ROWS];
+    int               index_bits;
+
+    function new(string test_name, int seed);
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17);
+      for (int i = 0; i < test_name.len(); i++)
+        random_state = (random_state << 5) ^ (random_state >> 59) ^ 64'(test_name[i]);
+      void'(random32());
+      unthrottled = 0;
+      index_bits  = 0;
+      foreach (hash_rows[b])
+        hash_rows[b] = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random source
+    // ------------------------------------------------------------------------
+
+    function bit [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0] ^ random_state[63:32];
+    endfunction
+
+    function int random_below(int limit);
+      return int'(random32() % 32'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Slots and words
+    // ------------------------------------------------------------------------
+
+    function void add_slot(slot_kind_t kind, link_word_t w = '0, bit forced = 0, int round = 0,
+                           int reset = 0);
+      burst.push_back({kind, forced || unthrottled, 2'(round), 2'(reset), w});
+    endfunction
+
+    function void add_word(link_word_t w, bit forced = 0);
+      add_slot(SLOT_WORD, w, forced);
+    endfunction
+
+    function void add_idle(int cycles);
+      repeat (cycles)
+        add_slot(SLOT_IDLE);
+    endfunction
+
+    function void add_drain();
+      add_slot(DRAIN);
+      add_idle(20);
+    endfunction
+
+    function link_word_t junk_word();
+      link_word_t w;
+      w           = '0;
+      w.data      = random32();
+      w.k         = 4'(random32());
+      w.sop       = random32() & 1;
+      w.eop       = random32() & 1;
+      w.hdr_valid = random32() & 1;
+      w.hdr_match = random32();
+      return w;
+    endfunction
+
+    function link_word_t make_word(bit [31:0] data, bit [3:0] k = 4'b0000);
+      link_word_t w;
+      w           = '0;
+      w.data      = data;
+      w.k         = k;
+      w.hdr_valid = random32() & 1;
+      w.hdr_match = random32();
+      return w;
+    endfunction
+
+    function link_word_t primitive_word(bit [31:0] data);
+      return make_word(data, 4'b0001);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Packet framing
+    // ------------------------------------------------------------------------
+
+    function void add_symbol(bit [7:0] value, bit k);
+      symbols.push_back(value);
+      symbol_k.push_back(k);
+    endfunction
+
+    function void symbols_to_words(bit [7:0] pad);
+      bit [31:0] data;
+      bit [3:0]  k;
+      while (symbols.size() % 4 != 0)
+        add_symbol(pad, 1);
+      while (symbols.size() > 0) begin
+        for (int i = 0; i < 4; i++) begin
+          data[8 * i +: 8] = symbols.pop_front();
+          k[i]             = symbol_k.pop_front();
+        end
+        packet.push_back(make_word(data, k));
+      end
+    endfunction
+
+    // Builds packet[] around payload[]; SATA-style frames carry whole words only.
+    function void frame(framing_t framing);
+      packet.delete();
+      symbols.delete();
+      symbol_k.delete();
+      case (framing)
+        RAW: begin
+          foreach (payload[i])
+            add_symbol(payload[i], 0);
+          if (payload.size() == 0)
+            add_symbol(K28_0, 1);
+          symbols_to_words(K28_0);
+        end
+        PCIE, PCIE_DLLP: begin
+          add_symbol(framing == PCIE ? PCIE_STP : PCIE_SDP, 1);
+          foreach (payload[i])
+            add_symbol(payload[i], 0);
+          add_symbol(PCIE_END, 1);
+          symbols_to_words(PCIE_PAD);
+        end
+        default: begin
+          foreach (payload[i])
+            add_symbol(payload[i], 0);
+          symbols_to_words(K28_0);
+          packet.push_front(primitive_word(framing == SATA ? SATA_SOF : K28_5_SOF));
+          packet.push_back(primitive_word(framing == SATA ? SATA_EOF : K28_5_EOF));
+        end
+      endcase
+      packet[0].sop = 1;
+      packet[packet.size() - 1].eop = 1;
+    endfunction
+
+    function void set_header(bit hdr_valid, bit [31:0] hdr_match);
+      packet[packet.size() - 1].hdr_valid = hdr_valid;
+      packet[packet.size() - 1].hdr_match = hdr_match;
+    endfunction
+
+    function void insert_word(int index, link_word_t w);
+      packet.insert(index, w);
+    endfunction
+
+    function void add_packet(int spacing = 0, bit forced = 0);
+      foreach (packet[i]) begin
+        add_word(packet[i], forced);
+        if (i < packet.size() - 1)
+          add_idle(spacing);
+      end
+    endfunction
+
+    function void random_payload(int length);
+      payload.delete();
+      repeat (length)
+        payload.push_back(8'(random32()));
+    endfunction
+
+    function void add_simple_packet(framing_t framing, int length, int patterns,
+                                    bit hdr_valid = 1, int spacing = 0);
+      random_payload(length);
+      plant_patterns(patterns);
+      frame(framing);
+      set_header(hdr_valid, random32());
+      add_packet(spacing);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration packets
+    // ------------------------------------------------------------------------
+
+    function void write_register(bit [15:0] address, bit [31:0] data);
+      commands.push_back({1'b1, address, data});
+    endfunction
+
+    function void read_register(bit [15:0] address);
+      commands.push_back({1'b0, address, random32()});
+    endfunction
+
+    // A dangling command is a final command word with no data word.
+    function void add_config(int spacing = 0, int hole_after = -1, bit dangling = 0,
+                             bit hdr_valid = 1);
+      link_word_t words [$];
+      command_t   c;
+
+      words.push_back(make_word({8'(random32()), 8'(random32()), 8'(random32()), K28_1}, 4'b0001));
+      foreach (commands[i]) begin
+        c = commands[i];
+        words.push_back(make_word({c.write, 15'(random32()), c.address}));
+        words.push_back(make_word(c.data));
+      end
+      if (dangling)
+        words.push_back(make_word({1'b1, 15'(random32()), ADDR_CONTROL}));
+      commands.delete();
+
+      words[0].sop                      = 1;
+      words[words.size() - 1].eop       = 1;
+      words[words.size() - 1].hdr_valid = hdr_valid;
+      foreach (words[i]) begin
+        add_word(words[i]);
+        if (i == hole_after)
+          add_idle(3);
+        else if (i < words.size() - 1)
+          add_idle(spacing);
+      end
+    endfunction
+
+    // Long command lists go out in packets of at most 'size' commands.
+    function void add_commands(int size = 40);
+      command_t all [$];
+      all = commands;
+      commands.delete();
+      while (all.size() > 0) begin
+        commands.push_back(all.pop_front());
+        if (commands.size() == size || all.size() == 0)
+          add_config();
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Pattern library and loader
+    // ------------------------------------------------------------------------
+
+    function bit [8:0] hash_index(bit [23:0] key);
+      bit [8:0] index;
+      index = 0;
+      for (int b = 0; b < HASH_ROWS; b++)
+        if (key[b])
+          index ^= hash_rows[b];
+      return index;
+    endfunction
+
+    function table_pattern_t random_table_pattern(bit [5:0] group);
+      table_pattern_t p;
+      p        = '0;
+      p.length = 4 + random_below(13);
+      p.group  = group;
+      for (int j = 0; j < p.length; j++) begin
+        p.bytes[8 * j +: 8] = 8'(random32());
+        p.care[j]           = j < 3 || j == p.length - 1 || chance(80);
+      end
+      return p;
+    endfunction
+
+    function trigger_pattern_t make_trigger(bit [95:0] bits, bit [95:0] care, bit [5:0] group);
+      trigger_pattern_t t;
+      t.bits   = bits & care;
+      t.care   = care;
+      t.group  = group;
+      t.enable = 1;
+      t.length = 0;
+      for (int b = 0; b < 96; b++)
+        if (care[b])
+          t.length = b / 8 + 1;
+      return t;
+    endfunction
+
+    function bit [95:0] byte_care(int first, int count);
+      bit [95:0] care;
+      care = 0;
+      for (int j = first; j < first + count; j++)
+        care[8 * j +: 8] = 8'hFF;
+      return care;
+    endfunction
+
+    function bit [95:0] random_bits96();
+      return {random32(), random32(), random32()};
+    endfunction
+
+    // Table patterns take groups 0 upward, trigger patterns 48 upward.
+    function void make_library(int patterns);
+      table_patterns.delete();
+      for (int i = 0; i < patterns; i++)
+        table_patterns.push_back(random_table_pattern(6'(i % 48)));
+      triggers[0] = make_trigger(random_bits96(), byte_care(0, 12), 6'd48);
+      triggers[1] = make_trigger(random_bits96(), byte_care(2, 6), 6'd49);
+      triggers[2] = make_trigger(random_bits96(), 96'h0F_F0F0_0F00_FF0F, 6'd50);
+      triggers[3] = make_trigger(random_bits96(), byte_care(0, 2), 6'd51);
+      triggers[4] = make_trigger(random_bits96(), byte_care(0, 1), 6'd52);
+      triggers[5] = make_trigger(random_bits96(), byte_care(9, 3), 6'd53);
+      triggers[6] = make_trigger(random_bits96(), byte_care(0, 3) | (96'hFF << 88), 6'd62);
+      triggers[7] = make_trigger(random_bits96(), byte_care(1, 1) | byte_care(5, 1), 6'd63);
+    endfunction
+
+    function bit [31:0] slice_value(table_pattern_t p, int s, bit valid);
+      bit [31:0] v;
+      v = random32();
+      for (int j = 0; j < 3; j++) begin
+        v[8 * j +: 8] = p.bytes[8 * (3 * s + j) +: 8];
+        v[24 + j]     = p.care[3 * s + j];
+      end
+      case (s)
+        0: v[31:27] = p.bytes[124:120];
+        1: begin
+          v[29:27] = p.bytes[127:125];
+          v[30]    = p.care[15];
+        end
+        3: v[31:27] = p.group[4:0];
+        4: begin
+          v[27] = p.group[5];
+          v[28] = valid;
+        end
+        default: ;
+      endcase
+      return v;
+    endfunction
+
+    function void write_entry(int entry, table_pattern_t p, bit valid);
+      for (int s = 0; s < TABLE_SLICES; s++)
+        write_register(table_address(entry, s), slice_value(p, s, valid));
+    endfunction
+
+    // Hash rows are confined to 'bits' index bits, so only that part of the
+    // table needs writing before the table is enabled.
+    function void load_table(int bits);
+      int        used [bit [8:0]];
+      bit        clash;
+      int        attempts;
+      bit [31:0] mask;
+
+      index_bits = bits;
+      mask       = (1 << bits) - 1;
+      attempts   = 0;
+      do begin
+        attempts++;
+        used.delete();
+        clash = 0;
+        for (int b = 0; b < HASH_ROWS; b++)
+          hash_rows[b] = 9'(random32() & mask);
+        foreach (table_patterns[i]) begin
+          table_patterns[i].index = hash_index(table_patterns[i].bytes[23:0]);
+          if (used.exists(table_patterns[i].index))
+            clash = 1;
+          used[table_patterns[i].index] = i;
+        end
+      end while (clash && attempts < 5000);
+      if (clash)
+        faults.push_back("loader: no collision-free hash rows found");
+
+      write_register(ADDR_CONTROL, 0);
+      for (int b = 0; b < HASH_ROWS; b++)
+        write_register(ADDR_HASH_ROW + 16'(b), (random32() & 32'hFFFF_FE00) | 32'(hash_rows[b]));
+      for (int e = 0; e < (1 << bits); e++)
+        if (used.exists(9'(e)))
+          write_entry(e, table_patterns[used[9'(e)]], 1);
+        else
+          write_entry(e, random_table_pattern(6'(random32())), 0);
+      write_register(ADDR_CONTROL, 1);
+      add_commands();
+    endfunction
+
+    function bit entry_in_use(int entry);
+      foreach (table_patterns[i])
+        if (table_patterns[i].index == entry)
+          return 1;
+      return 0;
+    endfunction
+
+    function void write_trigger(int t);
+      for (int part = 0; part < 3; part++) begin
+        write_register(pattern_address(t, part), triggers[t].bits[32 * part +: 32]);
+        write_register(care_address(t, part), triggers[t].care[32 * part +: 32]);
+      end
+      write_register(trigger_address(t), {23'(random32()), triggers[t].enable, 2'(random32()),
+                                          triggers[t].group});
+    endfunction
+
+    function void load_triggers();
+      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+        write_trigger(t);
+      add_commands();
+    endfunction
+
+    function void write_rule(int r, bit enable, bit keep, bit trigger, bit [1:0] combine,
+                             bit group_all, bit header_all, bit [63:0] group_mask,
+                             bit [31:0] header_mask);
+      write_register(group_mask_address(r, 0), group_mask[31:0]);
+      write_register(group_mask_address(r, 1), group_mask[63:32]);
+      write_register(header_mask_address(r), header_mask);
+      write_register(rule_address(r), {25'(random32()), header_all, group_all, combine, trigger,
+                                       keep, enable});
+    endfunction
+
+    // A spread of rule modes over the library's groups
+    function void load_rules();
+      write_rule(0, 1, 1, 0, 2'd0, 0, 0, 64'h0000_0000_FFFF_0000, 32'h0);
+      write_rule(1, 1, 1, 1, 2'd2, 0, 1, 64'h0001_0000_0000_00FF, 32'h0000_0003);
+      write_rule(2, 1, 0, 1, 2'd0, 0, 0, 64'h0003_0000_0000_0000, 32'h0);
+      write_rule(3, 1, 1, 0, 2'd1, 0, 0, 64'h0, 32'h8000_0000);
+      write_rule(4, 1, 0, 1, 2'd3, 1, 1, 64'h8000_0000_0000_0000, 32'hC000_0000);
+      write_rule(5, 1, 1, 1, 2'd0, 1, 0, 64'h0000_0000_0000_0300, 32'h0);
+      write_rule(6, 1, 1, 0, 2'd0, 0, 0, 64'h4000_0000_0000_0000, 32'h0);
+      write_rule(7, 0, 1, 1, 2'd3, 0, 0, 64'hFFFF_FFFF_FFFF_FFFF, 32'hFFFF_FFFF);
+      add_commands();
+    endfunction
+
+    function void setup_search(int bits, int patterns);
+      make_library(patterns);
+      load_table(bits);
+      load_triggers();
+      load_rules();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Payload content
+    // ------------------------------------------------------------------------
+
+    function void embed_table(int which, int offset);
+      table_pattern_t p;
+      p = table_patterns[which];
+      for (int j = 0; j < p.length; j++)
+        if (p.care[j] && offset + j < payload.size())
+          payload[offset + j] = p.bytes[8 * j +: 8];
+    endfunction
+
+    function void embed_trigger(int t, int offset);
+      for (int b = 0; b < 96; b++)
+        if (triggers[t].care[b] && offset + b / 8 < payload.size())
+          payload[offset + b / 8][b % 8] = triggers[t].bits[b];
+    endfunction
+
+    // Plants a few patterns, some with their last cared byte spoiled.
+    function void plant_patterns(int count);
+      int which;
+      int offset;
+      int span;
+      for (int i = 0; i < count; i++) begin
+        if (payload.size() == 0)
+          return;
+        if (chance(60) && table_patterns.size() > 0) begin
+          which  = random_below(table_patterns.size());
+          span   = table_patterns[which].length;
+          offset = random_below(payload.size());
+          embed_table(which, offset);
+          if (chance(25) && offset + span - 1 < payload.size())
+            payload[offset + span - 1] ^= 8'h5A;
+        end else begin
+          which  = random_below(TRIGGER_PATTERNS);
+          offset = random_below(payload.size());
+          embed_trigger(which, offset);
+        end
+      end
+    endfunction
+
+    function framing_t random_framing();
+      case (random_below(6))
+        0:       return RAW;
+        1:       return PCIE_DLLP;
+        2:       return SATA;
+        3:       return K28_5_FRAMED;
+        default: return PCIE;
+      endcase
+    endfunction
+
+    function link_word_t random_fill();
+      case (random_below(4))
+        0:       return primitive_word(ALIGN);
+        1:       return primitive_word(SATA_HOLD);
+        2:       return primitive_word(SATA_HOLDA);
+        default: return primitive_word(SATA_R_IP);
+      endcase
+    endfunction
+
+    // A data packet with random framing, content, fill and header vector
+    function void add_random_packet(int max_length = 64, int spacing = 0);
+      framing_t framing;
+      int       length;
+      int       at;
+
+      framing = random_framing();
+      length  = random_below(max_length + 1);
+      if (framing == SATA || framing == K28_5_FRAMED)
+        length -= length % 4;
+      random_payload(length);
+      plant_patterns(random_below(4));
+      frame(framing);
+      set_header(chance(92), random32());
+
+      // Fill inside the packet
+      if (packet.size() > 2 && chance(30)) begin
+        at = 1 + random_below(packet.size() - 1);
+        if (chance(30)) begin
+          insert_word(at, make_word(random32()));
+          insert_word(at, primitive_word(CONT_WORD));
+          insert_word(at, primitive_word(SATA_HOLD));
+          insert_word(at + 3, primitive_word(SATA_HOLDA));
+        end else begin
+          insert_word(at, random_fill());
+        end
+      end
+      add_packet(spacing);
+    endfunction
+
+    // Words between packets, all of them dropped
+    function void add_random_gap();
+      case (random_below(6))
+        0: add_idle(random_below(4));
+        1: add_word(primitive_word(ALIGN));
+        2: begin
+          add_word(primitive_word(SATA_SYNC));
+          add_word(primitive_word(CONT_WORD));
+          repeat (random_below(5))
+            add_word(make_word(random32()));
+          add_word(primitive_word(SATA_X_RDY));
+        end
+        3: add_word(make_word({K28_0, K28_0, K28_0, K28_5}, 4'b1111));
+        4: add_word(make_word(random32()));
+        default: ;
+      endcase
+    endfunction
+
+    function void add_random_config();
+      int t;
+      int r;
+      repeat (1 + random_below(6))
+        case (random_below(8))
+          0: read_register(16'(random32()));
+          1: read_register(ADDR_PACKETS + 16'(random_below(4)));
+          2: begin
+            r = random_below(RULES);
+            write_rule(r, chance(70), chance(50), chance(50), 2'(random32()), random32() & 1,
+                       random32() & 1, {random32() & random32(), random32() & random32()},
+                       random32() & random32());
+          end
+          3: begin
+            t = random_below(TRIGGER_PATTERNS);
+            triggers[t] = make_trigger(random_bits96(), random_bits96() & random_bits96()
+                                       & random_bits96() & byte_care(0, 1 + random_below(12)),
+                                       6'(random32()));
+            triggers[t].enable = chance(80);
+            write_trigger(t);
+          end
+          4: read_register(table_address(random_below(1 << index_bits), random_below(TABLE_SLICES)));
+          5: write_register(ADDR_CONTROL, chance(85));
+          6: write_register(table_address(random_below(1 << index_bits), random_below(TABLE_SLICES)),
+                            random32());
+          default: read_register(rule_address(random_below(RULES)));
+        endcase
+      add_config(random_below(3) == 0 ? 1 : 0, chance(20) ? random_below(6) : -1);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // The recovery bound holds for the specified clocks, so a run on a
+    // slower core clock waits 'settle' more word cycles before its packet.
+    function void add_power_up_release(bit with_access, int settle = 0);
+      add_idle(5);
+      add_slot(RELEASE_WORD);
+      add_idle(3);
+      add_slot(RELEASE_CORE);
+      add_recovery_traffic(with_access, settle);
+    endfunction
+
+    // A short packet in the first word cycle after a reset ends, and a packet
+    // whose start word is sampled at the last edge of the recovery bound.
+    function void add_recovery_traffic(bit with_access, int settle = 0);
+      if (with_access) begin
+        random_payload(8);
+        frame(RAW);
+        set_header(1, random32());
+        add_packet(0, 1);
+        add_idle(RECOVERY_EDGES - 3 + settle);
+      end else begin
+        add_idle(RECOVERY_EDGES - 2 + settle);
+      end
+      random_payload(12 + random_below(20));
+      plant_patterns(2);
+      frame(PCIE);
+      set_header(1, random32());
+      add_packet(0, 1);
+    endfunction
+
+    // Kind 0 word reset, 1 core reset, 2 both; a packet is offered while in reset.
+    function void add_reset_sequence(int kind);
+      int cycles;
+      cycles = kind == 0 ? 10 : 8;
+      add_slot(kind == 0 ? ASSERT_WORD : kind == 1 ? ASSERT_CORE : ASSERT_BOTH);
+      random_payload(12);
+      frame(RAW);
+      add_packet(0, 1);
+      add_idle(cycles - packet.size());
+      add_slot(kind == 0 ? RELEASE_WORD : kind == 1 ? RELEASE_CORE : RELEASE_BOTH);
+      add_recovery_traffic(1);
+    endfunction
+
+    // Traffic until the round's reset point, where the driver replaces the
+    // rest of the stretch with the reset sequence of 'kind'. Round 3 sends
+    // table writes to entries that hold no pattern.
+    function void add_reset_in_traffic(int round, int kind);
+      add_slot(ARM, '0, 0, round, kind);
+      repeat (300)
+        if (round == 3) begin
+          for (int e = 0; e < (1 << index_bits); e++)
+            if (!entry_in_use(e) && chance(25))
+              write_entry(e, random_table_pattern(6'(random32())), 0);
+          add_config();
+        end else begin
+          add_simple_packet(round == 1 ? RAW : PCIE, round == 1 ? random_below(8) : 24 + random_below(40),
+                            2, 1, round == 2 ? 6 : 0);
+        end
+      add_slot(DISARM);
+    endfunction
+
+    // The reset point was reached: the rest of the stretch gives way to the reset.
+    function void cut_to_reset(int kind);
+      slot_t rest [$];
+      while (burst.size() > 0 && burst[0].kind != DISARM)
+        void'(burst.pop_front());
+      if (burst.size() > 0)
+        void'(burst.pop_front());
+      rest = burst;
+      burst.delete();
+      add_reset_sequence(kind);
+      foreach (rest[i])
+        burst.push_back(rest[i]);
+    endfunction
+
+    // ========================================================================
+    // Scenarios
+    // ========================================================================
+
+    function void build(string test_name);
+      case (test_name)
+        "workload":   workload();
+        "config":     config_access();
+        "rules":      rules();
+        "framing":    framing_cases();
+        "backlog":    backlog();
+        "overflow":   overflow();
+        "word_reset": word_reset();
+        "core_reset": core_reset();
+        "power_up":   power_up();
+        "random":     random_traffic();
+        default:      faults.push_back({"unknown test ", test_name});
+      endcase
+      add_drain();
+    endfunction
+
+    // Sustained traffic with the whole table loaded, then a saturated stretch
+    function void workload();
+      add_power_up_release(0);
+      setup_search(9, 48);
+
+      // Mixed traffic
+      repeat (260) begin
+        if (chance(4)) begin
+          for (int c = 0; c < 4; c++)
+            read_register(ADDR_PACKETS + 16'(c));
+          add_config();
+        end
+        add_random_packet(72);
+        add_random_gap();
+      end
+
+      // Saturated stretch of full payload words
+      repeat (48)
+        add_simple_packet(RAW, 64, 3);
+    endfunction
+
+    // Register map, answers, ordering against data packets
+    function void config_access();
+      table_pattern_t fresh;
+      int             entry;
+      bit [15:0]      unmapped [18];
+
+      add_power_up_release(1);
+
+      // Reset values
+      read_register(ADDR_CONTROL);
+      for (int c = 0; c < 4; c++)
+        read_register(ADDR_PACKETS + 16'(c));
+      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+        read_register(trigger_address(t));
+      for (int r = 0; r < RULES; r++)
+        read_register(rule_address(r));
+      add_config();
+
+      // Unmapped addresses
+      unmapped = '{16'h0001, 16'h0003, 16'h0008, 16'h00FF, 16'h0118, 16'h0203, 16'h0207,
+                   16'h0209, 16'h020F, 16'h0280, 16'h0404, 16'h0407, 16'h0440, 16'h8005,
+                   16'h8007, 16'h9000, 16'hFFFF, 16'h7FFF};
+      foreach (unmapped[i])
+        if (i % 2 == 0)
+          read_register(unmapped[i]);
+        else
+          write_register(unmapped[i], random32());
+      add_config();
+
+      // Field widths and two commands to one register
+      write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
+      write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
+      write_register(ADDR_HASH_ROW, 32'hFFFF_FFFF);
+      read_register(ADDR_HASH_ROW);
+      write_register(rule_address(2), 32'hFFFF_FFFF);
+      write_register(rule_address(2), 32'hFFFF_FF80);
+      for (int part = 0; part < 3; part++) begin
+        write_register(pattern_address(7, part), 32'hFFFF_FFFF);
+        write_register(care_address(7, part), 32'h0);
+      end
+      write_register(trigger_address(7), 32'hFFFF_FFFF);
+      read_register(trigger_address(7));
+      write_register(trigger_address(7), 32'h0000_0000);
+      add_config();
+
+      setup_search(5, 10);
+
+      // Configuration words every other cycle with a three-cycle hole
+      add_simple_packet(PCIE, 30, 2);
+      read_register(ADDR_PACKETS);
+      write_register(header_mask_address(3), 32'h0000_0100);
+      read_register(header_mask_address(3));
+      write_register(rule_address(3), 32'h0000_000B);
+      read_register(ADDR_KEPT);
+      add_config(1, 3);
+      random_payload(30);
+      frame(PCIE);
+      set_header(1, 32'h0000_0100);
+      add_packet();
+
+      // Same at full rate, directly behind and ahead of search packets
+      repeat (4) begin
+        add_random_packet(40);
+        for (int c = 0; c < 4; c++)
+          read_register(ADDR_PACKETS + 16'(c));
+        write_register(header_mask_address(3), random32());
+        read_register(header_mask_address(3));
+        add_config();
+        add_random_packet(40);
+      end
+
+      // Counters: exact count, write, wrap
+      repeat (5)
+        add_random_packet(24);
+      read_register(ADDR_PACKETS);
+      write_register(ADDR_PACKETS, 32'hFFFF_FFFF);
+      write_register(ADDR_KEPT, 32'h1234_5678);
+      write_register(ADDR_ERRORS, 32'hFFFF_FFFE);
+      add_config();
+      add_simple_packet(RAW, 8, 0, 0);
+      read_register(ADDR_PACKETS);
+      read_register(ADDR_KEPT);
+      read_register(ADDR_ERRORS);
+      add_config();
+
+      // Table write, then a lookup of that entry in the very next packet
+      do begin
+        fresh       = random_table_pattern(6'd40);
+        fresh.index = hash_index(fresh.bytes[23:0]);
+        entry       = fresh.index;
+      end while (entry_in_use(entry));
+      table_patterns.push_back(fresh);
+      write_rule(7, 1, 1, 1, 2'd0, 0, 0, 64'h1 << 40, 32'h0);
+      add_commands();
+      repeat (2) begin
+        random_payload(24 + random_below(8));
+        embed_table(table_patterns.size() - 1, random_below(8));
+        frame(PCIE);
+        set_header(1, random32());
+        add_packet();
+        write_entry(entry, fresh, 1);
+        read_register(table_address(entry, 4));
+        add_config();
+        add_packet();
+        write_entry(entry, fresh, 0);
+        add_config();
+        add_packet();
+      end
+
+      // Table slices read back whole
+      for (int e = 0; e < 6; e++)
+        for (int s = 0; s < TABLE_SLICES; s++)
+          read_register(table_address(e, s));
+      read_register(table_address(300, 2));
+      add_config();
+
+      // A command word with no data word is not executed
+      add_config(0, -1, 1);
+      read_register(ADDR_CONTROL);
+      add_config();
+
+      // One-word configuration packet, and one ending with no header vector
+      add_config();
+      read_register(ADDR_PACKETS);
+      add_config(0, -1, 0, 0);
+
+      // Every register kind read back
+      for (int b = 0; b < HASH_ROWS; b++)
+        read_register(ADDR_HASH_ROW + 16'(b));
+      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+        for (int part = 0; part < 3; part++) begin
+          read_register(pattern_address(t, part));
+          read_register(care_address(t, part));
+        end
+      for (int r = 0; r < RULES; r++)
+        for (int part = 0; part < 4; part++)
+          read_register(ADDR_RULES + 16'(8 * r + part));
+      add_commands(30);
+    endfunction
+
+    // Every COMBINE, GROUP_ALL and HEADER_ALL mode on every rule slot
+    function void rules();
+      bit [5:0]  group_a;
+      bit [5:0]  group_b;
+      bit [31:0] header_a;
+      bit [31:0] header_b;
+      bit [31:0] header;
+      int        r;
+
+      add_power_up_release(1);
+      make_library(0);
+      group_a     = 6'd3;
+      group_b     = 6'd44;
+      header_a    = 32'h0000_0020;
+      header_b    = 32'h4000_0000;
+      triggers[0] = make_trigger(96'h0000_B2A1, byte_care(0, 2), group_a);
+      triggers[1] = make_trigger(96'h0000_D4C3, byte_care(0, 2), group_b);
+      for (int t = 2; t < TRIGGER_PATTERNS; t++)
+        triggers[t].enable = 0;
+      load_triggers();
+
+      for (int mode = 0; mode < 16; mode++) begin
+        r = (mode * 3) % RULES;
+        for (int other = 0; other < RULES; other++)
+          if (other != r)
+            write_register(rule_address(other), 0);
+        write_rule(r, 1, mode % 3 != 2, mode % 3 != 0, 2'(mode), mode[2], mode[3],
+                   (64'h1 << group_a) | (64'h1 << group_b), header_a | header_b);
+        add_config();
+        for (int g = 0; g < 4; g++)
+          for (int h = 0; h < 4; h++) begin
+            random_payload(10 + random_below(10));
+            if (g == 1 || g == 3)
+              embed_trigger(0, random_below(6));
+            if (g == 2 || g == 3)
+              embed_trigger(1, 8);
+            header = random32() & ~(header_a | header_b);
+            header |= (h == 1 || h == 3) ? header_a : 32'h0;
+            header |= (h == 2 || h == 3) ? header_b : 32'h0;
+            frame(chance(50) ? RAW : PCIE);
+            set_header(!(g == 3 && h == 3 && mode % 4 == 1), header);
+            add_packet();
+          end
+      end
+
+      // All rules at once
+      for (int i = 0; i < RULES; i++)
+        write_rule(i, 1, chance(50), chance(50), 2'(random32()), random32() & 1, random32() & 1,
+                   (64'h1 << group_a) | (chance(50) ? 64'h1 << group_b : 64'h0),
+                   chance(50) ? header_a : header_b);
+      add_config();
+      repeat (40) begin
+        random_payload(random_below(24));
+        if (chance(50))
+          embed_trigger(0, 0);
+        if (chance(50))
+          embed_trigger(1, random_below(4));
+        frame(PCIE);
+        set_header(chance(85), random32());
+        add_packet();
+      end
+      for (int c = 0; c < 4; c++)
+        read_register(ADDR_PACKETS + 16'(c));
+      add_config();
+    endfunction
+
+    // Framing, pattern positions, fill inside frames
+    function void framing_cases();
+      int length;
+      int span;
+
+      add_power_up_release(1);
+      make_library(10);
+      load_table(5);
+      load_triggers();
+      write_rule(0, 1, 1, 0, 2'd0, 0, 0, 64'h7, 32'h0);
+      write_rule(1, 1, 0, 1, 2'd0, 0, 0, 64'h38, 32'h0);
+      write_rule(2, 1, 1, 0, 2'd0, 0, 0, 64'h00FF_0000_0000_0000, 32'h0);
+      write_rule(3, 1, 0, 1, 2'd0, 0, 0, 64'hFF00_0000_0000_0000, 32'h0);
+      for (int r = 4; r < RULES; r++)
+        write_rule(r, 0, 0, 0, 2'd0, 0, 0, 64'h0, 32'h0);
+      add_commands();
+
+      // Table and trigger patterns at every offset, first and last bytes included
+      for (int which = 0; which < 3; which++) begin
+        span = table_patterns[which].length;
+        for (int offset = 0; offset <= 8; offset++) begin
+          random_payload(span + offset + random_below(3));
+          embed_table(which, offset);
+          frame(offset % 2 ? PCIE : RAW);
+          set_header(1, random32());
+          add_packet();
+        end
+        random_payload(span);
+        embed_table(which, 0);
+        frame(PCIE);
+        set_header(1, random32());
+        add_packet();
+        random_payload(span + 5);
+        embed_table(which, 5);
+        payload[5 + span - 1] ^= 8'hFF;
+        frame(PCIE);
+        set_header(1, random32());
+        add_packet();
+      end
+      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+        for (int offset = 0; offset < 6; offset++) begin
+          length = 12 + offset + random_below(2);
+          random_payload(length);
+          embed_trigger(t, offset);
+          frame(offset % 3 == 0 ? PCIE_DLLP : PCIE);
+          set_header(1, random32());
+          add_packet();
+          random_payload(16);
+          embed_trigger(t, 16 - triggers[t].length + (offset % 2));
+          frame(SATA);
+          set_header(1, random32());
+          add_packet();
+        end
+
+      // Patterns across primitives inside SATA-style and K28.5-led frames
+      for (int i = 0; i < 12; i++) begin
+        random_payload(32);
+        embed_table(i % 3, 2 + i);
+        embed_trigger(0, 18);
+        frame(i % 2 ? SATA : K28_5_FRAMED);
+        insert_word(2 + i % 3, primitive_word(ALIGN));
+        insert_word(6, primitive_word(SATA_HOLD));
+        insert_word(6, primitive_word(SATA_HOLDA));
+        set_header(1, random32());
+        add_packet();
+      end
+
+      // HOLD, HOLD, CONT and scrambled filler inside a frame
+      for (int i = 0; i < 6; i++) begin
+        random_payload(40);
+        embed_table(i % 3, 12 - i);
+        embed_trigger(0, 13 - i);
+        frame(SATA);
+        insert_word(5, primitive_word(SATA_HOLD));
+        insert_word(6, primitive_word(SATA_HOLD));
+        insert_word(7, primitive_word(CONT_WORD));
+        for (int f = 0; f < 20; f++)
+          insert_word(8 + f, make_word(filler_word(f, i)));
+        if (i % 2)
+          insert_word(14, primitive_word(ALIGN));
+        insert_word(28 + i % 2, primitive_word(i % 3 == 0 ? SATA_HOLDA : SATA_R_IP));
+        set_header(1, random32());
+        add_packet();
+      end
+
+      // Configuration packet while the link idles in CONT filler
+      add_word(primitive_word(SATA_SYNC));
+      add_word(primitive_word(SATA_SYNC));
+      add_word(primitive_word(CONT_WORD));
+      repeat (6)
+        add_word(make_word(random32()));
+      write_rule(4, 1, 1, 0, 2'd1, 0, 0, 64'h0, 32'h0000_0200);
+      read_register(ADDR_PACKETS);
+      add_config();
+      repeat (5)
+        add_word(make_word(random32()));
+      add_word(primitive_word(SATA_X_RDY));
+      random_payload(24);
+      embed_trigger(3, 4);
+      frame(SATA);
+      set_header(1, 32'h0000_0200);
+      add_packet();
+
+      // Short and empty packets back to back, each behind a carried last word
+      repeat (3)
+        for (int n = 0; n <= 13; n++) begin
+          random_payload(n);
+          if (n >= 2)
+            embed_trigger(3, n - 2);
+          frame(n % 3 == 0 ? RAW : PCIE);
+          set_header(n != 7, random32());
+          add_packet();
+          random_payload(4);
+          frame(RAW);
+          set_header(1, random32());
+          add_packet();
+          payload.delete();
+          frame(n % 2 ? SATA : RAW);
+          set_header(1, random32());
+          add_packet();
+        end
+    endfunction
+
+    // Filler after CONT: some words carry a whole table pattern, which must not hit.
+    function bit [31:0] filler_word(int f, int i);
+      table_pattern_t p;
+      p = table_patterns[3 + i % 3];
+      if (f >= 4 && f < 8)
+        return p.bytes[32 * (f - 4) +: 32];
+      return random32();
+    endfunction
+
+    // One- and two-word packets with their own header vectors behind a backlog
+    function void backlog();
+      add_power_up_release(1, RECOVERY_EDGES);
+      make_library(6);
+      load_table(5);
+      load_triggers();
+      write_rule(0, 1, 1, 0, 2'd1, 0, 0, 64'h0, 32'h0000_0001);
+      write_rule(1, 1, 0, 1, 2'd1, 0, 1, 64'h0, 32'h0000_0006);
+      write_rule(2, 1, 1, 1, 2'd2, 0, 0, 64'h1 << 52, 32'h8000_0000);
+      for (int r = 3; r < RULES; r++)
+        write_register(rule_address(r), 0);
+      add_commands();
+
+      repeat (6) begin
+        add_simple_packet(RAW, 96, 0);
+        for (int i = 0; i < 24; i++) begin
+          random_payload(i % 2 ? 4 : 7);
+          if (chance(30))
+            embed_trigger(4, 0);
+          frame(i % 2 ? RAW : PCIE_DLLP);
+          set_header(chance(90), random32());
+          add_packet();
+        end
+      end
+    endfunction
+
+    // Overflow with a slow core clock, the truncation mark and lost end words
+    function void overflow();
+      add_power_up_release(1, RECOVERY_EDGES);
+      setup_search(5, 10);
+
+      // Lost end word: a start inside an open packet
+      repeat (3) begin
+        random_payload(20);
+        plant_patterns(2);
+        frame(PCIE);
+        void'(packet.pop_back());
+        add_packet();
+        add_idle(2);
+        add_random_packet(24);
+      end
+
+      // A configuration packet left open after a data word
+      write_register(header_mask_address(3), 32'h0000_0400);
+      add_config();
+      burst[burst.size() - 1].word.eop = 0;
+      add_random_packet(16);
+      read_register(header_mask_address(3));
+      add_config();
+
+      // Full-rate data, no throttle
+      for (int round = 0; round < 30; round++) begin
+        unthrottled = 1;
+        add_random_packet(round % 3 ? 48 : 120);
+        if (chance(30))
+          add_random_gap();
+        unthrottled = 0;
+        if (round % 10 == 9)
+          add_drain();
+      end
+      add_drain();
+      read_register(ADDR_PACKETS);
+      read_register(ADDR_ERRORS);
+      add_config();
+    endfunction
+
+    // Word reset alone, three times, at different buffer states
+    function void word_reset();
+      add_power_up_release(1);
+      setup_search(5, 10);
+      for (int round = 0; round < 3; round++) begin
+        add_reset_in_traffic(round, 0);
+        repeat (6)
+          add_random_packet(40);
+      end
+      read_register(ADDR_PACKETS);
+      read_register(ADDR_ERRORS);
+      add_config();
+    endfunction
+
+    // Core reset alone in mid-traffic, and with table writes in flight
+    function void core_reset();
+      add_power_up_release(1);
+      setup_search(5, 10);
+      for (int round = 0; round < 4; round += round == 1 ? 2 : 1) begin
+        add_reset_in_traffic(round, 1);
+
+        // Only entries written in flight may have changed
+        if (round == 3) begin
+          for (int e = 0; e < (1 << index_bits); e++)
+            for (int s = 0; s < TABLE_SLICES; s++)
+              read_register(table_address(e, s));
+          add_commands(32);
+          load_table(index_bits);
+        end
+
+        // Fields with a reset value read back reset, the others kept
+        read_register(ADDR_CONTROL);
+        read_register(ADDR_PACKETS);
+        read_register(ADDR_ERRORS);
+        read_register(ADDR_HASH_ROW + 16'd5);
+        read_register(trigger_address(2));
+        read_register(pattern_address(2, 1));
+        read_register(rule_address(1));
+        read_register(group_mask_address(1, 0));
+        read_register(table_address(table_patterns[0].index, 4));
+        add_config();
+        repeat (4)
+          add_random_packet(40);
+        write_register(ADDR_CONTROL, 1);
+        add_config();
+        load_triggers();
+        load_rules();
+        repeat (6)
+          add_random_packet(40);
+      end
+    endfunction
+
+    // Power-up values, then both resets together in mid-traffic
+    function void power_up();
+      add_power_up_release(1);
+      read_register(ADDR_CONTROL);
+      for (int c = 0; c < 4; c++)
+        read_register(ADDR_PACKETS + 16'(c));
+      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+        read_register(trigger_address(t));
+      for (int r = 0; r < RULES; r++)
+        read_register(rule_address(r));
+      add_config();
+      setup_search(5, 10);
+
+      for (int round = 0; round < 2; round++) begin
+        add_reset_in_traffic(round, 2);
+        read_register(ADDR_CONTROL);
+        read_register(ADDR_PACKETS);
+        read_register(table_address(table_patterns[1].index, 0));
+        add_config();
+        write_register(ADDR_CONTROL, 1);
+        add_config();
+        load_triggers();
+        load_rules();
+        repeat (5)
+          add_random_packet(32);
+      end
+    endfunction
+
+    // Random traffic and configuration without resets
+    function void random_traffic();
+      add_power_up_release(1);
+      setup_search(6, 16);
+      repeat (220)
+        case (random_below(10))
+          0:       add_random_config();
+          1:       add_random_gap();
+          default: add_random_packet(64, chance(20) ? random_below(3) : 0);
+        endcase
+      for (int c = 0; c < 4; c++)
+        read_register(ADDR_PACKETS + 16'(c));
+      add_config();
+    endfunction
+
+  endclass
+
+endpackage
