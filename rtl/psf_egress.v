@@ -125,9 +125,14 @@ module psf_egress (
         end
     end
 
+    // Entries are written at constant positions: Verilator misreads the
+    // negative part-select offset that Yosys writes out for a variable one.
+    integer entry;
+
     always @(posedge core_clk) begin
-        if (result_push) begin
-            result_queue[3*write_pointer[2:0] +: 3] <= {result_keep, result_trigger, result_error};
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (result_push & (write_pointer[2:0] == entry[2:0]))
+                result_queue[3*entry +: 3] <= {result_keep, result_trigger, result_error};
         end
     end
 

@@ -216,15 +216,22 @@ module psf_merge #(
             reg [63:0] group_mask;
             reg [6:0]  rule;
 
+            // Halves are written at constant positions: Verilator misreads
+            // the negative part-select offset that Yosys writes out for a
+            // variable one.
             always @(posedge rule_clock) begin
-                if (mask_select)
-                    group_mask[32*address[0] +: 32] <= data;
+                if (mask_select & ~address[0])
+                    group_mask[31:0] <= data;
+                if (mask_select & address[0])
+                    group_mask[63:32] <= data;
             end
 
-            always @(posedge rule_clock or negedge core_reset_n) begin
+            // RULE has a reset value, so it stays on the free clock: behind
+            // the gate it would see no edge while the gate is shut.
+            always @(posedge core_clk or negedge core_reset_n) begin
                 if (!core_reset_n)
                     rule <= 7'b0;
-                else if (rule_select)
+                else if (bank_select & write & rule_select)
                     rule <= data[6:0];
             end
 

@@ -141,19 +141,28 @@ module psf_trigger #(
             reg [5:0]  group;
             reg        enable;
 
+            // Words are written at constant positions: Verilator misreads
+            // the negative part-select offset that Yosys writes out for a
+            // variable one.
+            integer w;
+
             always @(posedge bank_clock) begin
-                if (word_pattern)
-                    pattern[32*word[1:0] +: 32] <= command_data_11;
-                if (word_care)
-                    care[32*word[1:0] +: 32] <= command_data_11;
+                for (w = 0; w < 3; w = w + 1) begin
+                    if (word_pattern & (word[1:0] == w[1:0]))
+                        pattern[32*w +: 32] <= command_data_11;
+                    if (word_care & (word[1:0] == w[1:0]))
+                        care[32*w +: 32] <= command_data_11;
+                end
                 if (word_trigger)
                     group <= command_data_11[5:0];
             end
 
-            always @(posedge bank_clock or negedge core_reset_n) begin
+            // The enable has a reset value, so it stays on the free clock:
+            // behind the gate it would see no edge while the gate is shut.
+            always @(posedge core_clk or negedge core_reset_n) begin
                 if (!core_reset_n)
                     enable <= 1'b0;
-                else if (word_trigger)
+                else if (pattern_select[t] & command_write_11 & word_trigger)
                     enable <= command_data_11[8];
             end
 
