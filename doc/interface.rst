@@ -63,8 +63,10 @@ Port                  Dir    Clock       Description
 ====================  =====  ==========  =============================================
 
 The streams are valid-only. There is no back-pressure in either direction.
-``result_keep``, ``result_trigger`` and ``result_error`` are 0 on every cycle
-in which ``egress_valid`` and ``egress_eop`` are not both 1.
+``egress_data``, ``egress_k``, ``egress_sop`` and ``egress_eop`` are 0 on
+every cycle in which ``egress_valid`` is 0. ``result_keep``,
+``result_trigger`` and ``result_error`` are 0 on every cycle in which
+``egress_valid`` and ``egress_eop`` are not both 1.
 
 3. Words, primitives and payload
 --------------------------------
@@ -257,7 +259,8 @@ Data           31:0       Value to write, ignored for a read
 =============  =========  =================================================
 
 A command is executed when its data word passes. A command word with no data
-word after it in the packet is not executed. The answer packet has the same
+word after it in the packet is not executed, and neither is one whose data
+word is replaced by a truncation mark. The answer packet has the same
 length as the request, and its start and end flags, K flags and gaps are those
 of the request.
 
@@ -354,7 +357,7 @@ read side has passed on the start of a packet but not its end, it inserts a
 truncation mark at once, so the packet leaves the egress port with an end word
 and ``result_error`` 1. Packets already read out of the buffer finish normally.
 The write side accepts a start word again no later than 16 ``word_clk`` cycles
-after ``word_rst_n`` rises, with ``core_clk`` running. A packet whose start word
+after ``word_rst_n`` rises, with ``core_clk`` running at 72 MHz or faster. A packet whose start word
 arrives before that is dropped whole, and a packet is never stored in part
 because of a reset.
 
@@ -366,7 +369,8 @@ the core pipeline are lost, and a packet partly sent on the egress port is not
 completed. The write side stops storing, discards the buffer's contents, closes
 an open packet without a mark and drops words until the next start word that
 arrives after the flush handshake has finished. It accepts a start word again
-no later than 16 ``word_clk`` cycles after ``core_rst_n`` rises. The table
+no later than 16 ``word_clk`` cycles after ``core_rst_n`` rises, with
+``core_clk`` running at 72 MHz or faster. The table
 contents and the configuration fields without a reset value are kept.
 
 8.4 Flush handshake
