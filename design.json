@@ -33,7 +33,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=rules", "+test=framing",
                  "+test=backlog", "+test=overflow", "+test=word_reset", "+test=core_reset",
-                 "+test=power_up", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=power_up", "+test=test_mode", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/psf_model.sv",

@@ -50,7 +50,7 @@ Table 1 lists the findings of the first round.
      - high
      - The vector is sampled on ``word_clk`` with the end word and stored
        with it (interface 4.3).
-     - Bench run ``test=header``: back-to-back one- and two-word packets
+     - Bench run ``test=backlog``: back-to-back one- and two-word packets
        with different vectors under a backlog.
    * - R3
      - A core reset alone cleared the read pointer while the write pointer
@@ -77,7 +77,7 @@ Table 1 lists the findings of the first round.
      - high
      - An empty last dense word for every packet, and a bound of stage 8 for
        the last dense word (specification 4.2, 4.3).
-     - Bench run ``test=short``: zero-payload packets between data packets
+     - Bench run ``test=framing``: zero-payload packets between data packets
        and the carried case, with the queue's assertions in the RTL.
    * - R6
      - SATA start-of-frame data characters were searched as payload, and a

@@ -16,6 +16,7 @@ package psf_model_pkg;
   localparam int BUFFER_ENTRIES   = 16;
   localparam int LATENCY          = 12;
   localparam int RECOVERY_EDGES   = 16;
+  localparam int RECOVERY_CORE_PS = 13889;
 
   // A word reset is seen by the read side through a two-stage synchronizer,
   // so loads up to the fourth core edge after it are still allowed.
@@ -432,6 +433,9 @@ package psf_model_pkg;
     int          commands_executed;
     int          partial_answers;
     int          max_occupancy;
+    int          marks_at_command;
+    int          marks_at_data;
+    int          words_cut_by_reset;
 
     function new();
       registers = new();
@@ -482,6 +486,9 @@ package psf_model_pkg;
       commands_executed   = 0;
       partial_answers     = 0;
       max_occupancy       = 0;
+      marks_at_command    = 0;
+      marks_at_data       = 0;
+      words_cut_by_reset  = 0;
       stored.delete();
       expected.delete();
       payload.delete();
@@ -527,6 +534,7 @@ package psf_model_pkg;
       forget_writes_in_flight();
       close_write_side();
       align_pointers();
+      words_cut_by_reset += expected.size();
       expected.delete();
       discard_cycle = -1;
       in_packet     = 0;
@@ -554,7 +562,7 @@ package psf_model_pkg;
         end else begin
           at++;
         end
-        if (in_config && at > 0) begin
+        if (in_config && at > 0 && !w.mark) begin
           if (at % 2 == 1)
             pending = w.data;
           else if (pending[31])
@@ -769,18 +777,25 @@ package psf_model_pkg;
       return out;
     endfunction
 
+    // A truncation mark leaves as it is, and a command whose data word it
+    // replaces is not executed.
     function void answer(link_word_t w, inout egress_t out);
       bit [15:0] address;
       if (position == 0)
         return;
+      if (w.mark) begin
+        if (position % 2 == 1)
+          marks_at_command++;
+        else
+          marks_at_data++;
+        return;
+      end
       if (position % 2 == 1) begin
         command  = w.data;
         address  = command[15:0];
         out.data = {command[31], 1'b0, !registers.mapped(address), 13'd0, address};
         return;
       end
-      if (w.mark)
-        fault("truncation mark in place of a configuration data word");
       address = command[15:0];
       if (command[31])
         registers.write(address, w.data);

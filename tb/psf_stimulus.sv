@@ -16,7 +16,7 @@ package psf_stimulus_pkg;
   // DISARM ends it, DRAIN waits for the buffer and pipeline to empty.
   typedef enum bit [3:0] {
     SLOT_WORD, SLOT_IDLE, ASSERT_WORD, ASSERT_CORE, ASSERT_BOTH,
-    RELEASE_WORD, RELEASE_CORE, RELEASE_BOTH, ARM, DISARM, DRAIN
+    RELEASE_WORD, RELEASE_CORE, RELEASE_BOTH, ARM, DISARM, DRAIN, SLOW_CORE_CLOCK
   } slot_kind_t;
 
   typedef struct packed {
@@ -633,27 +633,25 @@ package psf_stimulus_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
-    // The recovery bound holds for the specified clocks, so a run on a
-    // slower core clock waits 'settle' more word cycles before its packet.
-    function void add_power_up_release(bit with_access, int settle = 0);
+    function void add_power_up_release(bit with_access);
       add_idle(5);
       add_slot(RELEASE_WORD);
       add_idle(3);
       add_slot(RELEASE_CORE);
-      add_recovery_traffic(with_access, settle);
+      add_recovery_traffic(with_access);
     endfunction
 
     // A short packet in the first word cycle after a reset ends, and a packet
     // whose start word is sampled at the last edge of the recovery bound.
-    function void add_recovery_traffic(bit with_access, int settle = 0);
+    function void add_recovery_traffic(bit with_access);
       if (with_access) begin
         random_payload(8);
         frame(RAW);
         set_header(1, random32());
         add_packet(0, 1);
-        add_idle(RECOVERY_EDGES - 3 + settle);
+        add_idle(RECOVERY_EDGES - 3);
       end else begin
-        add_idle(RECOVERY_EDGES - 2 + settle);
+        add_idle(RECOVERY_EDGES - 2);
       end
       random_payload(12 + random_below(20));
       plant_patterns(2);
@@ -723,6 +721,7 @@ package psf_stimulus_pkg;
         "core_reset": core_reset();
         "power_up":   power_up();
         "random":     random_traffic();
+        "test_mode":  test_mode_resets();
         default:      faults.push_back({"unknown test ", test_name});
       endcase
       add_drain();
@@ -820,6 +819,31 @@ package psf_stimulus_pkg;
         add_random_packet(40);
       end
 
+      // Every request length and spacing, each between a data packet whose
+      // last word is part full and a short data packet at once behind it,
+      // with RULE 3's header mask changed between the two
+      for (int length = 1; length <= 12; length++)
+        for (int spacing = 0; spacing < 4; spacing++) begin
+          random_payload((5 * length + spacing) % 17);
+          plant_patterns(1);
+          frame(spacing % 2 ? PCIE : RAW);
+          set_header(1, random32());
+          add_packet();
+          for (int c = 0; c < (length - 1) / 2; c++)
+            case (c % 3)
+              0:       write_register(header_mask_address(3), chance(50) ? 32'h8000_0000 : 32'h0000_0001);
+              1:       read_register(ADDR_PACKETS);
+              default: read_register(ADDR_KEPT);
+            endcase
+          add_config(spacing, spacing == 3 ? length / 2 : -1, (length - 1) % 2);
+          random_payload(random_below(8));
+          if (payload.size() >= 2)
+            embed_trigger(3, 0);
+          frame(length % 2 ? RAW : PCIE);
+          set_header(1, chance(50) ? 32'h8000_0000 : 32'h0000_0001);
+          add_packet();
+        end
+
       // Counters: exact count, write, wrap
       repeat (5)
         add_random_packet(24);
@@ -889,56 +913,19 @@ package psf_stimulus_pkg;
       add_commands(30);
     endfunction
 
-    // Every COMBINE, GROUP_ALL and HEADER_ALL mode on every rule slot
+    // Every rule mode on every rule slot, every trigger group, then all
+    // rules at once
     function void rules();
-      bit [5:0]  group_a;
-      bit [5:0]  group_b;
-      bit [31:0] header_a;
-      bit [31:0] header_b;
-      bit [31:0] header;
-      int        r;
-
       add_power_up_release(1);
       make_library(0);
-      group_a     = 6'd3;
-      group_b     = 6'd44;
-      header_a    = 32'h0000_0020;
-      header_b    = 32'h4000_0000;
-      triggers[0] = make_trigger(96'h0000_B2A1, byte_care(0, 2), group_a);
-      triggers[1] = make_trigger(96'h0000_D4C3, byte_care(0, 2), group_b);
-      for (int t = 2; t < TRIGGER_PATTERNS; t++)
-        triggers[t].enable = 0;
-      load_triggers();
-
-      for (int mode = 0; mode < 16; mode++) begin
-        r = (mode * 3) % RULES;
-        for (int other = 0; other < RULES; other++)
-          if (other != r)
-            write_register(rule_address(other), 0);
-        write_rule(r, 1, mode % 3 != 2, mode % 3 != 0, 2'(mode), mode[2], mode[3],
-                   (64'h1 << group_a) | (64'h1 << group_b), header_a | header_b);
-        add_config();
-        for (int g = 0; g < 4; g++)
-          for (int h = 0; h < 4; h++) begin
-            random_payload(10 + random_below(10));
-            if (g == 1 || g == 3)
-              embed_trigger(0, random_below(6));
-            if (g == 2 || g == 3)
-              embed_trigger(1, 8);
-            header = random32() & ~(header_a | header_b);
-            header |= (h == 1 || h == 3) ? header_a : 32'h0;
-            header |= (h == 2 || h == 3) ? header_b : 32'h0;
-            frame(chance(50) ? RAW : PCIE);
-            set_header(!(g == 3 && h == 3 && mode % 4 == 1), header);
-            add_packet();
-          end
-      end
+      rule_modes();
+      trigger_groups();
 
       // All rules at once
       for (int i = 0; i < RULES; i++)
         write_rule(i, 1, chance(50), chance(50), 2'(random32()), random32() & 1, random32() & 1,
-                   (64'h1 << group_a) | (chance(50) ? 64'h1 << group_b : 64'h0),
-                   chance(50) ? header_a : header_b);
+                   (64'h1 << triggers[0].group) | (chance(50) ? 64'h1 << triggers[1].group : 64'h0),
+                   chance(50) ? 32'h0000_0020 : 32'h4000_0000);
       add_config();
       repeat (40) begin
         random_payload(random_below(24));
@@ -947,12 +934,120 @@ package psf_stimulus_pkg;
         if (chance(50))
           embed_trigger(1, random_below(4));
         frame(PCIE);
-        set_header(chance(85), random32());
+        set_header(chance(85), random32() | (chance(50) ? 32'h0000_0020 : 32'h0));
         add_packet();
       end
       for (int c = 0; c < 4; c++)
         read_register(ADDR_PACKETS + 16'(c));
       add_config();
+    endfunction
+
+    // Each rule slot in all 16 modes, with a mask of two groups (one in each
+    // GROUP_MASK word) and two header bits, hit by none, either or both.
+    function void rule_modes();
+      bit [5:0]  group_a;
+      bit [5:0]  group_b;
+      bit [31:0] header_a;
+      bit [31:0] header_b;
+      bit [31:0] header;
+      int        length;
+
+      triggers[0] = make_trigger(96'h0000_B2A1, byte_care(0, 2), 6'd0);
+      triggers[1] = make_trigger(96'h0000_D4C3, byte_care(0, 2), 6'd0);
+      for (int t = 2; t < TRIGGER_PATTERNS; t++)
+        triggers[t].enable = 0;
+      load_triggers();
+
+      for (int r = 0; r < RULES; r++) begin
+        group_a  = 6'((7 * r + 3) % 32);
+        group_b  = 6'(32 + (11 * r + 5) % 32);
+        header_a = 32'h1 << ((3 * r + 5) % 16);
+        header_b = 32'h1 << (16 + (5 * r + 2) % 16);
+        triggers[0].group = group_a;
+        triggers[1].group = group_b;
+        write_trigger(0);
+        write_trigger(1);
+        if (r > 0)
+          write_register(rule_address(r - 1), 0);
+
+        for (int mode = 0; mode < 16; mode++) begin
+          write_rule(r, 1, mode % 3 != 2, mode % 3 != 0, 2'(mode), mode[2], mode[3],
+                     (64'h1 << group_a) | (64'h1 << group_b), header_a | header_b);
+          add_config();
+          for (int g = 0; g < 4; g++)
+            for (int h = 0; h < 4; h++) begin
+              length = 5 + random_below(8);
+              random_payload(length);
+              if (g == 1 || g == 3)
+                embed_trigger(0, random_below(2));
+              if (g == 2 || g == 3)
+                embed_trigger(1, 3 + random_below(length - 4));
+              header = random32() & ~(header_a | header_b);
+              header |= (h == 1 || h == 3) ? header_a : 32'h0;
+              header |= (h == 2 || h == 3) ? header_b : 32'h0;
+              frame(chance(50) ? RAW : PCIE);
+              set_header(!(g == 3 && h == 3 && mode % 4 == 1), header);
+              add_packet();
+            end
+        end
+      end
+      write_register(rule_address(RULES - 1), 0);
+      add_commands();
+    endfunction
+
+    // Every trigger pattern takes every group number over 64 rounds. A
+    // GROUP_ALL rule over the round's eight groups keeps a packet, and a rule
+    // over every other group triggers, so a hit that sets no bit or a wrong
+    // bit changes the result. The groups of a round share one parity, so a
+    // group number with one bit wrong always falls outside the round's set.
+    function void trigger_groups();
+      bit [5:0]  parity_groups [2][$];
+      bit [63:0] groups;
+      bit [7:0]  present;
+      int        all_rule;
+      int        other_rule;
+      int        parity;
+
+      for (int g = 0; g < 64; g++)
+        parity_groups[^6'(g)].push_back(6'(g));
+      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+        triggers[t] = make_trigger(random_bits96(), byte_care(0, 3), 6'(t));
+      load_triggers();
+
+      for (int round = 0; round < 64; round++) begin
+        parity = round / 32;
+        groups = 0;
+        for (int t = 0; t < TRIGGER_PATTERNS; t++) begin
+          triggers[t].group = parity_groups[parity][(round + 4 * t) % 32];
+          groups[triggers[t].group] = 1;
+          write_register(trigger_address(t), {23'(random32()), 1'b1, 2'(random32()), triggers[t].group});
+        end
+        if (round > 0) begin
+          write_register(rule_address(all_rule), 0);
+          write_register(rule_address(other_rule), 0);
+        end
+        all_rule   = round % RULES;
+        other_rule = (round + 3) % RULES;
+        write_rule(all_rule, 1, 1, 0, 2'd0, 1, random32() & 1, groups, random32());
+        write_rule(other_rule, 1, 0, 1, 2'd0, 0, random32() & 1, ~groups, random32());
+        add_config();
+
+        // All eight patterns, then some of them
+        present = 8'hFF;
+        repeat (2) begin
+          random_payload(3 * TRIGGER_PATTERNS + random_below(6));
+          for (int t = 0; t < TRIGGER_PATTERNS; t++)
+            if (present[t])
+              embed_trigger(t, 3 * t);
+          frame(chance(50) ? RAW : PCIE);
+          set_header(1, random32());
+          add_packet();
+          present = 8'(random32()) & ~(8'h1 << random_below(8));
+        end
+      end
+      write_register(rule_address(all_rule), 0);
+      write_register(rule_address(other_rule), 0);
+      add_commands();
     endfunction
 
     // Framing, pattern positions, fill inside frames
@@ -1089,7 +1184,8 @@ package psf_stimulus_pkg;
 
     // One- and two-word packets with their own header vectors behind a backlog
     function void backlog();
-      add_power_up_release(1, RECOVERY_EDGES);
+      add_power_up_release(1);
+      add_slot(SLOW_CORE_CLOCK);
       make_library(6);
       load_table(5);
       load_triggers();
@@ -1115,7 +1211,8 @@ package psf_stimulus_pkg;
 
     // Overflow with a slow core clock, the truncation mark and lost end words
     function void overflow();
-      add_power_up_release(1, RECOVERY_EDGES);
+      add_power_up_release(1);
+      add_slot(SLOW_CORE_CLOCK);
       setup_search(5, 10);
 
       // Lost end word: a start inside an open packet
@@ -1136,6 +1233,43 @@ package psf_stimulus_pkg;
       add_random_packet(16);
       read_register(header_mask_address(3));
       add_config();
+
+      // One left open after a command word: the mark takes the place of the
+      // data word, so the write to CONTROL is not executed
+      write_register(header_mask_address(3), 32'h0000_0800);
+      add_config(0, -1, 1);
+      burst[burst.size() - 1].word.eop = 0;
+      add_random_packet(16);
+      read_register(ADDR_CONTROL);
+      read_register(header_mask_address(3));
+      add_config();
+
+      // Long requests at full rate, cut by the overflow mark
+      for (int round = 0; round < 8; round++) begin
+        unthrottled = 1;
+        random_payload(4 * round + 1);
+        frame(RAW);
+        set_header(1, random32());
+        add_packet();
+        for (int c = 0; c < 40; c++)
+          write_register(header_mask_address(7), random32());
+        add_config();
+        unthrottled = 0;
+        add_drain();
+        read_register(header_mask_address(7));
+        add_config();
+      end
+
+      // Short packets at full rate behind a full buffer, so that end words
+      // take the last entry and start words find no room
+      repeat (3) begin
+        unthrottled = 1;
+        add_simple_packet(RAW, 96, 2);
+        repeat (40)
+          add_simple_packet(RAW, 1 + random_below(10), 1);
+        unthrottled = 0;
+        add_drain();
+      end
 
       // Full-rate data, no throttle
       for (int round = 0; round < 30; round++) begin
@@ -1230,6 +1364,31 @@ package psf_stimulus_pkg;
         load_rules();
         repeat (5)
           add_random_packet(32);
+      end
+    endfunction
+
+    // Test mode with scan off, where the reset pins act directly: power-up,
+    // then a core reset alone, a word reset alone with a packet half read
+    // out, and both together, each in mid-traffic
+    function void test_mode_resets();
+      int kinds [3]  = '{1, 0, 2};
+      int rounds [3] = '{0, 2, 1};
+      add_power_up_release(1);
+      setup_search(5, 10);
+      foreach (kinds[i]) begin
+        add_reset_in_traffic(rounds[i], kinds[i]);
+        read_register(ADDR_CONTROL);
+        read_register(ADDR_PACKETS);
+        read_register(rule_address(1));
+        add_config();
+        repeat (3)
+          add_random_packet(40);
+        write_register(ADDR_CONTROL, 1);
+        add_config();
+        load_triggers();
+        load_rules();
+        repeat (6)
+          add_random_packet(40);
       end
     endfunction
 

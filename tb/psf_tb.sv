@@ -26,6 +26,7 @@ module psf_tb;
   real   slowdown;
   int    core_period_ps;
   int    core_high_ps;
+  int    slow_period_ps;
   int    word_high_ps;
   real   watchdog_us;
 
@@ -37,6 +38,7 @@ module psf_tb;
   bit        word_clk;
   bit        core_rst_n;
   bit        word_rst_n;
+  bit        test_mode;
 
   bit        in_valid;
   bit [31:0] in_data;
@@ -77,7 +79,7 @@ module psf_tb;
     .result_trigger (result_trigger),
     .result_error   (result_error),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -138,7 +140,6 @@ module psf_tb;
   // Egress checker
   // ==========================================================================
 
-  bit quiet_outputs;
   bit mark_pending;
   int mark_deadline;
   bit optional_started;
@@ -161,6 +162,14 @@ module psf_tb;
   always @(negedge core_clk)
     if (model != null && !finished)
       check_egress();
+
+  // Asynchronous clear
+  always @(negedge core_rst_n)
+    if (model != null && !finished && core_cycle > 0) begin
+      #0.1;
+      if (!outputs_zero())
+        error("egress or result output not cleared at once by core_rst_n");
+    end
 
   function automatic egress_t egress_sample();
     egress_t e;
@@ -209,10 +218,9 @@ module psf_tb;
       return;
     end
     valid = egress_valid === 1'b1;
-    if (quiet_outputs && !valid && !outputs_zero())
-      error("egress or result output not 0 after reset");
-    if (valid)
-      quiet_outputs = 0;
+    if (!valid && !outputs_zero())
+      error($sformatf("egress fields not 0 while egress_valid is not 1 (valid %b sop %b eop %b k %b data %08h)",
+                      egress_valid, egress_sop, egress_eop, egress_k, egress_data));
     if (!(valid && egress_eop === 1'b1) && (result_keep !== 1'b0 || result_trigger !== 1'b0
                                             || result_error !== 1'b0))
       error($sformatf("result not 0 off a valid end word (valid %b eop %b keep %b trigger %b error %b)",
@@ -482,6 +490,10 @@ module psf_tb;
           word_rst_n = 0;
           model.word_reset_assert(core_cycle);
         end
+        SLOW_CORE_CLOCK: begin
+          core_period_ps = slow_period_ps;
+          core_high_ps   = 2 * (core_period_ps / 4);
+        end
         ASSERT_CORE, ASSERT_BOTH: begin
           core_rst_n = 0;
           model.core_reset_assert();
@@ -493,6 +505,8 @@ module psf_tb;
           end
         end
         default: begin
+          if (core_period_ps > RECOVERY_CORE_PS)
+            error("reset released with core_clk below 72 MHz, where no recovery bound holds");
           if (slot.kind != RELEASE_WORD) begin
             core_rst_n = 1;
             model.core_reset_release();
@@ -602,8 +616,14 @@ module psf_tb;
         require_case("marks for a start in a packet", model.marks_for_start);
         require_case("starts dropped for room", model.starts_dropped);
         require_case("ends stored in the last entry", model.ends_at_last_entry);
+        require_case("marks at a command word", model.marks_at_command);
+        require_case("marks at a data word", model.marks_at_data);
       end
-      "word_reset", "core_reset", "power_up":
+      "core_reset", "test_mode": begin
+        require_case("table hits", model.registers.table_hits);
+        require_case("egress words cut by a core reset", model.words_cut_by_reset);
+      end
+      "word_reset", "power_up":
         require_case("table hits", model.registers.table_hits);
       default: ;
     endcase
@@ -648,17 +668,19 @@ module psf_tb;
 
     // Clock periods are even in picoseconds and the core edges sit on odd
     // picoseconds, so no core edge ever coincides with a word edge. The
-    // backlog and overflow runs slow the core clock to build a backlog.
+    // backlog and overflow runs slow the core clock to build a backlog, but
+    // only once the resets have settled at the given period.
     slowdown       = test_name == "overflow" ? 1.5 : test_name == "backlog" ? 1.25 : 1.0;
-    core_period_ps = even_ps(period_ns * 1000.0 * slowdown);
+    core_period_ps = even_ps(period_ns * 1000.0);
     core_high_ps   = 2 * (core_period_ps / 4);
+    slow_period_ps = even_ps(period_ns * 1000.0 * slowdown);
     word_high_ps   = 2 * (WORD_PERIOD_PS / 4);
     watchdog_us    = test_name == "workload" ? 600.0 : 300.0;
+    test_mode      = test_name == "test_mode";
 
     core_cycle        = 0;
     errors            = 0;
     finished          = 0;
-    quiet_outputs     = 1;
     mark_pending      = 0;
     optional_started  = 0;
     words_checked     = 0;
@@ -689,8 +711,8 @@ module psf_tb;
     apply('0, 0);
     stim.build(test_name);
 
-    $display("NOTE test %s seed %0d core period %0d ps word period %0d ps, %0d slots",
-             test_name, seed, core_period_ps, WORD_PERIOD_PS, stim.burst.size());
+    $display("NOTE test %s seed %0d core period %0d ps (%0d ps after the resets) word period %0d ps, test_mode %0d, %0d slots",
+             test_name, seed, core_period_ps, slow_period_ps, WORD_PERIOD_PS, test_mode, stim.burst.size());
 
     // Both resets fall before the first clock edge, whatever the flops hold.
     #0.5;
