@@ -107,7 +107,8 @@ during cycle 1 and on the egress ports during cycle 13.
 =====  ======================  =============================================================
 Stage  Unit                    Work
 =====  ======================  =============================================================
-1      ``psf_ebuf``            Read register
+1      ``psf_ebuf``,           Read register, header terms, command decode and the
+       ``psf_header``          ``HEADER_MASK`` write
 2      ``psf_repack``          Dense word register, configuration flag, header terms
 3-8    ``psf_evq``             Evaluation queue; the window register is loaded at the end of
                                stage 8 at the latest for a packet's last dense word, and
@@ -157,9 +158,9 @@ follows the last dense word of the packet ahead of it, so its fixed slot is
 never taken.
 
 The queue's contents are copied to each table column by a registered bus (push
-valid, dense word, byte count, last flag, configuration flag, and the
+valid, dense word, byte count, last flag, the word type of two bits, and the
 evaluate strobe). ``psf_window`` keeps the copy beside the column and gives the
-column's window bytes at stage 11. Only 39 signals cross the die for this.
+column's window bytes at stage 11. Only 40 signals cross the die for this.
 
 4.4 Configuration command path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,21 +169,21 @@ Configuration words pass through the queue like data words. ``psf_evq`` keeps
 the last command word, and a data word in the window register forms the
 command: valid, write, address (16 bits) and data (32 bits). The command is
 passed down the stages with the evaluation. ``psf_header`` forms the same
-command at stage 2 from the words in the dense word register. Each register is
+command at stage 1 from the words in the read register. Each register is
 written at the stage where it is used.
 
-=========  ==================================  =====================================
-Stage      Registers                           Answer written into the delay line
-=========  ==================================  =====================================
-2          HEADER_MASK                         Stage 2, zero for every other address
-9          HASH_ROW                            Stage 9
-9, 10      TABLE (port 0 access at stage 9)    Stage 11
-11         PATTERN, CARE, TRIGGER              Stage 11
-12         CONTROL, counters, GROUP_MASK, RULE Stage 12
-=========  ==================================  =====================================
+=========  ====================================  =====================================
+Stage      Registers                             Answer written into the delay line
+=========  ====================================  =====================================
+1          HEADER_MASK                           Stage 1, zero for every other address
+9          HASH_ROW                              Stage 9
+9, 10      TABLE (port 0 access at stage 9)      Stage 11
+11         PATTERN, CARE, TRIGGER                Stage 11
+12         CONTROL, counters, GROUP_MASK, RULE   Stage 12
+=========  ====================================  =====================================
 
 The command word's answer (address echo and the unmapped flag) is written at
-stage 2.
+stage 1.
 
 4.5 Table
 ~~~~~~~~~
@@ -206,8 +207,505 @@ of every hit, ORs them into the packet's group vector, and on the last dense
 word evaluates the rules' group terms with the header terms that came through
 the queue, pushes the result and clears the vector.
 
-5. Floorplan, power and clock tree
-----------------------------------
+5. Floorplan
+------------
 
-The floorplan, power grid, clock tree and scan sections follow the
-implementation.
+5.1 Outline
+~~~~~~~~~~~
+
+The ten macros fill 72% of the core, so the outline is set by their two rows
+and by the free area that the standard cells need at 45% utilization.
+Utilization is the standard-cell area, taps included, over the core area less
+the macro area. The floorplan stage derives the outline from the cell area of
+the synthesized netlist as the table below shows. The figures are those of its
+report for the present netlist.
+
+=====================  =====================================================  ===================
+Quantity               Rule                                                   Value
+=====================  =====================================================  ===================
+Synthesized cells      Synthesis area, macros excluded                        343,157 um²
+Scan twins             Every flop replaced by its scan twin                   +48,762 um²
+Growth allowance       23% for repair buffers and resizing                    482,060 um² placed
+Tap share              One 0.46 um site in every 28 um of row                 1.64% of free area
+Free area              482,060 / (0.45 − 0.0164)                              1,111,834 um²
+Core height            2 × 20 + 2 × 683.10 + 90 = 1,496.20, 551 rows of 2.72  1,498.72 um
+Core width             (1,111,834 + 2,845,385) / 1,498.72 = 2,640.40          2,640.86 um
+End width              (2,640.40 − 5 × 416.54 − 4 × 50) / 2 = 178.85          178.94 um (west)
+Aspect ratio           2,640.86 / 1,498.72                                    1.76
+Macro area             10 × 683.10 × 416.54                                   2,845,385 um²
+Planned utilization    (482,060 + 17,295 of taps) / 1,112,525                 0.449
+=====================  =====================================================  ===================
+
+The end width is rounded up to the 0.46 um site, and the core width again to a
+whole number of sites, so the east end is 179.22 um wide. The die is the core,
+with no margin. The height is fixed by the two macro rows, the center channel
+and the edge gaps, so the cell area sets only the width, and the aspect ratio
+follows from it. The growth allowance is the growth that an earlier global
+placement of this design showed. Global placement of the present netlist grew
+the cells by 27% instead, to 516,330 um² with taps and a utilization of 0.464
+(global placement report).
+
+5.2 Macro rows and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows of five, each turned a quarter turn so that it is
+416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
+south row, and column *k* from the west holds slice *k*. Column *k* starts at
+178.94 + 466.54 *k* um. The rows are moved from 20 um off the die edges onto the
+met3 track grid (0.68 um pitch, offset 0.15 um), so that the macros' met4 data
+pins lie on tracks. This leaves gaps of 20.55 um at the north and south edges
+and a center channel of 91.42 um. The four channels between the columns are
+numbered 1 to 4 from the west. The orientation of each row is given below.
+
+=====  ======  ===========  ==========================  ============  ============
+Row    Copy    Orientation  Port 0 address and control  Port 0 data   Port 1 data
+=====  ======  ===========  ==========================  ============  ============
+North  A       R90          Center channel              East          West
+South  B       MYR90        Center channel              East          West
+=====  ======  ===========  ==========================  ============  ============
+
+Port 1's control pins face the die edge, so the north and south gaps carry its
+routing. No region is fenced, and the timing-driven placer sets where each
+unit's cells go. The free area divides into the regions below.
+
+=================  =======================  =============  ===================================================
+Region             Size (um)                Free area      Use
+=================  =======================  =============  ===================================================
+West end           178.94 × 1,498.72        268,181 um²    Ingress registers, elastic buffer, header terms,
+                                                           repack, evaluation queue, hash
+Four channels      50 × 1,498.72 each       299,744 um²    Read capture flops, window copy and slice compares
+                                                           of each column
+Center channel     2,082.70 × 91.42         190,400 um²    West-to-east buses with their pipeline registers
+North, south gaps  2,082.70 × 20.55 each    85,599 um²     Port 1 control routing, south pins
+East end           179.22 × 1,498.72        268,601 um²    Merge, rules, result queue, egress registers
+=================  =======================  =============  ===================================================
+
+Signals use met1 to met4 and never cross a macro, so every west-to-east signal
+passes through the center channel or an edge gap. The column bus (section 4.3),
+the egress delay line, the table addresses and the rules' header terms are the
+long signals there.
+
+5.3 Keep-outs
+~~~~~~~~~~~~~
+
+Each macro carries the keep-outs below.
+
+===========================  ==================================  ===============================================
+Keep-out                     Extent                              Purpose
+===========================  ==================================  ===============================================
+Placement halo               2 um round the macro                Rows are cut and taps kept out
+Routing obstruction          met1 to met4, macro less 2 um       No signal crosses a macro, and the pins at its
+                             at each edge                        edges stay reachable
+===========================  ==================================  ===============================================
+
+Tie cells also get one site of padding on each side at every legalization,
+because a tie cell beside some cells breaks the kit's npc.2 rule.
+
+5.4 Pins
+~~~~~~~~
+
+Pins follow the data flow. Streams enter on the west and leave on the east,
+each interface as one group in bit order within 240 um of the middle of the
+edge (749.36 um). Clocks, resets and scan pins are on the south edge, in six
+regions from west to east. Each scan chain has its pins in the region of the
+flops it holds (section 8). Spans are measured from the south-west corner.
+
+========================================================================  =====  =====  =====================
+Pins                                                                      Side   Layer  Span (um)
+========================================================================  =====  =====  =====================
+``ingress_*``                                                             West   met3   509.36 to 749.36
+``hdr_*``                                                                 West   met3   749.36 to 989.36
+``egress_*``                                                              East   met3   509.36 to 749.36
+``result_*``                                                              East   met3   749.36 to 989.36
+``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   0 to 176.94
+Scan chain 2                                                              South  met2   597.48 to 643.48
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,064.02 to 1,110.02
+Scan chain 4                                                              South  met2   1,530.56 to 1,576.56
+Scan chain 5                                                              South  met2   1,997.10 to 2,043.10
+Scan chains 6 and 7                                                       South  met2   2,463.64 to 2,640.86
+``VPWR``, ``VGND``                                                        West,  met5   Every met5 strap end
+                                                                          east
+========================================================================  =====  =====  =====================
+
+Signal pins are at least four tracks apart. The middle of the south edge lies
+under the macros of column 2, so ``core_clk`` is placed in the channel just
+west of them, 233 um (0.09 of the width) from the middle.
+
+5.5 Floorplan rules
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan check (``make check-floorplan``) holds the placed block to the
+rules below, and fails on any miss.
+
+==========================  ===============================================================
+Item                        Rule
+==========================  ===============================================================
+Utilization                 0.45 ± 0.03, cells and taps over core less macros
+Aspect ratio                1.7 ± 0.1
+Macros                      Ten, copy A north in R90, copy B south in MYR90, columns in
+                            slice order from the west
+Spacing                     At least 20 um from a row to its die edge, 49.5 um between
+                            columns, 50 um at each end
+Keep-outs                   A met1 to met4 obstruction on every macro, no row inside a halo,
+                            no cell centred on a macro
+Pins                        Every signal pin on its side (section 5.4) on met1 to met4,
+                            ``core_clk`` within the middle fifth of the south edge, supply
+                            pins only on met5 at the west and east edges
+Layers                      Signal and clock routing end at met4, no signal wire above met4
+Scan                        The rules of section 8
+==========================  ===============================================================
+
+6. Power grid
+-------------
+
+6.1 Structure
+~~~~~~~~~~~~~
+
+The block has one supply pair. ``VPWR`` joins the cells' ``VPWR`` and ``VPB``
+pins and the macros' ``vccd1``, and ``VGND`` joins ``VGND``, ``VNB`` and
+``vssd1``. The layers of the grid are listed below.
+
+=====  ===========  ==========  ============================  =====================================================
+Layer  Direction    Width (um)  Pitch (um)                    Extent
+=====  ===========  ==========  ============================  =====================================================
+met1   East-west    0.48        2.72, every row               Cell rails
+met4   North-south  1.6         27.445 for each pair          Three straps in each channel, the same in every
+                                                              channel, and across both ends
+met5   East-west    1.6         One on each line of ring      Eight straps across the die, on the macros' own
+                                bars                          supply bars
+met5   East-west    1.6         27.2 for each pair            Bands between the ring straps, 6.4 um clear of them
+=====  ===========  ==========  ============================  =====================================================
+
+The two nets alternate at half the pitch of a pair. The met4 pitch is the
+column pitch of 466.54 um divided by 17, so that each channel holds the same
+three straps, centred and clear of the macro pins on both sides. Turned a quarter turn, each macro has two met4 bars of each supply
+running east to west near its north and south edges. Both orientations put
+these bars at the same heights, so the five macros of a row share four lines
+of bars. A met5 strap is laid along each line and joins the macros of the row
+to the channel straps. Regular straps keep four strap widths from the ring
+straps, because pdngen silently drops a strap that stands closer. The met4
+straps connect down to the rails and up to met5, and the macros' bars connect
+to met5.
+
+6.2 Supply pins
+~~~~~~~~~~~~~~~
+
+The chip's grid meets the block on met5 at its west and east edges. Every met5
+strap therefore ends in a pin 5 um long at both edges. The power grid stage
+made 114 such pins for each net and removed the met1 rail pins that pdngen
+makes at the die edge. Its grid check found every shape of both nets connected
+(power grid stage log).
+
+6.3 IR budget
+~~~~~~~~~~~~~
+
+The static drop on each rail is at most 3% of the supply, counting 5 mW for
+each SRAM macro. The drop is analysed at the typical corner and fed only at the
+block's own supply pins. The figures of the budget are listed below.
+
+=======================  ====================================================
+Item                     Value
+=======================  ====================================================
+Limit                    3% per rail, 54 mV at 1.80 V
+Macro power              10 × 5 mW = 50 mW, about 28 mA on each rail
+Cell power               From the sustained workload on the final netlist
+Feed points              The met5 pins at the west and east edges
+=======================  ====================================================
+
+The block's 3% counts from its own pins. The chip's grid drops further on the
+way to those pins, and the two drops add, so the chip level must hold its own
+drop at the block's pins to its total budget less the block's 3%. The
+integration notes give the chip's side. The IR analysis needs a routed block
+and has not run yet.
+
+7. Clock trees
+--------------
+
+7.1 Core clock
+~~~~~~~~~~~~~~
+
+The core tree is rooted at the ``core_clk`` pin on the south edge (section
+5.4). It serves 6,540 flops, 18 clock gates and the 20 clock pins of the
+macros, as counted in the synthesized netlist. The clock tree stage builds it
+after the scan chains are stitched, with sink clustering and clock nets on met3
+and met4, and with the slow and fast corners loaded.
+
+The tree builder would put the macro clock pins on a tree of their own, clocked
+later than the flops that capture their read data. The
+macro clock pins are therefore taken off the clock before the tree is built.
+Afterwards each is joined to the leaf net that drives most of its own capture
+flops, so that the macro and the flops that capture its read data share one
+leaf.
+
+Each port's read data is captured in the column's capture register, up to 32
+flops per port next to the macro. The data come after the falling edge and are
+captured at the next rising edge, so these paths have half a cycle (section
+10). For that reason each macro is balanced against its own capture flops
+rather than against the tree as a whole.
+
+Once the tree is built, the constraints are read again, so that the port
+budgets count from the tree's mean arrival (section 9.2). Setup is then
+repaired with a margin of 0.55 ns and hold with a margin of 0.1 ns. The setup
+margin is chosen against the 0.538 ns that the step to 75 MHz takes from every
+full-cycle path.
+
+7.2 Word clock
+~~~~~~~~~~~~~~
+
+The word tree is rooted at the ``word_clk`` pin in the west end of the south
+edge. It serves only the write side of the elastic buffer, which lies in the
+west end: the ingress port registers, the 16 entries, the write pointer and
+the word domain's synchronizers. This is 1,254 flops and 16 clock gates in the
+synthesized netlist.
+
+7.3 Clock gates
+~~~~~~~~~~~~~~~
+
+Every clock gate is an instance of ``psf_clock_gate``, which wraps
+``sky130_fd_sc_hd__sdlclkp_1``. Its enable is on ``GATE`` and ``scan_en`` on
+``SCE``, so every gate is open during shift. Each gate serves one register bank
+with a common write enable, as listed below.
+
+===============  =====  ==========  ==========================================================
+Unit             Gates  Clock       Bank
+===============  =====  ==========  ==========================================================
+``psf_ebuf``     16     word_clk    One buffer entry of 72 bits
+``psf_header``   1      core_clk    The eight header masks
+``psf_hash``     1      core_clk    The 24 hash rows
+``psf_merge``    8      core_clk    One rule's group mask and rule fields
+``psf_trigger``  8      core_clk    One trigger pattern with its care mask, group and enable
+===============  =====  ==========  ==========================================================
+
+7.4 Uncertainty and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps, in every
+mode. Timing is checked at ss_100C_1v60 for setup and hold and at ff_n40C_1v95
+for hold. The values are listed below.
+
+=================================  ============================================
+Item                               Value
+=================================  ============================================
+Setup uncertainty, func            0.417 ns on core_clk, 0.400 ns on word_clk
+Setup uncertainty, shift, capture  1.200 ns on both clocks
+Hold uncertainty                   0.050 ns
+Derate, cells and nets             0.95 early, 1.05 late
+Derate, SRAM macro                 0.90 early, 1.10 late
+=================================  ============================================
+
+The SRAM has a typical view only (1.80 V, 25 °C), which stands for both
+corners, so its delays get twice the derate of the cells.
+
+8. Scan
+-------
+
+Every flop is replaced by its own scan twin after the power grid is built, and
+``scan_en`` drives every ``SCE`` pin. Until the chains are stitched, each
+flop's ``SCD`` holds its own output. The scan stage replaced 7,794 flops: 7,351
+``sdfxtp_1``, 441 ``sdfrtp_1`` and 2 ``sdfstp_1`` (scan report).
+
+The chains are stitched by location after detailed placement. Each clock
+domain is cut from west to east into stripes of equal flop count, one for each
+of its chains. A chain runs north and south in turn through strips 55 um wide,
+an even number of them, so that it starts and ends on the south edge near its
+pins and crosses between the macro rows only in short steps. Chains never mix
+clocks, so no lockup latch is needed. The chains are listed below, with flop
+counts from the synthesized netlist.
+
+=======  ==========  ================  ==========================
+Chain    Clock       Flops             Pins (section 5.4)
+=======  ==========  ================  ==========================
+0, 1     word_clk    About 627 each    West end
+2        core_clk    About 1,090       Channel 1
+3        core_clk    About 1,090       Channel 2
+4        core_clk    About 1,090       Channel 3
+5        core_clk    About 1,090       Channel 4
+6, 7     core_clk    About 1,090 each  East end
+=======  ==========  ================  ==========================
+
+One load of the longest chain takes about 1,090 × 40 ns = 43.6 µs at 25 MHz.
+
+The block has 16 synchronizer first stages (two in the reset synchronizers and
+fourteen in the buffer's pointer and handshake synchronizers). Each is followed
+in its chain directly by its own second stage, so no chain ends on a first
+stage, and no shift path leaves a first stage for any other register. The
+stitch stage fails if a chain ends on a first stage or if a scan flop is left
+off every chain.
+
+With ``test_mode`` at 1 the two reset synchronizers are bypassed and the reset
+pins drive the asynchronous clears directly, so that the tester controls every
+reset. The floorplan check holds the stitched block to these rules: every
+register is a scan flop whose ``SCE`` comes from ``scan_en``, chain *n* starts
+at ``scan_in[n]`` and ends at ``scan_out[n]``, and chains 0 and 1 hold only
+``word_clk`` flops and the others only ``core_clk`` flops. A shift simulation
+through every chain runs on the final netlist.
+
+9. Timing constraints
+---------------------
+
+9.1 Modes
+~~~~~~~~~
+
+Three modes are timed, each from its own constraint file, and all three share
+the port, derate and crossing constraints. Both clocks come from their own pins
+in every mode. The modes are listed below.
+
+=======  ==============  ==============  =========  ===========
+Mode     core_clk        word_clk        scan_en    test_mode
+=======  ==============  ==============  =========  ===========
+func     13.888 ns       13.333 ns       0          0
+shift    40 ns           40 ns           1          1
+capture  40 ns           40 ns           0          1
+=======  ==============  ==============  =========  ===========
+
+After the timing change to 75 MHz, ``core_clk`` is 13.333 ns in func.
+
+9.2 Port budgets
+~~~~~~~~~~~~~~~~
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4``, every output loads 20 fF,
+and the maximum transition is 1.5 ns. Budgets count from the mean clock arrival
+over all registers of the port's clock. Before the tree exists this is the
+ideal clock. Afterwards the constraints are read again and the delays refer to
+the measured mean at each corner. Each port has a register next to its pin, so
+that its clock arrives close to the mean. Every minimum delay is 0. The budgets
+and the time they leave inside the block at the slow corner are listed below.
+
+==================================  ==========  ======================  ===================================
+Ports                               Clock       Delay outside           Left inside
+==================================  ==========  ======================  ===================================
+``ingress_*``                       word_clk    Input 6.0 ns            13.333 − 6.0 − 0.400 = 6.933 ns
+``hdr_*``                           word_clk    Input 7.3 ns            13.333 − 7.3 − 0.400 = 5.633 ns
+``egress_*``, ``result_*``          core_clk    Output 5.3 ns           13.888 − 5.3 − 0.417 = 8.171 ns,
+                                                                        7.633 ns at 75 MHz
+``scan_in``, ``scan_out`` 0 and 1   word_clk    Input, output 10.0 ns   40 − 10 − 1.2 = 28.8 ns in shift
+``scan_in``, ``scan_out`` 2 to 7    core_clk    Input, output 10.0 ns   40 − 10 − 1.2 = 28.8 ns in shift
+``scan_en``                         both        Input 10.0 ns           Held by case analysis in every mode
+==================================  ==========  ======================  ===================================
+
+9.3 Exceptions
+~~~~~~~~~~~~~~
+
+Each exception and its reason are listed below. The three modes have no other
+false path, multicycle path or clock group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Exception
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - Fixes each mode as in section 9.1.
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` from ``word_clk`` to
+       ``core_clk``
+     - Buffer pointers and handshake bits cross in Gray code through two-stage
+       synchronizers, and buffer words are read only once their pointer has
+       crossed. The bound keeps the pointer bits within one period of each
+       other.
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` from ``core_clk`` to
+       ``word_clk``
+     - The read pointer and handshake bits cross back the same way.
+   * - ``set_false_path -hold`` between the clocks, both ways
+     - No hold relation exists between asynchronous clocks. The setup bound
+       above stays.
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` from ``core_rst_n`` and
+       ``word_rst_n``
+     - Both resets assert asynchronously and release through a two-stage
+       synchronizer in each domain, or directly under ``test_mode``.
+   * - ``set_false_path -hold`` from the reset pins
+     - The reset pins carry no clock, so they have no hold relation.
+
+9.4 Constraints of the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, clock tree and routing read a fourth constraint set, the func mode
+with ``scan_en`` and ``test_mode`` left free. Repair then also covers the shift
+paths into every ``SCD`` pin and the reset bypass under ``test_mode``. In that
+set the paths from ``scan_en`` itself are false, because ``scan_en`` holds
+steady through each shift and each capture, and every mode of sign-off fixes
+it by case analysis. Sign-off never reads this set.
+
+10. SRAM read timing
+--------------------
+
+The macro registers its address and controls at the rising edge that ends stage
+9 and drives its read data after the following falling edge. The data are
+captured at the next rising edge, so the read has half a cycle (section 7.1).
+The budget below uses the macro's typical view, the only one the kit has, with
+its late derate of 1.10, and the capture flop's setup from the kit's slow-corner
+table at sharp edges. The figures are therefore estimates.
+
+=======================================================  ===========  ===========
+Item                                                     72 MHz       75 MHz
+=======================================================  ===========  ===========
+Half period                                              6.944 ns     6.667 ns
+Setup uncertainty                                        −0.417 ns    −0.400 ns
+Falling edge to read data, 0.529 ns × 1.10               −0.582 ns    −0.582 ns
+Capture flop setup (``sdfxtp_1``)                        −0.45 ns     −0.45 ns
+Left for wires, repair buffers and clock skew            5.50 ns      5.23 ns
+=======================================================  ===========  ===========
+
+The 0.529 ns is the largest entry of the view's table, at 27.6 fF. Because the
+macro and its capture flops share a leaf of the tree, the skew between them is
+small. What is left must also cover the amount by which the macro at
+ss_100C_1v60 is slower than its typical view, which no view of the kit states.
+Hold is checked against the rising edge half a cycle before the data change,
+so it has about half a period in hand. The address and controls have a full
+cycle from the window register through the hash to the macro pins, and a setup
+time of 0.103 ns in the typical view. No run has timed these paths with a
+built clock tree yet.
+
+11. Implementation state
+------------------------
+
+The flow has run through global placement on the present netlist. The stages
+and checks, with their figures and the report each comes from, are listed
+below. Timing through the macros rests on their typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Stage or check
+     - State
+     - Figures
+   * - Synthesis
+     - Run
+     - 45,437 cells and 10 macros, 343,157 um² of cells, no check problems
+       (synthesis reports)
+   * - Floorplan
+     - Run
+     - Section 5.1 (floorplan report)
+   * - Power grid
+     - Run
+     - 114 met5 pins per net, every shape connected (power grid log)
+   * - Scan replacement
+     - Run
+     - 7,794 scan flops (scan report)
+   * - Global placement
+     - Run
+     - 67,944 cells with taps, 516,330 um², utilization 0.464. Setup WNS
+       −1.737 ns, TNS −89.154 ns and hold WNS 0.281 ns at ss, with ideal
+       clocks and the flow constraints (global placement report)
+   * - Flow check
+     - Failed
+     - In func, 46,244 cell supply pins are not on their supply nets (flow
+       check log). ``egress_valid`` is unconstrained in func, shift and
+       capture, and the D input of ``core_sync_reset_n`` in shift and capture
+       (unconstrained endpoint reports).
+   * - Floorplan check
+     - Not run
+     - No log on the present placement
+   * - Detailed placement and global route
+     - Not run
+     - Reachable from the top-level make
+   * - Stitch, clock tree, route, finish and GDS
+     - Not run
+     - The rules are written but not yet reachable from the top-level make
+   * - Scan shift simulation
+     - Not run
+     - Needs the stitched final netlist
+   * - IR drop and sign-off
+     - Not run
+     - Need a routed database
