@@ -1,0 +1,130 @@
+# ============================================================================
+# Makefile  Flow stages and checks of the psf block
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+build    := build/flow
+logs     := $(build)/logs
+stamps   := $(build)/stamps
+openroad := openroad -no_init -no_splash -exit
+yosys    := yosys -q
+
+rtl_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES := $(rtl_files)
+
+sram      := sky130_sram_2kbyte_1rw1r_32x512_8
+sram_kit  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+views     := $(build)/views/$(sram).lef $(build)/views/$(sram)_TT_1p8V_25C.lib
+common    := flow/settings.tcl flow/libraries.tcl flow/report.tcl
+sdc_files := $(wildcard constraints/*.sdc)
+modes     := psf_func psf_shift psf_capture
+
+.PHONY: views synth floorplan pdn scan global-place place groute \
+        ci ci-flow check-flow check-floorplan early signoff clean-flow FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of one of its inputs changes. Each stamp
+# holds the inputs' hashes and is rewritten only when they differ.
+inputs_views        := flow/macro_views.tcl flow/settings.tcl $(sram_kit)/lef/$(sram).lef \
+                       $(sram_kit)/lib/$(sram)_TT_1p8V_25C.lib
+inputs_synth        := flow/synth.tcl flow/settings.tcl $(rtl_files) $(views)
+inputs_floorplan    := flow/floorplan.tcl $(common) $(build)/synth.v $(views)
+inputs_pdn          := flow/pdn.tcl $(common) $(build)/2_floorplan.odb
+inputs_scan         := flow/scan.tcl $(common) $(build)/3_pdn.odb
+inputs_global_place := flow/global_place.tcl $(common) $(sdc_files) $(build)/4_scan.odb
+inputs_detail_place := flow/detail_place.tcl $(common) $(sdc_files) $(build)/5_global_place.odb
+inputs_global_route := flow/global_route.tcl $(common) $(sdc_files) $(build)/6_detail_place.odb
+
+$(stamps)/%.sum: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D) $(logs) $(build)/reports
+	@sha256sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+views: $(views)
+$(views) &: $(stamps)/views.sum
+	tclsh flow/macro_views.tcl
+
+synth: $(build)/synth.v
+$(build)/synth.v: $(stamps)/synth.sum
+	@test -n "$(rtl_files)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(yosys) -l $(logs)/1_synth.log -c flow/synth.tcl
+
+floorplan: $(build)/2_floorplan.odb
+$(build)/2_floorplan.odb: $(stamps)/floorplan.sum
+	$(openroad) -log $(logs)/2_floorplan.log flow/floorplan.tcl
+
+pdn: $(build)/3_pdn.odb
+$(build)/3_pdn.odb: $(stamps)/pdn.sum
+	$(openroad) -log $(logs)/3_pdn.log flow/pdn.tcl
+
+scan: $(build)/4_scan.odb
+$(build)/4_scan.odb: $(stamps)/scan.sum
+	$(openroad) -log $(logs)/4_scan.log flow/scan.tcl
+
+global-place: $(build)/5_global_place.odb
+$(build)/5_global_place.odb: $(stamps)/global_place.sum
+	$(openroad) -log $(logs)/5_global_place.log flow/global_place.tcl
+
+place: $(build)/6_detail_place.odb
+$(build)/6_detail_place.odb: $(stamps)/detail_place.sum
+	$(openroad) -log $(logs)/6_detail_place.log flow/detail_place.tcl
+
+groute: $(build)/7_global_route.odb
+$(build)/7_global_route.odb: $(stamps)/global_route.sum
+	$(openroad) -log $(logs)/7_global_route.log flow/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# CI places through global placement and holds the result to its constraints,
+# macros and supplies, and separately to the floorplan and scan targets.
+ci-flow: check-flow
+
+check-flow: $(build)/5_global_place.odb
+	for mode in $(modes) psf_flow; do \
+	    CHECK_DB=$< CHECK_SDC=constraints/$$mode.sdc $(openroad) -log $(logs)/check_flow_$$mode.log \
+	        flow/check_flow.tcl || exit 1; \
+	done
+	tclsh flow/check_endpoints.tcl $(modes)
+
+check-floorplan: $(build)/5_global_place.odb
+	CHECK_DB=$< $(openroad) -log $(logs)/check_floorplan.log scripts/check_floorplan.tcl
+
+early: $(build)/5_global_place.odb
+	signoff run signoff/psf.toml -j 8 --early $< --out $(build)/early
+
+# ----------------------------------------------------------------------------
+# Test command and sign-off
+# ----------------------------------------------------------------------------
+# CI: the function checks of the sign-off command, the four-state reset
+# simulation, and the flow through global placement with its checks.
+ci:
+	signoff run signoff/psf.toml -j 8 --only lock,design,bench,mutants --out build/ci/function
+	scripts/xcheck.sh
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+# The whole level from a clean checkout to GDS, then the full sign-off run
+# and the project's own checks.
+signoff: finish
+	signoff run signoff/psf.toml -j 8 --out build/signoff/psf
+	scripts/xcheck.sh
+	scripts/scan_shift.sh
+	CHECK_DB=$(build)/final.odb $(openroad) -log $(logs)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(build)
+
+include flow/back_end.mk

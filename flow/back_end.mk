@@ -1,0 +1,65 @@
+# ============================================================================
+# back_end.mk  Scan, clock tree, routing and GDS stages
+# ============================================================================
+
+platform_dir := $(FLOW_HOME)/platforms/sky130hd
+cell_gds     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+sram_gds     := $(sram_kit)/gds/$(sram).gds
+final_views  := $(build)/10_final.odb $(build)/final.odb $(build)/final.def $(build)/final.v
+
+.PHONY: stitch cts route finish gds scan-shift
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+inputs_stitch := flow/stitch.tcl $(common) $(sdc_files) $(build)/6_detail_place.odb
+inputs_cts    := flow/cts.tcl flow/settings.tcl $(views) $(sdc_files) $(build)/7_stitch.odb
+inputs_route  := flow/route.tcl flow/settings.tcl $(views) $(sdc_files) $(build)/8_cts.odb
+inputs_finish := flow/finish.tcl $(common) $(build)/9_route.odb
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+stitch: $(build)/7_stitch.odb
+$(build)/7_stitch.odb: $(stamps)/stitch.sum
+	$(openroad) -log $(logs)/7_stitch.log flow/stitch.tcl
+
+cts: $(build)/8_cts.odb
+$(build)/8_cts.odb: $(stamps)/cts.sum
+	$(openroad) -log $(logs)/8_cts.log flow/cts.tcl
+
+route: $(build)/9_route.odb
+$(build)/9_route.odb: $(stamps)/route.sum
+	$(openroad) -log $(logs)/9_route.log flow/route.tcl
+
+# The layout picture is drawn offscreen, with no display attached.
+finish: $(final_views)
+$(final_views) &: $(stamps)/finish.sum
+	QT_QPA_PLATFORM=offscreen $(openroad) -log $(logs)/10_finish.log flow/finish.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout reads the LEF paths of its technology file relative to the DEF's
+# folder, and a GDS streamed with paths that miss loses its vias with only a
+# warning. The copy is therefore written for build/flow, and any warning of
+# the stream fails it.
+gds: $(build)/final.gds
+$(build)/klayout.lyt: $(platform_dir)/sky130hd.lyt $(views)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(abspath $(platform_dir)/lef/sky130_fd_sc_hd.tlef \
+	                $(platform_dir)/lef/sky130_fd_sc_hd_merged.lef $(build)/views/$(sram).lef) \
+	    --reference-dir $(build)
+
+$(build)/final.gds: $(build)/final.def $(build)/klayout.lyt $(cell_gds) $(sram_gds)
+	klayout -zz -rd design_name=psf -rd in_def=$(build)/final.def \
+	    -rd in_files="$(cell_gds) $(sram_gds)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(build)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(logs)/11_gds.log 2>&1
+	! grep -i warning $(logs)/11_gds.log
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+scan-shift: $(build)/final.v $(build)/7_stitch.odb
+	scripts/scan_shift.sh $(build)/final.v $(build)/reports/scan_chains.txt

@@ -1,0 +1,224 @@
+# ============================================================================
+# floorplan.tcl  Outline, SRAM rows, pins and taps
+# ============================================================================
+
+source flow/libraries.tcl
+
+read_verilog $build_dir/synth.v
+link_design $design_top
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Macros and cell area
+# ----------------------------------------------------------------------------
+set macros {}
+set cell_area 0.0
+set scan_increase 0.0
+set sram [[ord::get_db] findMaster $sram_master]
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram_master} {
+        lappend macros $inst
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+
+    # Flops are replaced by their scan twins after the grid is built.
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> flop]} {
+        set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
+        if {$twin eq "NULL"} {
+            error "no scan twin for [$master getName]"
+        }
+        set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+        set scan_increase [expr {$scan_increase + $twin_area - $area}]
+    }
+}
+
+if {[llength $macros] != 10} {
+    error "expected 10 instances of $sram_master, found [llength $macros]"
+}
+
+# The SRAM is placed a quarter turn round, so its LEF height is our width.
+set macro_width  [expr {[$sram getHeight] / double($dbu)}]
+set macro_height [expr {[$sram getWidth] / double($dbu)}]
+set macro_area   [expr {10 * $macro_width * $macro_height}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Taps take one site in every tap pitch of each row.
+set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
+set placed_area [expr {($cell_area + $scan_increase) * (1.0 + $placement_growth)}]
+set planned_area [expr {$placed_area / (1.0 - $tap_share / $target_utilization)}]
+set free_area [expr {$planned_area / $target_utilization}]
+
+set rows [expr {int(ceil((2 * $edge_gap + 2 * $macro_height + $center_height) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+
+# Two rows of five columns, with the ends taking the width that is left.
+set core_width [expr {($free_area + $macro_area) / $core_height}]
+set end_width [expr {($core_width - 5 * $macro_width - 4 * $channel_width) / 2.0}]
+set end_width [expr {ceil($end_width / $site_width) * $site_width}]
+set core_width [expr {2 * $end_width + 5 * $macro_width + 4 * $channel_width}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height]
+source $platform_dir/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM placement
+# ----------------------------------------------------------------------------
+# Copy A is the north row and copy B the south row, with column k holding
+# slice k. Port 0 address and control face the center channel in both rows,
+# port 0 data faces east and port 1 data west.
+set south_y [expr {$edge_gap}]
+set north_y [expr {$core_height - $edge_gap - $macro_height}]
+
+# Put the met4 data pins, spaced in steps of 0.68 um, on the met3 tracks
+# that reach them.
+set track_phase 0.15
+set south_y [expr {ceil(($south_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
+set north_y [expr {floor(($north_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
+
+set column_pitch [expr {$macro_width + $channel_width}]
+
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {u_column_([0-4])[./]u_copy_([ab])[./]u_macro$} $name -> column copy]} {
+        error "macro $name is not in a table column and copy"
+    }
+    set x [expr {round(($end_width + $column_pitch * $column) * $dbu)}]
+    if {$copy eq "a"} {
+        $inst setOrient R90
+        $inst setLocation $x [expr {round($north_y * $dbu)}]
+    } else {
+        $inst setOrient MYR90
+        $inst setLocation $x [expr {round($south_y * $dbu)}]
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Routing keep-outs over the SRAMs
+# ----------------------------------------------------------------------------
+# Nothing but the grid crosses a macro, so signals take the channels. The
+# keep-out stops short of the edges to leave the pins reachable.
+set pin_depth 2.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach layer {met1 met2 met3 met4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] + round($pin_depth * $dbu)}] \
+            [expr {[$box yMin] + round($pin_depth * $dbu)}] \
+            [expr {[$box xMax] - round($pin_depth * $dbu)}] \
+            [expr {[$box yMax] - round($pin_depth * $dbu)}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Streams enter on the west and leave on the east around the center channel.
+# Clocks, resets and scan go south: the word side at the west end, the core
+# clock and reset in the channel west of the middle column.
+set middle_y [expr {$core_height / 2.0}]
+
+proc in_bit_order {pattern} {
+    lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
+}
+
+set_io_pin_constraint -region left:[expr {$middle_y - $stream_pin_span}]-$middle_y \
+    -pin_names [in_bit_order ingress_*] -group -order
+set_io_pin_constraint -region left:$middle_y-[expr {$middle_y + $stream_pin_span}] \
+    -pin_names [in_bit_order hdr_*] -group -order
+set_io_pin_constraint -region right:[expr {$middle_y - $stream_pin_span}]-$middle_y \
+    -pin_names [in_bit_order egress_*] -group -order
+set_io_pin_constraint -region right:$middle_y-[expr {$middle_y + $stream_pin_span}] \
+    -pin_names [in_bit_order result_*] -group -order
+
+# South regions from west to east: the west end, the four channels and the
+# east end. Each core scan chain has its pins in one of them, so that the
+# chains can be stitched by location.
+set south_regions [list 0 [expr {$end_width - $macro_halo}]]
+foreach channel {1 2 3 4} {
+    set right [expr {$end_width + $channel * $column_pitch}]
+    lappend south_regions [expr {$right - $channel_width + $macro_halo}] [expr {$right - $macro_halo}]
+}
+lappend south_regions [expr {$end_width + 4 * $column_pitch + $macro_width + $macro_halo}] $core_width
+
+set south_pins {
+    {word_clk word_rst_n scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+    {scan_in[2] scan_out[2]}
+    {core_clk core_rst_n scan_en test_mode scan_in[3] scan_out[3]}
+    {scan_in[4] scan_out[4]}
+    {scan_in[5] scan_out[5]}
+    {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+}
+foreach {low high} $south_regions pins $south_pins {
+    set_io_pin_constraint -region bottom:$low-$high -pin_names $pins
+}
+
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns \
+    -min_distance 4 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/LO]
+repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/HI]
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        set master [$inst getMaster]
+        set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($placed_area + $tap_area) / ($core_area - $macro_area)}]
+
+set report [open $build_dir/reports/floorplan.txt w]
+foreach {label value} [list \
+        "core width um"            $core_width \
+        "core height um"           $core_height \
+        "aspect ratio"             [expr {$core_width / $core_height}] \
+        "end width um"             $end_width \
+        "channel width um"         $channel_width \
+        "center channel um"        [expr {$north_y - $south_y - $macro_height}] \
+        "south gap um"             $south_y \
+        "north gap um"             [expr {$core_height - $north_y - $macro_height}] \
+        "synthesized cell area um2" $cell_area \
+        "scan increase um2"        $scan_increase \
+        "placed cell area um2"     $placed_area \
+        "tap area um2"             $tap_area \
+        "macro area um2"           $macro_area \
+        "planned utilization"      $utilization] {
+    puts $report [format "%-28s %12.3f" $label $value]
+}
+close $report
+puts [exec cat $build_dir/reports/floorplan.txt]
+
+write_db $build_dir/2_floorplan.odb

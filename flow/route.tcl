@@ -1,0 +1,110 @@
+# ============================================================================
+# route.tcl  Global route, antenna repair and detailed route
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count 6
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+define_corners ss_100C_1v60 ff_n40C_1v95
+read_liberty -corner ss_100C_1v60 $slow_lib
+read_liberty -corner ss_100C_1v60 $sram_lib
+read_liberty -corner ff_n40C_1v95 $fast_lib
+read_liberty -corner ff_n40C_1v95 $sram_lib
+
+read_db $build_dir/8_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use [get_lib_cells $dont_use_cells]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set report $build_dir/reports/9_route
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The router finishes even when congested, so that its final congestion
+# table is logged, and every overflowing grid cell is listed in the
+# report. Any such cell stops the stage before detailed routing.
+file delete $report.congestion.rpt
+global_route -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
+
+set congested 0
+if {[file exists $report.congestion.rpt]} {
+    set channel [open $report.congestion.rpt]
+    set congested [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+if {$congested} {
+    write_db $build_dir/9_route_failed.odb
+    error "route: global route overflows in $congested grid cells, so detailed routing is not started"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $report.global.txt
+report_tns -digits 3 >> $report.global.txt
+report_worst_slack -min -digits 3 >> $report.global.txt
+puts [exec cat $report.global.txt]
+
+# ----------------------------------------------------------------------------
+# Antenna repair
+# ----------------------------------------------------------------------------
+# The SRAM inputs carry the gate area that the flow's copy of their LEF
+# adds, so nets into the macros are judged too.
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+proc route_signals {drc_file} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $drc_file -verbose 1
+}
+
+route_signals $report.drc.rpt
+
+# Wires that the router lengthened can break the antenna rule again.
+set round 1
+while {[set antennas [check_antennas]] && $round <= 2} {
+    puts "antenna round $round: $antennas nets"
+    repair_antennas $diode_cell -ratio_margin 30
+    check_placement
+    global_connect
+    route_signals $report.drc.rpt
+    incr round
+}
+
+set channel [open $report.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $report.antenna.txt]
+
+set channel [open $report.txt w]
+puts $channel [format "%-26s %8d" "router markers" $markers]
+puts $channel [format "%-26s %8d" "antenna nets" $antennas]
+close $channel
+puts [exec cat $report.txt]
+
+# A routed database with markers is kept under another name for a look,
+# since the stage's own database stands for a clean route.
+if {$markers || $antennas} {
+    write_db $build_dir/9_route_failed.odb
+    error "route: $markers router markers and $antennas antenna nets remain"
+}
+write_db $build_dir/9_route.odb

@@ -1,0 +1,97 @@
+# ============================================================================
+# settings.tcl  Flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and views
+# ----------------------------------------------------------------------------
+set design_top             psf
+set build_dir              build/flow
+set thread_count           8
+
+set platform_dir           $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef               $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef               $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+set sram_master            sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_kit_dir           $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set view_dir               $build_dir/views
+set sram_lef               $view_dir/$sram_master.lef
+set sram_lib               $view_dir/${sram_master}_TT_1p8V_25C.lib
+
+set power_net              VPWR
+set ground_net             VGND
+set tie_cell               sky130_fd_sc_hd__conb_1
+set port_buffer            {sky130_fd_sc_hd__buf_4 A X}
+
+# Probe, bleeder and low-power cells are kept out as in the kit's platform.
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period_ps        13888
+set abc_driver             sky130_fd_sc_hd__buf_1
+set abc_load_ff            5
+
+# Synthesis maps no scan or enable flop, so that every register gets a
+# plain scan twin in the scan step.
+set synth_dont_use {
+    sky130_fd_sc_hd__edfxtp_*
+    sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__sedf*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization     0.45
+set site_name              unithd
+set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance           14
+
+# Repair buffers and resizing grew the cell area by 23% from synthesis with
+# scan flops to global placement, and the outline allows for that.
+set placement_growth       0.23
+
+# Region sizes in um from the macro plan. The two ends take up any change
+# in cell area.
+set channel_width          50.0
+set center_height          90.0
+set edge_gap               20.0
+set macro_halo             2.0
+
+set pin_layer_ew           met3
+set pin_layer_ns           met2
+set stream_pin_span        240.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width             0.48
+set strap_width            1.6
+set met5_pitch             27.2
+
+# A column of SRAM and channel spans this many met4 strap pitches.
+set column_strap_pitches   17
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set flow_sdc               constraints/psf_flow.sdc
+set place_density          0.60
+set timing_overflow        60
+set setup_margin           0.55
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers          met1-met4
+set clock_layers           met3-met4
+set layer_adjustment       {met1 0.45 met2 0.35 met3 0.1 met4 0.1}

@@ -1,0 +1,65 @@
+# ============================================================================
+# synth.tcl  Yosys synthesis to sky130hd at the slow corner
+# ============================================================================
+
+yosys -import
+source flow/settings.tcl
+file mkdir $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+# Kit cells that the RTL instantiates, and the SRAM, stay black boxes.
+read_liberty -lib -overwrite $slow_lib
+read_liberty -lib -overwrite $sram_lib
+
+set blackboxes [list --blackboxed-module $sram_master]
+read_slang --top $design_top --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+hierarchy -check -top $design_top
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+synth -top $design_top -flatten -noabc
+opt -purge
+
+# Name every register after the signal it holds, so that equivalence
+# checking can pair registers by name.
+splitnets
+yosys rename -wire t:*DFF*
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+set dont_use {}
+foreach cell [concat $dont_use_cells $synth_dont_use] {
+    lappend dont_use -dont_use $cell
+}
+
+dfflibmap -liberty $slow_lib {*}$dont_use
+opt
+
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load_ff"
+close $constraints
+
+# The area script maps for delay, and gave faster logic than the speed
+# script on sky130hd at this size.
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+abc -liberty $slow_lib {*}$dont_use -constr $build_dir/abc.constr -D $synth_period_ps -script $abc_script
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
+insbuf -buf {*}$port_buffer
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $build_dir/reports/synth_check.txt check
+check -assert -mapped
+tee -o $build_dir/reports/synth_area.txt stat -liberty $slow_lib -liberty $sram_lib
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
