@@ -147,8 +147,7 @@ Table 2 lists the cases of the second round. Each held for the plan.
      - high
      - Flush handshake with synchronous pointer clears (specification 3.3).
      - Bench runs ``test=word_reset`` and ``test=core_reset``, and the RTL's
-       assertion that a pointer never changes by more than one Gray step
-       while the other domain uses it.
+       assertion that each pointer moves by one Gray bit per increment.
    * - S3
      - An asynchronous core reset during a table write could leave an enabled
        write with a mixed address and damage an unrelated entry.
@@ -177,5 +176,30 @@ Table 2 lists the cases of the second round. Each held for the plan.
 4. State
 --------
 
-Every row is open until the bench runs and the global route named above
-have landed and passed.
+The table below gives the state of each row on commit 710cbdd. A bench row is
+closed when its run passes in ``signoff run --only design,bench``, where all
+twelve runs pass.
+
+=====  ======  ==========================================================================
+Row    State   Evidence
+=====  ======  ==========================================================================
+R1     closed  ``test=config`` passes
+R2     closed  ``test=backlog`` passes
+R3     closed  ``test=word_reset`` and ``test=core_reset`` pass
+R4     closed  ``test=overflow`` passes
+R5     closed  ``test=framing`` passes, and the evaluation queue's bound is an assertion
+R6     closed  ``test=framing`` passes
+R7     closed  ``test=framing`` passes
+R8     open    Global route of the placed design overflows: 337 to 570 nets against 134
+               tracks in the center channel (run R004)
+R9     open    Chains of 627 and 1,090 flops were stitched and shifted on a trial copy
+               (run R004), not yet on the final netlist
+R10    open    No routed base design yet
+S1     closed  ``test=framing`` passes
+S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
+               pointer assertions
+S3     open    ``test=core_reset`` passes with table writes in flight, but no script yet
+               checks that no flop reaching an SRAM pin has an asynchronous reset
+S4     closed  ``test=config`` passes
+S5     closed  ``test=config`` passes
+=====  ======  ==========================================================================
