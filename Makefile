@@ -26,7 +26,7 @@ sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 
 .PHONY: views synth floorplan pdn scan global-place place groute \
-        ci ci-flow check-flow check-floorplan early signoff clean-flow FORCE
+        ci ci-flow check-flow check-floorplan check-sram-drivers early signoff clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -101,6 +101,9 @@ check-flow: $(build)/5_global_place.odb
 check-floorplan: $(build)/5_global_place.odb
 	CHECK_DB=$< $(openroad) -log $(logs)/check_floorplan.log scripts/check_floorplan.tcl
 
+check-sram-drivers: $(build)/5_global_place.odb
+	CHECK_DB=$< $(openroad) -log $(logs)/check_sram_drivers.log scripts/check_sram_drivers.tcl
+
 early: $(build)/5_global_place.odb
 	signoff run signoff/psf.toml -j 8 --early $< --out $(build)/early
 
@@ -114,6 +117,7 @@ ci:
 	scripts/xcheck.sh
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
+	$(MAKE) check-sram-drivers
 	$(MAKE) early
 
 # The whole level from a clean checkout to GDS, then the full sign-off run

@@ -155,8 +155,9 @@ Table 2 lists the cases of the second round. Each held for the plan.
      - SRAM input registers and the stage before them are reset
        synchronously, and their address and data paths have no reset
        (specification 3.2).
-     - RTL structure (no asynchronous reset on any flop that reaches an SRAM
-       pin) and bench run ``test=core_reset`` with a table write in flight.
+     - The SRAM driver check of ``make ci`` (no register in the fan-in of an
+       SRAM input has an asynchronous reset) and bench run
+       ``test=core_reset`` with table writes in flight.
    * - S4
      - Configuration answers were produced at a variable time but had to
        enter a fixed egress slot.
@@ -198,8 +199,10 @@ R10    open    No routed base design yet
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions
-S3     open    ``test=core_reset`` passes with table writes in flight, but no script yet
-               checks that no flop reaching an SRAM pin has an asynchronous reset
+S3     closed  ``test=core_reset`` passes with table writes in flight, and the SRAM
+               driver check finds 315 registers in the fan-in of the SRAM inputs,
+               none with an asynchronous reset (it fails when pointed at the egress
+               ports, whose registers have one)
 S4     closed  ``test=config`` passes
 S5     closed  ``test=config`` passes
 =====  ======  ==========================================================================
