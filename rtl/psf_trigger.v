@@ -55,21 +55,17 @@ module psf_trigger #(
     end
 
     reg        command_valid_10;
-    reg        command_valid_11;
     reg        command_write_10;
     reg        command_write_11;
     reg [15:0] command_address_10;
-    reg [15:0] command_address_11;
     reg [31:0] command_data_10;
     reg [31:0] command_data_11;
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             command_valid_10 <= 1'b0;
-            command_valid_11 <= 1'b0;
         end else begin
             command_valid_10 <= command_valid;
-            command_valid_11 <= command_valid_10;
         end
     end
 
@@ -77,22 +73,42 @@ module psf_trigger #(
         command_write_10   <= command_write;
         command_write_11   <= command_write_10;
         command_address_10 <= command_address;
-        command_address_11 <= command_address_10;
         command_data_10    <= command_data;
         command_data_11    <= command_data_10;
     end
 
     // ------------------------------------------------------------------------
-    // Register decode at stage 11
+    // Register decode, registered into stage 11
     // ------------------------------------------------------------------------
 
-    wire [3:0] pattern_index = command_address_11[7:4];
-    wire [3:0] word          = command_address_11[3:0];
-    wire       word_pattern  = (word[3:2] == 2'b00) & (word[1:0] != 2'b11);
-    wire       word_care     = (word[3:2] == 2'b01) & (word[1:0] != 2'b11);
-    wire       word_trigger  = word == 4'h8;
-    wire       bank_select   = command_valid_11 & (command_address_11[15:8] == 8'h02) & (pattern_index < TRIGGER_PATTERNS);
-    wire       word_select   = word_pattern | word_care | word_trigger;
+    // The selects reach every pattern and care flop across the array, so they
+    // are decoded at stage 10 and the buffer tree gets a whole cycle.
+    wire [3:0] index_10 = command_address_10[7:4];
+    wire [3:0] word_10  = command_address_10[3:0];
+
+    reg        bank_select;
+    reg [3:0]  pattern_index;
+    reg [3:0]  word;
+    reg        word_pattern;
+    reg        word_care;
+    reg        word_trigger;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            bank_select <= 1'b0;
+        else
+            bank_select <= command_valid_10 & (command_address_10[15:8] == 8'h02) & (index_10 < TRIGGER_PATTERNS);
+    end
+
+    always @(posedge core_clk) begin
+        pattern_index <= index_10;
+        word          <= word_10;
+        word_pattern  <= (word_10[3:2] == 2'b00) & (word_10[1:0] != 2'b11);
+        word_care     <= (word_10[3:2] == 2'b01) & (word_10[1:0] != 2'b11);
+        word_trigger  <= word_10 == 4'h8;
+    end
+
+    wire word_select = word_pattern | word_care | word_trigger;
 
     // ------------------------------------------------------------------------
     // Window bits by offset

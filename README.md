@@ -16,10 +16,10 @@ and are answered in place.
 
 ## Targets and results
 
-Figures below come from commit 710cbdd and the runs named in the last column.
-Runs R001 to R004 are recorded in `runs/`, and the function figures come from
+Figures below come from the commit that adds run R005 and the runs named in the
+last column. Runs R001 to R005 are recorded in `runs/`, and the function figures come from
 `signoff run signoff/psf.toml --only design,bench,mutants,coverage` on the RTL
-of that commit. The picture shows the R003 placement (macro outlines and cell
+of that commit. The picture shows the R005 placement (macro outlines and cell
 density, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 
 | Target | Specification | Measured | Run |
@@ -28,11 +28,11 @@ density, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only design,bench` |
 | Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed yet | |
 | Core clock, ECO | 75 MHz (13.333 ns) | not started | |
-| Placed cells | about 34,000 | 67,944 with taps (45,447 synthesized) | R003 |
-| Utilization | 45% | 46.4% after global placement | R003 |
-| Outline | about 1.7:1, long side east-west | 2,640.86 x 1,498.72 um, 1.76:1 | R003 |
-| Setup at global placement, ss | WNS no worse than about -0.7 ns | -1.737 ns, TNS -89.154 ns | R003 |
-| Global route | no overflow | 188% usage, 732,921 overflow | R004 |
+| Placed cells | about 34,000 | 64,595 with taps (45,848 synthesized) | R005 |
+| Utilization | 45% | 43.2% after global placement | R005 |
+| Outline | about 1.7:1, long side east-west | 2,640.86 x 1,498.72 um, 1.76:1 | R005 |
+| Setup at global placement, ss | WNS no worse than about -0.7 ns | -1.078 ns, TNS -25.799 ns | R005 |
+| Global route | no overflow | 188% usage, 732,921 overflow (on the R003 placement) | R004 |
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
 | Coverage | 90% lines and branches | 100% and 100% | signoff `--only coverage` |
@@ -47,9 +47,9 @@ the flow through global placement on the designed floorplan, which passes
 
 Open: the placed design does not route. Global placement spreads every unit
 along the channels, so the center channel carries 337 to 570 nets against
-134 tracks (R004), and setup misses by 1.737 ns on the trigger pattern write
-decode (R003). Units must be held in their regions and the decode registered
-before routing is tried again. Clock trees and stitching have been tried on
+134 tracks (R004), and setup misses by 1.078 ns on a configuration readback
+path (R005). Units must be held in their regions and the table's answer
+decode registered before routing is tried again. Clock trees and stitching have been tried on
 a copy (R004), but no routed database, GDS or full sign-off run exists, and
 the 75 MHz ECO has not started. The design is not signed off, and RTL freeze
 has not been declared. `signoff/pending` lists every miss with its figure.
@@ -64,7 +64,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, grid, scan flops, global and detailed placement |
 | `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks (it stops at global route today, see State) |
 
