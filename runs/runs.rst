@@ -18,12 +18,12 @@ R001   b98ccf2+   Global placement     -6.836      -43,304     not kept  not run
 R002   b74b795    Global placement     +1.424      0.000       not kept  not run              none   499,884
 R003   710cbdd    Global placement     -1.737      -89.154     +0.281    not run              none   516,330
 R004   710cbdd    Global route         +0.012      0.000       +0.061    732,921 (188% use)   none   not kept
-R005   this       Global placement     -1.078      -25.799     +0.516    not run              none   481,996
+R005   cdafd93    Global placement     -1.078      -25.799     +0.516    not run              none   481,996
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
 not yet committed. R002 ran on the RTL of commit b74b795, whose trigger
 pattern and rule registers were rewritten in commit 4df9c21, so its slack
-does not carry over to R003. R005 is the commit that adds its record. R004 ran on a copy of the R003 placement, with the chains
+does not carry over to R003. R004 ran on a copy of the R003 placement, with the chains
 stitched and the clock trees built, and its slack is after the clock tree
 with placement parasitics.

@@ -16,8 +16,7 @@ and are answered in place.
 
 ## Targets and results
 
-Figures below come from the commit that adds run R005 and the runs named in the
-last column. Runs R001 to R005 are recorded in `runs/`, and the function figures come from
+Figures below come from commit cdafd93 and the runs named in the last column. Runs R001 to R005 are recorded in `runs/`, and the function figures come from
 `signoff run signoff/psf.toml --only design,bench,mutants,coverage` on the RTL
 of that commit. The picture shows the R005 placement (macro outlines and cell
 density, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
