@@ -243,7 +243,8 @@ and the edge gaps, so the cell area sets only the width, and the aspect ratio
 follows from it. The growth allowance is the growth that an earlier global
 placement of this design showed. Global placement of the present netlist grew
 the cells by 27% instead, to 516,330 um² with taps and a utilization of 0.464
-(global placement report).
+(run R003). With the trigger decode registered (run R005) it gave 481,996 um²
+and 0.432.
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,9 +660,11 @@ built clock tree yet.
 11. Implementation state
 ------------------------
 
-The flow has run through global placement on the present netlist. The stages
-and checks, with their figures and the report each comes from, are listed
-below. Timing through the macros rests on their typical view.
+The flow has run through global placement on the present netlist (run R005),
+and a copy of an earlier placement has been stitched, given its clock trees
+and routed globally (run R004). The stages and checks are listed below with
+the run that gives their figures. Timing through the macros rests on their
+typical view.
 
 .. list-table::
    :header-rows: 1
@@ -672,40 +675,31 @@ below. Timing through the macros rests on their typical view.
      - Figures
    * - Synthesis
      - Run
-     - 45,437 cells and 10 macros, 343,157 um² of cells, no check problems
-       (synthesis reports)
-   * - Floorplan
+     - 45,848 cells including the 10 macros (R005)
+   * - Floorplan and power grid
      - Run
-     - Section 5.1 (floorplan report)
-   * - Power grid
-     - Run
-     - 114 met5 pins per net, every shape connected (power grid log)
+     - Section 5.1, and 114 met5 pins per net with every shape connected
    * - Scan replacement
      - Run
-     - 7,794 scan flops (scan report)
+     - 7,798 scan flops (R005)
    * - Global placement
      - Run
-     - 67,944 cells with taps, 516,330 um², utilization 0.464. Setup WNS
-       −1.737 ns, TNS −89.154 ns and hold WNS 0.281 ns at ss, with ideal
-       clocks and the flow constraints (global placement report)
-   * - Flow check
-     - Failed
-     - In func, 46,244 cell supply pins are not on their supply nets (flow
-       check log). ``egress_valid`` is unconstrained in func, shift and
-       capture, and the D input of ``core_sync_reset_n`` in shift and capture
-       (unconstrained endpoint reports).
-   * - Floorplan check
+     - 64,595 cells with taps, 481,996 um², utilization 0.432. Setup WNS
+       −1.078 ns, TNS −25.799 ns and hold WNS 0.516 ns at ss, with ideal
+       clocks and the flow constraints (R005)
+   * - Flow, floorplan and SRAM driver checks
+     - Passed
+     - Every endpoint timed in some mode, no unmatched constraint, macros
+       legal, supplies connected, 69 floorplan items, 315 registers behind the
+       SRAM inputs with no asynchronous reset (R005)
+   * - Early sign-off
+     - Passed
+     - placement, constrained, exceptions and sdc (R003)
+   * - Stitch, clock tree and global route
+     - Tried
+     - On a copy of the R003 placement: chains of 627 and 1,090 flops, setup
+       +0.012 ns and hold +0.061 ns after the tree, global route at 188% usage
+       with 732,921 overflow (R004)
+   * - Detailed route, GDS, IR drop and sign-off
      - Not run
-     - No log on the present placement
-   * - Detailed placement and global route
-     - Not run
-     - Reachable from the top-level make
-   * - Stitch, clock tree, route, finish and GDS
-     - Not run
-     - The rules are written but not yet reachable from the top-level make
-   * - Scan shift simulation
-     - Not run
-     - Needs the stitched final netlist
-   * - IR drop and sign-off
-     - Not run
-     - Need a routed database
+     - Need a floorplan whose placement routes
