@@ -261,8 +261,8 @@ module psf_table (
     reg        answer_11;
     reg        write_10;
     reg        write_11;
-    reg [2:0]  slice_10;
-    reg [2:0]  slice_11;
+    reg [4:0]  column_10;
+    reg [4:0]  column_11;
     reg [31:0] data_10;
     reg [31:0] data_11;
 
@@ -279,23 +279,24 @@ module psf_table (
     always @(posedge core_clk) begin
         write_10 <= command_write;
         write_11 <= write_10;
-        slice_10 <= command_slice;
-        slice_11 <= slice_10;
+        column_10 <= slice_select;
+        column_11 <= column_10;
         data_10  <= command_data;
         data_11  <= data_10;
     end
 
     assign answer_valid = answer_11;
 
-    // Written data or copy A word
+    // Written data or copy A word. Each column's word is gated by its own
+    // select, so no decode fans out across the die in the answer's cycle.
+    wire [31:0] read_word = ({32{column_11[0]}} & read_data_0) |
+                            ({32{column_11[1]}} & read_data_1) |
+                            ({32{column_11[2]}} & read_data_2) |
+                            ({32{column_11[3]}} & read_data_3) |
+                            ({32{column_11[4]}} & read_data_4);
+
     always @(*) begin
-        case (slice_11)
-            3'd0:    answer_data = read_data_0;
-            3'd1:    answer_data = read_data_1;
-            3'd2:    answer_data = read_data_2;
-            3'd3:    answer_data = read_data_3;
-            default: answer_data = read_data_4;
-        endcase
+        answer_data = read_word;
         if (write_11)
             answer_data = data_11;
     end
