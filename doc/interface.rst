@@ -34,33 +34,33 @@ Every port is listed in the table below. Ingress and header-match ports are
 sampled on the rising edge of ``word_clk``. Egress and result ports are driven
 from registers on the rising edge of ``core_clk``.
 
-====================  =====  ==========  =============================================
-Port                  Dir    Clock       Description
-====================  =====  ==========  =============================================
-``ingress_valid``     in     word_clk    Word present
-``ingress_data[31:0]``in     word_clk    Four characters, byte 0 in bits 7:0 is first
-``ingress_k[3:0]``    in     word_clk    K flag of each byte
-``ingress_sop``       in     word_clk    First word of a packet
-``ingress_eop``       in     word_clk    Last word of a packet
-``hdr_valid``         in     word_clk    Header-match vector valid
-``hdr_match[31:0]``   in     word_clk    Header-match vector of the classifier
-``egress_valid``      out    core_clk    Word present
-``egress_data[31:0]`` out    core_clk    Word, or configuration answer
-``egress_k[3:0]``     out    core_clk    K flags as received
-``egress_sop``        out    core_clk    First word of a packet
-``egress_eop``        out    core_clk    Last word of a packet
-``result_keep``       out    core_clk    Keep the packet (valid with ``egress_eop``)
-``result_trigger``    out    core_clk    Trigger (valid with ``egress_eop``)
-``result_error``      out    core_clk    Truncated packet or no header vector
-``core_clk``          in                 Core clock, 72 MHz (75 MHz after the ECO)
-``word_clk``          in                 Word clock, 75 MHz, asynchronous
-``core_rst_n``        in     async       Core domain reset, active low
-``word_rst_n``        in     async       Word domain reset, active low
-``scan_en``           in     async       Scan shift enable, 0 in functional mode
-``test_mode``         in     async       Test mode, 0 in functional mode
-``scan_in[7:0]``      in     scan        Scan chain inputs
-``scan_out[7:0]``     out    scan        Scan chain outputs
-====================  =====  ==========  =============================================
+======================  =====  ==========  =============================================
+Port                    Dir    Clock       Description
+======================  =====  ==========  =============================================
+``ingress_valid``       in     word_clk    Word present
+``ingress_data[31:0]``  in     word_clk    Four characters, byte 0 in bits 7:0 is first
+``ingress_k[3:0]``      in     word_clk    K flag of each byte
+``ingress_sop``         in     word_clk    First word of a packet
+``ingress_eop``         in     word_clk    Last word of a packet
+``hdr_valid``           in     word_clk    Header-match vector valid
+``hdr_match[31:0]``     in     word_clk    Header-match vector of the classifier
+``egress_valid``        out    core_clk    Word present
+``egress_data[31:0]``   out    core_clk    Word, or configuration answer
+``egress_k[3:0]``       out    core_clk    K flags as received
+``egress_sop``          out    core_clk    First word of a packet
+``egress_eop``          out    core_clk    Last word of a packet
+``result_keep``         out    core_clk    Keep the packet (valid with ``egress_eop``)
+``result_trigger``      out    core_clk    Trigger (valid with ``egress_eop``)
+``result_error``        out    core_clk    Truncated packet or no header vector
+``core_clk``            in                 Core clock, 72 MHz (75 MHz after the ECO)
+``word_clk``            in                 Word clock, 75 MHz, asynchronous
+``core_rst_n``          in     async       Core domain reset, active low
+``word_rst_n``          in     async       Word domain reset, active low
+``scan_en``             in     async       Scan shift enable, 0 in functional mode
+``test_mode``           in     async       Test mode, 0 in functional mode
+``scan_in[7:0]``        in     scan        Scan chain inputs
+``scan_out[7:0]``       out    scan        Scan chain outputs
+======================  =====  ==========  =============================================
 
 The streams are valid-only. There is no back-pressure in either direction.
 ``egress_data``, ``egress_k``, ``egress_sop`` and ``egress_eop`` are 0 on
@@ -286,28 +286,28 @@ Addresses are in 32-bit words. *t* is a trigger pattern (0 to
 ``TRIGGER_PATTERNS``-1), *r* a rule (0 to 7), *e* a table entry (0 to 511) and
 *s* a slice (0 to 4).
 
-===================  =================  ======  =====================================================
-Address              Register           Reset   Fields
-===================  =================  ======  =====================================================
-``0000``             CONTROL            0       0 ``TABLE_ENABLE``
-``0004``             PACKETS            0       Data packets given a result
-``0005``             KEPT               0       Data packets with ``result_keep``
-``0006``             TRIGGERED          0       Data packets with ``result_trigger``
-``0007``             ERRORS             0       Data packets with ``result_error``
-``0100`` + *b*       HASH_ROW *b*       none    8:0 row *b* of the hash matrix, *b* = 0 to 23
-``0200`` + 16 *t*    PATTERN *t* 0      none    Pattern bytes 3 to 0, byte 0 in 7:0
-``0201`` + 16 *t*    PATTERN *t* 1      none    Pattern bytes 7 to 4
-``0202`` + 16 *t*    PATTERN *t* 2      none    Pattern bytes 11 to 8
-``0204`` + 16 *t*    CARE *t* 0         none    Care bits 31 to 0
-``0205`` + 16 *t*    CARE *t* 1         none    Care bits 63 to 32
-``0206`` + 16 *t*    CARE *t* 2         none    Care bits 95 to 64
-``0208`` + 16 *t*    TRIGGER *t*        0       8 ``ENABLE`` (reset 0), 5:0 ``GROUP`` (no reset)
-``0400`` + 8 *r*     GROUP_MASK *r* 0   none    Groups 31 to 0
-``0401`` + 8 *r*     GROUP_MASK *r* 1   none    Groups 63 to 32
-``0402`` + 8 *r*     HEADER_MASK *r*    none    Header-match bits 31 to 0
-``0403`` + 8 *r*     RULE *r*           0       0 ``ENABLE`` (reset 0), 1 ``KEEP``, 2 ``TRIGGER``, 4:3 ``COMBINE``, 5 ``GROUP_ALL``, 6 ``HEADER_ALL``
-``8000`` + 8 *e* + *s*  TABLE *e* *s*   none    Slice *s* of entry *e* (section 7.3)
-===================  =================  ======  =====================================================
+========================  =================  ======  =====================================================
+Address                   Register           Reset   Fields
+========================  =================  ======  =====================================================
+``0000``                  CONTROL            0       0 ``TABLE_ENABLE``
+``0004``                  PACKETS            0       Data packets given a result
+``0005``                  KEPT               0       Data packets with ``result_keep``
+``0006``                  TRIGGERED          0       Data packets with ``result_trigger``
+``0007``                  ERRORS             0       Data packets with ``result_error``
+``0100`` + *b*            HASH_ROW *b*       none    8:0 row *b* of the hash matrix, *b* = 0 to 23
+``0200`` + 16 *t*         PATTERN *t* 0      none    Pattern bytes 3 to 0, byte 0 in 7:0
+``0201`` + 16 *t*         PATTERN *t* 1      none    Pattern bytes 7 to 4
+``0202`` + 16 *t*         PATTERN *t* 2      none    Pattern bytes 11 to 8
+``0204`` + 16 *t*         CARE *t* 0         none    Care bits 31 to 0
+``0205`` + 16 *t*         CARE *t* 1         none    Care bits 63 to 32
+``0206`` + 16 *t*         CARE *t* 2         none    Care bits 95 to 64
+``0208`` + 16 *t*         TRIGGER *t*        0       8 ``ENABLE`` (reset 0), 5:0 ``GROUP`` (no reset)
+``0400`` + 8 *r*          GROUP_MASK *r* 0   none    Groups 31 to 0
+``0401`` + 8 *r*          GROUP_MASK *r* 1   none    Groups 63 to 32
+``0402`` + 8 *r*          HEADER_MASK *r*    none    Header-match bits 31 to 0
+``0403`` + 8 *r*          RULE *r*           0       0 ``ENABLE`` (reset 0), 1 ``KEEP``, 2 ``TRIGGER``, 4:3 ``COMBINE``, 5 ``GROUP_ALL``, 6 ``HEADER_ALL``
+``8000`` + 8 *e* + *s*    TABLE *e* *s*      none    Slice *s* of entry *e* (section 7.3)
+========================  =================  ======  =====================================================
 
 Fields marked with no reset keep their value through a reset and are unknown
 after power-up. The counters wrap at 2^32 and take the written value on a write.

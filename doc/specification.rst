@@ -243,8 +243,7 @@ and the edge gaps, so the cell area sets only the width, and the aspect ratio
 follows from it. The growth allowance is the growth that an earlier global
 placement of this design showed. Global placement of the present netlist grew
 the cells by 27% instead, to 516,330 um² with taps and a utilization of 0.464
-(run R003). With the trigger decode registered (run R005) it gave 481,996 um²
-and 0.432.
+(run R003), and the present RTL gave 505,088 um² and 0.453 (run R007).
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,7 +659,7 @@ built clock tree yet.
 11. Implementation state
 ------------------------
 
-The flow has run through global placement on the present netlist (run R005),
+The flow has run through global placement on the present netlist (run R007),
 and a copy of an earlier placement has been stitched, given its clock trees
 and routed globally (run R004). The stages and checks are listed below with
 the run that gives their figures. Timing through the macros rests on their
@@ -675,26 +674,26 @@ typical view.
      - Figures
    * - Synthesis
      - Run
-     - 45,848 cells including the 10 macros (R005)
+     - 45,658 cells including the 10 macros (R007)
    * - Floorplan and power grid
      - Run
      - Section 5.1, and 114 met5 pins per net with every shape connected
    * - Scan replacement
      - Run
-     - 7,798 scan flops (R005)
+     - 7,808 scan flops (R007)
    * - Global placement
      - Run
-     - 64,595 cells with taps, 481,996 um², utilization 0.432. Setup WNS
-       −1.078 ns, TNS −25.799 ns and hold WNS 0.516 ns at ss, with ideal
-       clocks and the flow constraints (R005)
+     - 67,445 cells with taps, 505,088 um², utilization 0.453. Setup WNS
+       −0.407 ns, TNS −0.664 ns and hold WNS 0.282 ns at ss, with ideal
+       clocks and the flow constraints (R007)
    * - Flow, floorplan and SRAM driver checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
-       legal, supplies connected, 69 floorplan items, 315 registers behind the
-       SRAM inputs with no asynchronous reset (R005)
+       legal, supplies connected, 70 floorplan items with one open, 315 registers behind the
+       SRAM inputs with no asynchronous reset (R007)
    * - Early sign-off
      - Passed
-     - placement, constrained, exceptions and sdc (R003)
+     - placement, constrained, exceptions and sdc (R007)
    * - Stitch, clock tree and global route
      - Tried
      - On a copy of the R003 placement: chains of 627 and 1,090 flops, setup

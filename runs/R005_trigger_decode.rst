@@ -11,8 +11,10 @@ die. The decode now runs at stage 10 and its selects are registered, so the
 buffer tree to the banks has a whole cycle. Nothing changes at the ports: all
 12 bench runs pass, mutants catch 29 of 30 and 20 of 20 in control logic, and
 coverage stays at 100% of lines and branches. The flow is that of R003, run
-from a clean copy by ``make ci-flow check-floorplan`` on six threads in
-13 min 25 s.
+from a clean copy by ``make ci-flow check-floorplan`` in 13 min 25 s, but
+with its thread count lowered from eight to six for this trial. The placer's
+result depends on the thread count, so these figures are not what the
+committed flow (eight threads) gives for the same RTL: run R006 is that.
 
 Before and after, at global placement:
 

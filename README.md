@@ -16,9 +16,9 @@ and are answered in place.
 
 ## Targets and results
 
-Figures below come from commit cdafd93 and the runs named in the last column. Runs R001 to R005 are recorded in `runs/`, and the function figures come from
+Figures below come from commit 027a752 and the runs named in the last column. Runs R001 to R007 are recorded in `runs/`, and the function figures come from
 `signoff run signoff/psf.toml --only design,bench,mutants,coverage` on the RTL
-of that commit. The picture shows the R005 placement (macro outlines and cell
+of that commit. The picture shows the R007 placement (macro outlines and cell
 density, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 
 | Target | Specification | Measured | Run |
@@ -27,10 +27,10 @@ density, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only design,bench` |
 | Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed yet | |
 | Core clock, ECO | 75 MHz (13.333 ns) | not started | |
-| Placed cells | about 34,000 | 64,595 with taps (45,848 synthesized) | R005 |
-| Utilization | 45% | 43.2% after global placement | R005 |
-| Outline | about 1.7:1, long side east-west | 2,640.86 x 1,498.72 um, 1.76:1 | R005 |
-| Setup at global placement, ss | WNS no worse than about -0.7 ns | -1.078 ns, TNS -25.799 ns | R005 |
+| Placed cells | about 34,000 | 67,445 with taps (45,658 synthesized) | R007 |
+| Utilization | 45% | 45.3% after global placement | R007 |
+| Outline | about 1.7:1, long side east-west | 2,640.86 x 1,498.72 um, 1.76:1 | R007 |
+| Setup at global placement, ss | WNS no worse than about -0.7 ns | -0.407 ns, TNS -0.664 ns | R007 |
 | Global route | no overflow | 188% usage, 732,921 overflow (on the R003 placement) | R004 |
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
@@ -46,9 +46,10 @@ the flow through global placement on the designed floorplan, which passes
 
 Open: the placed design does not route. Global placement spreads every unit
 along the channels, so the center channel carries 337 to 570 nets against
-134 tracks (R004), and setup misses by 1.078 ns on a configuration readback
-path (R005). Units must be held in their regions and the table's answer
-decode registered before routing is tried again. Clock trees and stitching have been tried on
+134 tracks (R004). Units must be held in their regions, and the crossing
+buses cut to the plan's count, before routing is tried again. Setup at global
+placement is -0.407 ns (R007), short of the 0.55 ns margin that the 75 MHz
+ECO needs. Clock trees and stitching have been tried on
 a copy (R004), but no routed database, GDS or full sign-off run exists, and
 the 75 MHz ECO has not started. The design is not signed off, and RTL freeze
 has not been declared. `signoff/pending` lists every miss with its figure.
