@@ -199,7 +199,7 @@ report, section 5.5.1), so each position needs one lookup.
 5.3 Trigger patterns
 ~~~~~~~~~~~~~~~~~~~~
 
-``TRIGGER_PATTERNS`` patterns (8 in this release) each hold 12 pattern bytes,
+``TRIGGER_PATTERNS`` patterns (6 in this release) each hold 12 pattern bytes,
 a care mask of 96 bits, a 6-bit group number and an enable bit. Pattern *t*
 hits at position *i* when it is enabled, and for every bit *b* from 0 to 95
 whose care bit is 1 byte *i* + *b*/8 is present and its bit *b* mod 8 equals
@@ -311,6 +311,15 @@ Address                   Register           Reset   Fields
 
 Fields marked with no reset keep their value through a reset and are unknown
 after power-up. The counters wrap at 2^32 and take the written value on a write.
+
+The trigger patterns take 16 addresses each from ``0200``, and the pattern
+space ends at ``02FF``. With 6 patterns the last one is pattern 5 at ``0250``
+to ``0258``, and no register has an address from ``0260`` (``0200`` + 16 ×
+``TRIGGER_PATTERNS``) to ``02FF``. A read or write of one of these addresses
+is answered as for any address without a register (section 7.1), with bit 29
+of the command word's answer set to 1 and the data word answered with 0. A
+write there changes no register, so a pattern past the last one can never be
+enabled or hit.
 
 7.3 Table entry layout
 ~~~~~~~~~~~~~~~~~~~~~~

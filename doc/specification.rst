@@ -207,6 +207,13 @@ of every hit, ORs them into the packet's group vector, and on the last dense
 word evaluates the rules' group terms with the header terms that came through
 the queue, pushes the result and clears the vector.
 
+``TRIGGER_PATTERNS`` is 6. The statement of work plans 8 and allows 6 to 10
+after the first synthesis, the count to be chosen so that the block comes
+nearest to its planned size of about 34,000 placed cells. At 8 patterns the
+first synthesis gave 45,658 cells and global placement 67,445 cells with taps
+(run R007), so the smallest allowed count is used. The count changes neither
+the throughput nor the latency.
+
 5. Floorplan
 ------------
 
@@ -473,7 +480,7 @@ Unit             Gates  Clock       Bank
 ``psf_header``   1      core_clk    The eight header masks
 ``psf_hash``     1      core_clk    The 24 hash rows
 ``psf_merge``    8      core_clk    One rule's group mask and rule fields
-``psf_trigger``  8      core_clk    One trigger pattern with its care mask, group and enable
+``psf_trigger``  6      core_clk    One trigger pattern with its care mask, group and enable
 ===============  =====  ==========  ==========================================================
 
 7.4 Uncertainty and derates

@@ -8,7 +8,6 @@ package psf_model_pkg;
   // Sizes, codes and addresses
   // ==========================================================================
 
-  localparam int TRIGGER_PATTERNS = 8;
   localparam int RULES            = 8;
   localparam int HASH_ROWS        = 24;
   localparam int TABLE_ENTRIES    = 512;
@@ -130,7 +129,7 @@ package psf_model_pkg;
   // Register file, search and rules
   // ==========================================================================
 
-  class psf_registers;
+  class psf_registers #(int TRIGGER_PATTERNS);
 
     bit [31:0] value [bit [15:0]];
     bit [31:0] known [bit [15:0]];
@@ -159,6 +158,11 @@ package psf_model_pkg;
       if (address >= ADDR_TABLE && address < ADDR_TABLE + 8 * TABLE_ENTRIES)
         return address[2:0] < 3'(TABLE_SLICES);
       return 0;
+    endfunction
+
+    // Trigger pattern page beyond the last pattern
+    function bit past_patterns(bit [15:0] address);
+      return address >= ADDR_PATTERN + 16 * TRIGGER_PATTERNS && address < ADDR_PATTERN + 16'h100;
     endfunction
 
     function bit [31:0] field_mask(bit [15:0] address);
@@ -384,10 +388,10 @@ package psf_model_pkg;
   // Buffer, crossing and egress stream
   // ==========================================================================
 
-  class psf_model;
+  class psf_model #(int TRIGGER_PATTERNS);
 
-    psf_registers registers;
-    string        faults [$];
+    psf_registers #(TRIGGER_PATTERNS) registers;
+    string                            faults [$];
 
     // Write side
     bit          word_reset;
@@ -436,6 +440,7 @@ package psf_model_pkg;
     int          marks_at_command;
     int          marks_at_data;
     int          words_cut_by_reset;
+    int          past_last_pattern;
 
     function new();
       registers = new();
@@ -489,6 +494,7 @@ package psf_model_pkg;
       marks_at_command    = 0;
       marks_at_data       = 0;
       words_cut_by_reset  = 0;
+      past_last_pattern   = 0;
       stored.delete();
       expected.delete();
       payload.delete();
@@ -801,6 +807,7 @@ package psf_model_pkg;
         registers.write(address, w.data);
       registers.read(address, out.data, out.data_known);
       commands_executed++;
+      past_last_pattern += registers.past_patterns(address);
       if (out.data_known != '1)
         partial_answers++;
     endfunction

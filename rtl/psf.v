@@ -3,7 +3,7 @@
 // ============================================================================
 
 module psf #(
-    parameter TRIGGER_PATTERNS = 8
+    parameter TRIGGER_PATTERNS = 6
 ) (
     input  wire        core_clk,
     input  wire        word_clk,

@@ -71,7 +71,7 @@ package psf_stimulus_pkg;
   localparam bit [7:0]  PCIE_PAD   = 8'hF7;
   localparam bit [7:0]  K28_0      = 8'h1C;
 
-  class psf_stimulus;
+  class psf_stimulus #(int TRIGGER_PATTERNS);
 
     slot_t            burst [$];
     string            faults [$];
@@ -357,19 +357,34 @@ package psf_stimulus_pkg;
       return {random32(), random32(), random32()};
     endfunction
 
-    // Table patterns take groups 0 upward, trigger patterns 48 upward.
+    // Table patterns take groups 0 upward. Trigger patterns take 48 upward,
+    // except the last two, which take 62 and 63 whatever the pattern count.
     function void make_library(int patterns);
+      bit [5:0] group;
       table_patterns.delete();
       for (int i = 0; i < patterns; i++)
         table_patterns.push_back(random_table_pattern(6'(i % 48)));
-      triggers[0] = make_trigger(random_bits96(), byte_care(0, 12), 6'd48);
-      triggers[1] = make_trigger(random_bits96(), byte_care(2, 6), 6'd49);
-      triggers[2] = make_trigger(random_bits96(), 96'h0F_F0F0_0F00_FF0F, 6'd50);
-      triggers[3] = make_trigger(random_bits96(), byte_care(0, 2), 6'd51);
-      triggers[4] = make_trigger(random_bits96(), byte_care(0, 1), 6'd52);
-      triggers[5] = make_trigger(random_bits96(), byte_care(9, 3), 6'd53);
-      triggers[6] = make_trigger(random_bits96(), byte_care(0, 3) | (96'hFF << 88), 6'd62);
-      triggers[7] = make_trigger(random_bits96(), byte_care(1, 1) | byte_care(5, 1), 6'd63);
+      for (int t = 0; t < TRIGGER_PATTERNS; t++) begin
+        group       = t < TRIGGER_PATTERNS - 2 ? 6'(48 + t) : 6'(64 - TRIGGER_PATTERNS + t);
+        triggers[t] = make_trigger(random_bits96(), trigger_shape(t), group);
+      end
+    endfunction
+
+    // Care masks of the library. The scenarios embed patterns 0 to 4 by
+    // number, so the shapes they rely on come first.
+    function bit [95:0] trigger_shape(int t);
+      case (t)
+        0:       return byte_care(0, 12);
+        1:       return byte_care(2, 6);
+        2:       return 96'h0F_F0F0_0F00_FF0F;
+        3:       return byte_care(0, 2);
+        4:       return byte_care(0, 1);
+        5:       return byte_care(0, 3) | byte_care(11, 1);
+        6:       return byte_care(9, 3);
+        7:       return byte_care(1, 1) | byte_care(5, 1);
+        8:       return byte_care(4, 8);
+        default: return (96'h1 << 95) | 96'h1;
+      endcase
     endfunction
 
     function bit [31:0] slice_value(table_pattern_t p, int s, bit valid);
@@ -768,7 +783,7 @@ package psf_stimulus_pkg;
 
       // Unmapped addresses
       unmapped = '{16'h0001, 16'h0003, 16'h0008, 16'h00FF, 16'h0118, 16'h0203, 16'h0207,
-                   16'h0209, 16'h020F, 16'h0280, 16'h0404, 16'h0407, 16'h0440, 16'h8005,
+                   16'h0209, 16'h020F, 16'h0300, 16'h0404, 16'h0407, 16'h0440, 16'h8005,
                    16'h8007, 16'h9000, 16'hFFFF, 16'h7FFF};
       foreach (unmapped[i])
         if (i % 2 == 0)
@@ -785,15 +800,16 @@ package psf_stimulus_pkg;
       write_register(rule_address(2), 32'hFFFF_FFFF);
       write_register(rule_address(2), 32'hFFFF_FF80);
       for (int part = 0; part < 3; part++) begin
-        write_register(pattern_address(7, part), 32'hFFFF_FFFF);
-        write_register(care_address(7, part), 32'h0);
+        write_register(pattern_address(TRIGGER_PATTERNS - 1, part), 32'hFFFF_FFFF);
+        write_register(care_address(TRIGGER_PATTERNS - 1, part), 32'h0);
       end
-      write_register(trigger_address(7), 32'hFFFF_FFFF);
-      read_register(trigger_address(7));
-      write_register(trigger_address(7), 32'h0000_0000);
+      write_register(trigger_address(TRIGGER_PATTERNS - 1), 32'hFFFF_FFFF);
+      read_register(trigger_address(TRIGGER_PATTERNS - 1));
+      write_register(trigger_address(TRIGGER_PATTERNS - 1), 32'h0000_0000);
       add_config();
 
       setup_search(5, 10);
+      unmapped_patterns();
 
       // Configuration words every other cycle with a three-cycle hole
       add_simple_packet(PCIE, 30, 2);
@@ -902,15 +918,43 @@ package psf_stimulus_pkg;
       // Every register kind read back
       for (int b = 0; b < HASH_ROWS; b++)
         read_register(ADDR_HASH_ROW + 16'(b));
-      for (int t = 0; t < TRIGGER_PATTERNS; t++)
+      for (int t = 0; t < TRIGGER_PATTERNS; t++) begin
         for (int part = 0; part < 3; part++) begin
           read_register(pattern_address(t, part));
           read_register(care_address(t, part));
         end
+        read_register(trigger_address(t));
+      end
       for (int r = 0; r < RULES; r++)
         for (int part = 0; part < 4; part++)
           read_register(ADDR_RULES + 16'(8 * r + part));
       add_commands(30);
+    endfunction
+
+    // Each pattern slot past the last one is written as an enabled pattern
+    // with no care bits and a group that rule 0 keeps, so that a write landing
+    // on a real pattern would hit every packet. The last real pattern is read
+    // back with them.
+    function void unmapped_patterns();
+      for (int t = TRIGGER_PATTERNS; t < 16; t++) begin
+        for (int part = 0; part < 3; part++) begin
+          write_register(pattern_address(t, part), random32());
+          write_register(care_address(t, part), 32'h0);
+        end
+        write_register(trigger_address(t), {23'(random32()), 1'b1, 2'(random32()),
+                                            6'(16 + random_below(16))});
+      end
+      add_commands();
+      for (int t = TRIGGER_PATTERNS - 1; t < 16; t++) begin
+        for (int part = 0; part < 3; part++) begin
+          read_register(pattern_address(t, part));
+          read_register(care_address(t, part));
+        end
+        read_register(trigger_address(t));
+      end
+      add_commands();
+      repeat (4)
+        add_simple_packet(PCIE, 20 + random_below(20), 2);
     endfunction
 
     // Every rule mode on every rule slot, every trigger group, then all
@@ -996,17 +1040,18 @@ package psf_stimulus_pkg;
     endfunction
 
     // Every trigger pattern takes every group number over 64 rounds. A
-    // GROUP_ALL rule over the round's eight groups keeps a packet, and a rule
-    // over every other group triggers, so a hit that sets no bit or a wrong
-    // bit changes the result. The groups of a round share one parity, so a
-    // group number with one bit wrong always falls outside the round's set.
+    // GROUP_ALL rule over the round's groups, one for each pattern, keeps a
+    // packet, and a rule over every other group triggers, so a hit that sets
+    // no bit or a wrong bit changes the result. The groups of a round share
+    // one parity, so a group number with one bit wrong always falls outside
+    // the round's set.
     function void trigger_groups();
-      bit [5:0]  parity_groups [2][$];
-      bit [63:0] groups;
-      bit [7:0]  present;
-      int        all_rule;
-      int        other_rule;
-      int        parity;
+      bit [5:0]                  parity_groups [2][$];
+      bit [63:0]                 groups;
+      bit [TRIGGER_PATTERNS-1:0] present;
+      int                        all_rule;
+      int                        other_rule;
+      int                        parity;
 
       for (int g = 0; g < 64; g++)
         parity_groups[^6'(g)].push_back(6'(g));
@@ -1018,7 +1063,7 @@ package psf_stimulus_pkg;
         parity = round / 32;
         groups = 0;
         for (int t = 0; t < TRIGGER_PATTERNS; t++) begin
-          triggers[t].group = parity_groups[parity][(round + 4 * t) % 32];
+          triggers[t].group = parity_groups[parity][(round + 3 * t) % 32];
           groups[triggers[t].group] = 1;
           write_register(trigger_address(t), {23'(random32()), 1'b1, 2'(random32()), triggers[t].group});
         end
@@ -1032,8 +1077,8 @@ package psf_stimulus_pkg;
         write_rule(other_rule, 1, 0, 1, 2'd0, 0, random32() & 1, ~groups, random32());
         add_config();
 
-        // All eight patterns, then some of them
-        present = 8'hFF;
+        // Every pattern, then some of them
+        present = '1;
         repeat (2) begin
           random_payload(3 * TRIGGER_PATTERNS + random_below(6));
           for (int t = 0; t < TRIGGER_PATTERNS; t++)
@@ -1042,7 +1087,8 @@ package psf_stimulus_pkg;
           frame(chance(50) ? RAW : PCIE);
           set_header(1, random32());
           add_packet();
-          present = 8'(random32()) & ~(8'h1 << random_below(8));
+          present = TRIGGER_PATTERNS'(random32());
+          present[random_below(TRIGGER_PATTERNS)] = 0;
         end
       end
       write_register(rule_address(all_rule), 0);
@@ -1052,11 +1098,18 @@ package psf_stimulus_pkg;
 
     // Framing, pattern positions, fill inside frames
     function void framing_cases();
-      int length;
-      int span;
+      trigger_pattern_t saved [TRIGGER_PATTERNS];
+      bit [95:0]        bits;
+      int               length;
+      int               span;
 
+      // Table pattern 9 cares for all 16 bytes and is kept by rule 0
       add_power_up_release(1);
       make_library(10);
+      table_patterns[9].bytes  = {random32(), random32(), random32(), random32()};
+      table_patterns[9].care   = '1;
+      table_patterns[9].length = 16;
+      table_patterns[9].group  = 6'd1;
       load_table(5);
       load_triggers();
       write_rule(0, 1, 1, 0, 2'd0, 0, 0, 64'h7, 32'h0);
@@ -1100,6 +1153,56 @@ package psf_stimulus_pkg;
           random_payload(16);
           embed_trigger(t, 16 - triggers[t].length + (offset % 2));
           frame(SATA);
+          set_header(1, random32());
+          add_packet();
+        end
+
+      // Each pattern slot alone with every bit cared, as a random pattern and
+      // as its complement, hit at each of the four offsets and missed by one
+      // bit. A compare bit stuck at either value in any slot then changes a
+      // result.
+      saved = triggers;
+      foreach (triggers[t]) begin
+        triggers[t].enable = 0;
+        write_trigger(t);
+      end
+      add_commands();
+      for (int t = 0; t < TRIGGER_PATTERNS; t++) begin
+        bits = random_bits96();
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          triggers[t] = make_trigger(polarity ? ~bits : bits, '1, saved[t].group);
+          write_trigger(t);
+          add_commands();
+          for (int offset = 0; offset < 5; offset++) begin
+            random_payload(16 + random_below(4));
+            embed_trigger(t, offset % 4);
+            if (offset == 4)
+              payload[random_below(12)] ^= 8'h1 << random_below(8);
+            frame(RAW);
+            set_header(1, random32());
+            add_packet();
+          end
+        end
+        triggers[t].enable = 0;
+        write_trigger(t);
+      end
+      triggers = saved;
+      load_triggers();
+
+      // After an idle gap, a packet of one to six dense words, then at once
+      // one that starts with the whole table pattern at each offset of a word.
+      // Every column's queue copy then takes the next packet's first word
+      // while its head is evaluated, at each depth of the queue.
+      for (int words = 1; words <= 6; words++)
+        for (int offset = 0; offset < 4; offset++) begin
+          add_idle(10);
+          random_payload(4 * words - random_below(4));
+          frame(RAW);
+          set_header(1, random32());
+          add_packet();
+          random_payload(16 + offset + random_below(8));
+          embed_table(9, offset);
+          frame(RAW);
           set_header(1, random32());
           add_packet();
         end
@@ -1191,7 +1294,7 @@ package psf_stimulus_pkg;
       load_triggers();
       write_rule(0, 1, 1, 0, 2'd1, 0, 0, 64'h0, 32'h0000_0001);
       write_rule(1, 1, 0, 1, 2'd1, 0, 1, 64'h0, 32'h0000_0006);
-      write_rule(2, 1, 1, 1, 2'd2, 0, 0, 64'h1 << 52, 32'h8000_0000);
+      write_rule(2, 1, 1, 1, 2'd2, 0, 0, 64'h1 << triggers[4].group, 32'h8000_0000);
       for (int r = 3; r < RULES; r++)
         write_register(rule_address(r), 0);
       add_commands();

@@ -2,7 +2,11 @@
 // psf_tb.sv  Self-checking top-level testbench of the filter
 // ============================================================================
 
-module psf_tb;
+// The pattern count must equal the RTL's TRIGGER_PATTERNS. The bench cannot
+// set the design's parameter, and the config run fails on a mismatch.
+module psf_tb #(
+  parameter int TRIGGER_PATTERNS = 6
+);
 
   import psf_model_pkg::*;
   import psf_stimulus_pkg::*;
@@ -88,11 +92,11 @@ module psf_tb;
   // Model, stimulus and errors
   // ==========================================================================
 
-  psf_model      model;
-  psf_stimulus   stim;
-  int            core_cycle;
-  int            errors;
-  bit            finished;
+  psf_model #(TRIGGER_PATTERNS)    model;
+  psf_stimulus #(TRIGGER_PATTERNS) stim;
+  int                              core_cycle;
+  int                              errors;
+  bit                              finished;
 
   function automatic void error(string text);
     errors++;
@@ -595,8 +599,10 @@ module psf_tb;
         $display("FIGURE bytes_per_cycle %0.3f", real'(best_run_bytes) / real'(best_run_cycles));
         $display("NOTE throughput window %0d cycles, %0d payload bytes", best_run_cycles, best_run_bytes);
       end
-      "config":
+      "config": begin
         require_case("commands executed", model.commands_executed);
+        require_case("commands past the last pattern", model.past_last_pattern);
+      end
       "rules": begin
         require_case("kept packets", model.kept_packets);
         require_case("triggered packets", model.triggered_packets);
