@@ -114,6 +114,7 @@ early: $(build)/5_global_place.odb
 # simulation, and the flow through global placement with its checks.
 ci:
 	signoff run signoff/psf.toml -j 8 --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/psf.toml -j 8 --only coverage --out build/ci/coverage
 	scripts/xcheck.sh
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
@@ -121,12 +122,20 @@ ci:
 	$(MAKE) early
 
 # The whole level from a clean checkout to GDS, then the full sign-off run
-# and the project's own checks.
-signoff: finish
-	signoff run signoff/psf.toml -j 8 --out build/signoff/psf
-	scripts/xcheck.sh
-	scripts/scan_shift.sh
-	CHECK_DB=$(build)/final.odb $(openroad) -log $(logs)/check_floorplan_final.log scripts/check_floorplan.tcl
+# and the project's own checks. Every step runs, and the target fails at the
+# end if any of them failed.
+signoff: finish gds
+	status=0; \
+	signoff run signoff/psf.toml -j 8 --out build/signoff/psf || status=1; \
+	scripts/xcheck.sh || status=1; \
+	scripts/scan_shift.sh $(build)/final.v $(build)/reports/scan_chains.txt || status=1; \
+	CHECK_DB=$(build)/final.odb $(openroad) -log $(logs)/check_floorplan_final.log \
+	    scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_func.sdc $(openroad) \
+	    -log $(logs)/clock_report.log scripts/clock_report.tcl || status=1; \
+	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_func.sdc $(openroad) \
+	    -log $(logs)/eco_endpoints.log scripts/eco_endpoints.tcl || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(build)

@@ -39,6 +39,62 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Every flop is swapped for its scan twin after the power grid is built, and the chains are stitched after detailed placement, so the synthesized netlist has neither. The RTL ties scan_out low and leaves scan_in unread, and scan_en is 0 in functional mode."
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# Elastic buffer pointers and flush handshake, both ways
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.u_write_gray_sync.data_in*"]
+to     = ["u_ebuf.u_write_gray_sync.first_stage*"]
+reason = "The Gray write pointer enters the core domain through psf_sync, two stages per bit. Synthesis names its register after the synchronizer input that it drives."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.read_gray*", "u_ebuf.read_address[4]"]
+to     = ["u_ebuf.u_read_gray_sync.first_stage*"]
+reason = "The Gray read pointer enters the word domain through psf_sync, two stages per bit. Synthesis shares its top bit with the binary read address, which always equals it."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.word_request", "u_ebuf.word_response"]
+to     = ["u_ebuf.u_word_handshake_sync.first_stage*"]
+reason = "Request and response of the word side's flush handshake, each a level held until the core side has answered."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.core_request", "u_ebuf.core_response"]
+to     = ["u_ebuf.u_core_handshake_sync.first_stage*"]
+reason = "Request and response of the core side's flush handshake, each a level held until the word side has answered."
+
+# Buffer entries
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ebuf.g_entry*.contents*"]
+reason = "An entry is written on word_clk and read on core_clk only once the synchronized write pointer has passed it, so it holds still while it is read."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "word_rst_n"]
+modes  = ["func"]
+reason = "Each reset pin asserts asynchronously and is released through psf_reset_sync in its own domain."
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "word_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers so that the tester controls every reset directly. The tester's reset timing allows for the 10 ns bound on each pin (integration notes, section 5)."
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
@@ -48,3 +104,13 @@ name = [
     "u_table.u_column_*.u_copy_*.u_macro/wmask0*",
 ]
 reason = "The SRAM view caps address and mask slew at 0.04 ns, the edge of its own tables, which no kit cell drives; the SDC's max transition holds these pins instead."
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+# Both nets are fed at their block pins, which are the met5 pins at the west
+# and east die edges and nothing else. The SRAM power is in the limits.
+[power]
+mode     = "func"
+corner   = "tt_025C_1v80"
+workload = "test=workload"
