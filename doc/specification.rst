@@ -220,37 +220,41 @@ the throughput nor the latency.
 5.1 Outline
 ~~~~~~~~~~~
 
-The ten macros fill 72% of the core, so the outline is set by their two rows
-and by the free area that the standard cells need at 45% utilization.
-Utilization is the standard-cell area, taps included, over the core area less
-the macro area. The floorplan stage derives the outline from the cell area of
-the synthesized netlist as the table below shows. The figures are those of its
-report for the present netlist.
+The ten macros fill about 70% of the core, so the outline is set by their two
+rows, by the room that the units at either end of the data flow need, and by
+the free area that the standard cells need at 45% utilization. Utilization is
+the standard-cell area, taps included, over the core area less the macro
+area. Synthesis keeps every unit's boundary until mapping (section 11), so the
+floorplan stage can sum the cell area of each unit. The west end holds the
+elastic buffer, header terms, repack, evaluation queue, hash, table control
+and the comparator array, and the east end the merge, rules and egress. Each
+end is made wide enough to hold its units, scan twins included, at a density
+of 0.55, and the outline grows past the utilization target where the ends
+need it. The figures below are those of the floorplan report for the present
+netlist.
 
-=====================  =====================================================  ===================
-Quantity               Rule                                                   Value
-=====================  =====================================================  ===================
-Synthesized cells      Synthesis area, macros excluded                        343,157 um²
-Scan twins             Every flop replaced by its scan twin                   +48,762 um²
-Growth allowance       23% for repair buffers and resizing                    482,060 um² placed
-Tap share              One 0.46 um site in every 28 um of row                 1.64% of free area
-Free area              482,060 / (0.45 − 0.0164)                              1,111,834 um²
-Core height            2 × 20 + 2 × 683.10 + 90 = 1,496.20, 551 rows of 2.72  1,498.72 um
-Core width             (1,111,834 + 2,845,385) / 1,498.72 = 2,640.40          2,640.86 um
-End width              (2,640.40 − 5 × 416.54 − 4 × 50) / 2 = 178.85          178.94 um (west)
-Aspect ratio           2,640.86 / 1,498.72                                    1.76
-Macro area             10 × 683.10 × 416.54                                   2,845,385 um²
-Planned utilization    (482,060 + 17,295 of taps) / 1,112,525                 0.449
-=====================  =====================================================  ===================
+=====================  =======================================================  ===================
+Quantity               Rule                                                     Value
+=====================  =======================================================  ===================
+Synthesized cells      Synthesis area, macros excluded                          349,162 um²
+Scan twins             Every flop replaced by its scan twin                     +48,305 um²
+Growth allowance       23% for repair buffers and resizing                      488,885 um² placed
+Free area at 45%       507,409 with taps / 0.45, one tap site in every 28 um    1,127,577 um²
+Core height            2 × 20 + 2 × 683.10 + 100, 554 rows of 2.72              1,506.88 um
+West end               239,561 um² / (0.55 × 1,506.88) + 2 of halo, to sites     291.18 um
+East end               76,067 um² / (0.55 × 1,506.88) + 2 of halo, to sites      93.84 um
+Core width             291.18 + 93.84 + 5 × 416.54 + 4 × 50                     2,667.72 um
+Aspect ratio           2,667.72 / 1,506.88                                      1.77
+Macro area             10 × 683.10 × 416.54                                     2,845,385 um²
+Planned utilization    (488,885 + 18,355 of taps) / 1,174,549                   0.432
+=====================  =======================================================  ===================
 
-The end width is rounded up to the 0.46 um site, and the core width again to a
-whole number of sites, so the east end is 179.22 um wide. The die is the core,
-with no margin. The height is fixed by the two macro rows, the center channel
-and the edge gaps, so the cell area sets only the width, and the aspect ratio
-follows from it. The growth allowance is the growth that an earlier global
-placement of this design showed. Global placement of the present netlist grew
-the cells by 27% instead, to 516,330 um² with taps and a utilization of 0.464
-(run R003), and the present RTL gave 505,088 um² and 0.453 (run R007).
+The ends need more width than 45% utilization leaves them, so the outline is
+set by the ends and the planned utilization is 0.432. The core sits 2.76 um
+(six sites) and 2.72 um (one row) inside the die, so that the met1 rails stay
+inside it, and the die is 2,673.24 by 1,512.32 um. Detailed placement of run
+R009 grew the cells by only 10%, to 456,444 um² with taps, so the placed
+utilization is 0.389, below the target. That miss is listed as open.
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,11 +262,12 @@ the cells by 27% instead, to 516,330 um² with taps and a utilization of 0.464
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-178.94 + 466.54 *k* um. The rows are moved from 20 um off the die edges onto the
-met3 track grid (0.68 um pitch, offset 0.15 um), so that the macros' met4 data
-pins lie on tracks. This leaves gaps of 20.55 um at the north and south edges
-and a center channel of 91.42 um. The four channels between the columns are
-numbered 1 to 4 from the west. The orientation of each row is given below.
+291.18 + 466.54 *k* um from the core's west edge. The rows are moved from
+20 um off the core edges onto the met3 track grid (0.68 um pitch, offset
+0.15 um), so that the macros' met4 data pins lie on tracks. This leaves gaps
+of 20.55 um at the north and south edges and a center channel of 99.58 um.
+The four channels between the columns are numbered 1 to 4 from the west. The
+orientation of each row is given below.
 
 =====  ======  ===========  ==========================  ============  ============
 Row    Copy    Orientation  Port 0 address and control  Port 0 data   Port 1 data
@@ -272,20 +277,26 @@ South  B       MYR90        Center channel              East          West
 =====  ======  ===========  ==========================  ============  ============
 
 Port 1's control pins face the die edge, so the north and south gaps carry its
-routing. No region is fenced, and the timing-driven placer sets where each
-unit's cells go. The free area divides into the regions below.
+routing. The free area divides into the regions below.
 
 =================  =======================  =============  ===================================================
 Region             Size (um)                Free area      Use
 =================  =======================  =============  ===================================================
-West end           178.94 × 1,498.72        268,181 um²    Ingress registers, elastic buffer, header terms,
-                                                           repack, evaluation queue, hash
-Four channels      50 × 1,498.72 each       299,744 um²    Read capture flops, window copy and slice compares
+West end           291.18 × 1,506.88        438,774 um²    Ingress registers, elastic buffer, header terms,
+                                                           repack, evaluation queue, hash, comparator array
+Four channels      50 × 1,506.88 each       301,376 um²    Read capture flops, window copy and slice compares
                                                            of each column
-Center channel     2,082.70 × 91.42         190,400 um²    West-to-east buses with their pipeline registers
+Center channel     2,082.70 × 99.58         207,395 um²    West-to-east buses with their pipeline registers
 North, south gaps  2,082.70 × 20.55 each    85,599 um²     Port 1 control routing, south pins
-East end           179.22 × 1,498.72        268,601 um²    Merge, rules, result queue, egress registers
+East end           93.84 × 1,506.88         141,406 um²    Merge, rules, result queue, egress registers
 =================  =======================  =============  ===================================================
+
+No region is fenced. The placer's regions were tried and did not converge
+(run R008), so the timing-driven placer sets where each unit's cells go. In
+run R009 it kept the buffer, header, repack and comparator array in the west
+end and the merge and egress in the east end, but stretched the evaluation
+queue and the hash along the center channel, whose outputs reach every
+column.
 
 Signals use met1 to met4 and never cross a macro, so every west-to-east signal
 passes through the center channel or an edge gap. The column bus (section 4.3),

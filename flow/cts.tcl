@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set_thread_count 6
+set_thread_count $thread_count
 
 read_lef $tech_lef
 read_lef $cell_lef

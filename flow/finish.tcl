@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/libraries.tcl
-set_thread_count 6
+set_thread_count $thread_count
 read_db $build_dir/9_route.odb
 
 # ----------------------------------------------------------------------------

@@ -10,11 +10,28 @@ link_design $design_top
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# End of the core that holds a cell's unit, from its instance name
+proc end_of {name} {
+    global west_units east_units
+    if {[regexp {^u_table\.u_column_} $name]} {
+        return ""
+    }
+    regexp {^([a-z_]+)} $name -> unit
+    if {$unit in $west_units} {
+        return west
+    }
+    if {$unit in $east_units} {
+        return east
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Macros and cell area
 # ----------------------------------------------------------------------------
 set macros {}
 set cell_area 0.0
+set end_area [dict create]
 set scan_increase 0.0
 set sram [[ord::get_db] findMaster $sram_master]
 
@@ -28,13 +45,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 
     # Flops are replaced by their scan twins after the grid is built.
+    set placed $area
     if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> flop]} {
         set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
         if {$twin eq "NULL"} {
             error "no scan twin for [$master getName]"
         }
-        set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-        set scan_increase [expr {$scan_increase + $twin_area - $area}]
+        set placed [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+        set scan_increase [expr {$scan_increase + $placed - $area}]
+    }
+
+    set end [end_of [$inst getName]]
+    if {$end ne ""} {
+        if {![dict exists $end_area $end]} {
+            dict set end_area $end 0.0
+        }
+        dict set end_area $end [expr {[dict get $end_area $end] + $placed}]
     }
 }
 
@@ -67,15 +93,34 @@ set rows [expr {int(ceil((2 * $edge_gap + 2 * $macro_height + $center_height) / 
 set core_height [expr {$rows * $row_height}]
 
 # Two rows of five columns, with the ends taking the width that is left.
+# Each end is at least as wide as its units need at the end density, and
+# the outline grows past the utilization target where the ends need it.
+foreach end {west east} {
+    if {![dict exists $end_area $end]} {
+        error "no cells of the $end units"
+    }
+}
+set west_area [dict get $end_area west]
+set east_area [dict get $end_area east]
+
 set core_width [expr {($free_area + $macro_area) / $core_height}]
-set end_width [expr {($core_width - 5 * $macro_width - 4 * $channel_width) / 2.0}]
-set end_width [expr {ceil($end_width / $site_width) * $site_width}]
-set core_width [expr {2 * $end_width + 5 * $macro_width + 4 * $channel_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set ends_width [expr {$core_width - 5 * $macro_width - 4 * $channel_width}]
+set west_need [expr {$west_area / ($end_density * $core_height) + $macro_halo}]
+set east_need [expr {$east_area / ($end_density * $core_height) + $macro_halo}]
+set ends_width [expr {max($ends_width, $west_need + $east_need)}]
+set west_width [expr {ceil($ends_width * $west_need / ($west_need + $east_need) / $site_width) * $site_width}]
+set east_width [expr {ceil(($ends_width - $west_width) / $site_width) * $site_width}]
+set core_width [expr {$west_width + $east_width + 5 * $macro_width + 4 * $channel_width}]
+
+set core_left   $core_margin_x
+set core_bottom $core_margin_y
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height]
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom \
+                   [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 source $platform_dir/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -84,8 +129,8 @@ source $platform_dir/make_tracks.tcl
 # Copy A is the north row and copy B the south row, with column k holding
 # slice k. Port 0 address and control face the center channel in both rows,
 # port 0 data faces east and port 1 data west.
-set south_y [expr {$edge_gap}]
-set north_y [expr {$core_height - $edge_gap - $macro_height}]
+set south_y [expr {$core_bottom + $edge_gap}]
+set north_y [expr {$core_bottom + $core_height - $edge_gap - $macro_height}]
 
 # Put the met4 data pins, spaced in steps of 0.68 um, on the met3 tracks
 # that reach them.
@@ -100,7 +145,7 @@ foreach inst $macros {
     if {![regexp {u_column_([0-4])[./]u_copy_([ab])[./]u_macro$} $name -> column copy]} {
         error "macro $name is not in a table column and copy"
     }
-    set x [expr {round(($end_width + $column_pitch * $column) * $dbu)}]
+    set x [expr {round(($core_left + $west_width + $column_pitch * $column) * $dbu)}]
     if {$copy eq "a"} {
         $inst setOrient R90
         $inst setLocation $x [expr {round($north_y * $dbu)}]
@@ -141,7 +186,7 @@ foreach inst $macros {
 # Streams enter on the west and leave on the east around the center channel.
 # Clocks, resets and scan go south: the word side at the west end, the core
 # clock and reset in the channel west of the middle column.
-set middle_y [expr {$core_height / 2.0}]
+set middle_y [expr {$die_height / 2.0}]
 
 proc in_bit_order {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
@@ -159,12 +204,13 @@ set_io_pin_constraint -region right:$middle_y-[expr {$middle_y + $stream_pin_spa
 # South regions from west to east: the west end, the four channels and the
 # east end. Each core scan chain has its pins in one of them, so that the
 # chains can be stitched by location.
-set south_regions [list 0 [expr {$end_width - $macro_halo}]]
+set south_regions [list $core_left [expr {$core_left + $west_width - $macro_halo}]]
 foreach channel {1 2 3 4} {
-    set right [expr {$end_width + $channel * $column_pitch}]
+    set right [expr {$core_left + $west_width + $channel * $column_pitch}]
     lappend south_regions [expr {$right - $channel_width + $macro_halo}] [expr {$right - $macro_halo}]
 }
-lappend south_regions [expr {$end_width + 4 * $column_pitch + $macro_width + $macro_halo}] $core_width
+lappend south_regions [expr {$core_left + $west_width + 4 * $column_pitch + $macro_width + $macro_halo}] \
+    [expr {$core_left + $core_width}]
 
 set south_pins {
     {word_clk word_rst_n scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
@@ -202,14 +248,21 @@ set utilization [expr {($placed_area + $tap_area) / ($core_area - $macro_area)}]
 
 set report [open $build_dir/reports/floorplan.txt w]
 foreach {label value} [list \
+        "die width um"             $die_width \
+        "die height um"            $die_height \
         "core width um"            $core_width \
         "core height um"           $core_height \
         "aspect ratio"             [expr {$core_width / $core_height}] \
-        "end width um"             $end_width \
+        "west end width um"        $west_width \
+        "east end width um"        $east_width \
+        "west units area um2"      $west_area \
+        "west end density"         [expr {$west_area / (($west_width - $macro_halo) * $core_height)}] \
+        "east end density"         [expr {$east_area / (($east_width - $macro_halo) * $core_height)}] \
+        "east units area um2"      $east_area \
         "channel width um"         $channel_width \
         "center channel um"        [expr {$north_y - $south_y - $macro_height}] \
-        "south gap um"             $south_y \
-        "north gap um"             [expr {$core_height - $north_y - $macro_height}] \
+        "south gap um"             [expr {$south_y - $core_bottom}] \
+        "north gap um"             [expr {$core_bottom + $core_height - $north_y - $macro_height}] \
         "synthesized cell area um2" $cell_area \
         "scan increase um2"        $scan_increase \
         "placed cell area um2"     $placed_area \

@@ -26,8 +26,12 @@ repair_design -pre_placement
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# One timing-driven pass at 60% overflow, since each pass rebuffers every
+# driver and takes about five minutes here. The placer's default step limit
+# of 1.05 diverged at about 20% overflow on this floorplan, with cells left
+# on the SRAMs, and a limit of 1.0 converges.
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_overflow \
-    -density $place_density
+    -density $place_density -max_phi_coef $place_step_limit
 
 estimate_parasitics -placement
 

@@ -15,7 +15,10 @@ foreach {layer adjustment} $layer_adjustment {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# The trial stops after ten rounds of congestion repair and keeps what still
+# overflows, since it measures the channels rather than routing them.
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set report $build_dir/reports/global_route
@@ -47,7 +50,7 @@ set bands [list \
     center $south_top   $north_bottom \
     north  $north_top   [$core yMax]]
 
-set centres [lsort -integer -unique [lmap box $macros {$box xCenter}]]
+set centres [lsort -integer -unique [lmap box $macros {expr {([$box xMin] + [$box xMax]) / 2}}]]
 set counts [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

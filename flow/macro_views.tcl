@@ -9,7 +9,7 @@ file mkdir $view_dir
 # Liberty without the address and mask slew limit
 # ----------------------------------------------------------------------------
 # The kit's 0.04 ns limit on addr and wmask is met by no cell and stops
-# repair_design; the SDC's max transition holds these pins instead.
+# repair_design. The SDC's max transition holds these pins instead.
 set source [open $sram_kit_dir/lib/${sram_master}_TT_1p8V_25C.lib]
 set text [read $source]
 close $source

@@ -7,7 +7,10 @@ read_db $build_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set die [$block getDieArea]
 set core [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
 proc on_grid {value} {
@@ -63,7 +66,7 @@ foreach mterm [$sram getMTerms] {
         foreach box [$mpin getGeometry] {
             if {[[$box getTechLayer] getName] ne "met4"} continue
             foreach bottom $row_bottoms {
-                set center [expr {$bottom + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set center [expr {$bottom - $core_bottom + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
                 lappend ring_straps [list $net $center]
             }
         }
@@ -87,13 +90,15 @@ set column_pitch [expr {[lindex $column_lefts 1] - [lindex $column_lefts 0]}]
 set met4_pitch [on_grid [expr {$column_pitch / $column_strap_pitches}]]
 set channel_left [expr {[lindex $column_lefts 0] + $macro_width}]
 set channel_inset [expr {($column_pitch - $macro_width - $met4_pitch - $strap_width) / 2.0}]
-set met4_offset [on_grid [expr {fmod($channel_left + $channel_inset, $met4_pitch)}]]
+set met4_offset [on_grid [expr {fmod($channel_left - $core_left + $channel_inset, $met4_pitch)}]]
 add_pdn_stripe -grid core -layer met4 -width $strap_width \
     -pitch $met4_pitch -offset $met4_offset
 
-# Offsets place strap centres. Each line of ring bars pairs one supply with
-# the other. Regular straps keep three strap widths of space from the ring
-# straps, since pdngen silently drops one that stands closer.
+# Offsets place strap centres from the core's south edge, and the met5
+# straps run out to the die edge for the supply pins. Each line of ring bars
+# pairs one supply with the other. Regular straps keep three strap widths of
+# space from the ring straps, since pdngen silently drops one that stands
+# closer.
 set clearance [expr {4 * $strap_width}]
 foreach {first second} $ring_straps {
     lassign $first net center
@@ -101,7 +106,7 @@ foreach {first second} $ring_straps {
     set spacing [expr {[lindex $second 1] - $center - $strap_width}]
     add_pdn_stripe -grid core -layer met5 -width $strap_width -starts_with $start \
         -offset [on_grid $center] -spacing [on_grid $spacing] \
-        -pitch $core_height -number_of_straps 1
+        -pitch $core_height -number_of_straps 1 -extend_to_boundary
 }
 
 # Regular met5 pairs fill the bands between the lines of ring straps.
@@ -114,7 +119,7 @@ foreach below [lrange $limits 0 end-1] above [lrange $limits 1 end] {
     set pairs [expr {int(floor(($high - $low - $met5_pitch / 2.0) / $met5_pitch)) + 1}]
     if {$pairs > 0} {
         add_pdn_stripe -grid core -layer met5 -width $strap_width \
-            -offset [on_grid $low] -pitch $met5_pitch -number_of_straps $pairs
+            -offset [on_grid $low] -pitch $met5_pitch -number_of_straps $pairs -extend_to_boundary
     }
 }
 
@@ -134,8 +139,8 @@ pdngen
 # Supply pins
 # ----------------------------------------------------------------------------
 # The chip's grid meets the block on met5 at its west and east edges, so
-# every met5 strap gets a pin at both of its ends. pdngen also makes pins of
-# the met1 rails where they touch the die edge; those are removed.
+# every met5 strap gets a pin at both of its ends. Any pin that pdngen made
+# is removed first.
 set pin_length [expr {round(5.0 * $dbu)}]
 set met5 [[ord::get_db_tech] findLayer met5]
 
@@ -152,8 +157,8 @@ foreach net_name [list $power_net $ground_net] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $met5} continue
             foreach {edge from to} [list \
-                    [$core xMin] [$core xMin] [expr {[$core xMin] + $pin_length}] \
-                    [$core xMax] [expr {[$core xMax] - $pin_length}] [$core xMax]] {
+                    [$die xMin] [$die xMin] [expr {[$die xMin] + $pin_length}] \
+                    [$die xMax] [expr {[$die xMax] - $pin_length}] [$die xMax]] {
                 if {[$box xMin] > $edge || [$box xMax] < $edge} continue
                 set pin [odb::dbBPin_create $bterm]
                 odb::dbBox_create $pin $met5 $from [$box yMin] $to [$box yMax]

@@ -48,6 +48,12 @@ set synth_dont_use {
     sky130_fd_sc_hd__sedf*
 }
 
+# Units mapped within their own boundary and flattened after mapping
+set synth_units {
+    psf_ebuf* psf_header* psf_repack* psf_evq* psf_hash* psf_table*
+    psf_column* psf_trigger* psf_merge* psf_egress*
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -56,16 +62,26 @@ set site_name              unithd
 set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance           14
 
-# Repair buffers and resizing grew the cell area by 23% from synthesis with
-# scan flops to global placement, and the outline allows for that.
+# Allowance for repair buffers and resizing from synthesis with scan flops
+# to placement. Run R009 grew the cells by 10%.
 set placement_growth       0.23
 
-# Region sizes in um from the macro plan. The two ends take up any change
-# in cell area.
+# Units that the west and east ends are sized to hold
+set west_units {u_ebuf u_header u_repack u_evq u_hash u_trigger u_table u_word_reset u_core_reset}
+set east_units {u_merge u_egress}
+
+# Region sizes in um from the macro plan. The ends are sized for their
+# units at this density.
+set end_density            0.55
 set channel_width          50.0
-set center_height          90.0
+set center_height          100.0
 set edge_gap               20.0
 set macro_halo             2.0
+
+# One row and six sites of margin keep the rails inside the die and the
+# rows on the routing tracks.
+set core_margin_x          2.76
+set core_margin_y          2.72
 
 set pin_layer_ew           met3
 set pin_layer_ns           met2
@@ -87,6 +103,7 @@ set column_strap_pitches   17
 set flow_sdc               constraints/psf_flow.sdc
 set place_density          0.60
 set timing_overflow        60
+set place_step_limit       1.0
 set setup_margin           0.55
 
 # ----------------------------------------------------------------------------

@@ -13,13 +13,18 @@ file mkdir $build_dir/reports
 read_liberty -lib -overwrite $slow_lib
 read_liberty -lib -overwrite $sram_lib
 
-set blackboxes [list --blackboxed-module $sram_master]
-read_slang --top $design_top --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang --top $design_top --keep-hierarchy --ignore-assertions --blackboxed-module $sram_master \
+    {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
+# Each unit keeps its boundary until mapping is done, so that equal registers
+# of different units (the columns' queue copies) are not merged into one flop
+# that would drive the whole die, and every cell carries its unit's name for
+# the floorplan's end sizing and for reports.
+setattr -mod -set keep_hierarchy 1 {*}$synth_units
 synth -top $design_top -flatten -noabc
 opt -purge
 
@@ -44,13 +49,21 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 
-# The area script maps for delay, and gave faster logic than the speed
-# script on sky130hd at this size.
+# Delay mapping with gate sizing against the driver and load, which
+# sky130hd needs at this size to reach the clock.
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 abc -liberty $slow_lib {*}$dont_use -constr $build_dir/abc.constr -D $synth_period_ps -script $abc_script
 
 setundef -zero
 splitnets
+opt_clean -purge
+
+tee -q -o $build_dir/reports/synth_units.txt stat -liberty $slow_lib -liberty $sram_lib
+
+# Flatten with every cell named after its unit instance
+yosys rename -enumerate -pattern _%_ {*}$synth_units
+setattr -mod -unset keep_hierarchy {*}$synth_units
+flatten
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
 insbuf -buf {*}$port_buffer
