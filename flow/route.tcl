@@ -38,9 +38,10 @@ set report $build_dir/reports/9_route
 # ----------------------------------------------------------------------------
 # The router finishes even when congested, so that its final congestion
 # table is logged, and every overflowing grid cell is listed in the
-# report. Any such cell stops the stage before detailed routing.
+# report.
 file delete $report.congestion.rpt
-global_route -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
+    -congestion_report_file $report.congestion.rpt -verbose
 
 set congested 0
 if {[file exists $report.congestion.rpt]} {
@@ -48,9 +49,16 @@ if {[file exists $report.congestion.rpt]} {
     set congested [regexp -all -line {^violation type:} [read $channel]]
     close $channel
 }
+write_db $build_dir/9_global_route.odb
+
+# A congested route is still taken through detailed routing, so that every
+# later stage and check runs on it. Antenna repair, which reroutes every net
+# that it touches, is left out there, and the router's repair rounds are cut
+# short. Its markers and antenna nets then stand in the sign-off's checks.
+set detail_options {}
 if {$congested} {
-    write_db $build_dir/9_route_failed.odb
-    error "route: global route overflows in $congested grid cells, so detailed routing is not started"
+    puts "route: WARNING, global route overflows in $congested grid cells"
+    set detail_options [list -droute_end_iter $congested_route_rounds]
 }
 
 estimate_parasitics -global_routing
@@ -65,23 +73,27 @@ puts [exec cat $report.global.txt]
 # The SRAM inputs carry the gate area that the flow's copy of their LEF
 # adds, so nets into the macros are judged too.
 set diode_cell sky130_fd_sc_hd__diode_2
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement
-global_connect
+if {!$congested} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    check_placement
+    global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 proc route_signals {drc_file} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $drc_file -verbose 1
+    global detail_options
+    detailed_route -output_drc $drc_file -verbose 1 {*}$detail_options
 }
 
 route_signals $report.drc.rpt
 
-# Wires that the router lengthened can break the antenna rule again.
+# Wires that the router lengthened can break the antenna rule again. A
+# congested route gets no further rounds.
+set rounds [expr {$congested ? 0 : 2}]
 set round 1
-while {[set antennas [check_antennas]] && $round <= 2} {
+while {$round <= $rounds && [set antennas [check_antennas]]} {
     puts "antenna round $round: $antennas nets"
     repair_antennas $diode_cell -ratio_margin 30
     check_placement

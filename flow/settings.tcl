@@ -112,3 +112,7 @@ set setup_margin           0.55
 set signal_layers          met1-met4
 set clock_layers           met3-met4
 set layer_adjustment       {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Rounds of congestion repair in global routing, and of detailed routing
+# where the global route still overflows
+set route_congestion_rounds 10
+set congested_route_rounds 1
