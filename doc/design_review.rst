@@ -177,7 +177,7 @@ Table 2 lists the cases of the second round. Each held for the plan.
 4. State
 --------
 
-The table below gives the state of each row on commit 710cbdd. A bench row is
+The table below gives the state of each row on commit b20d0f0. A bench row is
 closed when its run passes in ``signoff run --only design,bench``, where all
 twelve runs pass.
 
@@ -191,11 +191,16 @@ R4     closed  ``test=overflow`` passes
 R5     closed  ``test=framing`` passes, and the evaluation queue's bound is an assertion
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
-R8     open    Global route of the placed design overflows: 337 to 570 nets against 134
-               tracks in the center channel (run R004)
-R9     open    Chains of 627 and 1,090 flops were stitched and shifted on a trial copy
-               (run R004), not yet on the final netlist
-R10    open    No routed base design yet
+R8     open    Global route of the placed design overflows (171,008 after ten rounds):
+               234 to 349 nets against 146 met3 tracks in the center channel, most
+               of them internal to the hash and the evaluation queue, which the
+               placer stretches along the channel (run R009)
+R9     open    Chains of 627 and 1,077 or 1,078 flops are stitched in the flow, and
+               the shift simulation passes on the stitched netlist (run R009), not
+               yet on a routed final netlist
+R10    open    Detailed placement repairs setup to +0.374 ns against the 0.55 ns
+               margin, and the clock tree step to +0.598 ns with placement
+               parasitics (run R009); no routed and extracted figure yet
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

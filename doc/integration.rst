@@ -14,10 +14,11 @@ Integration Notes
 
 The filter is delivered as one hard block, ``psf``, with ten SRAM macros
 inside. The analyzer carries two of them, one for each direction of the link.
-The present outline is 2,640.86 um by 1,498.72 um (floorplan report). Its
-height is fixed by the two macro rows, and its width follows the cell area of
-each synthesis, as the design specification derives in section 5.1. The die is
-the core, with no margin, and the pins lie on its edge. Signals inside the
+The present die is 2,673.24 um by 1,512.32 um, with a core of 2,667.72 um
+by 1,506.88 um (floorplan report of run R009). Its height is fixed by the two
+macro rows, and its width follows the cell area of each synthesis, as the
+design specification derives in section 5.1. The core sits 2.76 um and
+2.72 um inside the die, and the pins lie on the die edge. Signals inside the
 block use met1 to met4, and the power grid covers it on met4 and met5, so
 chip-level signals must be routed around it.
 

@@ -443,7 +443,7 @@ and has not run yet.
 ~~~~~~~~~~~~~~
 
 The core tree is rooted at the ``core_clk`` pin on the south edge (section
-5.4). It serves 6,540 flops, 18 clock gates and the 20 clock pins of the
+5.4). It serves 6,467 flops, 16 clock gates and the 20 clock pins of the
 macros, as counted in the synthesized netlist. The clock tree stage builds it
 after the scan chains are stitched, with sink clustering and clock nets on met3
 and met4, and with the slow and fast corners loaded.
@@ -534,14 +534,14 @@ counts from the synthesized netlist.
 Chain    Clock       Flops             Pins (section 5.4)
 =======  ==========  ================  ==========================
 0, 1     word_clk    About 627 each    West end
-2        core_clk    About 1,090       Channel 1
-3        core_clk    About 1,090       Channel 2
-4        core_clk    About 1,090       Channel 3
-5        core_clk    About 1,090       Channel 4
-6, 7     core_clk    About 1,090 each  East end
+2        core_clk    About 1,078       Channel 1
+3        core_clk    About 1,078       Channel 2
+4        core_clk    About 1,078       Channel 3
+5        core_clk    About 1,078       Channel 4
+6, 7     core_clk    About 1,078 each  East end
 =======  ==========  ================  ==========================
 
-One load of the longest chain takes about 1,090 × 40 ns = 43.6 µs at 25 MHz.
+One load of the longest chain takes about 1,078 × 40 ns = 43.1 µs at 25 MHz.
 
 The block has 16 synchronizer first stages (two in the reset synchronizers and
 fourteen in the buffer's pointer and handshake synchronizers). Each is followed
@@ -677,11 +677,20 @@ built clock tree yet.
 11. Implementation state
 ------------------------
 
-The flow has run through global placement on the present netlist (run R007),
-and a copy of an earlier placement has been stitched, given its clock trees
-and routed globally (run R004). The stages and checks are listed below with
-the run that gives their figures. Timing through the macros rests on their
-typical view.
+Synthesis keeps each unit's boundary (``psf_ebuf``, ``psf_header``,
+``psf_repack``, ``psf_evq``, ``psf_hash``, ``psf_table``, ``psf_column``,
+``psf_trigger``, ``psf_merge``, ``psf_egress``) until the netlist is mapped,
+and then flattens it with every cell named after its unit instance. Flat
+synthesis had merged equal registers of different units, such as the five
+columns' queue copies, into single flops that drove the whole die, and left
+no way to trace a net to its unit.
+
+The flow has run through stitching, clock trees and global routing on the
+present netlist (run R009). Detailed routing, fill, GDS and the sign-off run
+had not finished when this was written. The stages and checks are listed
+below with the run that gives their figures. Timing through the macros rests
+on their typical view, so every figure below that includes a macro path is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -692,31 +701,41 @@ typical view.
      - Figures
    * - Synthesis
      - Run
-     - 45,658 cells including the 10 macros (R007)
+     - 50,671 cells including the 10 macros, 349,162 um² of standard cells.
+       The comparator array takes 17,978 cells and the merge and rules 8,260
+       (R009)
    * - Floorplan and power grid
      - Run
      - Section 5.1, and 114 met5 pins per net with every shape connected
-   * - Scan replacement
+   * - Scan replacement and stitching
      - Run
-     - 7,808 scan flops (R007)
-   * - Global placement
+     - 7,721 scan flops in chains of 627, 627 and 1,077 or 1,078 flops. The
+       scan shift simulation passes on the stitched netlist (R009)
+   * - Placement
      - Run
-     - 67,445 cells with taps, 505,088 um², utilization 0.453. Setup WNS
-       −0.407 ns, TNS −0.664 ns and hold WNS 0.282 ns at ss, with ideal
-       clocks and the flow constraints (R007)
+     - 68,308 cells with taps, 456,444 um², utilization 0.389. Setup WNS
+       +0.374 ns and hold WNS +0.494 ns at ss after detailed placement, with
+       ideal clocks (R009)
    * - Flow, floorplan and SRAM driver checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
-       legal, supplies connected, 70 floorplan items with one open, 315 registers behind the
-       SRAM inputs with no asynchronous reset (R007)
+       legal, supplies connected, 70 floorplan items with two open
+       (utilization, cells centred on an SRAM), 315 registers behind the
+       SRAM inputs with no asynchronous reset (R009)
    * - Early sign-off
      - Passed
-     - placement, constrained, exceptions and sdc (R007)
-   * - Stitch, clock tree and global route
-     - Tried
-     - On a copy of the R003 placement: chains of 627 and 1,090 flops, setup
-       +0.012 ns and hold +0.061 ns after the tree, global route at 188% usage
-       with 732,921 overflow (R004)
+     - placement, constrained, exceptions and sdc (R009)
+   * - Clock trees
+     - Run
+     - core_clk insertion 4.954 to 6.354 ns (skew 1.400 ns), word_clk 2.281
+       to 2.516 ns, port registers within 0.069 ns. Setup +0.598 ns and hold
+       +0.091 ns with placement parasitics (R009)
+   * - Global route
+     - Overflows
+     - 198,086 after ten rounds of congestion repair, usage 96%, setup WNS
+       −2.324 ns with global route parasitics (R009). 234 to 349 nets pass
+       each column in the center channel against 146 met3 tracks
    * - Detailed route, GDS, IR drop and sign-off
-     - Not run
-     - Need a floorplan whose placement routes
+     - Not finished
+     - Detailed routing of the congested route was started with one round
+       and no antenna repair (R009)

@@ -8,8 +8,9 @@ Runs of the Base Design
 Each run below decided something, and each has a record of its own in this
 folder. Setup and hold are the worst slack at the stated stage with ideal
 clocks and placement parasitics, at ss_100C_1v60 with 5% OCV and 3% setup
-uncertainty. Area is the standard-cell area with taps. No run has reached
-detailed routing, so no DRC count exists yet.
+uncertainty, unless the stage is the clock tree or later. Overflow is the
+global router's total after its last round. Area is the standard-cell area
+with taps.
 
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 Run    Commit     Stage reached        WNS (ns)    TNS (ns)    Hold      Overflow             DRC    Area (um²)
@@ -21,6 +22,11 @@ R004   710cbdd    Global route         +0.012      0.000       +0.061    732,921
 R005   cdafd93    Global placement     -1.078      -25.799     +0.516    not run              none   481,996
 R006   2eb619b    Global placement     -1.363      -67.427     +0.285    not run              none   503,692
 R007   027a752    Global placement     -0.407      -0.664      +0.282    not run              none   505,088
+R008   90a4298+   Global placement     not kept    not kept    not kept  not run              none   not kept
+R009   a05b321    Detailed placement   +0.374      0.000       +0.494    171,008 (90% use)    none   456,444
+R009   a05b321    Clock tree           +0.598      0.000       +0.091    not run              none   not kept
+R009   b20d0f0    Global route         -2.324      -97.587     not kept  198,086 (96% use)    none   not kept
+R010   a05b321+   Detailed placement   +0.627      0.000       +0.276    205,091 (96% use)    none   451,711
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -30,3 +36,10 @@ does not carry over to R003. R005 ran with the flow's thread count lowered to si
 at the committed eight threads. R004 ran on a copy of the R003 placement, with the chains
 stitched and the clock trees built, and its slack is after the clock tree
 with placement parasitics.
+
+R008 ran on the RTL of commit 90a4298 with placement regions that were
+taken out of the flow again before commit a05b321, and none of its
+placements converged. R009's overflow at detailed placement is that of the
+placement stage's trial global route, and its global route row gives the
+route stage's slack with global route parasitics. R010 differs from R009
+only in the placer's target density.

@@ -5,7 +5,7 @@ analyzer, built as one flat sky130hd block (`psf`). It takes one direction of
 a SAS, SATA or PCIe link as 32-bit words with K flags on the word clock, drops
 fill, and searches every payload byte position of each packet at four
 positions per core cycle against a hashed table of 512 16-byte patterns, held
-twice in ten 512x32 SRAM macros, and an array of eight bit-masked 12-byte
+twice in ten 512x32 SRAM macros, and an array of six bit-masked 12-byte
 trigger patterns in flops. Hits set a 64-bit group vector per packet, and
 eight rules combine it with the upstream classifier's header-match vector into
 keep and trigger on the packet's last egress word, exactly 12 core cycles
@@ -16,43 +16,56 @@ and are answered in place.
 
 ## Targets and results
 
-Figures below come from commit 027a752 and the runs named in the last column. Runs R001 to R007 are recorded in `runs/`, and the function figures come from
-`signoff run signoff/psf.toml --only design,bench,mutants,coverage` on the RTL
-of that commit. The picture shows the R007 placement (macro outlines and cell
-density, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
+Figures below come from run R009 on commit a05b321 (placement and clock
+trees) and commit b20d0f0 (route stage), recorded with the other runs in
+`runs/`. The function figures come from `signoff run signoff/psf.toml --only
+lock,design,bench,mutants` and `--only coverage` on the RTL of commit
+90a4298, which `make ci` repeats. The picture shows the R009 database after
+the clock trees (macro outlines and cell density, drawn by
+`scripts/layout_picture.tcl` and `scripts/layout_picture.py`). Every figure
+through a macro rests on the SRAM's typical-only timing view and is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only design,bench` |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only design,bench` |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed yet | |
+| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only bench` |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed: setup +0.598 ns after the clock tree (placement parasitics), -2.324 ns at global route | R009 |
 | Core clock, ECO | 75 MHz (13.333 ns) | not started | |
-| Placed cells | about 34,000 | 67,445 with taps (45,658 synthesized) | R007 |
-| Utilization | 45% | 45.3% after global placement | R007 |
-| Outline | about 1.7:1, long side east-west | 2,640.86 x 1,498.72 um, 1.76:1 | R007 |
-| Setup at global placement, ss | WNS no worse than about -0.7 ns | -0.407 ns, TNS -0.664 ns | R007 |
-| Global route | no overflow | 188% usage, 732,921 overflow (on the R003 placement) | R004 |
+| Setup margin for the ECO | about 0.55 ns | +0.374 ns after detailed placement | R009 |
+| Hold, ss | no violation | +0.091 ns after the clock tree (placement parasitics) | R009 |
+| Placed cells | about 34,000 | 68,308 with taps (50,671 synthesized, 6 trigger patterns) | R009 |
+| Utilization | 45% | 38.9% after detailed placement | R009 |
+| Outline | about 1.7:1, long side east-west | core 2,667.72 x 1,506.88 um, 1.77:1 | R009 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; shift simulation passes on the stitched netlist | R009 |
+| Clock skew, core_clk | balanced | 1.400 ns at the flops, 0.012 ns at the egress registers | R009 |
+| Global route | no overflow | 198,086 overflow, 96% usage | R009 |
 | Static IR drop | 3% per rail | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
-| Coverage | 90% lines and branches | 100% and 100% | signoff `--only coverage` |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
+| Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
 
 ## State
 
 Closed: the specification, the reference model, the full RTL of every unit at
-full size, the self-checking testbench (12 runs, every egress word checked),
-mutants and coverage above their bars, constraints for the three modes, and
-the flow through global placement on the designed floorplan, which passes
-`signoff run --early`.
+full size with six trigger patterns, the self-checking testbench (12 runs,
+every egress word checked), mutants and coverage above their bars and both in
+CI, constraints for the three modes, the sign-off configuration for the full
+run, and the flow through scan stitching and clock trees, with the scan shift
+simulation passing on the stitched netlist.
 
-Open: the placed design does not route. Global placement spreads every unit
-along the channels, so the center channel carries 337 to 570 nets against
-134 tracks (R004). Units must be held in their regions, and the crossing
-buses cut to the plan's count, before routing is tried again. Setup at global
-placement is -0.407 ns (R007), short of the 0.55 ns margin that the 75 MHz
-ECO needs. Clock trees and stitching have been tried on
-a copy (R004), but no routed database, GDS or full sign-off run exists, and
-the 75 MHz ECO has not started. The design is not signed off, and RTL freeze
-has not been declared. `signoff/pending` lists every miss with its figure.
+Open: the placed design does not route. The global route overflows (198,086
+after ten rounds of congestion repair, R009) because the placer stretches the
+evaluation queue and the hash along the center channel, so that their own
+nets cross the columns (234 to 349 nets against 146 met3 tracks). Placement
+regions, which would hold them in the west end, did not converge (R008), and a
+denser placement target routed worse (R010). Detailed routing of the
+congested route was started with one round and no antenna repair; no routed
+database, GDS, IR drop figure or full sign-off run exists yet. Utilization is
+38.9% against 45%, and setup after detailed placement (+0.374 ns) is short of
+the 0.55 ns margin. The 75 MHz ECO has not started. The design is not signed
+off, and RTL freeze has not been declared, since routing may still call for
+changes to the hash and queue structure. `signoff/pending` lists every miss
+with its figure.
 
 ## Using the repository
 
@@ -64,9 +77,9 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, grid, scan flops, global and detailed placement |
-| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks (it stops at global route today, see State) |
+| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks: scan shift, four-state reset simulation, floorplan and scan check, clock report and the 75 MHz endpoint count |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
