@@ -194,7 +194,10 @@ R7     closed  ``test=framing`` passes
 R8     open    Global route of the placed design overflows (171,008 after ten rounds):
                234 to 349 nets against 146 met3 tracks in the center channel, most
                of them internal to the hash and the evaluation queue, which the
-               placer stretches along the channel (run R009)
+               placer stretches along the channel, and the first round of
+               detailed routing leaves 1,609,032 markers (run R009). Held in
+               the west end, they displace the comparator array into the
+               channel instead (run R011)
 R9     open    Chains of 627 and 1,077 or 1,078 flops are stitched in the flow, and
                the shift simulation passes on the stitched netlist (run R009), not
                yet on a routed final netlist

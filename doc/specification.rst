@@ -686,8 +686,9 @@ columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
 The flow has run through stitching, clock trees and global routing on the
-present netlist (run R009). Detailed routing, fill, GDS and the sign-off run
-had not finished when this was written. The stages and checks are listed
+present netlist (run R009), and a first round of detailed routing showed
+that the placement does not route. Fill, GDS and the layout and timing
+checks of the sign-off run have not run. The stages and checks are listed
 below with the run that gives their figures. Timing through the macros rests
 on their typical view, so every figure below that includes a macro path is an
 estimate.
@@ -735,7 +736,15 @@ estimate.
      - 198,086 after ten rounds of congestion repair, usage 96%, setup WNS
        −2.324 ns with global route parasitics (R009). 234 to 349 nets pass
        each column in the center channel against 146 met3 tracks
-   * - Detailed route, GDS, IR drop and sign-off
-     - Not finished
-     - Detailed routing of the congested route was started with one round
-       and no antenna repair (R009)
+   * - Detailed route
+     - Failed
+     - The first round on the congested global route, without antenna
+       repair, left 1,609,032 markers, most of them shorts, after 97 minutes;
+       no routed database was kept (R009)
+   * - Sign-off netlist checks
+     - Passed
+     - size, structure, equiv, crossings, gatesim (24 of 24) and rtl on the
+       database after the clock trees (R009)
+   * - Fill, GDS, IR drop, timing and layout sign-off
+     - Not run
+     - Need a floorplan whose placement routes

@@ -96,4 +96,35 @@ minutes::
 Antenna repair on this route inserted 5,392 diodes and began rerouting
 12,895 nets; it was stopped after 20 minutes, and the route stage now
 leaves antenna repair out where the global route overflows. Detailed
-routing then started from the saved global route with one round.
+routing then started from the saved global route, with the route stage of
+commit b20d0f0, and took 97 minutes (eight threads) for its first round::
+
+    [INFO DRT-0199]   Number of violations = 1609032.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0      0  15106      0  14489      0  66043      0   6708
+    Short                0     12 319794  25023 353689  49409 528102  31738 162746
+    Total wire length = 4766396 um.
+    Total number of vias = 536288.
+
+The router's end setting of one (``congested_route_rounds``) did not stop
+it there: it started a second round, which was stopped, so no routed
+database was written. Fill, GDS, IR drop, timing with extracted parasitics
+and the layout checks of the sign-off command were therefore not run. A
+route with 1.6 million markers would not have told more about the floorplan
+than the global route already does.
+
+Sign-off checks of the netlist
+------------------------------
+
+The sign-off command's netlist checks were run on the database after the
+clock trees, through a scratch copy of ``signoff/psf.toml`` whose database
+file was that stage's (``--only size,equiv,rtl,structure,crossings,gatesim``,
+6 jobs, 3 minutes). Detailed routing adds no cell on a congested route, so
+the netlist is the one that routing keeps::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed      (scan_en held at 0)
+    PASS  crossings    11 of 11 items passed    (shift mode not searched)
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          6 of 6 items passed      (scan_en held at 0)

@@ -10,7 +10,7 @@ folder. Setup and hold are the worst slack at the stated stage with ideal
 clocks and placement parasitics, at ss_100C_1v60 with 5% OCV and 3% setup
 uncertainty, unless the stage is the clock tree or later. Overflow is the
 global router's total after its last round. Area is the standard-cell area
-with taps.
+with taps. DRC is the router's own marker count.
 
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 Run    Commit     Stage reached        WNS (ns)    TNS (ns)    Hold      Overflow             DRC    Area (um²)
@@ -26,7 +26,9 @@ R008   90a4298+   Global placement     not kept    not kept    not kept  not run
 R009   a05b321    Detailed placement   +0.374      0.000       +0.494    171,008 (90% use)    none   456,444
 R009   a05b321    Clock tree           +0.598      0.000       +0.091    not run              none   not kept
 R009   b20d0f0    Global route         -2.324      -97.587     not kept  198,086 (96% use)    none   not kept
+R009   b20d0f0    Detailed route       not run     not run     not run   198,086 (96% use)    1.6 M  not kept
 R010   a05b321+   Detailed placement   +0.627      0.000       +0.276    205,091 (96% use)    none   451,711
+R011   b20d0f0+   Detailed placement   +0.397      0.000       +0.566    249,936 (103% use)   none   458,380
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -42,4 +44,5 @@ taken out of the flow again before commit a05b321, and none of its
 placements converged. R009's overflow at detailed placement is that of the
 placement stage's trial global route, and its global route row gives the
 route stage's slack with global route parasitics. R010 differs from R009
-only in the placer's target density.
+only in the placer's target density, and R011 only in one placement region
+for the evaluation queue and the hash, at six threads.

@@ -18,7 +18,8 @@ and are answered in place.
 
 Figures below come from run R009 on commit a05b321 (placement and clock
 trees) and commit b20d0f0 (route stage), recorded with the other runs in
-`runs/`. The function figures come from `signoff run signoff/psf.toml --only
+`runs/`, where R008, R010 and R011 are placement experiments beside it. The
+function figures come from `signoff run signoff/psf.toml --only
 lock,design,bench,mutants` and `--only coverage` on the RTL of commit
 90a4298, which `make ci` repeats. The picture shows the R009 database after
 the clock trees (macro outlines and cell density, drawn by
@@ -40,6 +41,8 @@ estimate.
 | Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; shift simulation passes on the stitched netlist | R009 |
 | Clock skew, core_clk | balanced | 1.400 ns at the flops, 0.012 ns at the egress registers | R009 |
 | Global route | no overflow | 198,086 overflow, 96% usage | R009 |
+| Detailed route | no marker | 1,609,032 markers after the first round, mostly shorts; no routed database | R009 |
+| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim, rtl pass on the database after the clock trees | R009 |
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
 | Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
@@ -57,10 +60,16 @@ Open: the placed design does not route. The global route overflows (198,086
 after ten rounds of congestion repair, R009) because the placer stretches the
 evaluation queue and the hash along the center channel, so that their own
 nets cross the columns (234 to 349 nets against 146 met3 tracks). Placement
-regions, which would hold them in the west end, did not converge (R008), and a
-denser placement target routed worse (R010). Detailed routing of the
-congested route was started with one round and no antenna repair; no routed
-database, GDS, IR drop figure or full sign-off run exists yet. Utilization is
+regions over whole ends did not converge (R008), and a denser placement
+target routed worse (R010). A region of moderate density held the queue and
+the hash in the west end, but the comparator array that they displaced then
+spread along the channel instead (R011): the west end must hold all of its
+units with room to spare, or the comparator array must be split beside the
+columns. The first round of
+detailed routing on the congested global route left 1,609,032 markers, so no
+routed database, GDS, IR drop figure or full sign-off run exists yet. The
+sign-off command's netlist checks pass on the database after the clock
+trees. Utilization is
 38.9% against 45%, and setup after detailed placement (+0.374 ns) is short of
 the 0.55 ns margin. The 75 MHz ECO has not started. The design is not signed
 off, and RTL freeze has not been declared, since routing may still call for
