@@ -29,6 +29,7 @@ R009   b20d0f0    Global route         -2.324      -97.587     not kept  198,086
 R009   b20d0f0    Detailed route       not run     not run     not run   198,086 (96% use)    1.6 M  not kept
 R010   a05b321+   Detailed placement   +0.627      0.000       +0.276    205,091 (96% use)    none   451,711
 R011   b20d0f0+   Detailed placement   +0.397      0.000       +0.566    249,936 (103% use)   none   458,380
+R012   8968c1c+   Detailed placement   +0.432      0.000       +0.189    97,503 (73% use)     none   450,466
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -44,5 +45,6 @@ taken out of the flow again before commit a05b321, and none of its
 placements converged. R009's overflow at detailed placement is that of the
 placement stage's trial global route, and its global route row gives the
 route stage's slack with global route parasitics. R010 differs from R009
-only in the placer's target density, and R011 only in one placement region
-for the evaluation queue and the hash, at six threads.
+only in the placer's target density, R011 only in one placement region
+for the evaluation queue and the hash, at six threads, and R012 only in the
+ends' sizing density.

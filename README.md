@@ -18,7 +18,7 @@ and are answered in place.
 
 Figures below come from run R009 on commit a05b321 (placement and clock
 trees) and commit b20d0f0 (route stage), recorded with the other runs in
-`runs/`, where R008, R010 and R011 are placement experiments beside it. The
+`runs/`, where R008 and R010 to R012 are placement experiments beside it. The
 function figures come from `signoff run signoff/psf.toml --only
 lock,design,bench,mutants` and `--only coverage` on the RTL of commit
 90a4298, which `make ci` repeats. The picture shows the R009 database after
@@ -63,9 +63,10 @@ nets cross the columns (234 to 349 nets against 146 met3 tracks). Placement
 regions over whole ends did not converge (R008), and a denser placement
 target routed worse (R010). A region of moderate density held the queue and
 the hash in the west end, but the comparator array that they displaced then
-spread along the channel instead (R011): the west end must hold all of its
-units with room to spare, or the comparator array must be split beside the
-columns. The first round of
+spread along the channel instead (R011). Wider ends halved the overflow
+(97,503) but left the channel's crossing count as it was (R012). The
+crossing nets must be cut by holding each large unit where its inputs are,
+or by splitting the comparator array beside the columns. The first round of
 detailed routing on the congested global route left 1,609,032 markers, so no
 routed database, GDS, IR drop figure or full sign-off run exists yet. The
 sign-off command's netlist checks pass on the database after the clock
