@@ -220,41 +220,52 @@ the throughput nor the latency.
 5.1 Outline
 ~~~~~~~~~~~
 
-The ten macros fill about 70% of the core, so the outline is set by their two
+The ten macros fill about 63% of the core, so the outline is set by their two
 rows, by the room that the units at either end of the data flow need, and by
 the free area that the standard cells need at 45% utilization. Utilization is
 the standard-cell area, taps included, over the core area less the macro
 area. Synthesis keeps every unit's boundary until mapping (section 11), so the
-floorplan stage can sum the cell area of each unit. The west end holds the
-elastic buffer, header terms, repack, evaluation queue, hash, table control
-and the comparator array, and the east end the merge, rules and egress. Each
-end is made wide enough to hold its units, scan twins included, at a density
-of 0.55, and the outline grows past the utilization target where the ends
-need it. The figures below are those of the floorplan report for the present
-netlist.
+floorplan stage can sum the cell area of each unit. The comparator array, the
+header terms and the elastic buffer are mapped for area and the other units
+for delay, because these three are wide and shallow, have most of their cycle
+to spare, and crowd the west end's routing (run R014). The netlist of run
+R015 has 43,779 cells including the 10 macros, and the comparator array takes
+12,801 of them.
 
-=====================  =======================================================  ===================
-Quantity               Rule                                                     Value
-=====================  =======================================================  ===================
-Synthesized cells      Synthesis area, macros excluded                          349,162 um²
-Scan twins             Every flop replaced by its scan twin                     +48,305 um²
-Growth allowance       23% for repair buffers and resizing                      488,885 um² placed
-Free area at 45%       507,409 with taps / 0.45, one tap site in every 28 um    1,127,577 um²
-Core height            2 × 20 + 2 × 683.10 + 100, 554 rows of 2.72              1,506.88 um
-West end               239,561 um² / (0.55 × 1,506.88) + 2 of halo, to sites     291.18 um
-East end               76,067 um² / (0.55 × 1,506.88) + 2 of halo, to sites      93.84 um
-Core width             291.18 + 93.84 + 5 × 416.54 + 4 × 50                     2,667.72 um
-Aspect ratio           2,667.72 / 1,506.88                                      1.77
-Macro area             10 × 683.10 × 416.54                                     2,845,385 um²
-Planned utilization    (488,885 + 18,355 of taps) / 1,174,549                   0.432
-=====================  =======================================================  ===================
+The west end holds the elastic buffer, header terms, repack, evaluation
+queue, hash, table control and the comparator array, and the east end the
+merge, rules and egress. Each end is made wide enough to hold its units, scan
+twins included, at a density of its own. The west end is sized at 0.35,
+since it also holds the placement regions of section 5.2, and the east end at
+0.40. The outline grows past the utilization target where the ends need it.
+The figures below are those of the floorplan report of run R015.
+
+=====================  ================================================================  ===================
+Quantity               Rule                                                              Value
+=====================  ================================================================  ===================
+Synthesized cells      Synthesis area, macros excluded                                   331,176 um²
+Scan twins             Every flop replaced by its scan twin                              +48,305 um²
+Growth allowance       23% for repair buffers and resizing                               466,762 um² placed
+Free area at 45%       484,448 with taps / 0.45, one tap site in every 28 um             1,076,552 um²
+Core height            2 × 20 + 2 × 683.10 + 200, 591 rows of 2.72                       1,607.52 um
+Column pitch           416.54 + 50, rounded up to whole routing cells of 6.9             469.20 um
+Channel width          469.20 − 416.54                                                   52.66 um
+West end               221,575 um² / (0.35 × 1,607.52) + 2 of halo, to sites, + 1 site   396.52 um
+East end               76,067 um² / (0.40 × 1,607.52) + 2 of halo, to sites              120.06 um
+Core width             396.52 + 120.06 + 5 × 416.54 + 4 × 52.66                          2,809.92 um
+Aspect ratio           2,809.92 / 1,607.52                                               1.75
+Macro area             10 × 683.10 × 416.54                                              2,845,385 um²
+Planned utilization    (466,762 + 26,657 of taps) / 1,671,618                            0.295
+=====================  ================================================================  ===================
 
 The ends need more width than 45% utilization leaves them, so the outline is
-set by the ends and the planned utilization is 0.432. The core sits 2.76 um
-(six sites) and 2.72 um (one row) inside the die, so that the met1 rails stay
-inside it, and the die is 2,673.24 by 1,512.32 um. Detailed placement of run
-R009 grew the cells by only 10%, to 456,444 um² with taps, so the placed
-utilization is 0.389, below the target. That miss is listed as open.
+set by the ends and the planned utilization is 0.295. The extra site in the
+west end aligns the columns with the global router's cells (section 5.2). The
+core sits 2.76 um (six sites) and 2.72 um (one row) inside the die, so that
+the met1 rails stay inside it, and the die is 2,815.44 by 1,612.96 um.
+Detailed placement of run R015 grew the cells by 21%, to 486,545 um² with
+taps (71,129 cells), so the placed utilization is 0.291, below the target.
+That miss is listed as open.
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,12 +273,24 @@ utilization is 0.389, below the target. That miss is listed as open.
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-291.18 + 466.54 *k* um from the core's west edge. The rows are moved from
-20 um off the core edges onto the met3 track grid (0.68 um pitch, offset
-0.15 um), so that the macros' met4 data pins lie on tracks. This leaves gaps
-of 20.55 um at the north and south edges and a center channel of 99.58 um.
-The four channels between the columns are numbered 1 to 4 from the west. The
-orientation of each row is given below.
+396.52 + 469.20 *k* um from the core's west edge.
+
+Global routing counts capacity in square cells of 6.9 um (15 met2 pitches),
+and a cell that a macro edge cuts leaves little room for the pins along that
+edge. The column edges and the rows' center-facing edges are therefore set
+just past a cell boundary, aiming at one sixth of a cell, so that the macro
+covers only 0.92 to 1.62 um of the cell beside it. The column pitch is
+rounded up to a whole number of cells, which makes the channels 52.66 um
+wide, and the west end is widened by one site to bring column 0 to that
+phase. The rows are moved from 20 um off the core edges onto the met3 track
+grid (0.68 um pitch, offset 0.15 um), so that the macros' met4 data pins lie
+on tracks, and then towards the center by less than one cell, to the track
+position that brings the center-facing edge nearest to that phase. This
+leaves gaps of 25.99 um at the south edge and 24.63 um at the north edge, and
+a center channel of 190.70 um. The channel is planned at 200 um, up from
+100 um, because 261 to 361 nets crossed each column there in run R012
+against 146 met3 tracks. The four channels between the columns are numbered
+1 to 4 from the west. The orientation of each row is given below.
 
 =====  ======  ===========  ==========================  ============  ============
 Row    Copy    Orientation  Port 0 address and control  Port 0 data   Port 1 data
@@ -279,24 +302,48 @@ South  B       MYR90        Center channel              East          West
 Port 1's control pins face the die edge, so the north and south gaps carry its
 routing. The free area divides into the regions below.
 
-=================  =======================  =============  ===================================================
-Region             Size (um)                Free area      Use
-=================  =======================  =============  ===================================================
-West end           291.18 × 1,506.88        438,774 um²    Ingress registers, elastic buffer, header terms,
-                                                           repack, evaluation queue, hash, comparator array
-Four channels      50 × 1,506.88 each       301,376 um²    Read capture flops, window copy and slice compares
-                                                           of each column
-Center channel     2,082.70 × 99.58         207,395 um²    West-to-east buses with their pipeline registers
-North, south gaps  2,082.70 × 20.55 each    85,599 um²     Port 1 control routing, south pins
-East end           93.84 × 1,506.88         141,406 um²    Merge, rules, result queue, egress registers
-=================  =======================  =============  ===================================================
+=================  ==============================  =============  ===================================================
+Region             Size (um)                       Free area      Use
+=================  ==============================  =============  ===================================================
+West end           396.52 × 1,607.52               637,414 um²    Ingress registers, elastic buffer, header terms,
+                                                                  repack, evaluation queue, hash, comparator array
+Four channels      52.66 × 1,607.52 each           338,608 um²    Read capture flops, window copy and slice compares
+                                                                  of each column
+Center channel     2,082.70 × 190.70               397,171 um²    West-to-east buses with their pipeline registers
+North, south gaps  2,082.70 × 24.63 and 25.99      105,426 um²    Port 1 control routing, south pins
+East end           120.06 × 1,607.52               192,999 um²    Merge, rules, result queue, egress registers
+=================  ==============================  =============  ===================================================
 
-No region is fenced. The placer's regions were tried and did not converge
-(run R008), so the timing-driven placer sets where each unit's cells go. In
-run R009 it kept the buffer, header, repack and comparator array in the west
-end and the merge and egress in the east end, but stretched the evaluation
-queue and the hash along the center channel, whose outputs reach every
-column.
+Global placement holds the large units in placement regions. A unit left
+free was stretched along the center channel towards the columns and the
+merge unit, and its own nets then crossed every column (runs R011 and R013).
+The west end is tiled with three regions: the comparator array across its
+north part, the stream units (elastic buffer, header terms and repack) along
+the west edge below it, and the evaluation queue and hash at the center
+channel's mouth. The merge unit is held in the east end. Each region is sized
+for its units at a density of 0.36, well below the placer's target density of
+0.62. Regions that stood above the target did not converge (runs R008 and
+R011), and denser regions left the comparator array's routing overflowing
+(runs R013 and R014). The regions of run R015 are listed below.
+
+================  ==========================  ==================  ======  =======
+Region            Units                       Size (um)           Cells   Density
+================  ==========================  ==================  ======  =======
+Comparator array  ``psf_trigger``             394.5 × 683.2       12,801  0.360
+Stream            ``psf_ebuf``,               199.7 × 924.3       5,416   0.360
+                  ``psf_header``,
+                  ``psf_repack``
+Lookup            ``psf_evq``, ``psf_hash``   194.8 × 759.3       7,284   0.360
+Merge             ``psf_merge``               117.8 × 1,607.5     8,260   0.312
+================  ==========================  ==================  ======  =======
+
+The merge region spans the whole east end, so it is less dense than the
+others. The regions are removed once global placement and design repair are
+done, so that legalization and later repair move cells freely. The buffers
+that the placer's timing-driven pass kept belonged to no region but stood
+inside one, and the placement diverged pushing them out. That pass therefore
+only reweights nets, and design repair adds the buffers after placement (run
+R013).
 
 Signals use met1 to met4 and never cross a macro, so every west-to-east signal
 passes through the center channel or an edge gap. The column bus (section 4.3),
@@ -323,31 +370,37 @@ because a tie cell beside some cells breaks the kit's npc.2 rule.
 ~~~~~~~~
 
 Pins follow the data flow. Streams enter on the west and leave on the east,
-each interface as one group in bit order within 240 um of the middle of the
-edge (749.36 um). Clocks, resets and scan pins are on the south edge, in six
-regions from west to east. Each scan chain has its pins in the region of the
-flops it holds (section 8). Spans are measured from the south-west corner.
+each interface as one group in bit order. On the east edge the egress stream
+is placed within the 240 um below the middle of the edge (806.48 um) and the
+result within the 240 um above it. On the west edge both groups lie below the
+middle, facing the stream units' region, because the comparator array takes
+the north part of the west end. The header match is placed within the 240 um
+below the middle and the ingress stream within the 240 um below that. Clocks,
+resets and scan pins are on the south edge, in six regions from west to east.
+Each scan chain has its pins in the region of the flops it holds (section 8).
+The spans below are those of the pins placed in run R015, measured from the
+south-west corner.
 
 ========================================================================  =====  =====  =====================
 Pins                                                                      Side   Layer  Span (um)
 ========================================================================  =====  =====  =====================
-``ingress_*``                                                             West   met3   509.36 to 749.36
-``hdr_*``                                                                 West   met3   749.36 to 989.36
-``egress_*``                                                              East   met3   509.36 to 749.36
-``result_*``                                                              East   met3   749.36 to 989.36
-``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   0 to 176.94
-Scan chain 2                                                              South  met2   597.48 to 643.48
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,064.02 to 1,110.02
-Scan chain 4                                                              South  met2   1,530.56 to 1,576.56
-Scan chain 5                                                              South  met2   1,997.10 to 2,043.10
-Scan chains 6 and 7                                                       South  met2   2,463.64 to 2,640.86
+``ingress_*``                                                             West   met3   461.23 to 564.89
+``hdr_*``                                                                 West   met3   716.91 to 804.25
+``egress_*``                                                              East   met3   673.39 to 777.05
+``result_*``                                                              East   met3   806.67 to 812.41
+``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   3.38 to 397.28
+Scan chain 2                                                              South  met2   818.50 to 866.48
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,287.70 to 1,335.68
+Scan chain 4                                                              South  met2   1,756.90 to 1,758.88
+Scan chain 5                                                              South  met2   2,226.10 to 2,228.08
+Scan chains 6 and 7                                                       South  met2   2,695.30 to 2,700.96
 ``VPWR``, ``VGND``                                                        West,  met5   Every met5 strap end
                                                                           east
 ========================================================================  =====  =====  =====================
 
 Signal pins are at least four tracks apart. The middle of the south edge lies
 under the macros of column 2, so ``core_clk`` is placed in the channel just
-west of them, 233 um (0.09 of the width) from the middle.
+west of them, 120 um (0.04 of the width) from the middle.
 
 5.5 Floorplan rules
 ~~~~~~~~~~~~~~~~~~~
@@ -387,7 +440,7 @@ pins and the macros' ``vccd1``, and ``VGND`` joins ``VGND``, ``VNB`` and
 Layer  Direction    Width (um)  Pitch (um)                    Extent
 =====  ===========  ==========  ============================  =====================================================
 met1   East-west    0.48        2.72, every row               Cell rails
-met4   North-south  1.6         27.445 for each pair          Three straps in each channel, the same in every
+met4   North-south  1.6         27.6 for each pair            Three straps in each channel, the same in every
                                                               channel, and across both ends
 met5   East-west    1.6         One on each line of ring      Eight straps across the die, on the macros' own
                                 bars                          supply bars
@@ -395,24 +448,24 @@ met5   East-west    1.6         27.2 for each pair            Bands between the 
 =====  ===========  ==========  ============================  =====================================================
 
 The two nets alternate at half the pitch of a pair. The met4 pitch is the
-column pitch of 466.54 um divided by 17, so that each channel holds the same
-three straps, centred and clear of the macro pins on both sides. Turned a quarter turn, each macro has two met4 bars of each supply
-running east to west near its north and south edges. Both orientations put
-these bars at the same heights, so the five macros of a row share four lines
-of bars. A met5 strap is laid along each line and joins the macros of the row
-to the channel straps. Regular straps keep four strap widths from the ring
-straps, because pdngen silently drops a strap that stands closer. The met4
-straps connect down to the rails and up to met5, and the macros' bars connect
-to met5.
+column pitch of 469.20 um divided by 17, so that each channel holds the same
+three straps, centred and clear of the macro pins on both sides. Turned a
+quarter turn, each macro has two met4 bars of each supply running east to
+west near its north and south edges. Both orientations put these bars at the
+same heights, so the five macros of a row share four lines of bars. A met5
+strap is laid along each line and joins the macros of the row to the channel
+straps. Regular straps keep four strap widths from the ring straps, because
+pdngen silently drops a strap that stands closer. The met4 straps connect
+down to the rails and up to met5, and the macros' bars connect to met5.
 
 6.2 Supply pins
 ~~~~~~~~~~~~~~~
 
 The chip's grid meets the block on met5 at its west and east edges. Every met5
-strap therefore ends in a pin 5 um long at both edges. The power grid stage
-made 114 such pins for each net and removed the met1 rail pins that pdngen
-makes at the die edge. Its grid check found every shape of both nets connected
-(power grid stage log).
+strap therefore ends in a pin 5 um long at both edges. In run R015 the power
+grid stage made 122 such pins for each net and removed the met1 rail pins
+that pdngen makes at the die edge. Its grid check found every shape of both
+nets connected (power grid stage log).
 
 6.3 IR budget
 ~~~~~~~~~~~~~

@@ -103,13 +103,31 @@ foreach end {west east} {
 set west_area [dict get $end_area west]
 set east_area [dict get $end_area east]
 
+# Global routing counts capacity in square cells of 15 met2 pitches, and a
+# cell that a macro edge cuts keeps little room for the pins along that
+# edge. The column edges and the center-facing row edges are therefore set
+# just inside a routing cell's boundary, so that the outer part of the cell
+# stays free: the column pitch is a whole number of cells, and each row and
+# column is shifted to the best phase that the sites and the met3 tracks
+# allow.
+set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch] / double($dbu)}]
+set column_pitch [expr {ceil(($macro_width + $channel_width) / $gcell) * $gcell}]
+set channel_width [expr {$column_pitch - $macro_width}]
+
 set core_width [expr {($free_area + $macro_area) / $core_height}]
 set ends_width [expr {$core_width - 5 * $macro_width - 4 * $channel_width}]
-set west_need [expr {$west_area / ($end_density * $core_height) + $macro_halo}]
-set east_need [expr {$east_area / ($end_density * $core_height) + $macro_halo}]
+set west_need [expr {$west_area / ($west_density * $core_height) + $macro_halo}]
+set east_need [expr {$east_area / ($east_density * $core_height) + $macro_halo}]
 set ends_width [expr {max($ends_width, $west_need + $east_need)}]
 set west_width [expr {ceil($ends_width * $west_need / ($west_need + $east_need) / $site_width) * $site_width}]
 set east_width [expr {ceil(($ends_width - $west_width) / $site_width) * $site_width}]
+
+# The west macro edge lies one sixth of a cell inside a routing cell, and
+# the east edge then falls at a similar depth.
+set edge_depth [expr {$gcell / 6.0}]
+set west_phase [expr {fmod($core_margin_x + $west_width, $gcell)}]
+set west_shift [expr {fmod($gcell - $edge_depth - $west_phase + 2 * $gcell, $gcell)}]
+set west_width [expr {$west_width + round($west_shift / $site_width) * $site_width}]
 set core_width [expr {$west_width + $east_width + 5 * $macro_width + 4 * $channel_width}]
 
 set core_left   $core_margin_x
@@ -133,12 +151,33 @@ set south_y [expr {$core_bottom + $edge_gap}]
 set north_y [expr {$core_bottom + $core_height - $edge_gap - $macro_height}]
 
 # Put the met4 data pins, spaced in steps of 0.68 um, on the met3 tracks
-# that reach them.
+# that reach them. Of the track positions within one routing cell towards
+# the center, each row takes the one whose center-facing edge lies closest
+# to one sixth of a cell inside a routing cell.
 set track_phase 0.15
-set south_y [expr {ceil(($south_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
-set north_y [expr {floor(($north_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
+proc cell_phase {value} {
+    global gcell
+    expr {fmod($value + 100 * $gcell, $gcell)}
+}
 
-set column_pitch [expr {$macro_width + $channel_width}]
+set south_y [expr {ceil(($south_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
+set best $south_y
+for {set y $south_y} {$y < $south_y + $gcell} {set y [expr {$y + 0.68}]} {
+    if {abs([cell_phase [expr {$y + $macro_height}]] - $edge_depth) <
+        abs([cell_phase [expr {$best + $macro_height}]] - $edge_depth)} {
+        set best $y
+    }
+}
+set south_y $best
+
+set north_y [expr {floor(($north_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
+set best $north_y
+for {set y $north_y} {$y > $north_y - $gcell} {set y [expr {$y - 0.68}]} {
+    if {abs([cell_phase $y] - ($gcell - $edge_depth)) < abs([cell_phase $best] - ($gcell - $edge_depth))} {
+        set best $y
+    }
+}
+set north_y $best
 
 foreach inst $macros {
     set name [$inst getName]
@@ -192,9 +231,11 @@ proc in_bit_order {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
 }
 
-set_io_pin_constraint -region left:[expr {$middle_y - $stream_pin_span}]-$middle_y \
+# The west pins stay below the middle, since the comparator array takes
+# the west end's north half.
+set_io_pin_constraint -region left:[expr {$middle_y - 2 * $stream_pin_span}]-[expr {$middle_y - $stream_pin_span}] \
     -pin_names [in_bit_order ingress_*] -group -order
-set_io_pin_constraint -region left:$middle_y-[expr {$middle_y + $stream_pin_span}] \
+set_io_pin_constraint -region left:[expr {$middle_y - $stream_pin_span}]-$middle_y \
     -pin_names [in_bit_order hdr_*] -group -order
 set_io_pin_constraint -region right:[expr {$middle_y - $stream_pin_span}]-$middle_y \
     -pin_names [in_bit_order egress_*] -group -order

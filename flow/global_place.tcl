@@ -15,6 +15,81 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+# Left free, any west unit that finds no room in the west end is drawn
+# along the center channel towards the columns and the merge unit, and its
+# own nets then cross every column. Global placement therefore tiles the
+# west end with regions, each sized for its units at the region density:
+# the comparator array across the north part, the other stream units along
+# the west edge below it, and the queue and the hash at the center
+# channel's mouth. The merge unit fills the east end.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+set macro_left  [$core xMax]
+set macro_right [$core xMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macro_left  [expr {min($macro_left, [$box xMin])}]
+    set macro_right [expr {max($macro_right, [$box xMax])}]
+}
+set halo [expr {round($macro_halo * $dbu)}]
+
+# Cell area in dbu squared of the instances whose names match
+proc unit_area {pattern} {
+    global block
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return $area
+}
+
+proc hold_units {name pattern x_min y_min x_max y_max} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    set density [expr {[unit_area $pattern] / (double($x_max - $x_min) * ($y_max - $y_min))}]
+    puts [format "region %-10s %6d cells  %7.1f x %7.1f um  density %.3f" $name $count \
+        [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}] $density]
+}
+
+set trigger_units {^u_trigger\.}
+set stream_units  {^u_(ebuf|header|repack)\.}
+set lookup_units  {^u_(evq|hash)\.}
+
+set west_left  [$core xMin]
+set west_right [expr {$macro_left - $halo}]
+set west_width [expr {$west_right - $west_left}]
+set split [expr {round([$core yMax] - [unit_area $trigger_units] / ($region_density * $west_width))}]
+set stream_right [expr {round($west_left + [unit_area $stream_units] / ($region_density * ($split - [$core yMin])))}]
+set lookup_bottom [expr {round($split - [unit_area $lookup_units] / ($region_density * ($west_right - $stream_right)))}]
+
+if {$stream_right >= $west_right || $lookup_bottom <= [$core yMin]} {
+    error "the west end is too small for its regions at a density of $region_density"
+}
+
+hold_units trigger $trigger_units $west_left $split $west_right [$core yMax]
+hold_units stream $stream_units $west_left [$core yMin] $stream_right $split
+hold_units lookup $lookup_units $stream_right $lookup_bottom $west_right $split
+hold_units merge {^u_merge\.} [expr {$macro_right + $halo}] [$core yMin] [$core xMax] [$core yMax]
+
+# ----------------------------------------------------------------------------
 # Port buffers and fanout trees
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
@@ -27,11 +102,13 @@ repair_design -pre_placement
 # Global placement
 # ----------------------------------------------------------------------------
 # One timing-driven pass at 60% overflow, since each pass rebuffers every
-# driver and takes about five minutes here. The placer's default step limit
-# of 1.05 diverged at about 20% overflow on this floorplan, with cells left
-# on the SRAMs, and a limit of 1.0 converges.
+# driver and takes about five minutes here. The pass only reweights nets:
+# buffers that it kept belonged to no region but stood inside one, and the
+# placement diverged pushing them out. The placer's default step limit of
+# 1.05 diverged at about 20% overflow on this floorplan, with cells left on
+# the SRAMs, and a limit of 1.0 converges.
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_overflow \
-    -density $place_density -max_phi_coef $place_step_limit
+    -keep_resize_below_overflow 0 -density $place_density -max_phi_coef $place_step_limit
 
 estimate_parasitics -placement
 
@@ -42,6 +119,16 @@ repair_design
 
 # New buffers and resized cells join the supply nets.
 global_connect
+
+# The regions have served their purpose once the units are in place.
+# Legalization and later repair then move cells freely, since buffers that
+# the timing-driven placer added to a held unit's nets belong to no region.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -16,8 +16,11 @@ foreach {layer adjustment} $layer_adjustment {
 # Global route
 # ----------------------------------------------------------------------------
 # The trial stops after ten rounds of congestion repair and keeps what still
-# overflows, since it measures the channels rather than routing them.
-global_route -congestion_iterations 10 -allow_congestion \
+# overflows, since it measures the channels rather than routing them. The
+# clock nets have no tree yet, and the router's edge usage wraps past its
+# limit on core_clk's 4,332 pins (GRT-0228), so nets of over 1,000 pins are
+# left out.
+global_route -congestion_iterations 10 -allow_congestion -skip_large_fanout_nets 1000 \
     -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -58,7 +58,7 @@ write_db $build_dir/9_global_route.odb
 set detail_options {}
 if {$congested} {
     puts "route: WARNING, global route overflows in $congested grid cells"
-    set detail_options [list -droute_end_iter $congested_route_rounds]
+    set detail_options [list -droute_end_iter [expr {$congested_route_rounds - 1}]]
 }
 
 estimate_parasitics -global_routing

@@ -38,6 +38,11 @@ set dont_use_cells {
 set synth_period_ps        13888
 set abc_driver             sky130_fd_sc_hd__buf_1
 set abc_load_ff            5
+set abc_delay_script       "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_area_script        "+strash;dch -f;amap;topo;stime -c"
+
+# Units mapped for area rather than delay
+set area_mapped_units      {psf_trigger* psf_header* psf_ebuf*}
 
 # Synthesis maps no scan or enable flop, so that every register gets a
 # plain scan twin in the scan step.
@@ -70,11 +75,12 @@ set placement_growth       0.23
 set west_units {u_ebuf u_header u_repack u_evq u_hash u_trigger u_table u_word_reset u_core_reset}
 set east_units {u_merge u_egress}
 
-# Region sizes in um from the macro plan. The ends are sized for their
-# units at this density.
-set end_density            0.55
+# Region sizes in um from the macro plan. Each end is sized for its units
+# at its own density: the west end also holds three placement regions.
+set west_density           0.35
+set east_density           0.40
 set channel_width          50.0
-set center_height          100.0
+set center_height          200.0
 set edge_gap               20.0
 set macro_halo             2.0
 
@@ -101,7 +107,10 @@ set column_strap_pitches   17
 # Placement
 # ----------------------------------------------------------------------------
 set flow_sdc               constraints/psf_flow.sdc
-set place_density          0.60
+set place_density          0.62
+
+# Cell density at which the placement regions are sized for their units
+set region_density         0.36
 set timing_overflow        60
 set place_step_limit       1.0
 set setup_margin           0.55
@@ -113,6 +122,7 @@ set signal_layers          met1-met4
 set clock_layers           met3-met4
 set layer_adjustment       {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # Rounds of congestion repair in global routing, and of detailed routing
-# where the global route still overflows
+# where the global route still overflows (the router counts its rounds
+# from 0, so its last round is one less)
 set route_congestion_rounds 10
 set congested_route_rounds 1

@@ -49,10 +49,17 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 
+# The comparator array, header terms and elastic buffer are wide and
+# shallow, with most of their cycle to spare, and their cells crowd the west
+# end's routing. Mapped for area, the comparator array comes to two thirds of the
+# cells that delay mapping gives.
+abc -liberty $slow_lib {*}$dont_use -constr $build_dir/abc.constr -D $synth_period_ps \
+    -script $abc_area_script {*}$area_mapped_units
+
 # Delay mapping with gate sizing against the driver and load, which
 # sky130hd needs at this size to reach the clock.
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
-abc -liberty $slow_lib {*}$dont_use -constr $build_dir/abc.constr -D $synth_period_ps -script $abc_script
+abc -liberty $slow_lib {*}$dont_use -constr $build_dir/abc.constr -D $synth_period_ps \
+    -script $abc_delay_script
 
 setundef -zero
 splitnets
