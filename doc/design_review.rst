@@ -177,7 +177,7 @@ Table 2 lists the cases of the second round. Each held for the plan.
 4. State
 --------
 
-The table below gives the state of each row on commit b20d0f0. A bench row is
+The table below gives the state of each row on commit 94ca9a6. A bench row is
 closed when its run passes in ``signoff run --only design,bench``, where all
 twelve runs pass.
 
@@ -191,19 +191,18 @@ R4     closed  ``test=overflow`` passes
 R5     closed  ``test=framing`` passes, and the evaluation queue's bound is an assertion
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
-R8     open    Global route of the placed design overflows (171,008 after ten rounds):
-               234 to 349 nets against 146 met3 tracks in the center channel, most
-               of them internal to the hash and the evaluation queue, which the
-               placer stretches along the channel, and the first round of
-               detailed routing leaves 1,609,032 markers (run R009). Held in
-               the west end, they displace the comparator array into the
-               channel instead (run R011)
+R8     open    With the west end tiled by placement regions, the trial global route
+               overflows by 102,258 after ten rounds, down from 171,008, and 260 to
+               285 nets pass columns 1 and 2 in the center channel against 280 met3
+               tracks (run R015). Most of what is left lies over the macros, on
+               two-pin segments between pins at a row's height in different
+               channels, and in the comparator array's region
 R9     open    Chains of 627 and 1,077 or 1,078 flops are stitched in the flow, and
-               the shift simulation passes on the stitched netlist (run R009), not
-               yet on a routed final netlist
-R10    open    Detailed placement repairs setup to +0.374 ns against the 0.55 ns
-               margin, and the clock tree step to +0.598 ns with placement
-               parasitics (run R009); no routed and extracted figure yet
+               the shift simulation passes on the netlist after the clock trees
+               (run R015), not yet on a routed final netlist
+R10    open    Detailed placement repairs setup to +0.600 ns against the 0.55 ns
+               margin, and the clock tree step leaves +0.565 ns with placement
+               parasitics (run R015); no routed and extracted figure yet
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

@@ -738,13 +738,11 @@ synthesis had merged equal registers of different units, such as the five
 columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
-The flow has run through stitching, clock trees and global routing on the
-present netlist (run R009), and a first round of detailed routing showed
-that the placement does not route. Fill, GDS and the layout and timing
-checks of the sign-off run have not run. The stages and checks are listed
-below with the run that gives their figures. Timing through the macros rests
-on their typical view, so every figure below that includes a macro path is an
-estimate.
+The flow has run through stitching, clock trees and the route stage on the
+present netlist (run R015), and the global route still overflows. The
+stages and checks are listed below with the run that gives their figures.
+Timing through the macros rests on their typical view, so every figure below
+that includes a macro path is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -755,49 +753,50 @@ estimate.
      - Figures
    * - Synthesis
      - Run
-     - 50,671 cells including the 10 macros, 349,162 um² of standard cells.
-       The comparator array takes 17,978 cells and the merge and rules 8,260
-       (R009)
+     - 43,779 cells including the 10 macros, 331,176 um² of standard cells.
+       The comparator array, mapped for area, takes 12,801 cells (R015)
    * - Floorplan and power grid
      - Run
-     - Section 5.1, and 114 met5 pins per net with every shape connected
+     - Section 5.1, and 122 met5 pins per net with every shape connected
    * - Scan replacement and stitching
      - Run
      - 7,721 scan flops in chains of 627, 627 and 1,077 or 1,078 flops. The
-       scan shift simulation passes on the stitched netlist (R009)
+       scan shift simulation passes on the netlist after the clock trees
+       (R015)
    * - Placement
      - Run
-     - 68,308 cells with taps, 456,444 um², utilization 0.389. Setup WNS
-       +0.374 ns and hold WNS +0.494 ns at ss after detailed placement, with
-       ideal clocks (R009)
+     - 71,129 cells with taps, 486,545 um², utilization 0.291. Setup WNS
+       +0.600 ns and hold WNS +0.289 ns at ss after detailed placement, with
+       ideal clocks (R015)
    * - Flow, floorplan and SRAM driver checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
        legal, supplies connected, 70 floorplan items with two open
        (utilization, cells centred on an SRAM), 315 registers behind the
-       SRAM inputs with no asynchronous reset (R009)
+       SRAM inputs with no asynchronous reset (R015)
    * - Early sign-off
      - Passed
-     - placement, constrained, exceptions and sdc (R009)
+     - placement, constrained, exceptions and sdc (R015)
    * - Clock trees
      - Run
-     - core_clk insertion 4.954 to 6.354 ns (skew 1.400 ns), word_clk 2.281
-       to 2.516 ns, port registers within 0.069 ns. Setup +0.598 ns and hold
-       +0.091 ns with placement parasitics (R009)
+     - core_clk insertion 4.095 to 4.668 ns (skew 0.573 ns), word_clk 2.780
+       to 2.972 ns, port registers within 0.056 ns. Setup +0.565 ns and hold
+       +0.089 ns with placement parasitics (R015)
    * - Global route
      - Overflows
-     - 198,086 after ten rounds of congestion repair, usage 96%, setup WNS
-       −2.324 ns with global route parasitics (R009). 234 to 349 nets pass
-       each column in the center channel against 146 met3 tracks
+     - 113,796 after ten rounds of congestion repair, usage 74%, setup WNS
+       −2.783 ns with global route parasitics (R015). The trial route after
+       placement left 102,258, most of it over the macros and in the
+       comparator array's region
    * - Detailed route
-     - Failed
+     - Not finished
      - The first round on the congested global route, without antenna
-       repair, left 1,609,032 markers, most of them shorts, after 97 minutes;
-       no routed database was kept (R009)
+       repair, had reached 70% of the die with 450,936 markers after 50
+       minutes (R015); no routed database yet
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24) and rtl on the
-       database after the clock trees (R009)
+       database after the clock trees (R015)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Not run
      - Need a floorplan whose placement routes

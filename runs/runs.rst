@@ -30,6 +30,15 @@ R009   b20d0f0    Detailed route       not run     not run     not run   198,086
 R010   a05b321+   Detailed placement   +0.627      0.000       +0.276    205,091 (96% use)    none   451,711
 R011   b20d0f0+   Detailed placement   +0.397      0.000       +0.566    249,936 (103% use)   none   458,380
 R012   8968c1c+   Detailed placement   +0.432      0.000       +0.189    97,503 (73% use)     none   450,466
+R013b  61448df+   Detailed placement   +0.440      0.000       +0.355    65,677 (70% use)     none   451,602
+R013d  61448df+   Detailed placement   +0.572      0.000       +0.278    220,607 (91% use)    none   505,850
+R013e  61448df+   Detailed placement   +0.585      0.000       +0.287    225,098 (91% use)    none   506,720
+R014a  61448df+   Detailed placement   +0.494      0.000       +0.316    148,329 (81% use)    none   489,703
+R014b  61448df+   Detailed placement   -0.113      -2.150      +0.287    95,920 (70% use)     none   485,325
+R014c  61448df+   Detailed placement   +0.558      0.000       +0.275    122,803 (60% use)    none   474,535
+R015   94ca9a6    Detailed placement   +0.600      0.000       +0.289    102,258 (70% use)    none   486,545
+R015   94ca9a6    Clock tree           +0.565      0.000       +0.089    not run              none   not kept
+R015   94ca9a6    Global route         -2.783      -180.094    -0.144    113,796 (74% use)    none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -48,3 +57,8 @@ route stage's slack with global route parasitics. R010 differs from R009
 only in the placer's target density, R011 only in one placement region
 for the evaluation queue and the hash, at six threads, and R012 only in the
 ends' sizing density.
+
+R013 and R014 ran on uncommitted changes of the flow after commit 61448df,
+each letter a try of its record. R013b and R014c ran at six threads. R015 is the committed flow of
+commit 94ca9a6, and its global route row gives the route stage's slack with
+global route parasitics.

@@ -5,6 +5,10 @@
 include = "signoff/psf.limits.toml"
 design  = "design.json"
 
+# About 70,000 cells and ten macros on a 2.8 by 1.6 mm die: every tool gets
+# three times its usual time.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------

@@ -16,33 +16,33 @@ and are answered in place.
 
 ## Targets and results
 
-Figures below come from run R009 on commit a05b321 (placement and clock
-trees) and commit b20d0f0 (route stage), recorded with the other runs in
-`runs/`, where R008 and R010 to R012 are placement experiments beside it. The
-function figures come from `signoff run signoff/psf.toml --only
-lock,design,bench,mutants` and `--only coverage` on the RTL of commit
-90a4298, which `make ci` repeats. The picture shows the R009 database after
-the clock trees (macro outlines and cell density, drawn by
-`scripts/layout_picture.tcl` and `scripts/layout_picture.py`). Every figure
-through a macro rests on the SRAM's typical-only timing view and is an
-estimate.
+Figures below come from run R015, the committed flow of commit 94ca9a6
+taken through stitching, clock trees and the route stage, recorded with the
+other runs in `runs/`, where R013 and R014 are the placement experiments
+that led to it. The function figures come from `signoff run
+signoff/psf.toml --only lock,design,bench,mutants` and `--only coverage` on
+the RTL of commit 90a4298, which `make ci` repeats. The picture shows the
+R015 database after the clock trees (macro outlines and cell density, drawn
+by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`). Every
+figure through a macro rests on the SRAM's typical-only timing view and is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only bench` |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed: setup +0.598 ns after the clock tree (placement parasitics), -2.324 ns at global route | R009 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed: setup +0.565 ns after the clock tree (placement parasitics), -2.783 ns with global route parasitics | R015 |
 | Core clock, ECO | 75 MHz (13.333 ns) | not started | |
-| Setup margin for the ECO | about 0.55 ns | +0.374 ns after detailed placement | R009 |
-| Hold, ss | no violation | +0.091 ns after the clock tree (placement parasitics) | R009 |
-| Placed cells | about 34,000 | 68,308 with taps (50,671 synthesized, 6 trigger patterns) | R009 |
-| Utilization | 45% | 38.9% after detailed placement | R009 |
-| Outline | about 1.7:1, long side east-west | core 2,667.72 x 1,506.88 um, 1.77:1 | R009 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; shift simulation passes on the stitched netlist | R009 |
-| Clock skew, core_clk | balanced | 1.400 ns at the flops, 0.012 ns at the egress registers | R009 |
-| Global route | no overflow | 198,086 overflow, 96% usage | R009 |
-| Detailed route | no marker | 1,609,032 markers after the first round, mostly shorts; no routed database | R009 |
-| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim, rtl pass on the database after the clock trees | R009 |
+| Setup margin for the ECO | about 0.55 ns | +0.600 ns after detailed placement, +0.565 ns after the clock tree | R015 |
+| Hold, ss | no violation | +0.089 ns after the clock tree (placement parasitics) | R015 |
+| Placed cells | about 34,000 | 71,129 with taps (43,779 synthesized, 21,305 taps, 6 trigger patterns) | R015 |
+| Utilization | 45% | 29.1% after detailed placement | R015 |
+| Outline | about 1.7:1, long side east-west | core 2,809.92 x 1,607.52 um, 1.75:1 | R015 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; shift simulation passes after the clock tree | R015 |
+| Clock skew, core_clk | balanced | 0.573 ns at the flops, 0.015 ns at the egress registers | R015 |
+| Global route | no overflow | 102,258 overflow in the trial route (70% usage), 113,796 in the route stage (74%) | R015 |
+| Detailed route | no marker | not finished: the first round on the congested global route had reached 70% of the die with 450,936 markers after 50 minutes | R015 |
+| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim, rtl pass on the database after the clock trees | R015 |
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
 | Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
@@ -53,29 +53,29 @@ Closed: the specification, the reference model, the full RTL of every unit at
 full size with six trigger patterns, the self-checking testbench (12 runs,
 every egress word checked), mutants and coverage above their bars and both in
 CI, constraints for the three modes, the sign-off configuration for the full
-run, and the flow through scan stitching and clock trees, with the scan shift
-simulation passing on the stitched netlist.
+run, and the flow through scan stitching and clock trees. Detailed placement
+reaches the 0.55 ns setup margin, the scan shift simulation passes, and the
+sign-off command's netlist checks pass on the database after the clock trees.
 
-Open: the placed design does not route. The global route overflows (198,086
-after ten rounds of congestion repair, R009) because the placer stretches the
-evaluation queue and the hash along the center channel, so that their own
-nets cross the columns (234 to 349 nets against 146 met3 tracks). Placement
-regions over whole ends did not converge (R008), and a denser placement
-target routed worse (R010). A region of moderate density held the queue and
-the hash in the west end, but the comparator array that they displaced then
-spread along the channel instead (R011). Wider ends halved the overflow
-(97,503) but left the channel's crossing count as it was (R012). The
-crossing nets must be cut by holding each large unit where its inputs are,
-or by splitting the comparator array beside the columns. The first round of
-detailed routing on the congested global route left 1,609,032 markers, so no
-routed database, GDS, IR drop figure or full sign-off run exists yet. The
-sign-off command's netlist checks pass on the database after the clock
-trees. Utilization is
-38.9% against 45%, and setup after detailed placement (+0.374 ns) is short of
-the 0.55 ns margin. The 75 MHz ECO has not started. The design is not signed
-off, and RTL freeze has not been declared, since routing may still call for
-changes to the hash and queue structure. `signoff/pending` lists every miss
-with its figure.
+Open: the placed design does not route. Placement regions now hold every
+large unit where the data flow puts it, the comparator array is mapped for
+area, and the trial global route overflow fell from 171,008 (R009) to
+102,258 (R015). What is left lies mostly over the macros and in the
+comparator array's region. The global router reroutes a congested two-pin
+segment only near its ends, so a segment between pins at the height of a
+macro row in different channels stays across the macro between them. The
+table's write data reach each macro's data edge at mid-height, and the nets
+between the comparator array and the merge unit run at the north row's
+height, so both make such segments (R014). The route stage's first round
+of detailed routing on the congested global route had not finished when
+these figures were taken, so no routed database, GDS, IR drop figure or full
+sign-off run exists yet. Utilization is 29.1%
+against 45%, since the ends and the center channel were widened to give the
+routing room. The 75 MHz ECO has not started. The design is not signed off,
+and RTL freeze has not been declared, since routing may still call for RTL
+changes: write data registered in each column beside its macros, and the
+comparator array's results brought to the center channel. `signoff/pending`
+lists every miss with its figure.
 
 ## Using the repository
 
