@@ -789,14 +789,18 @@ that includes a macro path is an estimate.
        placement left 102,258, most of it over the macros and in the
        comparator array's region
    * - Detailed route
-     - Not finished
-     - The first round on the congested global route, without antenna
-       repair, had reached 70% of the die with 450,936 markers after 50
-       minutes (R015); no routed database yet
+     - Markers
+     - One round on the congested global route, without antenna repair,
+       left 817,220 markers, most of them shorts, and 1,193 antenna nets,
+       after 78 minutes (R015). Fill and GDS follow
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24) and rtl on the
        database after the clock trees (R015)
    * - Fill, GDS, IR drop, timing and layout sign-off
-     - Not run
-     - Need a floorplan whose placement routes
+     - Run, failing
+     - The full sign-off run on the routed database: static IR drop 0.84%
+       on VPWR and 0.72% on VGND; setup −5.447 ns at ss in func and hold
+       −0.228 ns at ss on the congested route; antenna, slew, capacitance,
+       clock slew and port skew misses; LVS with 869 shorts and 96,082
+       faults at the macros' edges; DRC not finished (R015)

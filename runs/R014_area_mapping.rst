@@ -75,11 +75,33 @@ The global router's capacity derating on met1 and met2 (0.45 and 0.35) was
 lowered to 0.3 and 0.25 on placement a, and the overflow fell only from
 148,329 to 119,851.
 
+Wider gaps
+----------
+
+With the merge unit back on delay mapping, two more placements widened the
+north and south gaps from 20 to 60 um, so that the nets of the north row
+had a west-to-east path beside the comparator array:
+
+=============================  ===================  ===================
+Figure                         d: gaps 60 um,       e: gaps 60 um,
+                               channel 190.70 um    channel 142.42 um
+                                                    (6 threads)
+=============================  ===================  ===================
+Aspect ratio                   1.66                 1.71
+Utilization, detailed          0.263                0.280
+Setup WNS, detailed            +0.568 ns            +0.590 ns
+Trial global route             123,225              146,879
+met1 / met2 usage              78% / 84%            86% / 91%
+=============================  ===================  ===================
+
+The gaps carried more nets (113 and 124 past column 0), but the overflow
+over the macros stayed (29,847 grid cells in d), so the segments across the
+macros do not come from a lack of room in the gaps.
+
 Decision
 --------
 
 Area mapping stays for the comparator array, header terms and elastic
-buffer. The west-to-east capacity near the west end is short, and the long
-nets of the north row take the macros rather than the center channel: the
-north and south gaps are widened next (run R015), which puts a west-to-east
-path beside the comparator array.
+buffer, and the merge unit is mapped for delay. The gaps stay at 20 um and
+the center channel at 200 um as planned: b with the merge unit on delay
+mapping is the committed flow of run R015.

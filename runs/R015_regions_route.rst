@@ -123,20 +123,88 @@ rounds of repair, left more than the trial::
     worst slack max -2.783    tns max -180.094    worst slack min -0.144
     (global route parasitics)
 
-Detailed routing then started from that global route, one round only and
-without antenna repair, since the route overflows (eight threads)::
+Detailed routing then ran one round on that global route, without antenna
+repair, since the route overflows (eight threads, 78 minutes; the route
+stage took 5,570 s in all)::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 30% with 236646 violations.
-        elapsed time = 00:28:20, memory = 4810.26 (MB).
-        Completing 60% with 450936 violations.
-        elapsed time = 00:49:21, memory = 5132.08 (MB).
-        Completing 70% with 450936 violations.
-        elapsed time = 00:50:28, memory = 5170.72 (MB).
+    [INFO DRT-0199]   Number of violations = 817220.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing          0    109      0     83      0    901      0     10      0
+    Metal Spacing        3      0  12754      0  10465      0  27848      0   4247
+    Min Hole             0      0     12      0      5      0      0      0      0
+    Recheck             64      0   3525      0   5761      0   4899      0   1445
+    Short                5     13 175328   4633 255979  20292 234883   3844  49845
+    Total wire length = 5129363 um.
+    Total number of vias = 537353.
 
-It had not finished when this record was written. Fill, GDS, IR drop,
-timing with extracted parasitics and the layout checks of the sign-off
-command have therefore not run on R015.
+=============================  ==============  ==============
+Figure                         R009            R015
+=============================  ==============  ==============
+Route-stage global overflow    198,086         113,796
+Markers after the first round  1,609,032       817,220
+Time of the first round        97 min          78 min
+Antenna nets left              not counted     1,193
+Routed database kept           no              yes
+=============================  ==============  ==============
+
+Nothing was drawn across a macro: the router kept to the channels and
+left shorts there instead. The routed database went on through fill, the
+final views and GDS (``final.gds``, streamed without a warning), and the
+layout picture ``runs/psf_routed.png`` is drawn from it.
+
+Sign-off
+--------
+
+``signoff run signoff/psf.toml`` then ran on the routed database and its GDS
+(12 jobs, ``patience = 3``), every mode at ss, tt and ff. The lines below are
+the command's own, shortened where they list more than a few items::
+
+    PASS  lock, design, size, structure, bench, coverage, grid, macros, equiv,
+          placement, crossings, parasitics, corners, gatesim, power,
+          exceptions, constrained, mutants, ir, rtl
+    FAIL  antenna      0 of 1 items passed      1193 nets break an antenna rule
+    FAIL  electrical   10 of 28 items passed    slew/func/ss_100C_1v60: 7754 pins over;
+                                                worst u_table.u_column_0.u_copy_b.u_macro/din0[31] 6.456 ns (at most 1.5)
+    OPEN  slack        56 of 66 items passed    setup/func/ss_100C_1v60: -5.4468 ns,
+                                                u_trigger.pattern_group[11]$_DFFE_PP_/Q to u_egress.port_keep$_DFF_PN0_/D;
+                                                225 of 16004 endpoints miss
+    FAIL  clocks       20 of 24 items passed    port_skew/func/ss_100C_1v60/core_clk: 0.56524 ns (at most 0.5);
+                                                slew/func/tt_025C_1v80: 228.14 ps (at most 150)
+    FAIL  sdc          31 of 33 items passed    input_delay/func: scan_in[0] ... no [[timing.port]] gives input_ns
+    OPEN  routing      4 of 27 items passed     rules/Cut_Short/via2: 4961 ...
+
+Static IR drop with the workload's activity and 5 mW for each SRAM, fed at
+the met5 pins of the west and east edges, is 0.84% on VPWR and 0.72% on
+VGND (typical corner), within the 3% limit. The worst paths per mode and
+corner, as the slack check gives them:
+
+=======  =========  =================  ======================================================
+Mode     Corner     Worst              Path
+=======  =========  =================  ======================================================
+func     ss         setup -5.447 ns    ``u_trigger.pattern_group[11]`` to
+                                       ``u_egress.port_keep``, across the die
+func     tt, ff     setup met          
+all      ss         hold -0.228 ns     ``u_trigger.window_10[116]`` to the scan input of
+                                       ``u_trigger.g_pattern[1].pattern[93]``
+all      tt         hold -0.178 ns     the same path
+all      ff         hold -0.123 ns     the same path
+shift,   ss, tt,    setup met          
+capture  ff
+=======  =========  =================  ======================================================
+
+LVS failed on 2 of its 10 items (1,382 s), with 869 shorts between nets,
+the supplies among them, and 96,082 places at the macros' edges where a
+wire touches a macro's inner met1; the shorts follow from the router's
+markers, and the macro-edge faults are yet to be traced. DRC with the kit's
+deck had reached rule 636 of 912 after 25 minutes, and the run was stopped
+there to land this record, so the drc check and the checks after it
+(levels, goals, faults, record) have no verdict from R015.
+
+Every failing check now has a row in ``signoff/pending`` with its figure
+and cause: the antenna, slew, capacitance, setup and clock misses come from
+the congested route, which gets neither antenna repair nor repair after
+routing. The sdc miss is the constraints' own: the func SDC gives the scan
+ports the 10 ns budget that the limits set for shift and capture only.
 
 Decision
 --------

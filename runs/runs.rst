@@ -36,9 +36,12 @@ R013e  61448df+   Detailed placement   +0.585      0.000       +0.287    225,098
 R014a  61448df+   Detailed placement   +0.494      0.000       +0.316    148,329 (81% use)    none   489,703
 R014b  61448df+   Detailed placement   -0.113      -2.150      +0.287    95,920 (70% use)     none   485,325
 R014c  61448df+   Detailed placement   +0.558      0.000       +0.275    122,803 (60% use)    none   474,535
+R014d  61448df+   Detailed placement   +0.568      0.000       +0.314    123,225 (67% use)    none   489,631
+R014e  61448df+   Detailed placement   +0.590      0.000       +0.330    146,879 (74% use)    none   487,618
 R015   94ca9a6    Detailed placement   +0.600      0.000       +0.289    102,258 (70% use)    none   486,545
 R015   94ca9a6    Clock tree           +0.565      0.000       +0.089    not run              none   not kept
 R015   94ca9a6    Global route         -2.783      -180.094    -0.144    113,796 (74% use)    none   not kept
+R015   7ee342e    Sign-off, routed     -5.447      -579.1      -0.228    113,796 (74% use)    817 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -59,6 +62,9 @@ for the evaluation queue and the hash, at six threads, and R012 only in the
 ends' sizing density.
 
 R013 and R014 ran on uncommitted changes of the flow after commit 61448df,
-each letter a try of its record. R013b and R014c ran at six threads. R015 is the committed flow of
+each letter a try of its record. R013b, R014c and R014e ran at six threads. R015 is the committed flow of
 commit 94ca9a6, and its global route row gives the route stage's slack with
-global route parasitics.
+global route parasitics. Its sign-off row gives the sign-off command's
+slack at ss in func with extracted parasitics, on the database after one
+round of detailed routing (commit 7ee342e only adds records and raises the
+sign-off command's time-outs).

@@ -12,18 +12,19 @@ keep and trigger on the packet's last egress word, exactly 12 core cycles
 after the word leaves the elastic buffer. Configuration packets arrive in-band
 and are answered in place.
 
-![Placed layout](runs/psf_placed.png)
+![Routed layout](runs/psf_routed.png)
 
 ## Targets and results
 
 Figures below come from run R015, the committed flow of commit 94ca9a6
-taken through stitching, clock trees and the route stage, recorded with the
+taken through stitching, clock trees, the route stage and a sign-off run
+with the configuration of commit 7ee342e, recorded with the
 other runs in `runs/`, where R013 and R014 are the placement experiments
 that led to it. The function figures come from `signoff run
 signoff/psf.toml --only lock,design,bench,mutants` and `--only coverage` on
 the RTL of commit 90a4298, which `make ci` repeats. The picture shows the
-R015 database after the clock trees (macro outlines and cell density, drawn
-by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`). Every
+R015 database after the first round of detailed routing and fill, drawn by
+the finish stage (`flow/finish.tcl`), with the supply straps hidden. Every
 figure through a macro rests on the SRAM's typical-only timing view and is
 an estimate.
 
@@ -31,19 +32,19 @@ an estimate.
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only bench` |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | not routed: setup +0.565 ns after the clock tree (placement parasitics), -2.783 ns with global route parasitics | R015 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | -5.447 ns at ss in func on the congested route with extracted parasitics (225 endpoints); +0.565 ns after the clock tree with placement parasitics | R015 |
 | Core clock, ECO | 75 MHz (13.333 ns) | not started | |
 | Setup margin for the ECO | about 0.55 ns | +0.600 ns after detailed placement, +0.565 ns after the clock tree | R015 |
-| Hold, ss | no violation | +0.089 ns after the clock tree (placement parasitics) | R015 |
+| Hold | no violation at ss and ff | -0.228 ns at ss, -0.123 ns at ff, 8 to 15 endpoints, on the congested route | R015 |
 | Placed cells | about 34,000 | 71,129 with taps (43,779 synthesized, 21,305 taps, 6 trigger patterns) | R015 |
 | Utilization | 45% | 29.1% after detailed placement | R015 |
 | Outline | about 1.7:1, long side east-west | core 2,809.92 x 1,607.52 um, 1.75:1 | R015 |
 | Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; shift simulation passes after the clock tree | R015 |
 | Clock skew, core_clk | balanced | 0.573 ns at the flops, 0.015 ns at the egress registers | R015 |
 | Global route | no overflow | 102,258 overflow in the trial route (70% usage), 113,796 in the route stage (74%) | R015 |
-| Detailed route | no marker | not finished: the first round on the congested global route had reached 70% of the die with 450,936 markers after 50 minutes | R015 |
-| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim, rtl pass on the database after the clock trees | R015 |
-| Static IR drop | 3% per rail | not run | |
+| Detailed route | no marker | 817,220 markers after the first round on the congested global route (mostly shorts), 1,193 antenna nets; routed database and GDS written | R015 |
+| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim, rtl pass on the routed database | R015 |
+| Static IR drop | 3% per rail | 0.84% on VPWR, 0.72% on VGND (typical corner, workload activity, 5 mW per SRAM) | R015 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
 | Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
 
@@ -66,10 +67,13 @@ segment only near its ends, so a segment between pins at the height of a
 macro row in different channels stays across the macro between them. The
 table's write data reach each macro's data edge at mid-height, and the nets
 between the comparator array and the merge unit run at the north row's
-height, so both make such segments (R014). The route stage's first round
-of detailed routing on the congested global route had not finished when
-these figures were taken, so no routed database, GDS, IR drop figure or full
-sign-off run exists yet. Utilization is 29.1%
+height, so both make such segments (R014). One round of detailed routing on the
+congested global route left 817,220 markers, most of them shorts in the
+channels, and the database went on to fill and GDS. The full sign-off run on that database
+marks antenna, electrical, clocks and sdc as failed and slack and routing
+as open, each listed in `signoff/pending` (R015). LVS fails with 869 shorts and 96,082
+faults at the macros' edges, and DRC had not finished when the run was
+stopped. Utilization is 29.1%
 against 45%, since the ends and the center channel were widened to give the
 routing room. The 75 MHz ECO has not started. The design is not signed off,
 and RTL freeze has not been declared, since routing may still call for RTL
