@@ -803,4 +803,5 @@ that includes a macro path is an estimate.
        on VPWR and 0.72% on VGND; setup −5.447 ns at ss in func and hold
        −0.228 ns at ss on the congested route; antenna, slew, capacitance,
        clock slew and port skew misses; LVS with 869 shorts and 96,082
-       faults at the macros' edges; DRC not finished (R015)
+       faults at the macros' edges; DRC with 24 of 27 rules failing; verdict
+       SIGNOFF FAIL (R015)

@@ -196,9 +196,17 @@ LVS failed on 2 of its 10 items (1,382 s), with 869 shorts between nets,
 the supplies among them, and 96,082 places at the macros' edges where a
 wire touches a macro's inner met1; the shorts follow from the router's
 markers, and the macro-edge faults are yet to be traced. DRC with the kit's
-deck had reached rule 636 of 912 after 25 minutes, and the run was stopped
-there to land this record, so the drc check and the checks after it
-(levels, goals, faults, record) have no verdict from R015.
+deck took 2,580 s and failed 24 of its 27 items (m1.2 spacing 37,599,
+m2.2 16,810, m3.2 10,017 and more). The run ended::
+
+    SIGNOFF FAIL psf (not signed off): 21 passed; failed: antenna, drc, lvs,
+    clocks, electrical, sdc, record; open: routing, slack; not applicable:
+    frozen, rebuilt, levels, faults
+
+The record check failed because ``runs/signoff.csv`` has no row yet: the
+next full run is to be made with ``--record`` and its row committed. The
+run's power figure is 142.99 mW at the typical corner with the workload's
+activity.
 
 Every failing check now has a row in ``signoff/pending`` with its figure
 and cause: the antenna, slew, capacitance, setup and clock misses come from

@@ -70,10 +70,10 @@ between the comparator array and the merge unit run at the north row's
 height, so both make such segments (R014). One round of detailed routing on the
 congested global route left 817,220 markers, most of them shorts in the
 channels, and the database went on to fill and GDS. The full sign-off run on that database
-marks antenna, electrical, clocks and sdc as failed and slack and routing
-as open, each listed in `signoff/pending` (R015). LVS fails with 869 shorts and 96,082
-faults at the macros' edges, and DRC had not finished when the run was
-stopped. Utilization is 29.1%
+marks antenna, electrical, clocks, sdc, drc, lvs and record as failed and slack and routing
+as open, each listed in `signoff/pending` (R015). DRC fails 24 of its 27 rules, LVS fails with
+869 shorts and 96,082 faults at the macros' edges, and the record check
+fails for want of a recorded run: the verdict is SIGNOFF FAIL. Utilization is 29.1%
 against 45%, since the ends and the center channel were widened to give the
 routing room. The 75 MHz ECO has not started. The design is not signed off,
 and RTL freeze has not been declared, since routing may still call for RTL
