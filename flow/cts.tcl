@@ -35,8 +35,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # The tree builder would put the SRAM clock pins on a tree of their own and
 # clock them about a nanosecond after the flops that capture their read
 # data half a cycle later. They are taken off the clock before the tree is
-# built and put on the leaf net of their own capture flops afterwards.
+# built and joined to the leaf of their own capture flops afterwards.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -85,8 +86,44 @@ foreach entry $macro_clocks {
         error "no capture flops found for [$inst getName] port $port"
     }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    [$inst findITerm clk$port] connect $leaf
-    puts "[$inst getName]/clk$port on [$leaf getName] with [dict get $counts $leaf] of its capture flops"
+    set clock_pin [$inst findITerm clk$port]
+
+    # A macro's clock pin can lie at the far end of its data edge, and as one
+    # more load on the leaf net its wire slowed the edges of every capture
+    # flop there. It gets a twin of the leaf's buffer instead, fed from the
+    # same net and placed beside the pin, so that it keeps the flops' timing.
+    set driver [[$leaf getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        $clock_pin connect $leaf
+        puts "[$inst getName]/clk$port on [$leaf getName] with [dict get $counts $leaf] of its capture flops"
+        continue
+    }
+    set name [string map {. _} [$inst getName]]_clk$port
+    set twin [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm X] connect $net
+    $clock_pin connect $net
+
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set step [expr {round(4 * $dbu)}]
+    if {$x <= [$macro_box xMin] + $step} {
+        set x [expr {[$macro_box xMin] - $step}]
+    } elseif {$x >= [$macro_box xMax] - $step} {
+        set x [expr {[$macro_box xMax] + $step}]
+    } elseif {$y <= [$macro_box yMin] + $step} {
+        set y [expr {[$macro_box yMin] - $step}]
+    } else {
+        set y [expr {[$macro_box yMax] + $step}]
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts "[$inst getName]/clk$port on [$twin getName], a twin of [$driver getName] beside [$leaf getName] with [dict get $counts $leaf] of its capture flops"
 }
 
 detailed_placement

@@ -98,6 +98,55 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 # they no longer stall the timing-driven placer's Steiner trees.
 repair_design -pre_placement
 
+# Fanout buffers join the region of the unit that they serve. Left free,
+# the placer pushed those of the comparator array's nets out of the crowded
+# west end into the first channel, at the north row's height, and the
+# array's own nets then crossed the first column's macros.
+proc leaf_units {inst depth} {
+    set units {}
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || $depth > 16} {
+        return $units
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(u_[a-z_]+)\.} [$load getName] -> unit]} {
+            lappend units $unit
+        } elseif {![[$load getMaster] isBlock]} {
+            lappend units {*}[leaf_units $load [expr {$depth + 1}]]
+        }
+    }
+    lsort -unique $units
+}
+
+set unit_regions {
+    u_trigger trigger
+    u_ebuf    stream
+    u_header  stream
+    u_repack  stream
+    u_evq     lookup
+    u_hash    lookup
+    u_merge   merge
+}
+set unit_groups [dict create]
+foreach group [$block getGroups] {
+    dict set unit_groups [$group getName] $group
+}
+set joined [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [regexp {^u_} [$inst getName]]} continue
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set regions [lsort -unique [lmap unit [leaf_units $inst 0] {
+        expr {[dict exists $unit_regions $unit] ? [dict get $unit_regions $unit] : "none"}
+    }]]
+    if {[llength $regions] == 1 && $regions ne "none"} {
+        [dict get $unit_groups $regions] addInst $inst
+        dict incr joined $regions
+    }
+}
+puts "fanout buffers joining regions: $joined"
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

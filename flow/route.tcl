@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -43,6 +43,34 @@ file delete $report.congestion.rpt
 global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
     -congestion_report_file $report.congestion.rpt -verbose
 
+# ----------------------------------------------------------------------------
+# Repair on the global route
+# ----------------------------------------------------------------------------
+# Routed wires are longer than placement estimated, above all where the
+# route detours round a congested channel. Slew, capacitance, setup and hold
+# are repaired with the global route's parasitics, and the router then
+# reroutes the nets that changed.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $report.repair.txt
+report_worst_slack -min -digits 3 >> $report.repair.txt
+
+set route_setup_margin 0.2
+set route_hold_margin  0.05
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_connect
+file delete $report.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >> $report.repair.txt
+report_worst_slack -min -digits 3 >> $report.repair.txt
+puts [exec cat $report.repair.txt]
+
 set congested 0
 if {[file exists $report.congestion.rpt]} {
     set channel [open $report.congestion.rpt]
@@ -52,9 +80,8 @@ if {[file exists $report.congestion.rpt]} {
 write_db $build_dir/9_global_route.odb
 
 # A congested route is still taken through detailed routing, so that every
-# later stage and check runs on it. Antenna repair, which reroutes every net
-# that it touches, is left out there, and the router's repair rounds are cut
-# short. Its markers and antenna nets then stand in the sign-off's checks.
+# later stage and check runs on it, with the router's repair rounds cut
+# short. Its markers then stand in the sign-off's checks.
 set detail_options {}
 if {$congested} {
     puts "route: WARNING, global route overflows in $congested grid cells"
@@ -73,11 +100,9 @@ puts [exec cat $report.global.txt]
 # The SRAM inputs carry the gate area that the flow's copy of their LEF
 # adds, so nets into the macros are judged too.
 set diode_cell sky130_fd_sc_hd__diode_2
-if {!$congested} {
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    check_placement
-    global_connect
-}
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement
+global_connect
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -77,8 +77,8 @@ set east_units {u_merge u_egress}
 
 # Region sizes in um from the macro plan. Each end is sized for its units
 # at its own density: the west end also holds three placement regions.
-set west_density           0.35
-set east_density           0.40
+set west_density           0.30
+set east_density           0.33
 set channel_width          50.0
 set center_height          200.0
 set edge_gap               20.0
@@ -110,7 +110,7 @@ set flow_sdc               constraints/psf_flow.sdc
 set place_density          0.62
 
 # Cell density at which the placement regions are sized for their units
-set region_density         0.36
+set region_density         0.31
 set timing_overflow        60
 set place_step_limit       1.0
 set setup_margin           0.55
@@ -125,4 +125,7 @@ set layer_adjustment       {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # where the global route still overflows (the router counts its rounds
 # from 0, so its last round is one less)
 set route_congestion_rounds 10
-set congested_route_rounds 1
+set congested_route_rounds 2
+
+# The route stage runs alone, so its router takes most of the machine.
+set route_thread_count     14

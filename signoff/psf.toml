@@ -118,3 +118,12 @@ reason = "The SRAM view caps address and mask slew at 0.04 ns, the edge of its o
 mode     = "func"
 corner   = "tt_025C_1v80"
 workload = "test=workload"
+
+# The specification budgets the scan ports for the test modes only. In
+# functional mode scan_en holds the chains off, and the ports keep the same
+# 10 ns budget, so that every port stays constrained in every mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
