@@ -90,8 +90,9 @@ foreach entry $macro_clocks {
 
     # A macro's clock pin can lie at the far end of its data edge, and as one
     # more load on the leaf net its wire slowed the edges of every capture
-    # flop there. It gets a twin of the leaf's buffer instead, fed from the
-    # same net and placed beside the pin, so that it keeps the flops' timing.
+    # flop there. It gets a twin of the leaf's buffer instead, beside it and
+    # fed from the same net, and the twin drives the long wire into a second
+    # buffer beside the pin, so that the pin sees a sharp edge.
     set driver [[$leaf getFirstOutput] getInst]
     set input [$driver findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -101,11 +102,12 @@ foreach entry $macro_clocks {
     }
     set name [string map {. _} [$inst getName]]_clk$port
     set twin [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
+    set wire [odb::dbNet_create $block ${name}_wire]
+    $wire setSigType CLOCK
     [$twin findITerm A] connect [$input getNet]
-    [$twin findITerm X] connect $net
-    $clock_pin connect $net
+    [$twin findITerm X] connect $wire
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
 
     set pin_box [$clock_pin getBBox]
     set macro_box [$inst getBBox]
@@ -121,9 +123,15 @@ foreach entry $macro_clocks {
     } else {
         set y [expr {[$macro_box yMax] + $step}]
     }
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    puts "[$inst getName]/clk$port on [$twin getName], a twin of [$driver getName] beside [$leaf getName] with [dict get $counts $leaf] of its capture flops"
+    set near [odb::dbInst_create $block [$driver getMaster] ${name}_pin_buffer]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$near findITerm A] connect $wire
+    [$near findITerm X] connect $net
+    $clock_pin connect $net
+    $near setLocation $x $y
+    $near setPlacementStatus PLACED
+    puts "[$inst getName]/clk$port on [$near getName], fed by [$twin getName], a twin of [$driver getName] on [$leaf getName] with [dict get $counts $leaf] of its capture flops"
 }
 
 detailed_placement
