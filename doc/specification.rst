@@ -235,10 +235,10 @@ R015 has 43,779 cells including the 10 macros, and the comparator array takes
 The west end holds the elastic buffer, header terms, repack, evaluation
 queue, hash, table control and the comparator array, and the east end the
 merge, rules and egress. Each end is made wide enough to hold its units, scan
-twins included, at a density of its own. The west end is sized at 0.35,
+twins included, at a density of its own. The west end is sized at 0.30,
 since it also holds the placement regions of section 5.2, and the east end at
-0.40. The outline grows past the utilization target where the ends need it.
-The figures below are those of the floorplan report of run R015.
+0.33. The outline grows past the utilization target where the ends need it.
+The figures below are those of the floorplan report of run R016.
 
 =====================  ================================================================  ===================
 Quantity               Rule                                                              Value
@@ -250,22 +250,24 @@ Free area at 45%       484,448 with taps / 0.45, one tap site in every 28 um    
 Core height            2 × 20 + 2 × 683.10 + 200, 591 rows of 2.72                       1,607.52 um
 Column pitch           416.54 + 50, rounded up to whole routing cells of 6.9             469.20 um
 Channel width          469.20 − 416.54                                                   52.66 um
-West end               221,575 um² / (0.35 × 1,607.52) + 2 of halo, to sites, + 1 site   396.52 um
-East end               76,067 um² / (0.40 × 1,607.52) + 2 of halo, to sites              120.06 um
-Core width             396.52 + 120.06 + 5 × 416.54 + 4 × 52.66                          2,809.92 um
-Aspect ratio           2,809.92 / 1,607.52                                               1.75
+West end               221,575 um² / (0.30 × 1,607.52) + 2 of halo, to sites, + 7 sites  465.06 um
+East end               76,067 um² / (0.33 × 1,607.52) + 2 of halo, to sites              145.36 um
+Core width             465.06 + 145.36 + 5 × 416.54 + 4 × 52.66                          2,903.76 um
+Aspect ratio           2,903.76 / 1,607.52                                               1.81
 Macro area             10 × 683.10 × 416.54                                              2,845,385 um²
-Planned utilization    (466,762 + 26,657 of taps) / 1,671,618                            0.295
+Planned utilization    (466,762 + 29,272 of taps) / 1,822,468                            0.272
 =====================  ================================================================  ===================
 
 The ends need more width than 45% utilization leaves them, so the outline is
-set by the ends and the planned utilization is 0.295. The extra site in the
-west end aligns the columns with the global router's cells (section 5.2). The
-core sits 2.76 um (six sites) and 2.72 um (one row) inside the die, so that
-the met1 rails stay inside it, and the die is 2,815.44 by 1,612.96 um.
-Detailed placement of run R015 grew the cells by 21%, to 486,545 um² with
-taps (71,129 cells), so the placed utilization is 0.291, below the target.
-That miss is listed as open.
+set by the ends and the planned utilization is 0.272. The seven extra sites
+in the west end align the columns with the global router's cells (section
+5.2). The core sits 2.76 um (six sites) and 2.72 um (one row) inside the die,
+so that the met1 rails stay inside it, and the die is 2,909.28 by 1,612.96
+um. Detailed placement of run R016 grew the cells by 21%, to 486,579 um² with
+taps (73,008 cells), so the placed utilization is 0.267, below the target.
+That miss is listed as open. The ends were widened from densities of 0.35
+and 0.40 in run R016, because the comparator array's wiring overflowed its
+region.
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +275,7 @@ That miss is listed as open.
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-396.52 + 469.20 *k* um from the core's west edge.
+465.06 + 469.20 *k* um from the core's west edge.
 
 Global routing counts capacity in square cells of 6.9 um (15 met2 pitches),
 and a cell that a macro edge cuts leaves little room for the pins along that
@@ -281,7 +283,7 @@ edge. The column edges and the rows' center-facing edges are therefore set
 just past a cell boundary, aiming at one sixth of a cell, so that the macro
 covers only 0.92 to 1.62 um of the cell beside it. The column pitch is
 rounded up to a whole number of cells, which makes the channels 52.66 um
-wide, and the west end is widened by one site to bring column 0 to that
+wide, and the west end is widened by seven sites to bring column 0 to that
 phase. The rows are moved from 20 um off the core edges onto the met3 track
 grid (0.68 um pitch, offset 0.15 um), so that the macros' met4 data pins lie
 on tracks, and then towards the center by less than one cell, to the track
@@ -305,13 +307,13 @@ routing. The free area divides into the regions below.
 =================  ==============================  =============  ===================================================
 Region             Size (um)                       Free area      Use
 =================  ==============================  =============  ===================================================
-West end           396.52 × 1,607.52               637,414 um²    Ingress registers, elastic buffer, header terms,
+West end           465.06 × 1,607.52               747,593 um²    Ingress registers, elastic buffer, header terms,
                                                                   repack, evaluation queue, hash, comparator array
 Four channels      52.66 × 1,607.52 each           338,608 um²    Read capture flops, window copy and slice compares
                                                                   of each column
 Center channel     2,082.70 × 190.70               397,171 um²    West-to-east buses with their pipeline registers
 North, south gaps  2,082.70 × 24.63 and 25.99      105,426 um²    Port 1 control routing, south pins
-East end           120.06 × 1,607.52               192,999 um²    Merge, rules, result queue, egress registers
+East end           145.36 × 1,607.52               233,669 um²    Merge, rules, result queue, egress registers
 =================  ==============================  =============  ===================================================
 
 Global placement holds the large units in placement regions. A unit left
@@ -321,24 +323,30 @@ The west end is tiled with three regions: the comparator array across its
 north part, the stream units (elastic buffer, header terms and repack) along
 the west edge below it, and the evaluation queue and hash at the center
 channel's mouth. The merge unit is held in the east end. Each region is sized
-for its units at a density of 0.36, well below the placer's target density of
+for its units at a density of 0.31, well below the placer's target density of
 0.62. Regions that stood above the target did not converge (runs R008 and
 R011), and denser regions left the comparator array's routing overflowing
-(runs R013 and R014). The regions of run R015 are listed below.
+(runs R013, R014 and R016). The regions of run R016 are listed below.
 
 ================  ==========================  ==================  ======  =======
 Region            Units                       Size (um)           Cells   Density
 ================  ==========================  ==================  ======  =======
-Comparator array  ``psf_trigger``             394.5 × 683.2       12,801  0.360
-Stream            ``psf_ebuf``,               199.7 × 924.3       5,416   0.360
+Comparator array  ``psf_trigger``             463.1 × 676.0       12,801  0.310
+Stream            ``psf_ebuf``,               230.1 × 931.5       5,416   0.310
                   ``psf_header``,
                   ``psf_repack``
-Lookup            ``psf_evq``, ``psf_hash``   194.8 × 759.3       7,284   0.360
-Merge             ``psf_merge``               117.8 × 1,607.5     8,260   0.312
+Lookup            ``psf_evq``, ``psf_hash``   233.0 × 737.4       7,284   0.310
+Merge             ``psf_merge``               143.1 × 1,607.5     8,260   0.257
 ================  ==========================  ==================  ======  =======
 
 The merge region spans the whole east end, so it is less dense than the
-others. The regions are removed once global placement and design repair are
+others. Design repair builds fanout trees on the large nets before global
+placement, and each of their buffers joins the region of the units that its
+tree reaches, where those lie in one region (run R016: 1,149 buffers to the
+comparator array, 484 to the stream region, 388 to the lookup region and 472
+to the merge region). Left free, the placer pushed them out of the crowded
+ends into the channels, and every net of such a tree then crossed a macro.
+The cell counts above are of the units alone. The regions are removed once global placement and design repair are
 done, so that legalization and later repair move cells freely. The buffers
 that the placer's timing-driven pass kept belonged to no region but stood
 inside one, and the placement diverged pushing them out. That pass therefore

@@ -48,18 +48,19 @@ global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
 # ----------------------------------------------------------------------------
 # Routed wires are longer than placement estimated, above all where the
 # route detours round a congested channel. Slew, capacitance, setup and hold
-# are repaired with the global route's parasitics, and the router then
-# reroutes the nets that changed.
+# are repaired with the global route's parasitics.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $report.repair.txt
 report_worst_slack -min -digits 3 >> $report.repair.txt
 
+# Repair reads the global route's parasitics, and only the nets that
+# legalization then moves are routed again.
 set route_setup_margin 0.2
 set route_hold_margin  0.05
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
 detailed_placement
 check_placement
 global_connect
