@@ -7,14 +7,15 @@ cell_gds     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 sram_gds     := $(sram_kit)/gds/$(sram).gds
 final_views  := $(build)/10_final.odb $(build)/final.odb $(build)/final.def $(build)/final.v
 
-.PHONY: stitch cts route finish gds scan-shift
+.PHONY: stitch cts route-global route finish gds scan-shift
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 inputs_stitch := flow/stitch.tcl $(common) $(sdc_files) $(build)/6_detail_place.odb
 inputs_cts    := flow/cts.tcl flow/settings.tcl $(views) $(sdc_files) $(build)/7_stitch.odb
-inputs_route  := flow/route.tcl flow/settings.tcl $(views) $(sdc_files) $(build)/8_cts.odb
+inputs_route_global := flow/route.tcl flow/settings.tcl $(views) $(sdc_files) $(build)/8_cts.odb
+inputs_route  := flow/detail_route.tcl flow/settings.tcl $(views) $(sdc_files) $(build)/9_global_route.odb
 inputs_finish := flow/finish.tcl $(common) $(build)/9_route.odb
 
 # ----------------------------------------------------------------------------
@@ -28,9 +29,13 @@ cts: $(build)/8_cts.odb
 $(build)/8_cts.odb: $(stamps)/cts.sum
 	$(openroad) -log $(logs)/8_cts.log flow/cts.tcl
 
+route-global: $(build)/9_global_route.odb
+$(build)/9_global_route.odb: $(stamps)/route_global.sum
+	$(openroad) -log $(logs)/9_global_route.log flow/route.tcl
+
 route: $(build)/9_route.odb
 $(build)/9_route.odb: $(stamps)/route.sum
-	$(openroad) -log $(logs)/9_route.log flow/route.tcl
+	$(openroad) -log $(logs)/9_route.log flow/detail_route.tcl
 
 # The layout picture is drawn offscreen, with no display attached.
 finish: $(final_views)

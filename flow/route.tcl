@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Global route, antenna repair and detailed route
+# route.tcl  Global route, repair on it and antenna repair
 # ============================================================================
 
 source flow/settings.tcl
@@ -78,17 +78,6 @@ if {[file exists $report.congestion.rpt]} {
     set congested [regexp -all -line {^violation type:} [read $channel]]
     close $channel
 }
-write_db $build_dir/9_global_route.odb
-
-# A congested route is still taken through detailed routing, so that every
-# later stage and check runs on it, with the router's repair rounds cut
-# short. Its markers then stand in the sign-off's checks.
-set detail_options {}
-if {$congested} {
-    puts "route: WARNING, global route overflows in $congested grid cells"
-    set detail_options [list -droute_end_iter [expr {$congested_route_rounds - 1}]]
-}
-
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $report.global.txt
 report_tns -digits 3 >> $report.global.txt
@@ -99,49 +88,14 @@ puts [exec cat $report.global.txt]
 # Antenna repair
 # ----------------------------------------------------------------------------
 # The SRAM inputs carry the gate area that the flow's copy of their LEF
-# adds, so nets into the macros are judged too.
+# adds, so nets into the macros are judged too. On an overflowing route the
+# router's incremental pass after the diodes searched round every congested
+# cell for nets to move and had not finished after 15 minutes (run R016), so
+# the repair waits for a route that fits.
 set diode_cell sky130_fd_sc_hd__diode_2
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement
-global_connect
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-proc route_signals {drc_file} {
-    global detail_options
-    detailed_route -output_drc $drc_file -verbose 1 {*}$detail_options
-}
-
-route_signals $report.drc.rpt
-
-# Wires that the router lengthened can break the antenna rule again. A
-# congested route gets no further rounds.
-set rounds [expr {$congested ? 0 : 2}]
-set round 1
-while {$round <= $rounds && [set antennas [check_antennas]]} {
-    puts "antenna round $round: $antennas nets"
-    repair_antennas $diode_cell -ratio_margin 30
+if {!$congested} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
     check_placement
     global_connect
-    route_signals $report.drc.rpt
-    incr round
 }
-
-set channel [open $report.drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set antennas [check_antennas -report_file $report.antenna.txt]
-
-set channel [open $report.txt w]
-puts $channel [format "%-26s %8d" "router markers" $markers]
-puts $channel [format "%-26s %8d" "antenna nets" $antennas]
-close $channel
-puts [exec cat $report.txt]
-
-# A route with markers or antenna nets left still goes on to fill, GDS and
-# sign-off, whose layout checks then count them.
-if {$markers || $antennas} {
-    puts "route: WARNING, $markers router markers and $antennas antenna nets remain"
-}
-write_db $build_dir/9_route.odb
+write_db $build_dir/9_global_route.odb
