@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+
+    # Fill cells only take what the placed cells leave.
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isSequential] && ![string match *clkp* [$master getName]]} {
         lappend flops $inst
@@ -219,11 +222,17 @@ foreach net [list $power_net $ground_net] {
 judge "signal layers end at met4" [string match *-met4 $signal_layers] $signal_layers
 judge "clock layers end at met4" [string match *-met4 $clock_layers] $clock_layers
 
+# Each path of a routed wire names its layer, and a via can only lead to a
+# layer that a path then uses.
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set decoder [odb::dbWireDecoder]
 set high_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layer_names} {
+    $decoder begin [$net getWire]
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in $path_codes && [[$decoder getLayer] getName] ni [concat li1 $signal_layer_names]} {
             incr high_wires
         }
     }
