@@ -177,7 +177,7 @@ Table 2 lists the cases of the second round. Each held for the plan.
 4. State
 --------
 
-The table below gives the state of each row on commit 94ca9a6. A bench row is
+The table below gives the state of each row on commit c487e08. A bench row is
 closed when its run passes in ``signoff run --only design,bench``, where all
 twelve runs pass.
 
@@ -191,18 +191,20 @@ R4     closed  ``test=overflow`` passes
 R5     closed  ``test=framing`` passes, and the evaluation queue's bound is an assertion
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
-R8     open    With the west end tiled by placement regions, the trial global route
-               overflows by 102,258 after ten rounds, down from 171,008, and 260 to
-               285 nets pass columns 1 and 2 in the center channel against 280 met3
-               tracks (run R015). Most of what is left lies over the macros, on
-               two-pin segments between pins at a row's height in different
-               channels, and in the comparator array's region
-R9     open    Chains of 627 and 1,077 or 1,078 flops are stitched in the flow, and
-               the shift simulation passes on the netlist after the clock trees
-               (run R015), not yet on a routed final netlist
-R10    open    Detailed placement repairs setup to +0.600 ns against the 0.55 ns
-               margin, and the clock tree step leaves +0.565 ns with placement
-               parasitics (run R015); no routed and extracted figure yet
+R8     open    With fanout buffers held in their units' regions and the ends widened,
+               the trial global route overflows by 34,426 after ten rounds, down from
+               102,258 (run R015), and 256 to 288 nets pass columns 0 to 2 in the
+               center channel against 280 met3 tracks (run R016). Column 3 carries
+               469 there, mostly its own logic. Most of what is left lies in the
+               comparator array's region and over the macros beside the ends
+R9     closed  Chains of 627 and 1,077 or 1,078 flops are stitched in the flow, the
+               scan check traces all eight on the final database, and the shift
+               simulation passes on the final netlist (run R016)
+R10    open    Detailed placement repairs setup to +0.716 ns against the 0.55 ns
+               margin, and the clock tree step leaves +0.501 ns with placement
+               parasitics (run R016). On the overflowing route, with extracted
+               parasitics, setup is −2.272 ns at ss (89 endpoints), and at
+               13.333 ns 92 of 17,123 endpoints miss (WNS −2.810 ns)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

@@ -229,7 +229,7 @@ floorplan stage can sum the cell area of each unit. The comparator array, the
 header terms and the elastic buffer are mapped for area and the other units
 for delay, because these three are wide and shallow, have most of their cycle
 to spare, and crowd the west end's routing (run R014). The netlist of run
-R015 has 43,779 cells including the 10 macros, and the comparator array takes
+R016 has 43,779 cells including the 10 macros, and the comparator array takes
 12,801 of them.
 
 The west end holds the elastic buffer, header terms, repack, evaluation
@@ -386,7 +386,7 @@ the north part of the west end. The header match is placed within the 240 um
 below the middle and the ingress stream within the 240 um below that. Clocks,
 resets and scan pins are on the south edge, in six regions from west to east.
 Each scan chain has its pins in the region of the flops it holds (section 8).
-The spans below are those of the pins placed in run R015, measured from the
+The spans below are those of the pins placed in run R016, measured from the
 south-west corner.
 
 ========================================================================  =====  =====  =====================
@@ -396,19 +396,19 @@ Pins                                                                      Side  
 ``hdr_*``                                                                 West   met3   716.91 to 804.25
 ``egress_*``                                                              East   met3   673.39 to 777.05
 ``result_*``                                                              East   met3   806.67 to 812.41
-``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   3.38 to 397.28
-Scan chain 2                                                              South  met2   818.50 to 866.48
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,287.70 to 1,335.68
-Scan chain 4                                                              South  met2   1,756.90 to 1,758.88
-Scan chain 5                                                              South  met2   2,226.10 to 2,228.08
-Scan chains 6 and 7                                                       South  met2   2,695.30 to 2,700.96
+``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   3.38 to 465.36
+Scan chain 2                                                              South  met2   886.58 to 934.56
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,355.78 to 1,403.76
+Scan chain 4                                                              South  met2   1,824.98 to 1,826.96
+Scan chain 5                                                              South  met2   2,294.18 to 2,296.16
+Scan chains 6 and 7                                                       South  met2   2,763.38 to 2,769.04
 ``VPWR``, ``VGND``                                                        West,  met5   Every met5 strap end
                                                                           east
 ========================================================================  =====  =====  =====================
 
 Signal pins are at least four tracks apart. The middle of the south edge lies
 under the macros of column 2, so ``core_clk`` is placed in the channel just
-west of them, 120 um (0.04 of the width) from the middle.
+west of them, 99 um (0.034 of the width) from the middle.
 
 5.5 Floorplan rules
 ~~~~~~~~~~~~~~~~~~~
@@ -470,7 +470,7 @@ down to the rails and up to met5, and the macros' bars connect to met5.
 ~~~~~~~~~~~~~~~
 
 The chip's grid meets the block on met5 at its west and east edges. Every met5
-strap therefore ends in a pin 5 um long at both edges. In run R015 the power
+strap therefore ends in a pin 5 um long at both edges. In run R016 the power
 grid stage made 122 such pins for each net and removed the met1 rail pins
 that pdngen makes at the die edge. Its grid check found every shape of both
 nets connected (power grid stage log).
@@ -512,9 +512,14 @@ and met4, and with the slow and fast corners loaded.
 The tree builder would put the macro clock pins on a tree of their own, clocked
 later than the flops that capture their read data. The
 macro clock pins are therefore taken off the clock before the tree is built.
-Afterwards each is joined to the leaf net that drives most of its own capture
-flops, so that the macro and the flops that capture its read data share one
-leaf.
+Afterwards each is driven from the leaf that clocks most of its own capture
+flops: a twin of that leaf's buffer, placed beside it and fed from the same
+net, drives a second buffer beside the macro's clock pin. A clock pin can lie
+at the far end of the macro's data edge, and as one more load on the leaf
+its wire slowed the edges of every capture flop there (run R016: 129 clock
+pins over 150 ps at the typical corner, worst 412 ps). The macro is clocked
+one buffer stage later than its capture flops, 0.1 to 0.6 ns at ss with
+placement parasitics.
 
 Each port's read data is captured in the column's capture register, up to 32
 flops per port next to the macro. The data come after the falling edge and are
@@ -725,15 +730,16 @@ Capture flop setup (``sdfxtp_1``)                        −0.45 ns     −0.45 
 Left for wires, repair buffers and clock skew            5.50 ns      5.23 ns
 =======================================================  ===========  ===========
 
-The 0.529 ns is the largest entry of the view's table, at 27.6 fF. Because the
-macro and its capture flops share a leaf of the tree, the skew between them is
-small. What is left must also cover the amount by which the macro at
+The 0.529 ns is the largest entry of the view's table, at 27.6 fF. The macro
+is clocked from its capture flops' leaf through two more buffers (section
+7.1), so it comes up to 0.6 ns after them, which this budget also covers.
+What is left must also cover the amount by which the macro at
 ss_100C_1v60 is slower than its typical view, which no view of the kit states.
 Hold is checked against the rising edge half a cycle before the data change,
 so it has about half a period in hand. The address and controls have a full
 cycle from the window register through the hash to the macro pins, and a setup
-time of 0.103 ns in the typical view. No run has timed these paths with a
-built clock tree yet.
+time of 0.103 ns in the typical view. The sign-off run of R016 times these
+paths on the routed database (section 11).
 
 11. Implementation state
 ------------------------
@@ -746,11 +752,11 @@ synthesis had merged equal registers of different units, such as the five
 columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
-The flow has run through stitching, clock trees and the route stage on the
-present netlist (run R015), and the global route still overflows. The
-stages and checks are listed below with the run that gives their figures.
-Timing through the macros rests on their typical view, so every figure below
-that includes a macro path is an estimate.
+The flow has run from synthesis to GDS on the present netlist (run R016),
+and the global route still overflows. The stages and checks are listed below
+with the run that gives their figures. Timing through the macros rests on
+their typical view, so every figure below that includes a macro path is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -762,54 +768,57 @@ that includes a macro path is an estimate.
    * - Synthesis
      - Run
      - 43,779 cells including the 10 macros, 331,176 um² of standard cells.
-       The comparator array, mapped for area, takes 12,801 cells (R015)
+       The comparator array, mapped for area, takes 12,801 cells (R016)
    * - Floorplan and power grid
      - Run
      - Section 5.1, and 122 met5 pins per net with every shape connected
    * - Scan replacement and stitching
      - Run
-     - 7,721 scan flops in chains of 627, 627 and 1,077 or 1,078 flops. The
-       scan shift simulation passes on the netlist after the clock trees
-       (R015)
+     - 7,721 scan flops in chains of 627, 627 and 1,077 or 1,078 flops.
+       The scan shift simulation passes on the final netlist (R016)
    * - Placement
      - Run
-     - 71,129 cells with taps, 486,545 um², utilization 0.291. Setup WNS
-       +0.600 ns and hold WNS +0.289 ns at ss after detailed placement, with
-       ideal clocks (R015)
+     - 73,008 cells with taps, 486,579 um², utilization 0.267. Setup WNS
+       +0.716 ns and hold WNS +0.278 ns at ss after detailed placement, with
+       ideal clocks (R016)
    * - Flow, floorplan and SRAM driver checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
-       legal, supplies connected, 70 floorplan items with two open
-       (utilization, cells centred on an SRAM), 315 registers behind the
-       SRAM inputs with no asynchronous reset (R015)
+       legal, supplies connected, 70 floorplan items with three open
+       (utilization, aspect ratio, cells centred on an SRAM), 315 registers
+       behind the SRAM inputs with no asynchronous reset (R016)
    * - Early sign-off
      - Passed
-     - placement, constrained, exceptions and sdc (R015)
+     - placement, constrained, exceptions and sdc (R016)
    * - Clock trees
      - Run
-     - core_clk insertion 4.095 to 4.668 ns (skew 0.573 ns), word_clk 2.780
-       to 2.972 ns, port registers within 0.056 ns. Setup +0.565 ns and hold
-       +0.089 ns with placement parasitics (R015)
+     - core_clk 4.173 to 4.912 ns at the flops (skew 0.738 ns), word_clk
+       2.669 to 3.009 ns, port registers within 0.084 ns, macros 0.16 to
+       0.86 ns after their capture flops, with placement parasitics on the
+       final database. Setup +0.501 ns and hold +0.087 ns after the tree
+       step, 481 hold buffers (R016)
    * - Global route
      - Overflows
-     - 113,796 after ten rounds of congestion repair, usage 74%, setup WNS
-       −2.783 ns with global route parasitics (R015). The trial route after
-       placement left 102,258, most of it over the macros and in the
-       comparator array's region
+     - 44,662 after ten rounds of congestion repair, usage 58%. Repair on
+       the global route took setup from −3.178 to −0.885 ns and hold from
+       −0.130 to +0.013 ns with global route parasitics (R016). The trial
+       route after placement left 34,426
    * - Detailed route
      - Markers
-     - One round on the congested global route, without antenna repair,
-       left 817,220 markers, most of them shorts, and 1,193 antenna nets,
-       after 78 minutes (R015). Fill and GDS follow
+     - Two rounds on the overflowing global route, without antenna repair,
+       left 245,247 router violations, most of them shorts, and 1,008
+       antenna nets, after 86 minutes at 14 threads (R016). Fill and GDS
+       follow
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24) and rtl on the
-       database after the clock trees (R015)
+       routed database (R016)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, failing
-     - The full sign-off run on the routed database: static IR drop 0.84%
-       on VPWR and 0.72% on VGND; setup −5.447 ns at ss in func and hold
-       −0.228 ns at ss on the congested route; antenna, slew, capacitance,
-       clock slew and port skew misses; LVS with 869 shorts and 96,082
-       faults at the macros' edges; DRC with 24 of 27 rules failing; verdict
-       SIGNOFF FAIL (R015)
+     - The full sign-off run on the routed database: static IR drop 0.86%
+       on VPWR and 0.74% on VGND; setup −2.272 ns at ss in func (89
+       endpoints) and hold −0.009 ns at tt (1 endpoint), met at ss and ff;
+       slew, capacitance, clock slew and antenna misses; LVS with 1,221
+       shorts and 27,017 wires on the macros' inner met1; DRC with 19 rule
+       items failing; verdict SIGNOFF OPEN with every miss in
+       ``signoff/pending`` (R016)

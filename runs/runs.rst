@@ -42,6 +42,14 @@ R015   94ca9a6    Detailed placement   +0.600      0.000       +0.289    102,258
 R015   94ca9a6    Clock tree           +0.565      0.000       +0.089    not run              none   not kept
 R015   94ca9a6    Global route         -2.783      -180.094    -0.144    113,796 (74% use)    none   not kept
 R015   7ee342e    Sign-off, routed     -5.447      -579.1      -0.228    113,796 (74% use)    817 k  not kept
+R016a  61b273b    Detailed placement   +0.548      0.000       +0.291    104,727 (70% use)    none   486,474
+R016d  61b273b+   Detailed placement   +0.741      0.000       +0.281    49,340 (61% use)     none   484,445
+R016f  61b273b+   Detailed placement   +0.619      0.000       +0.278    34,870 (55% use)     none   486,525
+R016   f3cb8cf    Detailed placement   +0.716      0.000       +0.278    34,426 (55% use)     none   486,579
+R016   c4dc2cc    Clock tree           +0.501      0.000       +0.087    not run              none   not kept
+R016   d6bc2e3    Global route         -0.885      -6.599      +0.013    44,662 (58% use)     none   not kept
+R016   a1f274a    Detailed route       not run     not run     not run   44,662 (58% use)     245 k  not kept
+R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 (58% use)     245 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -68,3 +76,13 @@ global route parasitics. Its sign-off row gives the sign-off command's
 slack at ss in func with extracted parasitics, on the database after one
 round of detailed routing (commit 7ee342e only adds records and raises the
 sign-off command's time-outs).
+
+R016a is the committed flow of commit 61b273b on a new machine. R016d and
+R016f ran on uncommitted changes of that flow, the trials of the R016
+record, at six and seven threads. R016 is the committed flow, whose global
+route row gives the route stage's slack with global route parasitics after
+its repair on the global route.
+
+``runs/signoff.csv`` holds the sign-off figures of R016, written by
+``signoff run signoff/psf.toml --record`` on the routed database, which
+later full runs are compared with.

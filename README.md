@@ -16,35 +16,35 @@ and are answered in place.
 
 ## Targets and results
 
-Figures below come from run R015, the committed flow of commit 94ca9a6
-taken through stitching, clock trees, the route stage and a sign-off run
-with the configuration of commit 7ee342e, recorded with the
-other runs in `runs/`, where R013 and R014 are the placement experiments
-that led to it. The function figures come from `signoff run
-signoff/psf.toml --only lock,design,bench,mutants` and `--only coverage` on
-the RTL of commit 90a4298, which `make ci` repeats. The picture shows the
-R015 database after the first round of detailed routing and fill, drawn by
-the finish stage (`flow/finish.tcl`), with the supply straps hidden. Every
-figure through a macro rests on the SRAM's typical-only timing view and is
-an estimate.
+Figures below come from run R016, the committed flow of commit a1f274a
+taken from synthesis through stitching, clock trees, the global and
+detailed route, fill and GDS, and a sign-off run of that database with the
+configuration of commit 0ed543e, recorded in `runs/signoff.csv`. R016 and
+the runs before it are recorded in `runs/`.
+The function figures come from `signoff run signoff/psf.toml --only
+lock,design,bench,mutants` and `--only coverage` on the RTL of commit
+90a4298, which `make ci` repeats. The picture shows the R016 database after
+detailed routing and fill, drawn by the finish stage (`flow/finish.tcl`),
+with the supply straps hidden. Every figure through a macro rests on the
+SRAM's typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only bench` |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | -5.447 ns at ss in func on the congested route with extracted parasitics (225 endpoints); +0.565 ns after the clock tree with placement parasitics | R015 |
-| Core clock, ECO | 75 MHz (13.333 ns) | not started | |
-| Setup margin for the ECO | about 0.55 ns | +0.600 ns after detailed placement, +0.565 ns after the clock tree | R015 |
-| Hold | no violation at ss and ff | -0.228 ns at ss, -0.123 ns at ff, 8 to 15 endpoints, on the congested route | R015 |
-| Placed cells | about 34,000 | 71,129 with taps (43,779 synthesized, 21,305 taps, 6 trigger patterns) | R015 |
-| Utilization | 45% | 29.1% after detailed placement | R015 |
-| Outline | about 1.7:1, long side east-west | core 2,809.92 x 1,607.52 um, 1.75:1 | R015 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; shift simulation passes after the clock tree | R015 |
-| Clock skew, core_clk | balanced | 0.573 ns at the flops, 0.015 ns at the egress registers | R015 |
-| Global route | no overflow | 102,258 overflow in the trial route (70% usage), 113,796 in the route stage (74%) | R015 |
-| Detailed route | no marker | 817,220 markers after the first round on the congested global route (mostly shorts), 1,193 antenna nets; routed database and GDS written | R015 |
-| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim, rtl pass on the routed database | R015 |
-| Static IR drop | 3% per rail | 0.84% on VPWR, 0.72% on VGND (typical corner, workload activity, 5 mW per SRAM) | R015 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | -2.272 ns at ss in func with extracted parasitics on the overflowing route (89 of 16,004 endpoints, `u_trigger.pattern_group[11]` to `u_egress.port_keep`); met at tt and ff and in shift and capture | R016 |
+| Core clock, ECO | 75 MHz (13.333 ns) | not started; at 13.333 ns 92 of 17,123 endpoints miss on the routed base (WNS -2.810 ns, `scripts/eco_endpoints.tcl`) | R016 |
+| Setup margin for the ECO | about 0.55 ns | +0.716 ns after detailed placement, +0.501 ns after the clock tree | R016 |
+| Hold | no violation at ss and ff | met at ss and ff in every mode; -0.009 ns at tt on 1 endpoint (a scan path inside the comparator array) | R016 |
+| Placed cells | about 34,000 | 73,008 with taps (43,779 synthesized, 23,395 taps, 6 trigger patterns) | R016 |
+| Utilization | 45% | 26.7% after detailed placement | R016 |
+| Outline | about 1.7:1, long side east-west | core 2,903.76 x 1,607.52 um, 1.81:1 | R016 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; the shift simulation passes on the final netlist | R016 |
+| Clock tree | balanced; clock pins at most 150 ps at tt | core_clk 4.173 to 4.912 ns at the flops (0.738 ns), port registers within 0.084 ns, both with placement parasitics; 7 of 7,721 clock pins over 150 ps at tt on the routed database (worst 403 ps) | R016 |
+| Global route | no overflow | 34,426 overflow in the trial route (55% usage), 44,662 in the route stage (58%) | R016 |
+| Detailed route | no marker | 245,247 router violations after two rounds on the overflowing global route (mostly shorts), 1,008 antenna nets; routed database and GDS written | R016 |
+| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl pass on the routed database | R016 |
+| Static IR drop | 3% per rail | 0.86% on VPWR, 0.74% on VGND (typical corner, workload activity, 5 mW per SRAM) | R016 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
 | Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
 
@@ -53,33 +53,41 @@ an estimate.
 Closed: the specification, the reference model, the full RTL of every unit at
 full size with six trigger patterns, the self-checking testbench (12 runs,
 every egress word checked), mutants and coverage above their bars and both in
-CI, constraints for the three modes, the sign-off configuration for the full
-run, and the flow through scan stitching and clock trees. Detailed placement
-reaches the 0.55 ns setup margin, the scan shift simulation passes, and the
-sign-off command's netlist checks pass on the database after the clock trees.
+CI, constraints for the three modes, the sign-off configuration, and the
+flow from synthesis to GDS. RTL freeze is declared below.
 
-Open: the placed design does not route. Placement regions now hold every
-large unit where the data flow puts it, the comparator array is mapped for
-area, and the trial global route overflow fell from 171,008 (R009) to
-102,258 (R015). What is left lies mostly over the macros and in the
-comparator array's region. The global router reroutes a congested two-pin
-segment only near its ends, so a segment between pins at the height of a
-macro row in different channels stays across the macro between them. The
-table's write data reach each macro's data edge at mid-height, and the nets
-between the comparator array and the merge unit run at the north row's
-height, so both make such segments (R014). One round of detailed routing on the
-congested global route left 817,220 markers, most of them shorts in the
-channels, and the database went on to fill and GDS. The full sign-off run on that database
-marks antenna, electrical, clocks, sdc, drc, lvs and record as failed and slack and routing
-as open, each listed in `signoff/pending` (R015). DRC fails 24 of its 27 rules, LVS fails with
-869 shorts and 96,082 faults at the macros' edges, and the record check
-fails for want of a recorded run: the verdict is SIGNOFF FAIL. Utilization is 29.1%
-against 45%, since the ends and the center channel were widened to give the
-routing room. The 75 MHz ECO has not started. The design is not signed off,
-and RTL freeze has not been declared, since routing may still call for RTL
-changes: write data registered in each column beside its macros, and the
-comparator array's results brought to the center channel. `signoff/pending`
-lists every miss with its figure.
+Open: the design does not route clean. Fanout buffers now stay in the
+placement regions of the units that they serve, and the ends are sized at
+lower densities, so the trial global route overflow fell from 102,258
+(R015) to 34,426, and the route stage's from 113,796 to 44,662 (R016). What
+is left lies mostly in the comparator array's region, nine tenths of it
+vertical, and over the macros beside the ends. Repair on the global route
+and two rounds of detailed routing then left 245,247 router violations,
+most of them shorts, and 1,008 antenna nets, since antenna repair waits for
+a route without overflow. The sign-off run of that database (R016) fails
+setup by 2.272 ns at ss (89 endpoints, a path from the comparator array's
+pattern groups to the egress keep bit across the die) and hold by 9 ps at
+tt on one scan path. Slew, capacitance, clock slew, antenna, routing, DRC
+(19 rule items, m1.2 spacing 22,669) and LVS (1,221 shorts, 27,017 wires
+on a macro's inner met1 where the router followed guides across the
+macros) are open too, and the verdict is SIGNOFF OPEN with 22 checks
+passing. Utilization is 26.7% against 45% and the aspect ratio
+1.81 against about 1.7, because the ends and the center channel were widened
+to give the routing room. The 75 MHz ECO has not started, and at 13.333 ns
+92 endpoints miss. The design is not signed off. `signoff/pending` lists
+every miss with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit a1f274a, whose RTL files are those of commit
+90a4298. Later RTL changes need a reason from a report, a review finding or
+a failing test. Detailed placement of run R016 gives 486,579 um² of
+standard cells with taps. At the specification's 45% utilization that is a
+free area of 1,081,287 um², so with the ten macros' 2,845,385 um² the core is
+3,926,671 um², about 2,584 by 1,520 um at 1.7:1, and the die about 2,589 by
+1,525 um with the flow's margins. The implemented core is larger, 2,903.76
+by 1,607.52 um (die 2,909.28 by 1,612.96 um), since the ends and the center
+channel are sized for the routing. That miss is listed in `signoff/pending`.
 
 ## Using the repository
 
