@@ -41,10 +41,14 @@ Each fanout buffer now joins the placement region of the units that its
 tree reaches, where those units all lie in one region: 1,149 joined the
 comparator array's region, 484 the stream region, 388 the lookup region and
 472 the merge region. The overflow that was left then lay mostly in the
-comparator array's region (about 13,000 of it, nine tenths vertical) and
-over the macros beside the ends, so the ends were widened: the west end is
-sized at a density of 0.30 (was 0.35), the east end at 0.33 (was 0.40), and
-the regions at 0.31 (was 0.36).
+comparator array's region and over the macros beside the ends: of the
+39,085 that trial d's congestion report lists (it stops at 20,000 cells),
+14,425 lie in the west end beside the north row, which the comparator
+array's region fills, three quarters of it vertical, and 17,509 over the
+macros. The ends were therefore widened: the west end is sized at a
+density of 0.30 (was 0.35), the east end at 0.33 (was 0.40), and the regions
+at 0.31 (was 0.36). In trial f that part of the west end kept 13,421 and the
+macros 15,122 of the 34,870.
 
 Trials
 ------

@@ -60,8 +60,8 @@ Open: the design does not route clean. Fanout buffers now stay in the
 placement regions of the units that they serve, and the ends are sized at
 lower densities, so the trial global route overflow fell from 102,258
 (R015) to 34,426, and the route stage's from 113,796 to 44,662 (R016). What
-is left lies mostly in the comparator array's region, nine tenths of it
-vertical, and over the macros beside the ends. Repair on the global route
+is left lies mostly in the comparator array's region, three quarters of
+it vertical, and over the macros beside the ends. Repair on the global route
 and two rounds of detailed routing then left 245,247 router violations,
 most of them shorts, and 1,008 antenna nets, since antenna repair waits for
 a route without overflow. The sign-off run of that database (R016) fails
