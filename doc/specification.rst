@@ -814,7 +814,7 @@ estimate.
      - size, structure, equiv, crossings, gatesim (24 of 24) and rtl on the
        routed database (R016)
    * - Fill, GDS, IR drop, timing and layout sign-off
-     - Run, failing
+     - Run, open
      - The full sign-off run on the routed database: static IR drop 0.86%
        on VPWR and 0.74% on VGND; setup −2.272 ns at ss in func (89
        endpoints) and hold −0.009 ns at tt (1 endpoint), met at ss and ff;
