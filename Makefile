@@ -21,7 +21,14 @@ export RTL_FILES := $(rtl_files)
 sram      := sky130_sram_2kbyte_1rw1r_32x512_8
 sram_kit  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 views     := $(build)/views/$(sram).lef $(build)/views/$(sram)_TT_1p8V_25C.lib
-common    := flow/settings.tcl flow/libraries.tcl flow/report.tcl
+settings  := $(addprefix flow/settings/,kit synth floorplan power place route)
+settings_upto = flow/settings.tcl $(addsuffix .tcl,$(wordlist 1,$(1),$(settings)))
+common    := flow/libraries.tcl flow/report.tcl
+settings_kit       := $(call settings_upto,1)
+settings_floorplan := flow/settings/floorplan.tcl
+settings_power     := $(call settings_upto,1) flow/settings/floorplan.tcl flow/settings/power.tcl
+settings_place     := $(settings_power) flow/settings/place.tcl
+settings_route     := $(settings_place) flow/settings/route.tcl
 sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 
@@ -33,15 +40,15 @@ modes     := psf_func psf_shift psf_capture
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of one of its inputs changes. Each stamp
 # holds the inputs' hashes and is rewritten only when they differ.
-inputs_views        := flow/macro_views.tcl flow/settings.tcl $(sram_kit)/lef/$(sram).lef \
+inputs_views        := flow/macro_views.tcl $(call settings_upto,1) $(sram_kit)/lef/$(sram).lef \
                        $(sram_kit)/lib/$(sram)_TT_1p8V_25C.lib
-inputs_synth        := flow/synth.tcl flow/settings.tcl $(rtl_files) $(views)
-inputs_floorplan    := flow/floorplan.tcl $(common) $(build)/synth.v $(views)
-inputs_pdn          := flow/pdn.tcl $(common) $(build)/2_floorplan.odb
-inputs_scan         := flow/scan.tcl $(common) $(build)/3_pdn.odb
-inputs_global_place := flow/global_place.tcl $(common) $(sdc_files) $(build)/4_scan.odb
-inputs_detail_place := flow/detail_place.tcl $(common) $(sdc_files) $(build)/5_global_place.odb
-inputs_global_route := flow/global_route.tcl $(common) $(sdc_files) $(build)/6_detail_place.odb
+inputs_synth        := flow/synth.tcl $(call settings_upto,2) $(rtl_files) $(views)
+inputs_floorplan    := flow/floorplan.tcl $(common) $(settings_kit) $(settings_floorplan) $(build)/synth.v $(views)
+inputs_pdn          := flow/pdn.tcl $(common) $(settings_power) $(build)/2_floorplan.odb
+inputs_scan         := flow/scan.tcl $(common) $(settings_power) $(build)/3_pdn.odb
+inputs_global_place := flow/global_place.tcl $(common) $(settings_place) $(sdc_files) $(build)/4_scan.odb
+inputs_detail_place := flow/detail_place.tcl $(common) $(settings_place) $(sdc_files) $(build)/5_global_place.odb
+inputs_global_route := flow/global_route.tcl $(common) $(settings_route) $(sdc_files) $(build)/6_detail_place.odb
 
 $(stamps)/%.sum: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D) $(logs) $(build)/reports

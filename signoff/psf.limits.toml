@@ -71,3 +71,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline at 45% utilization, from the RTL freeze: 486,579 um2 of cells with
+# taps / 0.45 + 2,845,385 um2 of macros = 3,926,672 um2 of core, about
+# 2,584 x 1,520 um at 1.7:1, with the die margins about 3,949,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 3950000

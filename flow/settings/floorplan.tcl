@@ -1,0 +1,34 @@
+# ============================================================================
+# floorplan.tcl  Floorplan and pin settings
+# ============================================================================
+
+set target_utilization     0.45
+set site_name              unithd
+set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance           14
+
+# Allowance for repair buffers and resizing from synthesis with scan flops
+# to placement. Run R009 grew the cells by 10%.
+set placement_growth       0.23
+
+# Units that the west and east ends are sized to hold
+set west_units {u_ebuf u_header u_repack u_evq u_hash u_trigger u_table u_word_reset u_core_reset}
+set east_units {u_merge u_egress}
+
+# Region sizes in um from the macro plan. Each end is sized for its units
+# at its own density: the west end also holds three placement regions.
+set west_density           0.30
+set east_density           0.33
+set channel_width          50.0
+set center_height          200.0
+set edge_gap               20.0
+set macro_halo             2.0
+
+# One row and six sites of margin keep the rails inside the die and the
+# rows on the routing tracks.
+set core_margin_x          2.76
+set core_margin_y          2.72
+
+set pin_layer_ew           met3
+set pin_layer_ns           met2
+set stream_pin_span        240.0
