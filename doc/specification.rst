@@ -38,8 +38,9 @@ Module                  Domain      Function
 ``psf_header``          core        Rules' header terms and header masks
 ``psf_hash``            core        Hash matrix and four H3 hash trees
 ``psf_table``           core        Five table columns, table commands
-``psf_column``          core        Two macros of one slice, capture flops, slice compares
-``psf_trigger``         core        Trigger pattern array at four offsets
+``psf_column``          core        Two macros of one slice, capture flops, slice compares,
+                                    its trigger patterns, configuration decode, answer chain
+``psf_pattern``         core        One trigger pattern checked at four offsets
 ``psf_merge``           core        Group vector, rules' group terms, counters, results
 ``psf_egress``          core        Egress delay line, answers, result queue, output registers
 ======================  ==========  ================================================================
@@ -115,9 +116,11 @@ Stage  Unit                    Work
                                exactly then for a configuration word
 9      ``psf_hash``            Window register, hash, SRAM address and commands
 10     ``psf_column``          SRAM read, data captured at the end of the stage
-11     ``psf_column``,         Slice compares and the west-to-east chain, trigger compares,
-       ``psf_trigger``         hits registered at the end of the stage
-12     ``psf_merge``           Group vector, rules, result; egress output register loaded
+11     ``psf_column``          Slice compares and the west-to-east chain, trigger compares
+                               against the column's window copy, answer chain, hits
+                               registered at the end of the stage
+12     ``psf_merge``           Pattern enables and groups, group vector, rules, result;
+                               egress output register loaded
 =====  ======================  =============================================================
 
 The egress delay line carries every word from stage 1 to the output register
@@ -160,7 +163,10 @@ never taken.
 The queue's contents are copied to each table column by a registered bus (push
 valid, dense word, byte count, last flag, the word type of two bits, and the
 evaluate strobe). ``psf_window`` keeps the copy beside the column and gives the
-column's window bytes at stage 11. Only 40 signals cross the die for this.
+column's window bytes at stage 11, to the slice compares and to the trigger
+patterns that the column holds. The copy keeps both bits of the word type, so
+the column also decodes the configuration words that pass through it. Only 40
+signals cross the die for this.
 
 4.4 Configuration command path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,18 +178,30 @@ passed down the stages with the evaluation. ``psf_header`` forms the same
 command at stage 1 from the words in the read register. Each register is
 written at the stage where it is used.
 
-=========  ====================================  =====================================
-Stage      Registers                             Answer written into the delay line
-=========  ====================================  =====================================
-1          HEADER_MASK                           Stage 1, zero for every other address
-9          HASH_ROW                              Stage 9
-9, 10      TABLE (port 0 access at stage 9)      Stage 11
-11         PATTERN, CARE, TRIGGER                Stage 11
-12         CONTROL, counters, GROUP_MASK, RULE   Stage 12
-=========  ====================================  =====================================
+=========  ========================================  =====================================
+Stage      Registers                                 Answer written into the delay line
+=========  ========================================  =====================================
+1          HEADER_MASK                               Stage 1, zero for every other address
+9          HASH_ROW                                  Stage 9
+9, 10      TABLE (port 0 access at stage 9)          Stage 11, from the answer chain
+11         PATTERN, CARE (in the pattern's column)   Stage 11, from the answer chain
+12         TRIGGER, CONTROL, counters, GROUP_MASK,   Stage 12
+           RULE
+=========  ========================================  =====================================
 
 The command word's answer (address echo and the unmapped flag) is written at
 stage 1.
+
+Each column decodes the commands for its own slice and its own patterns from
+its queue copy, two cycles behind ``psf_evq``, and registers them into stage
+11. Pattern and care words therefore ride the column bus and need no lines of
+their own. A table command must use port 0 in its own stage-9 slot, which the
+column's copy reaches only at stage 11, so the table's write strobes, entry
+and write data keep their own lines from ``psf_hash``'s stage. The answers of
+the five columns travel a chain from west to east, each column ORing in its
+own (valid and 32 bits), and column 4's output enters the delay line at stage
+11. The chain replaces a 32-bit read bus from every column and the
+comparator array's own answer bus.
 
 4.5 Table
 ~~~~~~~~~
@@ -201,18 +219,39 @@ column, together with the group and valid bits from columns 3 and 4.
 4.6 Trigger patterns and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``psf_trigger`` compares each of ``TRIGGER_PATTERNS`` patterns against the
-window at the four offsets at stage 11. ``psf_merge`` decodes the group number
-of every hit, ORs them into the packet's group vector, and on the last dense
-word evaluates the rules' group terms with the header terms that came through
-the queue, pushes the result and clears the vector.
+Pattern *t* is held in column *t* mod 5 (``psf_pattern``), so column 0 holds
+patterns 0 and 5. Each pattern compares its 12 bytes and care mask against
+the column's own window copy at the four offsets at stage 11, and the column
+registers its hit at the end of the stage. ``psf_merge`` holds every
+pattern's enable and group number (the TRIGGER word), ANDs each hit with its
+enable, decodes the group number of every hit, ORs them into the packet's
+group vector, and on the last dense word evaluates the rules' group terms
+with the header terms that came through the queue, pushes the result and
+clears the vector. Only one hit bit per pattern crosses from the columns to
+the merge unit.
+
+The comparator array stood in the west end until run R016, where its window
+fanout made three quarters of that end's routing overflow and its static
+group numbers drove the slowest path of the block, from the west end to the
+east end's output register (−2.272 ns at ss). Beside the columns, the array
+shares the column's window copy, which the slice compares already need, and
+its area is spread over the column channels.
 
 ``TRIGGER_PATTERNS`` is 6. The statement of work plans 8 and allows 6 to 10
-after the first synthesis, the count to be chosen so that the block comes
-nearest to its planned size of about 34,000 placed cells. At 8 patterns the
-first synthesis gave 45,658 cells and global placement 67,445 cells with taps
-(run R007), so the smallest allowed count is used. The count changes neither
-the throughput nor the latency.
+after the first synthesis. At 8 patterns the first synthesis gave 45,658
+cells (run R007), well over the estimate of about 34,000, so the smallest
+allowed count is used. The count changes neither the throughput nor the
+latency.
+
+4.7 Planned size
+~~~~~~~~~~~~~~~~
+
+The planned size is 50,671 cells, the first synthesis at 6 patterns (run
+R008). Cells are counted as the netlist's standard cells, without taps, fill
+and decap, and without the ten macros. The statement of work's estimate of
+about 34,000 cells assumed about 1,300 cells a pattern, and a pattern with
+its compares at four offsets takes about 3,000. Detailed placement of run
+R016 holds 49,613 such cells.
 
 5. Floorplan
 ------------
@@ -220,54 +259,55 @@ the throughput nor the latency.
 5.1 Outline
 ~~~~~~~~~~~
 
-The ten macros fill about 63% of the core, so the outline is set by their two
-rows, by the room that the units at either end of the data flow need, and by
-the free area that the standard cells need at 45% utilization. Utilization is
-the standard-cell area, taps included, over the core area less the macro
-area. Synthesis keeps every unit's boundary until mapping (section 11), so the
-floorplan stage can sum the cell area of each unit. The comparator array, the
-header terms and the elastic buffer are mapped for area and the other units
-for delay, because these three are wide and shallow, have most of their cycle
-to spare, and crowd the west end's routing (run R014). The netlist of run
-R016 has 43,779 cells including the 10 macros, and the comparator array takes
-12,801 of them.
+The ten macros fill about 72% of the core, so the outline is set by their two
+rows and by the free area that the standard cells need at 45% utilization.
+Utilization is the standard-cell area, taps included, over the core area less
+the macro area. The core takes an aspect ratio of 1.65, inside the
+specification's 1.6 to 1.8 and about 1.7, because the center channel between
+the rows gets what the rows and edge gaps leave of the height, and at 1.7 it
+would be about 100 um for the buses of section 5.6. Synthesis keeps every
+unit's boundary until mapping (section 11), so the floorplan stage sums each
+unit's cell area, scan twins included, and sizes the outline from it by the
+rules below.
 
-The west end holds the elastic buffer, header terms, repack, evaluation
-queue, hash, table control and the comparator array, and the east end the
-merge, rules and egress. Each end is made wide enough to hold its units, scan
-twins included, at a density of its own. The west end is sized at 0.30,
-since it also holds the placement regions of section 5.2, and the east end at
-0.33. The outline grows past the utilization target where the ends need it.
-The figures below are those of the floorplan report of run R016.
+=====================  ===================================================================
+Quantity               Rule
+=====================  ===================================================================
+Placed cell area       (synthesized area + scan twins) × 1.23 for repair and resizing
+Free area              placed area with one tap site in every 28 um, divided by 0.45
+Core area              free area + 10 × 683.10 × 416.54 of macros
+Core height            √(core area / 1.65), to whole rows of 2.72 um
+Center channel         core height − 2 × 683.10 − the two edge gaps
+Column pitch           416.54 + 50, rounded up to whole routing cells of 6.9 um
+Ends                   core width less five columns and four channels, shared between
+                       west and east in proportion to their units' area
+=====================  ===================================================================
 
-=====================  ================================================================  ===================
-Quantity               Rule                                                              Value
-=====================  ================================================================  ===================
-Synthesized cells      Synthesis area, macros excluded                                   331,176 um²
-Scan twins             Every flop replaced by its scan twin                              +48,305 um²
-Growth allowance       23% for repair buffers and resizing                               466,762 um² placed
-Free area at 45%       484,448 with taps / 0.45, one tap site in every 28 um             1,076,552 um²
-Core height            2 × 20 + 2 × 683.10 + 200, 591 rows of 2.72                       1,607.52 um
-Column pitch           416.54 + 50, rounded up to whole routing cells of 6.9             469.20 um
-Channel width          469.20 − 416.54                                                   52.66 um
-West end               221,575 um² / (0.30 × 1,607.52) + 2 of halo, to sites, + 7 sites  465.06 um
-East end               76,067 um² / (0.33 × 1,607.52) + 2 of halo, to sites              145.36 um
-Core width             465.06 + 145.36 + 5 × 416.54 + 4 × 52.66                          2,903.76 um
-Aspect ratio           2,903.76 / 1,607.52                                               1.81
-Macro area             10 × 683.10 × 416.54                                              2,845,385 um²
-Planned utilization    (466,762 + 29,272 of taps) / 1,822,468                            0.272
-=====================  ================================================================  ===================
+5.1.1 Region budget
+^^^^^^^^^^^^^^^^^^^
 
-The ends need more width than 45% utilization leaves them, so the outline is
-set by the ends and the planned utilization is 0.272. The seven extra sites
-in the west end align the columns with the global router's cells (section
-5.2). The core sits 2.76 um (six sites) and 2.72 um (one row) inside the die,
-so that the met1 rails stay inside it, and the die is 2,909.28 by 1,612.96
-um. Detailed placement of run R016 grew the cells by 21%, to 486,579 um² with
-taps (73,008 cells), so the placed utilization is 0.267, below the target.
-That miss is listed as open. The ends were widened from densities of 0.35
-and 0.40 in run R016, because the comparator array's wiring overflowed its
-region.
+Logic is spread along the data flow in proportion to the free area of each
+region, so that no region holds much more than the 45% average. The stream
+units stay at the west edge beside their pins, the hash moves into the
+center channel at the west end's mouth, where the table addresses leave for
+the macros, the merge unit and the egress registers fill the east end, and
+the table columns, now with the trigger patterns, spread over the column
+channels and the center channel between their macros. The budget below is
+planned from the unit areas of run R016 and the pattern compares of the
+comparator array, with the outline of the rules above. Placed area counts
+scan twins and growth, without taps.
+
+=====================  =============  ============  ==============================================  ========
+Region                 Free area      Placed area   Units                                           Density
+=====================  =============  ============  ==============================================  ========
+West end               about 225,000  about 105,000 Elastic buffer, header terms, repack,            0.47
+                                                    evaluation queue, reset synchronizers
+East end               about 180,000  about 95,000  Merge and rules, egress delay line and queue    0.53
+Four column channels   about 295,000  about 210,000 Five columns: capture flops, window copies,     0.47
+and center channel     and 205,000                  slice compares, six trigger patterns, with the
+                                                    hash (about 33,000) in the center's west part
+North and south gaps   about 100,000  none          Port 1 control routing, south pins               0
+=====================  =============  ============  ==============================================  ========
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,61 +342,40 @@ South  B       MYR90        Center channel              East          West
 =====  ======  ===========  ==========================  ============  ============
 
 Port 1's control pins face the die edge, so the north and south gaps carry its
-routing. The free area divides into the regions below.
+routing.
 
-=================  ==============================  =============  ===================================================
-Region             Size (um)                       Free area      Use
-=================  ==============================  =============  ===================================================
-West end           465.06 × 1,607.52               747,593 um²    Ingress registers, elastic buffer, header terms,
-                                                                  repack, evaluation queue, hash, comparator array
-Four channels      52.66 × 1,607.52 each           338,608 um²    Read capture flops, window copy and slice compares
-                                                                  of each column
-Center channel     2,082.70 × 190.70               397,171 um²    West-to-east buses with their pipeline registers
-North, south gaps  2,082.70 × 24.63 and 25.99      105,426 um²    Port 1 control routing, south pins
-East end           145.36 × 1,607.52               233,669 um²    Merge, rules, result queue, egress registers
-=================  ==============================  =============  ===================================================
+Global placement holds three groups of units in placement regions, each a
+single box, since the placer takes a region as its bounding box and keeps
+every other cell out of it (run R008). A unit left free was stretched along
+the center channel towards the columns and the merge unit, and its own nets
+then crossed every column (runs R011 and R013).
 
-Global placement holds the large units in placement regions. A unit left
-free was stretched along the center channel towards the columns and the
-merge unit, and its own nets then crossed every column (runs R011 and R013).
-The west end is tiled with three regions: the comparator array across its
-north part, the stream units (elastic buffer, header terms and repack) along
-the west edge below it, and the evaluation queue and hash at the center
-channel's mouth. The merge unit is held in the east end. Each region is sized
-for its units at a density of 0.31, well below the placer's target density of
-0.62. Regions that stood above the target did not converge (runs R008 and
-R011), and denser regions left the comparator array's routing overflowing
-(runs R013, R014 and R016). The regions of run R016 are listed below.
+===========  ==========================================  ==========================================
+Region       Units                                       Box
+===========  ==========================================  ==========================================
+Stream       ``psf_ebuf``, ``psf_header``,               The west end, full height
+             ``psf_repack``, ``psf_evq``, reset
+             synchronizers
+Lookup       ``psf_hash``                                The center channel from column 0's west
+                                                         edge, long enough for the hash at a
+                                                         density of 0.50
+Merge        ``psf_merge``                               The east end, full height
+===========  ==========================================  ==========================================
 
-================  ==========================  ==================  ======  =======
-Region            Units                       Size (um)           Cells   Density
-================  ==========================  ==================  ======  =======
-Comparator array  ``psf_trigger``             463.1 × 676.0       12,801  0.310
-Stream            ``psf_ebuf``,               230.1 × 931.5       5,416   0.310
-                  ``psf_header``,
-                  ``psf_repack``
-Lookup            ``psf_evq``, ``psf_hash``   233.0 × 737.4       7,284   0.310
-Merge             ``psf_merge``               143.1 × 1,607.5     8,260   0.257
-================  ==========================  ==================  ======  =======
+The table columns, their patterns and the egress delay line are left free,
+and follow their macro pins and their neighbours along the data flow. Design
+repair builds fanout trees on the large nets before global placement, and
+each of their buffers joins the region of the units that its tree reaches,
+where those lie in one region. Left free, the placer pushed them out of the
+crowded ends into the channels, and every net of such a tree then crossed a
+macro (run R016). The regions are removed once global placement and design
+repair are done, so that legalization and later repair move cells freely.
+The buffers that the placer's timing-driven pass kept belonged to no region
+but stood inside one, and the placement diverged pushing them out. That pass
+therefore only reweights nets, and design repair adds the buffers after
+placement (run R013).
 
-The merge region spans the whole east end, so it is less dense than the
-others. Design repair builds fanout trees on the large nets before global
-placement, and each of their buffers joins the region of the units that its
-tree reaches, where those lie in one region (run R016: 1,149 buffers to the
-comparator array, 484 to the stream region, 388 to the lookup region and 472
-to the merge region). Left free, the placer pushed them out of the crowded
-ends into the channels, and every net of such a tree then crossed a macro.
-The cell counts above are of the units alone. The regions are removed once global placement and design repair are
-done, so that legalization and later repair move cells freely. The buffers
-that the placer's timing-driven pass kept belonged to no region but stood
-inside one, and the placement diverged pushing them out. That pass therefore
-only reweights nets, and design repair adds the buffers after placement (run
-R013).
-
-Signals use met1 to met4 and never cross a macro, so every west-to-east signal
-passes through the center channel or an edge gap. The column bus (section 4.3),
-the egress delay line, the table addresses and the rules' header terms are the
-long signals there.
+The long signals between the columns are budgeted in section 5.6.
 
 5.3 Keep-outs
 ~~~~~~~~~~~~~
@@ -433,6 +452,41 @@ Pins                        Every signal pin on its side (section 5.4) on met1 t
 Layers                      Signal and clock routing end at met4, no signal wire above met4
 Scan                        The rules of section 8
 ==========================  ===============================================================
+
+5.6 Channel crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use met1 to met4 and never cross a macro, so every signal from one
+side of a macro column to the other passes through the center channel or an
+edge gap. The kinds of net that must pass every column, and the reason for
+each, are listed below for the boundary between columns 2 and 3.
+
+=============================  =======  ===============================================================
+Kind                           Signals  Reason
+=============================  =======  ===============================================================
+Egress delay line              39       Every word leaves on the east edge (word, K flags, start,
+                                        end, valid)
+Column bus                     40       Each column rebuilds the window from it (section 4.3), and
+                                        the pattern and care words ride it
+Table addresses                37       Four offsets of 9 bits and the lookup valid, from the hash
+Table command                  34       Write data and the write and read strobes of the command's
+                                        stage-9 slot (section 4.4)
+Merge command                  18       Valid, write and address for the merge unit's registers
+                                        (the data is the table command's)
+Evaluation terms               19       Last, error, valid and the rules' header terms, to the merge
+                                        unit
+Slice chain                    4        One match bit per offset
+Answer chain                   33       Column answers, west to east (section 4.4)
+Pattern hits                   up to 5  One bit for each pattern west of the boundary
+Total                          229
+=============================  =======  ===============================================================
+
+The budget of a boundary is the met3 tracks that the center channel and the
+two edge gaps hold at a pitch of 0.68 um, less the global router's 10%
+adjustment on met3. The cells in the center channel take most of its met1.
+The trial global route reports the crossing nets of each column by band and
+by kind (``build/flow/reports/global_route.crossings.txt``), and each run
+states them against the budget.
 
 6. Power grid
 -------------

@@ -89,12 +89,16 @@ set placed_area [expr {($cell_area + $scan_increase) * (1.0 + $placement_growth)
 set planned_area [expr {$placed_area / (1.0 - $tap_share / $target_utilization)}]
 set free_area [expr {$planned_area / $target_utilization}]
 
-set rows [expr {int(ceil((2 * $edge_gap + 2 * $macro_height + $center_height) / $row_height))}]
+# The core takes the specification's aspect ratio, and the center channel
+# gets the height that the two macro rows and the edge gaps leave.
+set core_area [expr {$free_area + $macro_area}]
+set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+set center_height [expr {$core_height - 2 * $edge_gap - 2 * $macro_height}]
+if {$center_height < $center_minimum} {
+    error [format "center channel of %.1f um is below %.1f um" $center_height $center_minimum]
+}
 
-# Two rows of five columns, with the ends taking the width that is left.
-# Each end is at least as wide as its units need at the end density, and
-# the outline grows past the utilization target where the ends need it.
 foreach end {west east} {
     if {![dict exists $end_area $end]} {
         error "no cells of the $end units"
@@ -114,13 +118,18 @@ set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch] / double($d
 set column_pitch [expr {ceil(($macro_width + $channel_width) / $gcell) * $gcell}]
 set channel_width [expr {$column_pitch - $macro_width}]
 
-set core_width [expr {($free_area + $macro_area) / $core_height}]
+# Two rows of five columns, with the ends sharing the width that is left in
+# proportion to their units' area.
+set core_width [expr {$core_area / $core_height}]
 set ends_width [expr {$core_width - 5 * $macro_width - 4 * $channel_width}]
-set west_need [expr {$west_area / ($west_density * $core_height) + $macro_halo}]
-set east_need [expr {$east_area / ($east_density * $core_height) + $macro_halo}]
-set ends_width [expr {max($ends_width, $west_need + $east_need)}]
-set west_width [expr {ceil($ends_width * $west_need / ($west_need + $east_need) / $site_width) * $site_width}]
-set east_width [expr {ceil(($ends_width - $west_width) / $site_width) * $site_width}]
+set west_width [expr {round($ends_width * $west_area / ($west_area + $east_area) / $site_width) * $site_width}]
+set east_width [expr {round(($ends_width - $west_width) / $site_width) * $site_width}]
+foreach end {west east} {
+    set density [expr {[set ${end}_area] / (([set ${end}_width] - $macro_halo) * $core_height)}]
+    if {$density > $end_density_limit} {
+        error [format "the %s end would hold its units at a density of %.3f" $end $density]
+    }
+}
 
 # The west macro edge lies one sixth of a cell inside a routing cell, and
 # the east edge then falls at a similar depth.
@@ -231,11 +240,9 @@ proc in_bit_order {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
 }
 
-# The west pins stay below the middle, since the comparator array takes
-# the west end's north half.
-set_io_pin_constraint -region left:[expr {$middle_y - 2 * $stream_pin_span}]-[expr {$middle_y - $stream_pin_span}] \
-    -pin_names [in_bit_order ingress_*] -group -order
 set_io_pin_constraint -region left:[expr {$middle_y - $stream_pin_span}]-$middle_y \
+    -pin_names [in_bit_order ingress_*] -group -order
+set_io_pin_constraint -region left:$middle_y-[expr {$middle_y + $stream_pin_span}] \
     -pin_names [in_bit_order hdr_*] -group -order
 set_io_pin_constraint -region right:[expr {$middle_y - $stream_pin_span}]-$middle_y \
     -pin_names [in_bit_order egress_*] -group -order
@@ -298,8 +305,8 @@ foreach {label value} [list \
         "east end width um"        $east_width \
         "west units area um2"      $west_area \
         "west end density"         [expr {$west_area / (($west_width - $macro_halo) * $core_height)}] \
-        "east end density"         [expr {$east_area / (($east_width - $macro_halo) * $core_height)}] \
         "east units area um2"      $east_area \
+        "east end density"         [expr {$east_area / (($east_width - $macro_halo) * $core_height)}] \
         "channel width um"         $channel_width \
         "center channel um"        [expr {$north_y - $south_y - $macro_height}] \
         "south gap um"             [expr {$south_y - $core_bottom}] \

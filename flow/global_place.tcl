@@ -17,26 +17,36 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ----------------------------------------------------------------------------
 # Unit regions
 # ----------------------------------------------------------------------------
-# Left free, any west unit that finds no room in the west end is drawn
-# along the center channel towards the columns and the merge unit, and its
-# own nets then cross every column. Global placement therefore tiles the
-# west end with regions, each sized for its units at the region density:
-# the comparator array across the north part, the other stream units along
-# the west edge below it, and the queue and the hash at the center
-# channel's mouth. The merge unit fills the east end.
+# The stream units fill the west end and the merge unit the east end. The
+# hash sits in the center channel at the mouth of the west end, where the
+# table addresses leave for the macros' center-facing pins. Each region is
+# one box: the placer takes a region as its bounding box. The table columns
+# with their
+# window copies and trigger patterns are left free to spread over the
+# column channels and the center channel between their macros.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 
 set macro_left  [$core xMax]
 set macro_right [$core xMin]
+set center_bottom [$core yMin]
+set center_top    [$core yMax]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set macro_left  [expr {min($macro_left, [$box xMin])}]
     set macro_right [expr {max($macro_right, [$box xMax])}]
+    if {[$box yMax] < $middle} {
+        set center_bottom [expr {max($center_bottom, [$box yMax])}]
+    } else {
+        set center_top [expr {min($center_top, [$box yMin])}]
+    }
 }
 set halo [expr {round($macro_halo * $dbu)}]
+set center_bottom [expr {$center_bottom + $halo}]
+set center_top    [expr {$center_top - $halo}]
 
 # Cell area in dbu squared of the instances whose names match
 proc unit_area {pattern} {
@@ -51,11 +61,16 @@ proc unit_area {pattern} {
     return $area
 }
 
-proc hold_units {name pattern x_min y_min x_max y_max} {
+proc hold_units {name pattern boxes} {
     global block dbu
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        odb::dbBox_create $region $x_min $y_min $x_max $y_max
+        set room [expr {$room + double($x_max - $x_min) * ($y_max - $y_min)}]
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
@@ -64,30 +79,21 @@ proc hold_units {name pattern x_min y_min x_max y_max} {
             incr count
         }
     }
-    set density [expr {[unit_area $pattern] / (double($x_max - $x_min) * ($y_max - $y_min))}]
-    puts [format "region %-10s %6d cells  %7.1f x %7.1f um  density %.3f" $name $count \
-        [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}] $density]
+    puts [format "region %-8s %6d cells  %9.0f um2 in %9.0f um2  density %.3f" $name $count \
+        [expr {[unit_area $pattern] / ($dbu * $dbu)}] [expr {$room / ($dbu * $dbu)}] \
+        [expr {[unit_area $pattern] / $room}]]
 }
 
-set trigger_units {^u_trigger\.}
-set stream_units  {^u_(ebuf|header|repack)\.}
-set lookup_units  {^u_(evq|hash)\.}
+set stream_units {^u_(ebuf|header|repack|evq|word_reset|core_reset)\.}
+set lookup_units {^u_hash\.}
+set merge_units  {^u_merge\.}
 
-set west_left  [$core xMin]
-set west_right [expr {$macro_left - $halo}]
-set west_width [expr {$west_right - $west_left}]
-set split [expr {round([$core yMax] - [unit_area $trigger_units] / ($region_density * $west_width))}]
-set stream_right [expr {round($west_left + [unit_area $stream_units] / ($region_density * ($split - [$core yMin])))}]
-set lookup_bottom [expr {round($split - [unit_area $lookup_units] / ($region_density * ($west_right - $stream_right)))}]
+set center_height [expr {$center_top - $center_bottom}]
+set lookup_right [expr {round($macro_left + [unit_area $lookup_units] / ($region_density * $center_height))}]
 
-if {$stream_right >= $west_right || $lookup_bottom <= [$core yMin]} {
-    error "the west end is too small for its regions at a density of $region_density"
-}
-
-hold_units trigger $trigger_units $west_left $split $west_right [$core yMax]
-hold_units stream $stream_units $west_left [$core yMin] $stream_right $split
-hold_units lookup $lookup_units $stream_right $lookup_bottom $west_right $split
-hold_units merge {^u_merge\.} [expr {$macro_right + $halo}] [$core yMin] [$core xMax] [$core yMax]
+hold_units stream $stream_units [list [list [$core xMin] [$core yMin] [expr {$macro_left - $halo}] [$core yMax]]]
+hold_units lookup $lookup_units [list [list $macro_left $center_bottom $lookup_right $center_top]]
+hold_units merge  $merge_units  [list [list [expr {$macro_right + $halo}] [$core yMin] [$core xMax] [$core yMax]]]
 
 # ----------------------------------------------------------------------------
 # Port buffers and fanout trees
@@ -99,9 +105,8 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 repair_design -pre_placement
 
 # Fanout buffers join the region of the unit that they serve. Left free,
-# the placer pushed those of the comparator array's nets out of the crowded
-# west end into the first channel, at the north row's height, and the
-# array's own nets then crossed the first column's macros.
+# the placer pushed those of a crowded region's nets into the nearest
+# channel, and the region's own nets then crossed the macros beside it.
 proc leaf_units {inst depth} {
     set units {}
     set output [$inst getFirstOutput]
@@ -121,13 +126,14 @@ proc leaf_units {inst depth} {
 }
 
 set unit_regions {
-    u_trigger trigger
-    u_ebuf    stream
-    u_header  stream
-    u_repack  stream
-    u_evq     lookup
-    u_hash    lookup
-    u_merge   merge
+    u_ebuf       stream
+    u_header     stream
+    u_repack     stream
+    u_evq        stream
+    u_word_reset stream
+    u_core_reset stream
+    u_hash       lookup
+    u_merge      merge
 }
 set unit_groups [dict create]
 foreach group [$block getGroups] {

@@ -53,8 +53,59 @@ set bands [list \
     center $south_top   $north_bottom \
     north  $north_top   [$core yMax]]
 
+# Unit of an instance, looking through the buffers that repair added
+proc unit_of {inst} {
+    set name [$inst getName]
+    if {[regexp {^u_table\.(u_column_[0-4])\.} $name -> column]} {
+        return $column
+    }
+    if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+proc driver_unit {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set unit [unit_of $inst]
+        if {$unit ne "" || $depth > 8} {
+            return $unit
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                return [driver_unit [$input getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return port
+    }
+    return ""
+}
+
+proc load_units {net depth} {
+    set units {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set unit [unit_of $inst]
+        if {$unit ne ""} {
+            lappend units $unit
+        } elseif {$depth < 8 && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            lappend units {*}[load_units [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+        }
+    }
+    if {[llength [$net getBTerms]] > 0 && $depth > 0} {
+        lappend units port
+    }
+    lsort -unique $units
+}
+
 set centres [lsort -integer -unique [lmap box $macros {expr {([$box xMin] + [$box xMax]) / 2}}]]
 set counts [dict create]
+set kinds [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set crossed [dict create]
@@ -75,6 +126,23 @@ foreach net [$block getNets] {
     foreach key [dict keys $crossed] {
         dict incr counts $key
     }
+    set passed {}
+    foreach key [dict keys $crossed] {
+        if {[lindex $key 2] eq "nets"} {
+            lappend passed [lindex $key 0]
+        }
+    }
+    set passed [lsort -unique $passed]
+    if {[llength $passed] > 0} {
+        set loads [load_units $net 0]
+        if {[llength $loads] > 3} {
+            set loads [list [lindex $loads 0] ... [lindex $loads end]]
+        }
+        set kind "[driver_unit $net 0] > [join $loads ,]"
+        foreach centre $passed {
+            dict incr kinds "[lsearch $centres $centre]|$kind"
+        }
+    }
 }
 
 proc count {key} {
@@ -92,6 +160,13 @@ foreach centre $centres {
             [count "$centre $band nets"] [count "$centre $band met1"] $met3 $tracks \
             [expr {100.0 * $met3 / max($tracks, 1)}]]
     }
+}
+
+# Crossing nets by kind, from the driving unit to the loads' units
+puts $table "\ncolumn  nets  kind (driver > loads)"
+foreach key [lsort -dictionary [dict keys $kinds]] {
+    lassign [split $key |] column kind
+    puts $table [format "%-7s %5d  %s" $column [dict get $kinds $key] $kind]
 }
 close $table
 puts [exec cat $report.crossings.txt]

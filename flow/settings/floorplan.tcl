@@ -11,18 +11,19 @@ set tap_distance           14
 # to placement. Run R009 grew the cells by 10%.
 set placement_growth       0.23
 
-# Units that the west and east ends are sized to hold
-set west_units {u_ebuf u_header u_repack u_evq u_hash u_trigger u_table u_word_reset u_core_reset}
+set aspect_ratio           1.65
+
+# Units whose area shares out the width that the macro columns and channels
+# leave between the west and east ends
+set west_units {u_ebuf u_header u_repack u_evq u_word_reset u_core_reset}
 set east_units {u_merge u_egress}
 
-# Region sizes in um from the macro plan. Each end is sized for its units
-# at its own density: the west end also holds three placement regions.
-set west_density           0.30
-set east_density           0.33
+# Region sizes in um from the macro plan
 set channel_width          50.0
-set center_height          200.0
 set edge_gap               20.0
 set macro_halo             2.0
+set center_minimum         80.0
+set end_density_limit      0.70
 
 # One row and six sites of margin keep the rails inside the die and the
 # rows on the routing tracks.
