@@ -12,9 +12,9 @@
     "rtl/psf_window.v",
     "rtl/psf_egress.v",
     "rtl/psf_hash.v",
+    "rtl/psf_pattern.v",
     "rtl/psf_column.v",
     "rtl/psf_table.v",
-    "rtl/psf_trigger.v",
     "rtl/psf_merge.v",
     "rtl/psf.v"
   ],

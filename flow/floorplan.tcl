@@ -231,8 +231,8 @@ proc in_bit_order {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
 }
 
-# The west pins stay below the middle, since the comparator array takes
-# the west end's north half.
+# The west pins stay below the middle, beside the stream region that runs
+# along the west edge.
 set_io_pin_constraint -region left:[expr {$middle_y - 2 * $stream_pin_span}]-[expr {$middle_y - $stream_pin_span}] \
     -pin_names [in_bit_order ingress_*] -group -order
 set_io_pin_constraint -region left:[expr {$middle_y - $stream_pin_span}]-$middle_y \

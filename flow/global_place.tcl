@@ -21,9 +21,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # along the center channel towards the columns and the merge unit, and its
 # own nets then cross every column. Global placement therefore tiles the
 # west end with regions, each sized for its units at the region density:
-# the comparator array across the north part, the other stream units along
-# the west edge below it, and the queue and the hash at the center
-# channel's mouth. The merge unit fills the east end.
+# the stream units along the west edge, and the queue and the hash at the
+# center channel's mouth. The merge unit fills the east end.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -69,24 +68,22 @@ proc hold_units {name pattern x_min y_min x_max y_max} {
         [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}] $density]
 }
 
-set trigger_units {^u_trigger\.}
 set stream_units  {^u_(ebuf|header|repack)\.}
 set lookup_units  {^u_(evq|hash)\.}
 
 set west_left  [$core xMin]
 set west_right [expr {$macro_left - $halo}]
-set west_width [expr {$west_right - $west_left}]
-set split [expr {round([$core yMax] - [unit_area $trigger_units] / ($region_density * $west_width))}]
-set stream_right [expr {round($west_left + [unit_area $stream_units] / ($region_density * ($split - [$core yMin])))}]
-set lookup_bottom [expr {round($split - [unit_area $lookup_units] / ($region_density * ($west_right - $stream_right)))}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set stream_right [expr {round($west_left + [unit_area $stream_units] / ($region_density * $core_height))}]
+set lookup_height [expr {round([unit_area $lookup_units] / ($region_density * ($west_right - $stream_right)))}]
+set lookup_bottom [expr {([$core yMin] + [$core yMax] - $lookup_height) / 2}]
 
-if {$stream_right >= $west_right || $lookup_bottom <= [$core yMin]} {
+if {$stream_right >= $west_right || $lookup_height >= $core_height} {
     error "the west end is too small for its regions at a density of $region_density"
 }
 
-hold_units trigger $trigger_units $west_left $split $west_right [$core yMax]
-hold_units stream $stream_units $west_left [$core yMin] $stream_right $split
-hold_units lookup $lookup_units $stream_right $lookup_bottom $west_right $split
+hold_units stream $stream_units $west_left [$core yMin] $stream_right [$core yMax]
+hold_units lookup $lookup_units $stream_right $lookup_bottom $west_right [expr {$lookup_bottom + $lookup_height}]
 hold_units merge {^u_merge\.} [expr {$macro_right + $halo}] [$core yMin] [$core xMax] [$core yMax]
 
 # ----------------------------------------------------------------------------
@@ -99,9 +96,9 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 repair_design -pre_placement
 
 # Fanout buffers join the region of the unit that they serve. Left free,
-# the placer pushed those of the comparator array's nets out of the crowded
-# west end into the first channel, at the north row's height, and the
-# array's own nets then crossed the first column's macros.
+# the placer pushed those of the west end's nets out of the crowded west end
+# into the first channel, at the north row's height, and those nets then
+# crossed the first column's macros.
 proc leaf_units {inst depth} {
     set units {}
     set output [$inst getFirstOutput]
@@ -121,7 +118,6 @@ proc leaf_units {inst depth} {
 }
 
 set unit_regions {
-    u_trigger trigger
     u_ebuf    stream
     u_header  stream
     u_repack  stream

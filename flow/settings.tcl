@@ -42,7 +42,7 @@ set abc_delay_script       "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsiz
 set abc_area_script        "+strash;dch -f;amap;topo;stime -c"
 
 # Units mapped for area rather than delay
-set area_mapped_units      {psf_trigger* psf_header* psf_ebuf*}
+set area_mapped_units      {psf_pattern* psf_header* psf_ebuf*}
 
 # Synthesis maps no scan or enable flop, so that every register gets a
 # plain scan twin in the scan step.
@@ -56,7 +56,7 @@ set synth_dont_use {
 # Units mapped within their own boundary and flattened after mapping
 set synth_units {
     psf_ebuf* psf_header* psf_repack* psf_evq* psf_hash* psf_table*
-    psf_column* psf_trigger* psf_merge* psf_egress*
+    psf_column* psf_pattern* psf_merge* psf_egress*
 }
 
 # ----------------------------------------------------------------------------
@@ -72,7 +72,7 @@ set tap_distance           14
 set placement_growth       0.23
 
 # Units that the west and east ends are sized to hold
-set west_units {u_ebuf u_header u_repack u_evq u_hash u_trigger u_table u_word_reset u_core_reset}
+set west_units {u_ebuf u_header u_repack u_evq u_hash u_table u_word_reset u_core_reset}
 set east_units {u_merge u_egress}
 
 # Region sizes in um from the macro plan. Each end is sized for its units

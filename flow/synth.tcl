@@ -49,10 +49,10 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 
-# The comparator array, header terms and elastic buffer are wide and
-# shallow, with most of their cycle to spare, and their cells crowd the west
-# end's routing. Mapped for area, the comparator array comes to two thirds of the
-# cells that delay mapping gives.
+# The trigger patterns, header terms and elastic buffer are wide and
+# shallow, with most of their cycle to spare, and their cells crowd the
+# routing of the west end and the channels. Mapped for area, the comparator
+# array came to two thirds of the cells that delay mapping gives.
 abc -liberty $slow_lib {*}$dont_use -constr $build_dir/abc.constr -D $synth_period_ps \
     -script $abc_area_script {*}$area_mapped_units
 

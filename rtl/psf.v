@@ -257,7 +257,7 @@ module psf #(
     );
 
     // ------------------------------------------------------------------------
-    // Stages 9 to 11: table
+    // Stages 9 to 11: table and trigger patterns
     // ------------------------------------------------------------------------
 
     wire [3:0]  table_match;
@@ -268,7 +268,11 @@ module psf #(
     wire        table_answer_valid;
     wire [31:0] table_answer_data;
 
-    psf_table u_table (
+    wire [TRIGGER_PATTERNS-1:0] pattern_hit;
+
+    psf_table #(
+        .TRIGGER_PATTERNS (TRIGGER_PATTERNS)
+    ) u_table (
         .core_clk          (core_clk),
         .core_reset_n      (core_reset_n),
         .core_sync_reset_n (core_sync_reset_n),
@@ -293,36 +297,9 @@ module psf #(
         .table_group_1     (table_group_1),
         .table_group_2     (table_group_2),
         .table_group_3     (table_group_3),
+        .pattern_hit       (pattern_hit),
         .answer_valid      (table_answer_valid),
         .answer_data       (table_answer_data)
-    );
-
-    // ------------------------------------------------------------------------
-    // Stages 9 to 11: trigger patterns
-    // ------------------------------------------------------------------------
-
-    wire [TRIGGER_PATTERNS-1:0]   pattern_hit;
-    wire [6*TRIGGER_PATTERNS-1:0] pattern_group;
-    wire                          trigger_answer_valid;
-    wire [31:0]                   trigger_answer_data;
-
-    psf_trigger #(
-        .TRIGGER_PATTERNS (TRIGGER_PATTERNS)
-    ) u_trigger (
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .scan_en         (scan_en),
-        .eval_valid      (eval_valid),
-        .window_data     (window_data),
-        .window_present  (window_present),
-        .command_valid   (command_valid),
-        .command_write   (command_write),
-        .command_address (command_address),
-        .command_data    (command_data),
-        .pattern_hit     (pattern_hit),
-        .pattern_group   (pattern_group),
-        .answer_valid    (trigger_answer_valid),
-        .answer_data     (trigger_answer_data)
     );
 
     // ------------------------------------------------------------------------
@@ -353,7 +330,6 @@ module psf #(
         .table_group_2    (table_group_2),
         .table_group_3    (table_group_3),
         .pattern_hit      (pattern_hit),
-        .pattern_group    (pattern_group),
         .command_valid    (command_valid),
         .command_write    (command_write),
         .command_address  (command_address),
@@ -386,8 +362,6 @@ module psf #(
         .hash_answer_data      (hash_answer_data),
         .table_answer_valid    (table_answer_valid),
         .table_answer_data     (table_answer_data),
-        .trigger_answer_valid  (trigger_answer_valid),
-        .trigger_answer_data   (trigger_answer_data),
         .merge_answer_valid    (merge_answer_valid),
         .merge_answer_data     (merge_answer_data),
         .result_valid          (result_valid),

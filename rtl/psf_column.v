@@ -1,12 +1,15 @@
 // ============================================================================
-// psf_column.v  One table slice: two macros, capture, compares
+// psf_column.v  Table slice, its trigger patterns and answers
 // ============================================================================
 
 module psf_column #(
-    parameter SLICE = 0
+    parameter SLICE            = 0,
+    parameter TRIGGER_PATTERNS = 6,
+    parameter PATTERN_COLUMN   = 48'o0432104321043210
 ) (
     input  wire         core_clk,
     input  wire         core_reset_n,
+    input  wire         scan_en,
 
     input  wire         lookup_valid,
     input  wire         read_select,
@@ -29,7 +32,11 @@ module psf_column #(
     output wire [3:0]   chain_out,
     output wire [3:0]   byte15_out,
     output wire [19:0]  spare_out,
-    output wire [31:0]  read_data
+
+    output wire [TRIGGER_PATTERNS-1:0] pattern_hit,
+
+    input  wire [32:0]  answer_in,
+    output wire [32:0]  answer_out
 );
 
     // ------------------------------------------------------------------------
@@ -79,27 +86,139 @@ module psf_column #(
         capture <= {read_3, read_2, read_1, read_0};
     end
 
-    assign read_data = capture[31:0];
-
     // ------------------------------------------------------------------------
     // Window copy
     // ------------------------------------------------------------------------
 
+    wire         column_valid;
     wire [151:0] column_data;
     wire [18:0]  column_present;
+    wire         command_valid;
+    wire         command_write;
+    wire [15:0]  command_address;
+    wire [31:0]  command_data;
 
     psf_window u_window (
-        .core_clk       (core_clk),
-        .core_reset_n   (core_reset_n),
-        .bus_push       (bus_push),
-        .bus_data       (bus_data),
-        .bus_count      (bus_count),
-        .bus_last       (bus_last),
-        .bus_type       (bus_type),
-        .bus_evaluate   (bus_evaluate),
-        .column_data    (column_data),
-        .column_present (column_present)
+        .core_clk        (core_clk),
+        .core_reset_n    (core_reset_n),
+        .bus_push        (bus_push),
+        .bus_data        (bus_data),
+        .bus_count       (bus_count),
+        .bus_last        (bus_last),
+        .bus_type        (bus_type),
+        .bus_evaluate    (bus_evaluate),
+        .column_valid    (column_valid),
+        .column_data     (column_data),
+        .column_present  (column_present),
+        .command_valid   (command_valid),
+        .command_write   (command_write),
+        .command_address (command_address),
+        .command_data    (command_data)
     );
+
+    // ------------------------------------------------------------------------
+    // Command decode, registered into stage 11
+    // ------------------------------------------------------------------------
+
+    wire [3:0] word_10       = command_address[3:0];
+    wire       pattern_space = command_valid & (command_address[15:8] == 8'h02);
+
+    reg        table_select;
+    reg        write;
+    reg [31:0] data;
+    reg        word_pattern;
+    reg        word_care;
+    reg [1:0]  word;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            table_select <= 1'b0;
+        else
+            table_select <= command_valid & (command_address[15:12] == 4'b1000) & (command_address[2:0] == SLICE);
+    end
+
+    always @(posedge core_clk) begin
+        write        <= command_write;
+        data         <= command_data;
+        word_pattern <= (word_10[3:2] == 2'b00) & (word_10[1:0] != 2'b11);
+        word_care    <= (word_10[3:2] == 2'b01) & (word_10[1:0] != 2'b11);
+        word         <= word_10[1:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Trigger patterns of this column
+    // ------------------------------------------------------------------------
+
+    wire [TRIGGER_PATTERNS-1:0]    pattern_answer;
+    wire [32*TRIGGER_PATTERNS-1:0] pattern_value;
+
+    genvar t;
+
+    generate
+        for (t = 0; t < TRIGGER_PATTERNS; t = t + 1) begin : g_pattern
+            if (PATTERN_COLUMN[3*t +: 3] == SLICE) begin : g_held
+                reg  select;
+                reg  hit;
+                wire match;
+
+                always @(posedge core_clk or negedge core_reset_n) begin
+                    if (!core_reset_n)
+                        select <= 1'b0;
+                    else
+                        select <= pattern_space & (command_address[7:4] == t);
+                end
+
+                psf_pattern u_pattern (
+                    .core_clk       (core_clk),
+                    .scan_en        (scan_en),
+                    .select         (select),
+                    .write          (write),
+                    .word_pattern   (word_pattern),
+                    .word_care      (word_care),
+                    .word           (word),
+                    .write_data     (data),
+                    .window_data    (column_data[119:0]),
+                    .window_present (column_present[14:0]),
+                    .match          (match),
+                    .value          (pattern_value[32*t +: 32])
+                );
+
+                always @(posedge core_clk or negedge core_reset_n) begin
+                    if (!core_reset_n)
+                        hit <= 1'b0;
+                    else
+                        hit <= column_valid & match;
+                end
+
+                assign pattern_hit[t]    = hit;
+                assign pattern_answer[t] = select & (word_pattern | word_care);
+            end else begin : g_other
+                assign pattern_hit[t]            = 1'b0;
+                assign pattern_answer[t]         = 1'b0;
+                assign pattern_value[32*t +: 32] = 32'b0;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Answer chain at stage 11
+    // ------------------------------------------------------------------------
+
+    // A table read answers with copy A's port 0 word, captured in this
+    // command's own slot.
+    reg [31:0] current_value;
+    integer    p;
+
+    always @(*) begin
+        current_value = {32{table_select}} & capture[31:0];
+        for (p = 0; p < TRIGGER_PATTERNS; p = p + 1)
+            current_value = current_value | pattern_value[32*p +: 32];
+    end
+
+    wire        answer_valid = table_select | (|pattern_answer);
+    wire [31:0] answer_data  = write ? data : current_value;
+
+    assign answer_out = answer_in | {answer_valid, {32{answer_valid}} & answer_data};
 
     // ------------------------------------------------------------------------
     // Slice compares at stage 11

@@ -20,8 +20,6 @@ module psf_egress (
     input  wire [31:0] hash_answer_data,
     input  wire        table_answer_valid,
     input  wire [31:0] table_answer_data,
-    input  wire        trigger_answer_valid,
-    input  wire [31:0] trigger_answer_data,
     input  wire        merge_answer_valid,
     input  wire [31:0] merge_answer_data,
 
@@ -58,8 +56,7 @@ module psf_egress (
 
     wire [31:0] data_into_2  = header_answer_valid  ? header_answer_data  : read_data;
     wire [31:0] data_into_10 = hash_answer_valid    ? hash_answer_data    : stage_9[31:0];
-    wire [31:0] data_into_12 = table_answer_valid   ? table_answer_data   :
-                               trigger_answer_valid ? trigger_answer_data : stage_11[31:0];
+    wire [31:0] data_into_12 = table_answer_valid   ? table_answer_data   : stage_11[31:0];
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -121,7 +118,6 @@ module psf_egress (
 
             assert (!(result_direct & ~result_valid)) else $error("data packet end word found no result");
             assert (!(result_push & queue_full & ~result_pop)) else $error("result queue overflow");
-            assert (!(table_answer_valid & trigger_answer_valid)) else $error("table and trigger answered one word");
         end
     end
 

@@ -21,7 +21,6 @@ module psf_merge #(
     input  wire [5:0]                    table_group_2,
     input  wire [5:0]                    table_group_3,
     input  wire [TRIGGER_PATTERNS-1:0]   pattern_hit,
-    input  wire [6*TRIGGER_PATTERNS-1:0] pattern_group,
 
     input  wire                          command_valid,
     input  wire                          command_write,
@@ -125,6 +124,53 @@ module psf_merge #(
     end
 
     // ------------------------------------------------------------------------
+    // TRIGGER
+    // ------------------------------------------------------------------------
+
+    // Enables and groups are written at the end of stage 11, the same point
+    // of the stream as the pattern words in the columns, and are read with
+    // the hits at stage 12.
+    wire       trigger_space = command_valid_11 & (command_address_11[15:8] == 8'h02) & (command_address_11[3:0] == 4'h8);
+    wire [3:0] trigger_index = command_address_11[7:4];
+
+    wire [TRIGGER_PATTERNS-1:0]   pattern_enable;
+    wire [6*TRIGGER_PATTERNS-1:0] pattern_group;
+
+    genvar t;
+
+    generate
+        for (t = 0; t < TRIGGER_PATTERNS; t = t + 1) begin : g_trigger
+            wire       trigger_write = trigger_space & (trigger_index == t) & command_write_11;
+            wire       group_clock;
+            reg        enable;
+            reg  [5:0] group;
+
+            psf_clock_gate u_gate (
+                .clock       (core_clk),
+                .enable      (trigger_write),
+                .test_enable (scan_en),
+                .gated_clock (group_clock)
+            );
+
+            always @(posedge group_clock) begin
+                group <= command_data_11[5:0];
+            end
+
+            // The enable has a reset value, so it stays on the free clock:
+            // behind the gate it would see no edge while the gate is shut.
+            always @(posedge core_clk or negedge core_reset_n) begin
+                if (!core_reset_n)
+                    enable <= 1'b0;
+                else if (trigger_write)
+                    enable <= command_data_11[8];
+            end
+
+            assign pattern_enable[t]       = enable;
+            assign pattern_group[6*t +: 6] = group;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Register decode at stage 12
     // ------------------------------------------------------------------------
 
@@ -136,6 +182,8 @@ module psf_merge #(
     wire        counter_select = command_valid_12 & (address[15:2] == 14'h0001);
     wire        mask_select    = rule_space & (address[2:1] == 2'b00);
     wire        rule_select    = rule_space & (address[2:0] == 3'd3);
+    wire        trigger_select = command_valid_12 & (address[15:8] == 8'h02) & (address[3:0] == 4'h8) &
+                                 (address[7:4] < TRIGGER_PATTERNS);
     wire        write          = command_write_12;
 
     // ------------------------------------------------------------------------
@@ -163,15 +211,15 @@ module psf_merge #(
     reg [63:0] hit_groups;
     integer    g;
     integer    o;
-    integer    t;
+    integer    p;
 
     always @(*) begin
         for (g = 0; g < 64; g = g + 1) begin
             hit_groups[g] = 1'b0;
             for (o = 0; o < 4; o = o + 1)
                 hit_groups[g] = hit_groups[g] | (table_hit[o] & (table_group[6*o +: 6] == g[5:0]));
-            for (t = 0; t < TRIGGER_PATTERNS; t = t + 1)
-                hit_groups[g] = hit_groups[g] | (pattern_hit[t] & (pattern_group[6*t +: 6] == g[5:0]));
+            for (p = 0; p < TRIGGER_PATTERNS; p = p + 1)
+                hit_groups[g] = hit_groups[g] | (pattern_hit[p] & pattern_enable[p] & (pattern_group[6*p +: 6] == g[5:0]));
         end
     end
 
@@ -325,6 +373,10 @@ module psf_merge #(
             current_value = {31'b0, table_enable};
         if (counter_select)
             current_value = counter[32*address[1:0] +: 32];
+        for (k = 0; k < TRIGGER_PATTERNS; k = k + 1) begin
+            if (trigger_select & (address[7:4] == k[3:0]))
+                current_value = {23'b0, pattern_enable[k], 2'b0, pattern_group[6*k +: 6]};
+        end
     end
 
     always @(*) begin
@@ -333,9 +385,11 @@ module psf_merge #(
             field_mask = 32'h00000001;
         if (rule_select)
             field_mask = 32'h0000007f;
+        if (trigger_select)
+            field_mask = 32'h0000013f;
     end
 
-    assign answer_valid = control_select | counter_select | mask_select | rule_select;
+    assign answer_valid = control_select | counter_select | mask_select | rule_select | trigger_select;
     assign answer_data  = write ? (data & field_mask) : current_value;
 
 endmodule

@@ -2,7 +2,10 @@
 // psf_table.v  Hashed pattern table of five columns
 // ============================================================================
 
-module psf_table (
+module psf_table #(
+    parameter TRIGGER_PATTERNS = 6,
+    parameter PATTERN_COLUMN   = 48'o0432104321043210
+) (
     input  wire        core_clk,
     input  wire        core_reset_n,
     input  wire        core_sync_reset_n,
@@ -32,8 +35,10 @@ module psf_table (
     output reg  [5:0]  table_group_2,
     output reg  [5:0]  table_group_3,
 
+    output wire [TRIGGER_PATTERNS-1:0] pattern_hit,
+
     output wire        answer_valid,
-    output reg  [31:0] answer_data
+    output wire [31:0] answer_data
 );
 
     // ------------------------------------------------------------------------
@@ -72,17 +77,26 @@ module psf_table (
     wire [3:0]  byte15_low;
     wire [19:0] spare_3;
     wire [19:0] spare_4;
-    wire [31:0] read_data_0;
-    wire [31:0] read_data_1;
-    wire [31:0] read_data_2;
-    wire [31:0] read_data_3;
-    wire [31:0] read_data_4;
+    wire [32:0] answer_0;
+    wire [32:0] answer_1;
+    wire [32:0] answer_2;
+    wire [32:0] answer_3;
+    wire [32:0] answer_4;
+
+    wire [TRIGGER_PATTERNS-1:0] pattern_hit_0;
+    wire [TRIGGER_PATTERNS-1:0] pattern_hit_1;
+    wire [TRIGGER_PATTERNS-1:0] pattern_hit_2;
+    wire [TRIGGER_PATTERNS-1:0] pattern_hit_3;
+    wire [TRIGGER_PATTERNS-1:0] pattern_hit_4;
 
     psf_column #(
-        .SLICE (0)
+        .SLICE            (0),
+        .TRIGGER_PATTERNS (TRIGGER_PATTERNS),
+        .PATTERN_COLUMN   (PATTERN_COLUMN)
     ) u_column_0 (
         .core_clk     (core_clk),
         .core_reset_n (core_reset_n),
+        .scan_en      (scan_en),
         .lookup_valid (lookup_valid),
         .read_select  (read_select[0]),
         .write_select (write_select[0]),
@@ -102,14 +116,19 @@ module psf_table (
         .chain_out    (chain_0),
         .byte15_out   (byte15_low),
         .spare_out    (),
-        .read_data    (read_data_0)
+        .pattern_hit  (pattern_hit_0),
+        .answer_in    (33'b0),
+        .answer_out   (answer_0)
     );
 
     psf_column #(
-        .SLICE (1)
+        .SLICE            (1),
+        .TRIGGER_PATTERNS (TRIGGER_PATTERNS),
+        .PATTERN_COLUMN   (PATTERN_COLUMN)
     ) u_column_1 (
         .core_clk     (core_clk),
         .core_reset_n (core_reset_n),
+        .scan_en      (scan_en),
         .lookup_valid (lookup_valid),
         .read_select  (read_select[1]),
         .write_select (write_select[1]),
@@ -129,14 +148,19 @@ module psf_table (
         .chain_out    (chain_1),
         .byte15_out   (),
         .spare_out    (),
-        .read_data    (read_data_1)
+        .pattern_hit  (pattern_hit_1),
+        .answer_in    (answer_0),
+        .answer_out   (answer_1)
     );
 
     psf_column #(
-        .SLICE (2)
+        .SLICE            (2),
+        .TRIGGER_PATTERNS (TRIGGER_PATTERNS),
+        .PATTERN_COLUMN   (PATTERN_COLUMN)
     ) u_column_2 (
         .core_clk     (core_clk),
         .core_reset_n (core_reset_n),
+        .scan_en      (scan_en),
         .lookup_valid (lookup_valid),
         .read_select  (read_select[2]),
         .write_select (write_select[2]),
@@ -156,14 +180,19 @@ module psf_table (
         .chain_out    (chain_2),
         .byte15_out   (),
         .spare_out    (),
-        .read_data    (read_data_2)
+        .pattern_hit  (pattern_hit_2),
+        .answer_in    (answer_1),
+        .answer_out   (answer_2)
     );
 
     psf_column #(
-        .SLICE (3)
+        .SLICE            (3),
+        .TRIGGER_PATTERNS (TRIGGER_PATTERNS),
+        .PATTERN_COLUMN   (PATTERN_COLUMN)
     ) u_column_3 (
         .core_clk     (core_clk),
         .core_reset_n (core_reset_n),
+        .scan_en      (scan_en),
         .lookup_valid (lookup_valid),
         .read_select  (read_select[3]),
         .write_select (write_select[3]),
@@ -183,14 +212,19 @@ module psf_table (
         .chain_out    (chain_3),
         .byte15_out   (),
         .spare_out    (spare_3),
-        .read_data    (read_data_3)
+        .pattern_hit  (pattern_hit_3),
+        .answer_in    (answer_2),
+        .answer_out   (answer_3)
     );
 
     psf_column #(
-        .SLICE (4)
+        .SLICE            (4),
+        .TRIGGER_PATTERNS (TRIGGER_PATTERNS),
+        .PATTERN_COLUMN   (PATTERN_COLUMN)
     ) u_column_4 (
         .core_clk     (core_clk),
         .core_reset_n (core_reset_n),
+        .scan_en      (scan_en),
         .lookup_valid (lookup_valid),
         .read_select  (read_select[4]),
         .write_select (write_select[4]),
@@ -210,7 +244,9 @@ module psf_table (
         .chain_out    (chain_4),
         .byte15_out   (),
         .spare_out    (spare_4),
-        .read_data    (read_data_4)
+        .pattern_hit  (pattern_hit_4),
+        .answer_in    (answer_3),
+        .answer_out   (answer_4)
     );
 
     // ------------------------------------------------------------------------
@@ -254,51 +290,12 @@ module psf_table (
     end
 
     // ------------------------------------------------------------------------
-    // Answer, stages 10 and 11
+    // Pattern hits and answer
     // ------------------------------------------------------------------------
 
-    reg        answer_10;
-    reg        answer_11;
-    reg        write_10;
-    reg        write_11;
-    reg [4:0]  column_10;
-    reg [4:0]  column_11;
-    reg [31:0] data_10;
-    reg [31:0] data_11;
+    assign pattern_hit = pattern_hit_0 | pattern_hit_1 | pattern_hit_2 | pattern_hit_3 | pattern_hit_4;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            answer_10 <= 1'b0;
-            answer_11 <= 1'b0;
-        end else begin
-            answer_10 <= table_select;
-            answer_11 <= answer_10;
-        end
-    end
-
-    always @(posedge core_clk) begin
-        write_10 <= command_write;
-        write_11 <= write_10;
-        column_10 <= slice_select;
-        column_11 <= column_10;
-        data_10  <= command_data;
-        data_11  <= data_10;
-    end
-
-    assign answer_valid = answer_11;
-
-    // Written data or copy A word. Each column's word is gated by its own
-    // select, so no decode fans out across the die in the answer's cycle.
-    wire [31:0] read_word = ({32{column_11[0]}} & read_data_0) |
-                            ({32{column_11[1]}} & read_data_1) |
-                            ({32{column_11[2]}} & read_data_2) |
-                            ({32{column_11[3]}} & read_data_3) |
-                            ({32{column_11[4]}} & read_data_4);
-
-    always @(*) begin
-        answer_data = read_word;
-        if (write_11)
-            answer_data = data_11;
-    end
+    assign answer_valid = answer_4[32];
+    assign answer_data  = answer_4[31:0];
 
 endmodule

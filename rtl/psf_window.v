@@ -13,11 +13,21 @@ module psf_window (
     input  wire [1:0]   bus_type,
     input  wire         bus_evaluate,
 
+    output reg          column_valid,
     output reg  [151:0] column_data,
-    output reg  [18:0]  column_present
+    output reg  [18:0]  column_present,
+
+    output wire         command_valid,
+    output reg          command_write,
+    output reg  [15:0]  command_address,
+    output wire [31:0]  command_data
 );
 
     localparam DEPTH = 6;
+
+    localparam [1:0] TYPE_DATA    = 2'd0;
+    localparam [1:0] TYPE_COMMAND = 2'd2;
+    localparam [1:0] TYPE_VALUE   = 2'd3;
 
     // ------------------------------------------------------------------------
     // Bus register at the column
@@ -31,7 +41,7 @@ module psf_window (
     reg [31:0] push_data;
     reg [2:0]  push_count;
     reg        push_last;
-    reg        push_config;
+    reg [1:0]  push_type;
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -47,7 +57,7 @@ module psf_window (
         push_data   <= bus_data;
         push_count  <= bus_count;
         push_last   <= bus_last;
-        push_config <= bus_type != 2'd0;
+        push_type   <= bus_type;
     end
 
     // ------------------------------------------------------------------------
@@ -55,15 +65,15 @@ module psf_window (
     // ------------------------------------------------------------------------
 
     // record fields
-    localparam WIDTH  = 37;
-    localparam COUNT  = 32;
-    localparam LAST   = 35;
-    localparam CONFIG = 36;
+    localparam WIDTH = 38;
+    localparam COUNT = 32;
+    localparam LAST  = 35;
+    localparam TYPE  = 36;
 
     reg [DEPTH-1:0]       entry_valid;
     reg [WIDTH*DEPTH-1:0] entry_record;
 
-    wire [WIDTH-1:0] push_record = {push_config, push_last, push_count, push_data};
+    wire [WIDTH-1:0] push_record = {push_type, push_last, push_count, push_data};
 
     wire [3:0] entry_last;
 
@@ -105,7 +115,8 @@ module psf_window (
     // Window of the head's packet
     // ------------------------------------------------------------------------
 
-    wire         head_data = entry_valid[0] & ~entry_record[CONFIG];
+    wire [1:0]   head_type = entry_record[TYPE +: 2];
+    wire         head_data = entry_valid[0] & (head_type == TYPE_DATA);
     wire [4:0]   entry_in_packet;
     wire [151:0] window_next;
     wire [18:0]  present_next;
@@ -130,11 +141,37 @@ module psf_window (
         end
     endgenerate
 
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            column_valid <= 1'b0;
+        else
+            column_valid <= evaluate & head_data;
+    end
+
     always @(posedge core_clk) begin
         if (evaluate & head_data) begin
             column_data    <= window_next;
             column_present <= present_next;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Commands of the head, stage 10
+    // ------------------------------------------------------------------------
+
+    // An address word is kept until its data word reaches the head, as in
+    // the evaluation queue, so the column sees every command two cycles
+    // after the queue does.
+    wire command_in = evaluate & entry_valid[0] & (head_type == TYPE_COMMAND);
+
+    always @(posedge core_clk) begin
+        if (command_in) begin
+            command_write   <= entry_record[31];
+            command_address <= entry_record[15:0];
+        end
+    end
+
+    assign command_valid = evaluate & entry_valid[0] & (head_type == TYPE_VALUE);
+    assign command_data  = entry_record[31:0];
 
 endmodule
