@@ -9,7 +9,7 @@ set abc_delay_script       "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsiz
 set abc_area_script        "+strash;dch -f;amap;topo;stime -c"
 
 # Units mapped for area rather than delay
-set area_mapped_units      {psf_trigger* psf_header* psf_ebuf*}
+set area_mapped_units      {psf_pattern* psf_header* psf_ebuf*}
 
 # Synthesis maps no scan or enable flop, so that every register gets a
 # plain scan twin in the scan step.
@@ -23,5 +23,5 @@ set synth_dont_use {
 # Units mapped within their own boundary and flattened after mapping
 set synth_units {
     psf_ebuf* psf_header* psf_repack* psf_evq* psf_hash* psf_table*
-    psf_column* psf_trigger* psf_merge* psf_egress*
+    psf_column* psf_pattern* psf_merge* psf_egress*
 }
