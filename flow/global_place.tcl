@@ -18,8 +18,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Unit regions
 # ----------------------------------------------------------------------------
 # The stream units fill the west end and the merge unit the east end. The
-# hash sits in the center channel at the mouth of the west end, where the
-# table addresses leave for the macros' center-facing pins. Each region is
+# evaluation queue and the hash sit in the center channel at the mouth of
+# the west end, where the column bus and the table addresses leave for the
+# columns and the macros' center-facing pins. Each region is
 # one box: the placer takes a region as its bounding box. The table columns
 # with their
 # window copies and trigger patterns are left free to spread over the
@@ -84,8 +85,8 @@ proc hold_units {name pattern boxes} {
         [expr {[unit_area $pattern] / $room}]]
 }
 
-set stream_units {^u_(ebuf|header|repack|evq|word_reset|core_reset)\.}
-set lookup_units {^u_hash\.}
+set stream_units {^u_(ebuf|header|repack|word_reset|core_reset)\.}
+set lookup_units {^u_(evq|hash)\.}
 set merge_units  {^u_merge\.}
 
 set center_height [expr {$center_top - $center_bottom}]
@@ -129,7 +130,7 @@ set unit_regions {
     u_ebuf       stream
     u_header     stream
     u_repack     stream
-    u_evq        stream
+    u_evq        lookup
     u_word_reset stream
     u_core_reset stream
     u_hash       lookup

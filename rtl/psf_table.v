@@ -4,7 +4,7 @@
 
 module psf_table #(
     parameter TRIGGER_PATTERNS = 6,
-    parameter PATTERN_COLUMN   = 48'o0432104321043210
+    parameter PATTERN_COLUMN   = 48'o0432104321243210
 ) (
     input  wire        core_clk,
     input  wire        core_reset_n,

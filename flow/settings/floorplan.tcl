@@ -11,11 +11,11 @@ set tap_distance           14
 # to placement. Run R009 grew the cells by 10%.
 set placement_growth       0.23
 
-set aspect_ratio           1.65
+set aspect_ratio           1.62
 
 # Units whose area shares out the width that the macro columns and channels
 # leave between the west and east ends
-set west_units {u_ebuf u_header u_repack u_evq u_word_reset u_core_reset}
+set west_units {u_ebuf u_header u_repack u_word_reset u_core_reset}
 set east_units {u_merge u_egress}
 
 # Region sizes in um from the macro plan
