@@ -34,13 +34,14 @@ Module                  Domain      Function
 ``psf_ebuf``            both        Elastic buffer: fill drop, storage, crossing, flush handshake
 ``psf_repack``          core        Payload byte compaction into dense words
 ``psf_evq``             core        Evaluation queue, window register, command assembly
-``psf_window``          core        Queue copy and window bytes for a column
+``psf_window``          core        Queue copy, window bytes and commands for a column
 ``psf_header``          core        Rules' header terms and header masks
 ``psf_hash``            core        Hash matrix and four H3 hash trees
 ``psf_table``           core        Five table columns, table commands
-``psf_column``          core        Two macros of one slice, capture flops, slice compares
-``psf_trigger``         core        Trigger pattern array at four offsets
-``psf_merge``           core        Group vector, rules' group terms, counters, results
+``psf_column``          core        Two macros of one slice, capture flops, slice compares, answers
+``psf_pattern``         core        One trigger pattern at four offsets
+``psf_merge``           core        Group vector, pattern enables and groups, rules' group terms,
+                                    counters, results
 ``psf_egress``          core        Egress delay line, answers, result queue, output registers
 ======================  ==========  ================================================================
 
@@ -116,7 +117,7 @@ Stage  Unit                    Work
 9      ``psf_hash``            Window register, hash, SRAM address and commands
 10     ``psf_column``          SRAM read, data captured at the end of the stage
 11     ``psf_column``,         Slice compares and the west-to-east chain, trigger compares,
-       ``psf_trigger``         hits registered at the end of the stage
+       ``psf_pattern``         hits registered at the end of the stage, answer chain
 12     ``psf_merge``           Group vector, rules, result; egress output register loaded
 =====  ======================  =============================================================
 
@@ -161,6 +162,9 @@ The queue's contents are copied to each table column by a registered bus (push
 valid, dense word, byte count, last flag, the word type of two bits, and the
 evaluate strobe). ``psf_window`` keeps the copy beside the column and gives the
 column's window bytes at stage 11. Only 40 signals cross the die for this.
+The copy follows the queue by two cycles, so a column evaluates the same head
+as the queue did, and a configuration head gives the column its own copy of
+each command at stage 10 (section 4.4).
 
 4.4 Configuration command path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,8 +173,9 @@ Configuration words pass through the queue like data words. ``psf_evq`` keeps
 the last command word, and a data word in the window register forms the
 command: valid, write, address (16 bits) and data (32 bits). The command is
 passed down the stages with the evaluation. ``psf_header`` forms the same
-command at stage 1 from the words in the read register. Each register is
-written at the stage where it is used.
+command at stage 1 from the words in the read register, and each column forms
+it at stage 10 from its queue copy in the same way. Each register is written
+at the stage where it is used.
 
 =========  ====================================  =====================================
 Stage      Registers                             Answer written into the delay line
@@ -178,7 +183,8 @@ Stage      Registers                             Answer written into the delay l
 1          HEADER_MASK                           Stage 1, zero for every other address
 9          HASH_ROW                              Stage 9
 9, 10      TABLE (port 0 access at stage 9)      Stage 11
-11         PATTERN, CARE, TRIGGER                Stage 11
+11         PATTERN, CARE                         Stage 11
+11         TRIGGER                               Stage 12
 12         CONTROL, counters, GROUP_MASK, RULE   Stage 12
 =========  ====================================  =====================================
 
@@ -198,14 +204,31 @@ pattern bytes at each offset (columns 0 and 1 also bits of byte 15) and ANDs
 its result into the chain from the west, so one bit per offset leaves each
 column, together with the group and valid bits from columns 3 and 4.
 
+Readback also runs along the columns. Each column decodes its own copy of a
+command at stage 10 and answers at stage 11 a table command for its slice
+(a read with copy A's word captured in the command's slot, a write with the
+written data) and the PATTERN and CARE words of the patterns it holds. The
+answers are ORed into a chain from column 0 to column 4, whose output is the
+only answer that the egress takes into stage 12 from the table. The table
+write itself keeps the stage 9 command from ``psf_evq``, since it must reach
+port 0 in the command's own slot, two cycles before the column's copy sees
+the command.
+
 4.6 Trigger patterns and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``psf_trigger`` compares each of ``TRIGGER_PATTERNS`` patterns against the
-window at the four offsets at stage 11. ``psf_merge`` decodes the group number
-of every hit, ORs them into the packet's group vector, and on the last dense
-word evaluates the rules' group terms with the header terms that came through
-the queue, pushes the result and clears the vector.
+Each trigger pattern (``psf_pattern``) is held in a table column, pattern *t*
+in column *t* mod 5 by default (parameter ``PATTERN_COLUMN`` of ``psf_table``).
+It compares its pattern and care mask against the column's own window copy at
+the four offsets at stage 11, and the column registers the match, qualified
+by the column's evaluation valid, as the pattern's hit. Only the hit bits
+cross to the east end. ``psf_merge`` holds every pattern's enable and group
+number, written from its own command pipeline at the end of stage 11 and read
+with the hits at stage 12. It passes the hits of enabled patterns only,
+decodes the group number of every hit, ORs them into the packet's group
+vector, and on the last dense word evaluates the rules' group terms with the
+header terms that came through the queue, pushes the result and clears the
+vector. It also answers the TRIGGER words, at stage 12.
 
 ``TRIGGER_PATTERNS`` is 6. The statement of work plans 8 and allows 6 to 10
 after the first synthesis, the count to be chosen so that the block comes
@@ -225,20 +248,22 @@ rows, by the room that the units at either end of the data flow need, and by
 the free area that the standard cells need at 45% utilization. Utilization is
 the standard-cell area, taps included, over the core area less the macro
 area. Synthesis keeps every unit's boundary until mapping (section 11), so the
-floorplan stage can sum the cell area of each unit. The comparator array, the
+floorplan stage can sum the cell area of each unit. The trigger patterns, the
 header terms and the elastic buffer are mapped for area and the other units
 for delay, because these three are wide and shallow, have most of their cycle
-to spare, and crowd the west end's routing (run R014). The netlist of run
-R016 has 43,779 cells including the 10 macros, and the comparator array takes
-12,801 of them.
+to spare, and crowd the routing around them (run R014). The netlist of run
+R016 has 43,779 cells including the 10 macros, and the comparator array,
+then a unit of the west end, takes 12,801 of them.
 
 The west end holds the elastic buffer, header terms, repack, evaluation
-queue, hash, table control and the comparator array, and the east end the
-merge, rules and egress. Each end is made wide enough to hold its units, scan
-twins included, at a density of its own. The west end is sized at 0.30,
-since it also holds the placement regions of section 5.2, and the east end at
-0.33. The outline grows past the utilization target where the ends need it.
-The figures below are those of the floorplan report of run R016.
+queue, hash and table control, and the east end the merge, rules and egress.
+The trigger patterns are placed in the channels with their columns. Each end
+is made wide enough to hold its units, scan twins included, at a density of
+its own. The west end is sized at 0.30, since it also holds the placement
+regions of section 5.2, and the east end at 0.33. The outline grows past the
+utilization target where the ends need it.
+The figures below are those of the floorplan report of run R016, which still
+had the comparator array in the west end.
 
 =====================  ================================================================  ===================
 Quantity               Rule                                                              Value
@@ -308,9 +333,9 @@ routing. The free area divides into the regions below.
 Region             Size (um)                       Free area      Use
 =================  ==============================  =============  ===================================================
 West end           465.06 × 1,607.52               747,593 um²    Ingress registers, elastic buffer, header terms,
-                                                                  repack, evaluation queue, hash, comparator array
-Four channels      52.66 × 1,607.52 each           338,608 um²    Read capture flops, window copy and slice compares
-                                                                  of each column
+                                                                  repack, evaluation queue, hash
+Four channels      52.66 × 1,607.52 each           338,608 um²    Read capture flops, window copy, slice compares
+                                                                  and trigger patterns of each column
 Center channel     2,082.70 × 190.70               397,171 um²    West-to-east buses with their pipeline registers
 North, south gaps  2,082.70 × 24.63 and 25.99      105,426 um²    Port 1 control routing, south pins
 East end           145.36 × 1,607.52               233,669 um²    Merge, rules, result queue, egress registers
@@ -319,14 +344,16 @@ East end           145.36 × 1,607.52               233,669 um²    Merge, rules
 Global placement holds the large units in placement regions. A unit left
 free was stretched along the center channel towards the columns and the
 merge unit, and its own nets then crossed every column (runs R011 and R013).
-The west end is tiled with three regions: the comparator array across its
-north part, the stream units (elastic buffer, header terms and repack) along
-the west edge below it, and the evaluation queue and hash at the center
-channel's mouth. The merge unit is held in the east end. Each region is sized
+The west end is tiled with two regions: the stream units (elastic buffer,
+header terms and repack) along the whole west edge, and the evaluation queue
+and hash at the center channel's mouth, centered on the middle of the core.
+The merge unit is held in the east end. Each region is sized
 for its units at a density of 0.31, well below the placer's target density of
 0.62. Regions that stood above the target did not converge (runs R008 and
 R011), and denser regions left the comparator array's routing overflowing
-(runs R013, R014 and R016). The regions of run R016 are listed below.
+(runs R013, R014 and R016). The regions of run R016 are listed below. That
+run still held the comparator array in a third region across the north part
+of the west end, and the stream region below it.
 
 ================  ==========================  ==================  ======  =======
 Region            Units                       Size (um)           Cells   Density
@@ -381,8 +408,7 @@ Pins follow the data flow. Streams enter on the west and leave on the east,
 each interface as one group in bit order. On the east edge the egress stream
 is placed within the 240 um below the middle of the edge (806.48 um) and the
 result within the 240 um above it. On the west edge both groups lie below the
-middle, facing the stream units' region, because the comparator array takes
-the north part of the west end. The header match is placed within the 240 um
+middle, facing the stream units' region. The header match is placed within the 240 um
 below the middle and the ingress stream within the 240 um below that. Clocks,
 resets and scan pins are on the south edge, in six regions from west to east.
 Each scan chain has its pins in the region of the flops it holds (section 8).
@@ -557,7 +583,8 @@ Unit             Gates  Clock       Bank
 ``psf_header``   1      core_clk    The eight header masks
 ``psf_hash``     1      core_clk    The 24 hash rows
 ``psf_merge``    8      core_clk    One rule's group mask and rule fields
-``psf_trigger``  6      core_clk    One trigger pattern with its care mask, group and enable
+``psf_merge``    6      core_clk    One trigger pattern's group number
+``psf_pattern``  1      core_clk    The pattern and care mask of one trigger pattern
 ===============  =====  ==========  ==========================================================
 
 7.4 Uncertainty and derates
@@ -746,14 +773,16 @@ paths on the routed database (section 11).
 
 Synthesis keeps each unit's boundary (``psf_ebuf``, ``psf_header``,
 ``psf_repack``, ``psf_evq``, ``psf_hash``, ``psf_table``, ``psf_column``,
-``psf_trigger``, ``psf_merge``, ``psf_egress``) until the netlist is mapped,
+``psf_pattern``, ``psf_merge``, ``psf_egress``) until the netlist is mapped,
 and then flattens it with every cell named after its unit instance. Flat
 synthesis had merged equal registers of different units, such as the five
 columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
-The flow has run from synthesis to GDS on the present netlist (run R016),
-and the global route still overflows. The stages and checks are listed below
+The flow has run from synthesis to GDS on the netlist of run R016, whose
+global route still overflows. That netlist still had the comparator array in
+the west end, and no run has yet placed the trigger patterns in the columns.
+The stages and checks are listed below
 with the run that gives their figures. Timing through the macros rests on
 their typical view, so every figure below that includes a macro path is an
 estimate.

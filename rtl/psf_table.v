@@ -2,6 +2,8 @@
 // psf_table.v  Hashed pattern table of five columns
 // ============================================================================
 
+// PATTERN_COLUMN holds the column of each trigger pattern, one octal digit
+// per pattern with pattern 0 lowest, so that pattern t is in column t mod 5.
 module psf_table #(
     parameter TRIGGER_PATTERNS = 6,
     parameter PATTERN_COLUMN   = 48'o0432104321043210

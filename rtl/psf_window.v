@@ -137,7 +137,7 @@ module psf_window (
             wire       present = entry_in_packet[ENTRY] & (count > BYTE[2:0]);
 
             assign present_next[j]       = present;
-            assign window_next[8*j +: 8] = present ? value : 8'h00;
+            assign window_next[8*j +: 8] = value;
         end
     endgenerate
 
@@ -148,11 +148,12 @@ module psf_window (
             column_valid <= evaluate & head_data;
     end
 
+    // Every compare of the column qualifies a byte with its present bit and
+    // reads the window only in the cycle after an evaluation, so absent bytes
+    // are not cleared and the register loads in every cycle.
     always @(posedge core_clk) begin
-        if (evaluate & head_data) begin
-            column_data    <= window_next;
-            column_present <= present_next;
-        end
+        column_data    <= window_next;
+        column_present <= present_next;
     end
 
     // ------------------------------------------------------------------------
