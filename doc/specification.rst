@@ -34,14 +34,15 @@ Module                  Domain      Function
 ``psf_ebuf``            both        Elastic buffer: fill drop, storage, crossing, flush handshake
 ``psf_repack``          core        Payload byte compaction into dense words
 ``psf_evq``             core        Evaluation queue, window register, command assembly
-``psf_window``          core        Queue copy and window bytes for a column
+``psf_window``          core        Queue copy, window bytes and commands for a column
 ``psf_header``          core        Rules' header terms and header masks
 ``psf_hash``            core        Hash matrix and four H3 hash trees
 ``psf_table``           core        Five table columns, table commands
 ``psf_column``          core        Two macros of one slice, capture flops, slice compares,
                                     its trigger patterns, configuration decode, answer chain
-``psf_pattern``         core        One trigger pattern checked at four offsets
-``psf_merge``           core        Group vector, rules' group terms, counters, results
+``psf_pattern``         core        One trigger pattern at four offsets
+``psf_merge``           core        Group vector, pattern enables and groups, rules' group terms,
+                                    counters, results
 ``psf_egress``          core        Egress delay line, answers, result queue, output registers
 ======================  ==========  ================================================================
 
@@ -164,9 +165,10 @@ The queue's contents are copied to each table column by a registered bus (push
 valid, dense word, byte count, last flag, the word type of two bits, and the
 evaluate strobe). ``psf_window`` keeps the copy beside the column and gives the
 column's window bytes at stage 11, to the slice compares and to the trigger
-patterns that the column holds. The copy keeps both bits of the word type, so
-the column also decodes the configuration words that pass through it. Only 40
-signals cross the die for this.
+patterns that the column holds. Only 40 signals cross the die for this. The
+copy follows the queue by two cycles, so a column evaluates the same head as
+the queue did, and a configuration head gives the column its own copy of
+each command at stage 10 (section 4.4).
 
 4.4 Configuration command path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,10 +177,10 @@ Configuration words pass through the queue like data words. ``psf_evq`` keeps
 the last command word, and a data word in the window register forms the
 command: valid, write, address (16 bits) and data (32 bits). The command is
 passed down the stages with the evaluation. ``psf_header`` forms the same
-command at stage 1 from the words in the read register. Each register is
-written at the stage where it is used.
+command at stage 1 from the words in the read register, and each column forms
+it at stage 10 from its queue copy in the same way. Each register is written
+at the stage where it is used.
 
-=========  ========================================  =====================================
 Stage      Registers                                 Answer written into the delay line
 =========  ========================================  =====================================
 1          HEADER_MASK                               Stage 1, zero for every other address
@@ -188,20 +190,26 @@ Stage      Registers                                 Answer written into the del
 12         TRIGGER, CONTROL, counters, GROUP_MASK,   Stage 12
            RULE
 =========  ========================================  =====================================
+=======
+=========  ====================================  =====================================
+Stage      Registers                             Answer written into the delay line
+=========  ====================================  =====================================
+1          HEADER_MASK                           Stage 1, zero for every other address
+9          HASH_ROW                              Stage 9
+9, 10      TABLE (port 0 access at stage 9)      Stage 11
+11         PATTERN, CARE                         Stage 11
+11         TRIGGER                               Stage 12
+12         CONTROL, counters, GROUP_MASK, RULE   Stage 12
+=========  ====================================  =====================================
 
 The command word's answer (address echo and the unmapped flag) is written at
 stage 1.
 
-Each column decodes the commands for its own slice and its own patterns from
-its queue copy, two cycles behind ``psf_evq``, and registers them into stage
-11. Pattern and care words therefore ride the column bus and need no lines of
-their own. A table command must use port 0 in its own stage-9 slot, which the
-column's copy reaches only at stage 11, so the table's write strobes, entry
-and write data keep their own lines from ``psf_hash``'s stage. The answers of
-the five columns travel a chain from west to east, each column ORing in its
-own (valid and 32 bits), and column 4's output enters the delay line at stage
-11. The chain replaces a 32-bit read bus from every column and the
-comparator array's own answer bus.
+Pattern and care words therefore ride the column bus and need no lines of
+their own. The table's write strobes and write data keep their own lines, and
+its entry rides the port 0 address lines, which carry no lookup in the
+command's slot. The answer chain of section 4.5 replaces a 32-bit read bus
+from every column and the comparator array's own answer bus.
 
 4.5 Table
 ~~~~~~~~~
@@ -216,19 +224,33 @@ pattern bytes at each offset (columns 0 and 1 also bits of byte 15) and ANDs
 its result into the chain from the west, so one bit per offset leaves each
 column, together with the group and valid bits from columns 3 and 4.
 
+Readback also runs along the columns. Each column decodes its own copy of a
+command at stage 10 and answers at stage 11 a table command for its slice
+(a read with copy A's word captured in the command's slot, a write with the
+written data) and the PATTERN and CARE words of the patterns it holds. The
+answers are ORed into a chain from column 0 to column 4, whose output is the
+only answer that the egress takes into stage 12 from the table. The table
+write itself keeps the stage 9 command from ``psf_evq``, since it must reach
+port 0 in the command's own slot, two cycles before the column's copy sees
+the command.
+
 4.6 Trigger patterns and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Pattern *t* is held in column *t* mod 5 (``psf_pattern``), so column 0 holds
-patterns 0 and 5. Each pattern compares its 12 bytes and care mask against
-the column's own window copy at the four offsets at stage 11, and the column
-registers its hit at the end of the stage. ``psf_merge`` holds every
-pattern's enable and group number (the TRIGGER word), ANDs each hit with its
-enable, decodes the group number of every hit, ORs them into the packet's
-group vector, and on the last dense word evaluates the rules' group terms
-with the header terms that came through the queue, pushes the result and
-clears the vector. Only one hit bit per pattern crosses from the columns to
-the merge unit.
+Each trigger pattern (``psf_pattern``) is held in a table column, pattern *t*
+in column *t* mod 5 except pattern 5, which is held in column 2 (parameter
+``PATTERN_COLUMN`` of ``psf_table``), since the lookup region takes column 0's
+part of the center channel. A pattern compares its pattern and care mask
+against the column's own window copy at the four offsets at stage 11, and
+the column registers the match, qualified by the column's evaluation valid,
+as the pattern's hit. Only the hit bits cross to the east end.
+``psf_merge`` holds every pattern's enable and group number, written from its
+own command pipeline at the end of stage 11 and read with the hits at stage
+12. It passes the hits of enabled patterns only, decodes the group number of
+every hit, ORs them into the packet's group vector, and on the last dense
+word evaluates the rules' group terms with the header terms that came
+through the queue, pushes the result and clears the vector. It also answers
+the TRIGGER words, at stage 12.
 
 The comparator array stood in the west end until run R016, where its window
 fanout made three quarters of that end's routing overflow and its static
@@ -270,26 +292,14 @@ unit's boundary until mapping (section 11), so the floorplan stage sums each
 unit's cell area, scan twins included, and sizes the outline from it by the
 rules below.
 
-=====================  ===================================================================
-Quantity               Rule
-=====================  ===================================================================
-Placed cell area       (synthesized area + scan twins) × 1.23 for repair and resizing
-Free area              placed area with one tap site in every 28 um, divided by 0.45
-Core area              free area + 10 × 683.10 × 416.54 of macros
-Core height            √(core area / 1.65), to whole rows of 2.72 um
-Center channel         core height − 2 × 683.10 − the two edge gaps
-Column pitch           416.54 + 50, rounded up to whole routing cells of 6.9 um
-Ends                   core width less five columns and four channels, shared between
-                       west and east in proportion to their units' area
-=====================  ===================================================================
-
+=====================  ============================================================
 5.1.1 Region budget
 ^^^^^^^^^^^^^^^^^^^
 
 Logic is spread along the data flow in proportion to the free area of each
 region, so that no region holds much more than the 45% average. The stream
-units stay at the west edge beside their pins, the hash moves into the
-center channel at the west end's mouth, where the table addresses leave for
+units stay at the west edge beside their pins, the evaluation queue and the hash move into
+the center channel at the west end's mouth, where the table addresses leave for
 the macros, the merge unit and the egress registers fill the east end, and
 the table columns, now with the trigger patterns, spread over the column
 channels and the center channel between their macros. The budget below is
@@ -350,18 +360,7 @@ every other cell out of it (run R008). A unit left free was stretched along
 the center channel towards the columns and the merge unit, and its own nets
 then crossed every column (runs R011 and R013).
 
-===========  ==========================================  ==========================================
-Region       Units                                       Box
-===========  ==========================================  ==========================================
-Stream       ``psf_ebuf``, ``psf_header``,               The west end, full height
-             ``psf_repack``, ``psf_evq``, reset
-             synchronizers
-Lookup       ``psf_hash``                                The center channel from column 0's west
-                                                         edge, long enough for the hash at a
-                                                         density of 0.50
-Merge        ``psf_merge``                               The east end, full height
-===========  ==========================================  ==========================================
-
+===========  ==========================================  ===================================
 The table columns, their patterns and the egress delay line are left free,
 and follow their macro pins and their neighbours along the data flow. Design
 repair builds fanout trees on the large nets before global placement, and
@@ -400,8 +399,7 @@ Pins follow the data flow. Streams enter on the west and leave on the east,
 each interface as one group in bit order. On the east edge the egress stream
 is placed within the 240 um below the middle of the edge (806.48 um) and the
 result within the 240 um above it. On the west edge both groups lie below the
-middle, facing the stream units' region, because the comparator array takes
-the north part of the west end. The header match is placed within the 240 um
+middle, facing the stream units' region. The header match is placed within the 240 um
 below the middle and the ingress stream within the 240 um below that. Clocks,
 resets and scan pins are on the south edge, in six regions from west to east.
 Each scan chain has its pins in the region of the flops it holds (section 8).
@@ -611,7 +609,8 @@ Unit             Gates  Clock       Bank
 ``psf_header``   1      core_clk    The eight header masks
 ``psf_hash``     1      core_clk    The 24 hash rows
 ``psf_merge``    8      core_clk    One rule's group mask and rule fields
-``psf_trigger``  6      core_clk    One trigger pattern with its care mask, group and enable
+``psf_merge``    6      core_clk    One trigger pattern's group number
+``psf_pattern``  1      core_clk    The pattern and care mask of one trigger pattern
 ===============  =====  ==========  ==========================================================
 
 7.4 Uncertainty and derates
@@ -800,14 +799,16 @@ paths on the routed database (section 11).
 
 Synthesis keeps each unit's boundary (``psf_ebuf``, ``psf_header``,
 ``psf_repack``, ``psf_evq``, ``psf_hash``, ``psf_table``, ``psf_column``,
-``psf_trigger``, ``psf_merge``, ``psf_egress``) until the netlist is mapped,
+``psf_pattern``, ``psf_merge``, ``psf_egress``) until the netlist is mapped,
 and then flattens it with every cell named after its unit instance. Flat
 synthesis had merged equal registers of different units, such as the five
 columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
-The flow has run from synthesis to GDS on the present netlist (run R016),
-and the global route still overflows. The stages and checks are listed below
+The flow has run from synthesis to GDS on the netlist of run R016, whose
+global route still overflows. That netlist still had the comparator array in
+the west end, and no run has yet placed the trigger patterns in the columns.
+The stages and checks are listed below
 with the run that gives their figures. Timing through the macros rests on
 their typical view, so every figure below that includes a macro path is an
 estimate.
