@@ -20,7 +20,7 @@ export RTL_FILES := $(rtl_files)
 
 sram      := sky130_sram_2kbyte_1rw1r_32x512_8
 sram_kit  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-views     := $(build)/views/$(sram).lef $(build)/views/$(sram)_TT_1p8V_25C.lib
+macro_views := $(build)/macro_views/$(sram).lef $(build)/macro_views/$(sram)_TT_1p8V_25C.lib
 settings  := $(addprefix flow/settings/,kit synth floorplan power place route)
 settings_upto = flow/settings.tcl $(addsuffix .tcl,$(wordlist 1,$(1),$(settings)))
 common    := flow/libraries.tcl flow/report.tcl
@@ -32,7 +32,7 @@ settings_route     := $(settings_place) flow/settings/route.tcl
 sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 
-.PHONY: views synth floorplan pdn scan global-place place groute \
+.PHONY: macro-views synth floorplan pdn scan global-place place groute \
         ci ci-flow check-flow check-floorplan check-sram-drivers early signoff clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -40,10 +40,10 @@ modes     := psf_func psf_shift psf_capture
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of one of its inputs changes. Each stamp
 # holds the inputs' hashes and is rewritten only when they differ.
-inputs_views        := flow/macro_views.tcl $(call settings_upto,1) $(sram_kit)/lef/$(sram).lef \
+inputs_macro_views  := flow/macro_views.tcl $(call settings_upto,1) $(sram_kit)/lef/$(sram).lef \
                        $(sram_kit)/lib/$(sram)_TT_1p8V_25C.lib
-inputs_synth        := flow/synth.tcl $(call settings_upto,2) $(rtl_files) $(views)
-inputs_floorplan    := flow/floorplan.tcl $(common) $(settings_kit) $(settings_floorplan) $(build)/synth.v $(views)
+inputs_synth        := flow/synth.tcl $(call settings_upto,2) $(rtl_files) $(macro_views)
+inputs_floorplan    := flow/floorplan.tcl $(common) $(settings_kit) $(settings_floorplan) $(build)/synth.v $(macro_views)
 inputs_pdn          := flow/pdn.tcl $(common) $(settings_power) $(build)/2_floorplan.odb
 inputs_scan         := flow/scan.tcl $(common) $(settings_power) $(build)/3_pdn.odb
 inputs_global_place := flow/global_place.tcl $(common) $(settings_place) $(sdc_files) $(build)/4_scan.odb
@@ -58,8 +58,8 @@ $(stamps)/%.sum: $$(inputs_$$*) FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-views: $(views)
-$(views) &: $(stamps)/views.sum
+macro-views: $(macro_views)
+$(macro_views) &: $(stamps)/macro_views.sum
 	tclsh flow/macro_views.tcl
 
 synth: $(build)/synth.v
@@ -142,9 +142,11 @@ signoff: finish gds
 	    -log $(logs)/clock_report.log scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_func.sdc $(openroad) \
 	    -log $(logs)/eco_endpoints.log scripts/eco_endpoints.tcl || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean-flow:
 	rm -rf $(build)
 
 include flow/back_end.mk
+include flow/views.mk

@@ -13,9 +13,9 @@ final_views  := $(build)/10_final.odb $(build)/final.odb $(build)/final.def $(bu
 # Content stamps
 # ----------------------------------------------------------------------------
 inputs_stitch := flow/stitch.tcl $(common) $(settings_place) $(sdc_files) $(build)/6_detail_place.odb
-inputs_cts    := flow/cts.tcl $(common) $(settings_place) $(views) $(sdc_files) $(build)/7_stitch.odb
-inputs_route_global := flow/route.tcl $(settings_route) $(views) $(sdc_files) $(build)/8_cts.odb
-inputs_route  := flow/detail_route.tcl $(settings_route) $(views) $(sdc_files) $(build)/9_global_route.odb
+inputs_cts    := flow/cts.tcl $(common) $(settings_place) $(macro_views) $(sdc_files) $(build)/7_stitch.odb
+inputs_route_global := flow/route.tcl $(settings_route) $(macro_views) $(sdc_files) $(build)/8_cts.odb
+inputs_route  := flow/detail_route.tcl $(settings_route) $(macro_views) $(sdc_files) $(build)/9_global_route.odb
 inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_route.odb
 
 # ----------------------------------------------------------------------------
@@ -50,10 +50,10 @@ $(final_views) &: $(stamps)/finish.sum
 # warning. The copy is therefore written for build/flow, and any warning of
 # the stream fails it.
 gds: $(build)/final.gds
-$(build)/klayout.lyt: $(platform_dir)/sky130hd.lyt $(views)
+$(build)/klayout.lyt: $(platform_dir)/sky130hd.lyt $(macro_views)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(abspath $(platform_dir)/lef/sky130_fd_sc_hd.tlef \
-	                $(platform_dir)/lef/sky130_fd_sc_hd_merged.lef $(build)/views/$(sram).lef) \
+	                $(platform_dir)/lef/sky130_fd_sc_hd_merged.lef $(build)/macro_views/$(sram).lef) \
 	    --reference-dir $(build)
 
 $(build)/final.gds: $(build)/final.def $(build)/klayout.lyt $(cell_gds) $(sram_gds)

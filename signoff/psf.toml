@@ -40,7 +40,7 @@ sdc  = ["constraints/psf_capture.sdc"]
 # every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "build/flow/macro_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -13,7 +13,7 @@ set slow_lib               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 set sram_master            sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_kit_dir           $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set view_dir               $build_dir/views
+set view_dir               $build_dir/macro_views
 set sram_lef               $view_dir/$sram_master.lef
 set sram_lib               $view_dir/${sram_master}_TT_1p8V_25C.lib
 
