@@ -14,45 +14,138 @@ Integration Notes
 
 The filter is delivered as one hard block, ``psf``, with ten SRAM macros
 inside. The analyzer carries two of them, one for each direction of the link.
-The present die is 2,673.24 um by 1,512.32 um, with a core of 2,667.72 um
-by 1,506.88 um (floorplan report of run R009). Its height is fixed by the two
-macro rows, and its width follows the cell area of each synthesis, as the
-design specification derives in section 5.1. The core sits 2.76 um and
-2.72 um inside the die, and the pins lie on the die edge. Signals inside the
-block use met1 to met4, and the power grid covers it on met4 and met5, so
-chip-level signals must be routed around it.
+The die of run R016 is 2,909.28 um by 1,612.96 um, with a core of
+2,903.76 um by 1,607.52 um placed 2.76 um and 2.72 um inside it. The height
+is set by the two macro rows and the width by the cells at either end of the
+data flow, as the design specification derives in section 5.1. Signals
+inside the block use met1 to met4 and the power grid uses met4 and met5, so
+chip-level wiring must go around the block. The pins lie on the die edge.
+
+The R016 database is not signed off. Its route still has shorts, DRC
+errors and antenna violations, and setup misses by 2.272 ns at ss, as the
+design specification lists in section 11. Views written from it serve the chip
+floorplan, pin planning and early timing. They must not go into a chip
+sign-off or a tape-out database.
 
 2. Hand-off views
 -----------------
 
-The block is handed over as the views below. A view is ready only once its rule
-has run on the signed-off database, and none has yet.
+2.1 Views
+~~~~~~~~~
 
-==========  ================================================  ==============  ========================================
-View        Content                                           Make target     State
-==========  ================================================  ==============  ========================================
-GDS         Layout with the kit's cell and SRAM layouts       ``gds``         Rule written, not yet reachable from
-                                                                              the top-level make, not built
-LEF         Outline, pins and obstructions                    None            No rule yet
-Liberty     Port timing at the slow and fast corners          None            No rule yet
-Netlist     Routed netlist without fill and taps              ``finish``      Rule written, not yet reachable from
-                                                                              the top-level make, not built
-SPEF        Extracted parasitics                              None            No rule yet
-SDC         Constraints of the func, shift and capture modes  None            The three mode files are kept in the
-                                                                              repository, and no rule yet writes a
-                                                                              hand-off copy
-==========  ================================================  ==============  ========================================
+``make views`` writes the views of the base database
+(``build/flow/final.odb``) into ``build/views/base``. When an ECO round
+has been built, it also writes the views of the last round's database
+(``build/eco/round_N.odb``) into ``build/views/eco``. ``make signoff``
+runs it as its last step. The views are build outputs and are not kept in
+the repository. Each folder contains the files below.
 
-The synthesized netlist (``make synth``) is built, but it has no scan chains
-and no placement, so it serves only early chip-level checks.
+=======  ===============================  =========================================  ==========================================
+View     Files                            Content                                    Use at chip level
+=======  ===============================  =========================================  ==========================================
+GDS      ``psf.gds``                      Copy of the flow's final GDS (for an ECO   Merged into the chip layout for DRC, LVS
+                                          round, the GDS beside its database)        and tape-out
+LEF      ``psf.lef``                      Abstract from ``write_abstract_lef``       Chip floorplan, pin access and routing
+                                          with outline, pins and li1 to met5
+                                          covered as obstructions
+Liberty  ``psf_ss_100C_1v60.lib``,        Timing model from ``write_timing_model``,  Chip timing at the slow, typical and
+         ``psf_tt_025C_1v80.lib``,        one OpenROAD session per corner            fast corners
+         ``psf_ff_n40C_1v95.lib``
+Netlist  ``psf.v``                        Routed netlist without supply pins, fill   Gate-level simulation, equivalence and
+                                          and taps                                   flat timing
+Netlist  ``psf_pg.v``                     Routed netlist with ``VPWR`` and ``VGND``  Chip LVS and supply connection checks
+                                          on every cell, fill and taps included
+SPEF     ``psf_ss_100C_1v60.spef``,       Parasitics from ``extract_parasitics``     Flat timing with ``psf.v``
+         ``psf_tt_025C_1v80.spef``,       with the kit's max, nom and min rules
+         ``psf_ff_n40C_1v95.spef``
+SDC      ``psf_func.sdc``,                Constraints of each mode, written by       Flat timing of the block inside the chip
+         ``psf_shift.sdc``,               ``write_sdc`` after the database, the
+         ``psf_capture.sdc``              slow corner's parasitics and the mode's
+                                          own constraints were read
+=======  ===============================  =========================================  ==========================================
+
+The scripts are ``flow/views.tcl``, driven by the database, the output
+folder and the corner or mode in environment variables, and
+``flow/views.mk``. The cuts have no resistance in the technology LEF, so
+the extraction gives them the kit's figures (9.3, 4.5, 3.41, 3.41 and
+0.38 ohm for mcon and via to via4). With these the three SPEF files of the
+R016 database equal those of its sign-off run except for the date line.
+
+2.2 Timing models
+~~~~~~~~~~~~~~~~~
+
+Each model is written from the func constraints with the clocks propagated
+through the built tree. Its arcs therefore include the block's clock
+insertion delay and the derates of the constraints (0.95 and 1.05 on cells
+and nets, 0.90 and 1.10 on the SRAM). The chip must not derate the ``psf``
+cell again. The constraints are read without their ``set_driving_cell``
+lines, because ``write_timing_model`` adds the driver's delay into every arc
+from an input, the clock inputs included. The chip's own drivers and loads
+then count once.
+
+Each corner is written in an OpenROAD session of its own. With several
+corners loaded, the fast model would get the slow corner's clock-to-output
+and hide hold misses at the chip level. The clock arcs of the R016 models
+are listed below (``make views`` on the R016 database), with the
+clock-to-output taken at the smallest load of the tables (0.5 fF).
+
+====================================  =================  =================  =================
+Arc                                   ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95
+====================================  =================  =================  =================
+``core_clk`` insertion, min and max   3.213, 4.427 ns    1.837, 2.483 ns    1.221, 1.628 ns
+``word_clk`` insertion, min and max   1.642, 2.012 ns    0.928, 1.120 ns    0.623, 0.744 ns
+``egress_valid`` clock-to-output      4.582 ns           2.547 ns           1.670 ns
+====================================  =================  =================  =================
+
+Every port has a register next to its pin, so no port arc passes through an
+SRAM and the models do not rest on the SRAM's typical-only view. Paths
+inside the block that pass through a macro do, and flat timing with the
+netlist and SPEF gives estimates for them.
+
+2.3 Checks
+~~~~~~~~~~
+
+``make views`` ends with ``flow/check_views.tcl``, which reads every view
+back into fresh OpenROAD sessions. Any failed item, any warning in the
+session log and any view that is missing or empty fails the target. The
+items and their results on the R016 database are listed below.
+
+================  ============================================================  =================================
+View              Item                                                          R016
+================  ============================================================  =================================
+GDS               Top cell ``psf``, same size as the abstract                   2,909.28 x 1,612.96 um
+LEF               Each signal pin on its side (section 3) on met1 to met4,      138 pins, pass
+                  supply pins only on met5 at both the west and east edges,
+                  met1 to met4 obstructed over at least 99% of the die
+Liberty           Same pins as the LEF, clock-to-output of ``egress_valid``     138 pins, pass (section 2.2)
+                  falling from ss to tt to ff
+Netlist           ``psf.v`` links with the same signal ports as the LEF         52,081 instances, 136 ports
+Supply netlist    ``psf_pg.v`` links, every supply pin on ``VPWR`` or ``VGND``  254,930 instances,
+                                                                                972,910 supply pins
+SPEF              Each corner reads, and every driver without parasitics has    687 drivers without parasitics
+                  no load                                                       at each corner, none loaded
+SDC               Each file reads into its own timing mode with both clocks     pass
+================  ============================================================  =================================
+
+The check fails, as it must, on three damaged copies of the R016 views: a fast
+model replaced by the slow one (``clock-to-output 4.58192 ns is not below
+the slower corner's 2.54690 ns``), a typical SPEF cut short (``STA-1670
+syntax error``), and an abstract with ``ingress_valid`` moved to the east
+edge (``pin ingress_valid has a shape on the east side``). The ECO views
+were not built, since this build held no ECO database. The check
+reads the views but does not time the chip with them, and the LEF is not
+compared with the GDS beyond the outline.
+
+The obstruction ends 1.71 um below the north edge of the die, at the
+highest shape drawn. The chip must keep its own wiring at least that far
+from the block's north edge.
 
 3. Pins
 -------
 
-Pins follow the data flow from west to east. Every input is assumed to be
-driven by ``sky130_fd_sc_hd__buf_4``, every output to load 20 fF, and each port
-has a register next to its pin. The sides are listed below. The spans of each
-group are given in the design specification, section 5.4.
+Pins follow the data flow from west to east. The sides and layers are listed
+below, and the spans of each group are given in the design specification,
+section 5.4.
 
 =============  =====  ===========================================================================
 Side           Layer  Pins
@@ -64,9 +157,15 @@ South          met2   ``word_clk``, ``word_rst_n``, ``core_clk``, ``core_rst_n``
 West and east  met5   ``VPWR``, ``VGND``
 =============  =====  ===========================================================================
 
-The interface budgets count from the mean clock arrival at the block's
-registers. The chip must therefore time its paths to the block against that
-mean, which the block's Liberty will carry once the clock tree is built.
+4. Port budgets
+---------------
+
+Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_4`` and every
+output to load 20 fF, and transitions at the pins must stay within 1.5 ns.
+The budgets count from the mean clock arrival at the block's registers. The
+chip must therefore time its paths to the block against that mean, which
+the timing models carry as the clock insertion delay of section 2.2. The
+delay that each budget allows outside the block is listed below.
 
 =================================  ==========  ======================
 Ports                              Clock       Budget outside
@@ -75,25 +174,43 @@ Ports                              Clock       Budget outside
 ``hdr_*``                          word_clk    Input 7.3 ns
 ``egress_*``, ``result_*``         core_clk    Output 5.3 ns
 ``scan_in``, ``scan_out``          both        10.0 ns in shift
+``scan_en``                        both        10.0 ns
 =================================  ==========  ======================
 
-4. Supplies and IR drop
+Every minimum delay is 0. An input must therefore hold until the mean clock
+arrival at the block's registers, and an output can change from that
+arrival on.
+
+5. Supplies and IR drop
 -----------------------
 
 The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
-macros. Every met5 strap of the block ends in a supply pin at both the west and
-the east edge, 114 pins for each net (power grid stage log), and the chip's
-grid should meet the block there on met5.
+macros. Every met5 strap of the block ends in a supply pin 5 um long at both
+the west and the east edge, 122 pins for each net in run R016, half on each
+edge. The chip's grid must meet the block there on met5, at both edges. The
+block is fed only at these pins, and the chip must not route met5 across it.
 
-The static drop is shared between the levels because the drops add. The block
-takes 3% of the supply on each rail, counted from its own supply pins, with
-5 mW for each SRAM macro (design specification, section 6.3). The chip's own
-grid must then hold its drop up to the block's pins to the chip's total budget
-less those 3%, with both filters drawing current at once. The block's power comes
-from its workload on the final netlist, and neither the power nor the drop has
-been measured yet.
+The static drop limit of 3% per rail counts from the chip's supply to the
+cells. In the hierarchy the drops of the chip grid and of the block grid
+add, so the limit is shared between the two levels. The shares are listed
+below.
 
-5. Clocks and resets
+===========================  ==============  ============================================  ===================
+Level                        Share per rail  Counted                                       Run R016
+===========================  ==============  ============================================  ===================
+Block                        1.5%, 27 mV     From the block's met5 pins to its cells       0.86% on ``VPWR``,
+                                                                                           0.74% on ``VGND``
+Chip                         1.5%, 27 mV     From the chip's supply to the block's pins,   Not analysed
+                                             with both filters drawing at once
+===========================  ==============  ============================================  ===================
+
+The chip's share is what is left of the 3% once the block's share is taken.
+The R016 figures come from sign-off's static analysis at the typical
+corner, with the workload's activity and 5 mW for each SRAM macro, fed at
+the pins above. Each filter drew 142.18 mW there, 50 mW of it for the
+macros, which is about 79 mA on each rail at 1.80 V.
+
+6. Clocks and resets
 --------------------
 
 The two clocks are asynchronous to each other, and the block assumes no phase
@@ -106,12 +223,14 @@ Clock         Frequency                              Source
 ``word_clk``  75 MHz                                 The word clock of the filter's own direction
 ============  =====================================  ==================================================
 
-Each reset is active low and is asserted asynchronously. It is released through
-a two-stage synchronizer in its own domain. No order is required, and either
-reset may be asserted alone while the other domain runs. Both clocks must run
-for a reset to finish, because the buffer is emptied by a handshake between the
-two domains. The cases are listed below, as the interface specification states
-them in section 8.
+Both clocks enter on the south edge, ``word_clk`` in the west end and
+``core_clk`` near the middle. The block's own trees start at these pins.
+Each reset is active low and is asserted asynchronously. It is released
+through a two-stage synchronizer in its own domain. No order is required,
+and either reset may be asserted alone while the other domain runs. Both
+clocks must run for a reset to finish, because the buffer is emptied by a
+handshake between the two domains. The cases are listed below, as the
+interface specification states them in section 8.
 
 =================  ==================================================  ===========================================
 Reset              Effect                                              Ready again
@@ -124,13 +243,46 @@ Both               Registers at their reset values, buffer empty       As for ea
                    pipeline lost, buffer emptied                       ``word_clk`` cycles after release
 =================  ==================================================  ===========================================
 
-The recovery bounds hold with ``core_clk`` at 72 MHz or faster. The table and
-the configuration fields without a reset value keep their contents through
-either reset. The block bounds the path from each reset pin to its flops at
-10 ns. Under ``test_mode`` the reset pins drive the flops' asynchronous clears
-directly, and the tester's reset timing must allow for that bound.
+The recovery bounds hold with ``core_clk`` at 72 MHz or faster. The table
+and the configuration fields without a reset value keep their contents
+through either reset. The block bounds the path from each reset pin to its
+flops at 10 ns. Under ``test_mode`` the reset pins drive the flops'
+asynchronous clears directly, and the tester's reset timing must allow for
+that bound.
 
-6. Two filters per analyzer
+7. Test
+-------
+
+Every flop is a scan flop on one of eight chains, and each clock gate is
+open while ``scan_en`` is 1. Both clocks come from their own pins in every
+mode, and no chain mixes clocks, so no lockup latch is needed. The modes
+are listed below, each with its own SDC among the views.
+
+=======  =========  ===========  ===========================================
+Mode     scan_en    test_mode    Use
+=======  =========  ===========  ===========================================
+func     0          0            Normal operation
+shift    1          1            Chains shift at 25 MHz
+capture  0          1            Functional capture at 25 MHz
+=======  =========  ===========  ===========================================
+
+The chains of the stitched R016 database are listed below.
+
+=======  ==========  ==================  =====================
+Chain    Clock       Flops               Pins on the south edge
+=======  ==========  ==================  =====================
+0, 1     word_clk    627 each            West end
+2 to 5   core_clk    1,077 to 1,078      Channels 1 to 4
+6, 7     core_clk    1,077 to 1,078      East end
+=======  ==========  ==================  =====================
+
+One load of the longest chain takes 1,078 × 40 ns = 43.1 µs at 25 MHz. With
+``test_mode`` at 1 the reset synchronizers are bypassed, so that the tester
+controls both resets directly. ``test_mode`` and ``scan_en`` must be 0 in
+normal operation. Both filters can share ``scan_en`` and ``test_mode``, and
+each has its own eight chains.
+
+8. Two filters per analyzer
 ---------------------------
 
 The analyzer taps both directions of the link and carries one filter for each.
@@ -149,9 +301,9 @@ Pins                                         Connection
 ===========================================  ====================================================
 
 Each filter is configured separately, through packets on its own ingress
-stream, and answers on its own egress stream (section 9).
+stream, and answers on its own egress stream (section 10).
 
-7. Steppings
+9. Steppings
 ------------
 
 The base stepping runs the core at 72 MHz, and the next stepping at 75 MHz.
@@ -165,38 +317,19 @@ Base        72 MHz        Up to 2.5 Gb/s  62.5 million
 Next        75 MHz        3 Gb/s          75 million
 ==========  ============  ==============  ===================
 
-The next stepping is a timing change of the base database. Its outline, pins,
-macros, flops and clock tree stay as they are, and at most 3% of its instances
-are added, resized or moved. A chip floorplan and pin plan made for one
-stepping therefore serve the other. The netlist, SPEF, Liberty and GDS differ.
-The ports, registers and the latency of 12 ``core_clk`` cycles are the same in
-both. On a faster link the base stepping's buffer can fill, and packets are
-then truncated as the interface specification states in section 4.2.
+The next stepping is a timing ECO of the base database. Its outline, pins,
+macros, flops and clock tree stay as they are, and at most 3% of its
+instances are added, resized or moved. A chip floorplan and pin plan made
+for one stepping therefore serve the other. The views of the base stepping
+are in ``build/views/base`` and those of the next in ``build/views/eco``.
+The netlist, SPEF, Liberty and GDS differ between them, and the LEF should
+not. The ports, registers and the latency of 12 ``core_clk`` cycles are
+the same in both. On a faster link the base stepping's buffer can fill, and
+packets are then truncated as the interface specification states in
+section 4.2.
 
-8. Test
--------
-
-Every flop is a scan flop on one of eight chains, and each clock gate is open
-while ``scan_en`` is 1. Both clocks come from their own pins in every mode, and
-no chain mixes clocks, so no lockup latch is needed. The modes are listed below.
-
-=======  =========  ===========  ===========================================
-Mode     scan_en    test_mode    Use
-=======  =========  ===========  ===========================================
-func     0          0            Normal operation
-shift    1          1            Chains shift at 25 MHz
-capture  0          1            Functional capture at 25 MHz
-=======  =========  ===========  ===========================================
-
-Chains 0 and 1 are clocked by ``word_clk`` and hold about 627 flops each.
-Chains 2 to 7 are clocked by ``core_clk`` and hold about 1,090 flops each, so
-one load takes about 43.6 µs. These counts come from the synthesized netlist
-and are fixed when the chains are stitched. With ``test_mode`` at 1 the reset
-synchronizers are bypassed, so that the tester controls both resets directly.
-``test_mode`` must be 0 in normal operation.
-
-9. Configuration loader
------------------------
+10. Configuration loader
+------------------------
 
 The filter is configured in-band by packets whose start word carries K28.1 in
 byte 0 (interface specification, section 7). The chip must be able to insert
@@ -212,7 +345,7 @@ Step   Duty
        perfect-hashing scheme of the string-matching technical report, section
        5.5.1. A pattern that still collides, or whose first three bytes do not all
        have their care bits set, goes to the trigger pattern array instead
-       (8 patterns of 12 bytes in this release).
+       (6 patterns of 12 bytes in this release).
 2      Write every table entry, all five slices of all 512, with the valid bit 0
        in unused entries. Each pattern goes to the index that its first three
        bytes give under the chosen rows. The table's contents are random after

@@ -485,17 +485,19 @@ block's own supply pins. The figures of the budget are listed below.
 =======================  ====================================================
 Item                     Value
 =======================  ====================================================
-Limit                    3% per rail, 54 mV at 1.80 V
+Limit                    3% per rail from the chip's supply, 1.5% (27 mV at
+                         1.80 V) of it from the block's pins
 Macro power              10 × 5 mW = 50 mW, about 28 mA on each rail
 Cell power               From the sustained workload on the final netlist
 Feed points              The met5 pins at the west and east edges
 =======================  ====================================================
 
-The block's 3% counts from its own pins. The chip's grid drops further on the
-way to those pins, and the two drops add, so the chip level must hold its own
-drop at the block's pins to its total budget less the block's 3%. The
-integration notes give the chip's side. The IR analysis needs a routed block
-and has not run yet.
+The chip's grid drops further on the way to the block's pins, and the two
+drops add, so the 3% is shared between the levels. The block takes 1.5% per
+rail, counted from its own pins, and the chip level keeps what is left. The
+sign-off configuration holds the block's drop to its share as a goal. Run
+R016 measured 0.86% on ``VPWR`` and 0.74% on ``VGND``. The integration notes
+give the chip's side.
 
 7. Clock trees
 --------------

@@ -119,6 +119,12 @@ mode     = "func"
 corner   = "tt_025C_1v80"
 workload = "test=workload"
 
+# The 3% drop limit is shared with the chip grid, whose drop adds to the
+# block's, so the block keeps to its half of it.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
 # The specification budgets the scan ports for the test modes only. In
 # functional mode scan_en holds the chains off, and the ports keep the same
 # 10 ns budget, so that every port stays constrained in every mode.
