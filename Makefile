@@ -128,9 +128,9 @@ ci:
 	$(MAKE) check-sram-drivers
 	$(MAKE) early
 
-# The whole level from a clean checkout to GDS, then the full sign-off run
-# and the project's own checks. Every step runs, and the target fails at the
-# end if any of them failed.
+# The whole level from a clean checkout to GDS, then the full sign-off run,
+# the project's own checks and the hand-off views. Every step runs, and the
+# target fails at the end if any of them failed.
 signoff: finish gds
 	status=0; \
 	signoff run signoff/psf.toml -j 8 --out build/signoff/psf || status=1; \

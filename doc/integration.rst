@@ -131,8 +131,9 @@ The check fails, as it must, on three damaged copies of the R016 views: a fast
 model replaced by the slow one (``clock-to-output 4.58192 ns is not below
 the slower corner's 2.54690 ns``), a typical SPEF cut short (``STA-1670
 syntax error``), and an abstract with ``ingress_valid`` moved to the east
-edge (``pin ingress_valid has a shape on the east side``). The ECO views
-were not built, since this build held no ECO database. The check
+edge (``pin ingress_valid has a shape on the east side``). No ECO round
+existed when these views were written. The ECO rules were run once with the
+base database standing in as round 1, and gave the same views. The check
 reads the views but does not time the chip with them, and the LEF is not
 compared with the GDS beyond the outline.
 

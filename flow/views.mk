@@ -8,6 +8,9 @@ view_inputs  := flow/views.tcl $(settings_kit) $(macro_views) $(sdc_files)
 
 # The ECO rounds number from 1 to at most 3, so a plain sort finds the last.
 eco_database := $(lastword $(sort $(wildcard build/eco/round_*.odb)))
+
+# The ECO views are timed with the base constraints unless eco_sdc_dir
+# names a folder of the ECO's own.
 eco_sdc_dir  ?= constraints
 
 .PHONY: views
