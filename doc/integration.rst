@@ -75,13 +75,14 @@ R016 database equal those of its sign-off run except for the date line.
 ~~~~~~~~~~~~~~~~~
 
 Each model is written from the func constraints with the clocks propagated
-through the built tree. Its arcs therefore include the block's clock
-insertion delay and the derates of the constraints (0.95 and 1.05 on cells
-and nets, 0.90 and 1.10 on the SRAM). The chip must not derate the ``psf``
-cell again. The constraints are read without their ``set_driving_cell``
-lines, because ``write_timing_model`` adds the driver's delay into every arc
-from an input, the clock inputs included. The chip's own drivers and loads
-then count once.
+through the built tree, so its arcs include the block's clock insertion
+delay. The arcs carry no derate. A slow model written with the constraints'
+derates removed had the same arcs as the one that ``make views`` writes.
+The chip must therefore derate the ``psf`` cell like its own cells (0.95
+early, 1.05 late). The constraints are read without their
+``set_driving_cell`` lines, because ``write_timing_model`` adds the driver's
+delay into every arc from an input, the clock inputs included. The chip's
+own drivers and loads then count once.
 
 Each corner is written in an OpenROAD session of its own. With several
 corners loaded, the fast model would get the slow corner's clock-to-output
