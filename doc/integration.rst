@@ -79,10 +79,14 @@ through the built tree, so its arcs include the block's clock insertion
 delay. The arcs carry no derate. A slow model written with the constraints'
 derates removed had the same arcs as the one that ``make views`` writes.
 The chip must therefore derate the ``psf`` cell like its own cells (0.95
-early, 1.05 late). The constraints are read without their
-``set_driving_cell`` lines, because ``write_timing_model`` adds the driver's
-delay into every arc from an input, the clock inputs included. The chip's
-own drivers and loads then count once.
+early, 1.05 late).
+
+The constraints are read without their ``set_driving_cell`` lines, because
+``write_timing_model`` adds the driver's delay into every arc from an input,
+the clock inputs included. The chip's own drivers and loads then count
+once. With the drivers kept, the slow model's ``core_clk`` insertion and
+``egress_valid`` clock-to-output came out 1.12 ns longer (5.548 and
+5.710 ns).
 
 Each corner is written in an OpenROAD session of its own. With several
 corners loaded, the fast model would get the slow corner's clock-to-output
