@@ -40,7 +40,7 @@ sdc  = ["constraints/psf_capture.sdc"]
 # every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "build/flow/macro_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -118,6 +118,12 @@ reason = "The SRAM view caps address and mask slew at 0.04 ns, the edge of its o
 mode     = "func"
 corner   = "tt_025C_1v80"
 workload = "test=workload"
+
+# The 3% drop limit is shared with the chip grid, whose drop adds to the
+# block's, so the block keeps to its half of it.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
 
 # The specification budgets the scan ports for the test modes only. In
 # functional mode scan_en holds the chains off, and the ports keep the same
