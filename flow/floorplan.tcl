@@ -86,8 +86,8 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # Taps take one site in every tap pitch of each row.
 set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
 set placed_area [expr {($cell_area + $scan_increase) * (1.0 + $placement_growth)}]
-set planned_area [expr {$placed_area / (1.0 - $tap_share / $target_utilization)}]
-set free_area [expr {$planned_area / $target_utilization}]
+set planned_area [expr {$placed_area / (1.0 - $tap_share / $outline_utilization)}]
+set free_area [expr {$planned_area / $outline_utilization}]
 
 # The core takes the specification's aspect ratio, and the center channel
 # gets the height that the two macro rows and the edge gaps leave.
@@ -115,14 +115,19 @@ set east_area [dict get $end_area east]
 # column is shifted to the best phase that the sites and the met3 tracks
 # allow.
 set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch] / double($dbu)}]
-set column_pitch [expr {ceil(($macro_width + $channel_width) / $gcell) * $gcell}]
+
+# Each end is sized for its units at the end density, and the four column
+# channels share the rest of the width, in whole routing cells of column
+# pitch. The columns and their trigger patterns spread over the channels.
+set core_width [expr {$core_area / $core_height}]
+set west_need [expr {$west_area * (1.0 + $placement_growth) / ($end_density * $core_height) + $macro_halo}]
+set east_need [expr {$east_area * (1.0 + $placement_growth) / ($end_density * $core_height) + $macro_halo}]
+set column_pitch [expr {floor(($core_width - $west_need - $east_need - $macro_width) / 4.0 / $gcell) * $gcell}]
+set column_pitch [expr {max($column_pitch, ceil(($macro_width + $channel_width) / $gcell) * $gcell)}]
 set channel_width [expr {$column_pitch - $macro_width}]
 
-# Two rows of five columns, with the ends sharing the width that is left in
-# proportion to their units' area.
-set core_width [expr {$core_area / $core_height}]
-set ends_width [expr {$core_width - 5 * $macro_width - 4 * $channel_width}]
-set west_width [expr {round($ends_width * $west_area / ($west_area + $east_area) / $site_width) * $site_width}]
+set ends_width [expr {$core_width - 4 * $column_pitch - $macro_width}]
+set west_width [expr {round($ends_width * $west_need / ($west_need + $east_need) / $site_width) * $site_width}]
 set east_width [expr {round(($ends_width - $west_width) / $site_width) * $site_width}]
 foreach end {west east} {
     set density [expr {[set ${end}_area] / (([set ${end}_width] - $macro_halo) * $core_height)}]
@@ -226,6 +231,22 @@ foreach inst $macros {
             [expr {[$box xMax] - round($pin_depth * $dbu)}] \
             [expr {[$box yMax] - round($pin_depth * $dbu)}]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Edge gaps
+# ----------------------------------------------------------------------------
+# The gaps between the macro rows and the north and south core edges carry
+# port 1's control routing and the south pins. Soft blockages keep the
+# global placer's cells out of them: in run R017a it put about 13,000 um2
+# of column logic into each gap.
+set columns_left  [expr {round(($core_left + $west_width) * $dbu)}]
+set columns_right [expr {round(($core_left + $west_width + 4 * $column_pitch + $macro_width) * $dbu)}]
+foreach {low high} [list \
+        [expr {round($core_bottom * $dbu)}] [expr {round($south_y * $dbu)}] \
+        [expr {round(($north_y + $macro_height) * $dbu)}] [expr {round(($core_bottom + $core_height) * $dbu)}]] {
+    set blockage [odb::dbBlockage_create $block $columns_left $low $columns_right $high]
+    $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,11 @@
 # ============================================================================
 
 set target_utilization     0.45
+
+# The outline is sized at a lower utilization than the target: at 0.45 the
+# trial global route asked for 92.6% of the routing resources and
+# overflowed by 168,360 (run R017a).
+set outline_utilization    0.30
 set site_name              unithd
 set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance           14
@@ -11,7 +16,7 @@ set tap_distance           14
 # to placement. Run R009 grew the cells by 10%.
 set placement_growth       0.23
 
-set aspect_ratio           1.62
+set aspect_ratio           1.7
 
 # Units whose area shares out the width that the macro columns and channels
 # leave between the west and east ends
@@ -20,6 +25,7 @@ set east_units {u_merge u_egress}
 
 # Region sizes in um from the macro plan
 set channel_width          50.0
+set end_density            0.40
 set edge_gap               20.0
 set macro_halo             2.0
 set center_minimum         80.0
