@@ -21,14 +21,15 @@ export RTL_FILES := $(rtl_files)
 sram      := sky130_sram_2kbyte_1rw1r_32x512_8
 sram_kit  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 views     := $(build)/views/$(sram).lef $(build)/views/$(sram)_TT_1p8V_25C.lib
-settings  := $(addprefix flow/settings/,kit synth floorplan power place route)
+settings  := $(addprefix flow/settings/,kit synth floorplan power place clock route)
 settings_upto = flow/settings.tcl $(addsuffix .tcl,$(wordlist 1,$(1),$(settings)))
 common    := flow/libraries.tcl flow/report.tcl
 settings_kit       := $(call settings_upto,1)
 settings_floorplan := flow/settings/floorplan.tcl
 settings_power     := $(call settings_upto,1) flow/settings/floorplan.tcl flow/settings/power.tcl
 settings_place     := $(settings_power) flow/settings/place.tcl
-settings_route     := $(settings_place) flow/settings/route.tcl
+settings_clock     := $(settings_place) flow/settings/clock.tcl
+settings_route     := $(settings_clock) flow/settings/route.tcl
 sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 

@@ -505,21 +505,52 @@ and has not run yet.
 
 The core tree is rooted at the ``core_clk`` pin on the south edge (section
 5.4). It serves 6,467 flops, 16 clock gates and the 20 clock pins of the
-macros, as counted in the synthesized netlist. The clock tree stage builds it
-after the scan chains are stitched, with sink clustering and clock nets on met3
-and met4, and with the slow and fast corners loaded.
+macros, as counted in the synthesized netlist. Its upper part is a trunk of
+placed buffers that follows the data flow: a root beside the pin, a riser up
+the pin's channel, a spine along the center channel, and branches into the
+ends and the column channels. Below each tap of the trunk the clock tree
+stage builds the tree with sink clustering, clock nets on met3 and met4,
+and the slow and fast corners loaded. Every position is derived from the
+macros, the core and the pin as found in the database. The levels of the
+trunk are listed below.
+
+=================  ===========  =============================================  ======================
+Level              Cell         Placement                                      Drives
+=================  ===========  =============================================  ======================
+Root               clkbuf_16    Channel 2, 10 um above the core's south edge   Riser or spine drivers
+Riser              clkbuf_16    Channel 2, one for each 1,000 um of climb      Next riser
+Spine drivers      clkbuf_16    Two, where channel 2 meets the center channel  West and east spine
+Branch buffers     clkbuf_16    On the spine at the mouth of each end and of   Taps of the branch
+                                each of the four column channels
+Taps               clkbuf_8     Middle of their sinks                          Tree below the tap
+Gate taps          clkbuf_8     Middle of their gate, fed by the spine driver  One clock gate
+=================  ===========  =============================================  ======================
+
+The climb from the pin to the spine is about 800 um, so the present floorplan
+has no riser. Each sink joins the branch nearest to it along the spine, and
+within the branch its area: the end, the part of the center channel, or the
+column channel north or south of the spine. An area with more than 400 sinks
+is cut along its longer side into taps of equal size. Each clock gate has a
+tap of its own, fed one stage higher than the others, because the gate and
+the tree behind it take about one stage more than a tap.
+
+The tool balances the tree below each tap on its own. The taps are then
+balanced against each other with delay cells (``clkdlybuf4s50_1``,
+``clkdlybuf4s25_1``, ``clkdlybuf4s15_1`` and ``clkbuf_1``) ahead of the tap
+buffer. Each tap is judged by the middle of its flops' late arrivals at ss
+and brought to within 0.075 ns of the latest tap.
 
 The tree builder would put the macro clock pins on a tree of their own, clocked
-later than the flops that capture their read data. The
-macro clock pins are therefore taken off the clock before the tree is built.
-Afterwards each is driven from the leaf that clocks most of its own capture
-flops: a twin of that leaf's buffer, placed beside it and fed from the same
-net, drives a second buffer beside the macro's clock pin. A clock pin can lie
-at the far end of the macro's data edge, and as one more load on the leaf
-its wire slowed the edges of every capture flop there (run R016: 129 clock
-pins over 150 ps at the typical corner, worst 412 ps). The macro is clocked
-one buffer stage later than its capture flops, 0.1 to 0.6 ns at ss with
-placement parasitics.
+later than the flops that capture their read data. The macro clock pins are
+therefore taken off the clock before the tree is built. Afterwards each pin
+gets a ``clkbuf_8`` of its own beside the leaf buffer that clocks most of its
+capture flops, fed from that leaf buffer's input, so that the pin and its
+flops are the same number of stages from one net. The buffer drives the wire
+to the pin alone, because a clock pin can lie at the far end of the macro's
+data edge and its wire slowed every capture flop on a shared leaf (run R016:
+129 clock pins over 150 ps at the typical corner). A pin that is later than
+its window (section 7.2) is then fed one stage higher, and a pin that is
+earlier gets delay cells ahead of its buffer.
 
 Each port's read data is captured in the column's capture register, up to 32
 flops per port next to the macro. The data come after the falling edge and are
@@ -533,7 +564,37 @@ repaired with a margin of 0.55 ns and hold with a margin of 0.1 ns. The setup
 margin is chosen against the 0.538 ns that the step to 75 MHz takes from every
 full-cycle path.
 
-7.2 Word clock
+7.2 Core clock targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree costs a full-cycle path its skew and the OCV on the part of the
+clock path that launch and capture do not share. With 5% late on the launch
+and 5% early on the capture, OCV takes 10% of that part. The targets below
+are held at ss_100C_1v60 on the late rising edge with placement parasitics,
+and ``scripts/clock_report.tcl`` fails when one is missed.
+
+=================================  ============  ================================================
+Target                             Value         Reason
+=================================  ============  ================================================
+Insertion delay, core_clk flops    ≤ 4.2 ns      Flops on the two sides of the spine share only
+                                                 the root, about 0.5 ns, so OCV takes at most
+                                                 10% of 3.7 ns, 0.37 ns, less than the setup
+                                                 uncertainty of 0.417 ns (3% of 13.888 ns)
+Skew, core_clk flops               ≤ 0.30 ns     Flops of one tap share the path down to the
+                                                 root of the tap's own tree, with about 1.0 ns
+                                                 below it. Skew and OCV together then stay
+                                                 within the setup uncertainty
+Macro pin after latest capture     ≤ 0.05 ns     A lag takes from the half-cycle read and adds
+                                                 to the hold of the paths into the macro, so it
+                                                 is held to the hold uncertainty
+Macro pin before earliest capture  ≤ 0.15 ns     A lead gives the read time and takes it from
+                                                 the address and control paths, which have a
+                                                 full cycle. 0.15 ns is the delay of the
+                                                 shortest delay cell, so one cell can bring any
+                                                 pin into the window
+=================================  ============  ================================================
+
+7.3 Word clock
 ~~~~~~~~~~~~~~
 
 The word tree is rooted at the ``word_clk`` pin in the west end of the south
@@ -542,7 +603,7 @@ west end: the ingress port registers, the 16 entries, the write pointer and
 the word domain's synchronizers. This is 1,254 flops and 16 clock gates in the
 synthesized netlist.
 
-7.3 Clock gates
+7.4 Clock gates
 ~~~~~~~~~~~~~~~
 
 Every clock gate is an instance of ``psf_clock_gate``, which wraps
@@ -560,7 +621,7 @@ Unit             Gates  Clock       Bank
 ``psf_trigger``  6      core_clk    One trigger pattern with its care mask, group and enable
 ===============  =====  ==========  ==========================================================
 
-7.4 Uncertainty and derates
+7.5 Uncertainty and derates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup uncertainty is 3% of the period and hold uncertainty 50 ps, in every
@@ -731,8 +792,8 @@ Left for wires, repair buffers and clock skew            5.50 ns      5.23 ns
 =======================================================  ===========  ===========
 
 The 0.529 ns is the largest entry of the view's table, at 27.6 fF. The macro
-is clocked from its capture flops' leaf through two more buffers (section
-7.1), so it comes up to 0.6 ns after them, which this budget also covers.
+is clocked at most 0.05 ns after its latest capture flop (section 7.2), which
+this budget also covers.
 What is left must also cover the amount by which the macro at
 ss_100C_1v60 is slower than its typical view, which no view of the kit states.
 Hold is checked against the rising edge half a cycle before the data change,
@@ -792,11 +853,12 @@ estimate.
      - placement, constrained, exceptions and sdc (R016)
    * - Clock trees
      - Run
-     - core_clk 4.173 to 4.912 ns at the flops (skew 0.738 ns), word_clk
-       2.669 to 3.009 ns, port registers within 0.084 ns, macros 0.16 to
-       0.86 ns after their capture flops, with placement parasitics on the
-       final database. Setup +0.501 ns and hold +0.087 ns after the tree
-       step, 481 hold buffers (R016)
+     - Placed trunk on the stitched database of R016: core_clk 3.679 to
+       3.955 ns at the flops (skew 0.276 ns), port registers within 0.020
+       ns, 18 of 20 macro clock pins inside their window (section 7.2),
+       with placement parasitics. Setup +0.501 ns and hold +0.084 ns after
+       the stage, 154 hold buffers (R017). The routed database of R016
+       still has the tool's own tree (4.173 to 4.912 ns, skew 0.738 ns)
    * - Global route
      - Overflows
      - 44,662 after ten rounds of congestion repair, usage 58%. Repair on

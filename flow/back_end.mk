@@ -13,7 +13,7 @@ final_views  := $(build)/10_final.odb $(build)/final.odb $(build)/final.def $(bu
 # Content stamps
 # ----------------------------------------------------------------------------
 inputs_stitch := flow/stitch.tcl $(common) $(settings_place) $(sdc_files) $(build)/6_detail_place.odb
-inputs_cts    := flow/cts.tcl $(common) $(settings_place) $(views) $(sdc_files) $(build)/7_stitch.odb
+inputs_cts    := flow/cts.tcl $(common) $(settings_clock) $(views) $(sdc_files) $(build)/7_stitch.odb
 inputs_route_global := flow/route.tcl $(settings_route) $(views) $(sdc_files) $(build)/8_cts.odb
 inputs_route  := flow/detail_route.tcl $(settings_route) $(views) $(sdc_files) $(build)/9_global_route.odb
 inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_route.odb

@@ -30,17 +30,67 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ----------------------------------------------------------------------------
+# Floorplan by query
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+proc microns {value} {
+    global dbu
+    expr {round($value * $dbu)}
+}
+
+set macros [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set inst
+}]
+set spans {}
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+    if {[$box yMax] < $core_middle} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set spans [lsort -unique -integer -index 0 $spans]
+set west_edge [lindex $spans 0 0]
+set east_edge [lindex $spans end 1]
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+
+# Branches at the west end, at the mouth of every column channel and at the
+# east end, named from the west
+set branches [list west [expr {$west_edge - [microns $branch_inset]}]]
+for {set k 1} {$k < [llength $spans]} {incr k} {
+    lappend branches channel_$k [expr {([lindex $spans [expr {$k - 1}] 1] + [lindex $spans $k 0]) / 2}]
+}
+lappend branches east [expr {$east_edge + [microns $branch_inset]}]
+
+proc nearest_branch {x} {
+    global branches
+    set best ""
+    dict for {name branch_x} $branches {
+        if {$best eq "" || abs($x - $branch_x) < abs($x - [dict get $branches $best])} {
+            set best $name
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAM clock pins on a tree of their own and
 # clock them about a nanosecond after the flops that capture their read
 # data half a cycle later. They are taken off the clock before the tree is
-# built and joined to the leaf of their own capture flops afterwards.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
+# built and hung on their capture flops' branch afterwards.
 set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
+foreach inst $macros {
     foreach port {0 1} {
         lappend macro_clocks [list $inst $port]
         [$inst findITerm clk$port] disconnect
@@ -48,13 +98,225 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Sinks by tap
+# ----------------------------------------------------------------------------
+# Every sink joins the branch nearest to it along the spine, and within the
+# branch its area: the end, the spine, or the channel north or south of it.
+# Every clock gate is a tap of its own.
+set root_pin [$block findBTerm core_clk]
+set root_net [$root_pin getNet]
+set groups [dict create]
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        set area gates
+    } elseif {$x < $west_edge || $x > $east_edge} {
+        set area end
+    } elseif {$y > $south_top && $y < $north_bottom} {
+        set area spine
+    } elseif {$y >= $north_bottom} {
+        set area north
+    } else {
+        set area south
+    }
+    dict lappend groups "[nearest_branch $x] $area" $iterm
+}
+
+# A large area is cut along its longer side into taps of equal size.
+set taps {}
+dict for {key iterms} $groups {
+    lassign $key branch area
+    set points [lmap iterm $iterms {list $iterm {*}[[$iterm getInst] getLocation]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+    set parts [expr {$area eq "gates" ? [llength $points] : ($tap_sinks - 1 + [llength $points]) / $tap_sinks}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * [llength $points] / $parts}]
+        set last [expr {($part + 1) * [llength $points] / $parts - 1}]
+        lappend taps [list $branch ${branch}_${area}_$part [lrange $points $first $last]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+proc trunk_buffer {name master x y input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Root beside the pin, then up the pin's channel to the spine
+set pin_box [$root_pin getBBox]
+set hub_branch [nearest_branch [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set hub_x [dict get $branches $hub_branch]
+set bottom [expr {[$core yMin] + [microns $root_inset]}]
+set net [trunk_buffer clock_root $trunk_buffer $hub_x $bottom $root_net]
+set risers [expr {int(ceil(($spine_y - $bottom) / double([microns $trunk_spacing]))) - 1}]
+for {set k 1} {$k <= $risers} {incr k} {
+    set y [expr {$bottom + $k * ($spine_y - $bottom) / ($risers + 1)}]
+    set net [trunk_buffer clock_riser_$k $trunk_buffer $hub_x $y $net]
+}
+
+# Two spine drivers side by side where the riser meets the spine, one for
+# each direction, and a buffer for each branch on its side
+set spine_nets [dict create]
+set branch_nets [dict create]
+foreach side {west east} {
+    set spine_net [trunk_buffer clock_spine_$side $trunk_buffer $hub_x $spine_y $net]
+    dict for {name x} $branches {
+        if {$side eq "west" ? $x <= $hub_x : $x > $hub_x} {
+            dict set spine_nets $name $spine_net
+            dict set branch_nets $name [trunk_buffer clock_branch_$name $trunk_buffer $x $spine_y $spine_net]
+        }
+    }
+}
+
+# Taps at the middle of their sinks. Each clock gate has a tap of its own
+# on the spine driver, one stage up, because the gate and the tree behind it
+# take about a stage more than a plain tap.
+set tap_nets {}
+set tap_flops [dict create]
+foreach tap $taps {
+    lassign $tap branch name points
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set gated [string match *_gates_* $name]
+    set feed [dict get [expr {$gated ? $spine_nets : $branch_nets}] $branch]
+    set net [trunk_buffer clock_tap_$name $tap_buffer $x $y $feed]
+    if {!$gated} {
+        lappend tap_nets [$net getName]
+    }
+    set flops {}
+    foreach point $points {
+        set iterm [lindex $point 0]
+        set inst [$iterm getInst]
+        $iterm disconnect
+        $iterm connect $net
+        set gate_output [$inst findITerm GCLK]
+        if {$gate_output eq "NULL"} {
+            lappend flops [$inst getName]/[[$iterm getMTerm] getName]
+            continue
+        }
+        foreach load [[$gate_output getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                lappend flops [[$load getInst] getName]/[[$load getMTerm] getName]
+            }
+        }
+    }
+    dict set tap_flops clock_tap_$name $flops
+    puts [format "tap %-28s %5d sinks %5d flops at %8.1f %8.1f" $name [llength $points] [llength $flops] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The tree's nets take no wider rule. In the crowded channels the global
-# router otherwise spends round after round taking the rules off again.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Only the listed nets get a tree, so the list holds every tap, every gated
+# clock and the port nets of the other clocks. The tree's nets take no wider
+# rule. In the crowded channels the global router otherwise spends round
+# after round taking the rules off again.
+set tree_nets $tap_nets
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend tree_nets [[$gated getNet] getName]
+    }
+}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        if {$net ne $root_net} {
+            lappend tree_nets [$net getName]
+        }
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+# The tree builder balances each tap on its own. Every tap is brought to the
+# latest one by delay cells ahead of its buffer, judged by the middle of
+# its flops' late arrivals at the slow corner. Each round adds at most one
+# cell to a tap, the longest that overshoots by no more than the tolerance.
+proc arrival {pin side} {
+    expr {[get_property [get_pins $pin] arrival_${side}_rise]}
+}
+
+proc spread {pins side} {
+    set times [lmap pin $pins {arrival $pin $side}]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc middle {pins} {
+    expr {[tcl::mathop::+ {*}[spread $pins max]] / 2}
+}
+
+proc delay_cell {name limit input_iterm} {
+    global block balance_cells
+    set master ""
+    dict for {cell delay} $balance_cells {
+        if {$delay <= $limit} {
+            set master $cell
+            break
+        }
+    }
+    if {$master eq ""} {
+        return 0
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    set feed [$input_iterm getNet]
+    $input_iterm disconnect
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    $input_iterm connect $net
+    $inst setLocation {*}[[$input_iterm getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    return 1
+}
+
+set padded 0
+set latest [tcl::mathfunc::max {*}[lmap flops [dict values $tap_flops] {middle $flops}]]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set middles [dict map {tap flops} $tap_flops {middle $flops}]
+    set added 0
+    dict for {tap time} $middles {
+        set input [[$block findInst $tap] findITerm A]
+        if {$latest - $time > $balance_tolerance} {
+            incr added [delay_cell ${tap}_delay_$round [expr {$latest - $time + $balance_tolerance}] $input]
+        }
+    }
+    set times [dict values $middles]
+    puts [format "balance round %d: tap middles %.3f to %.3f ns against %.3f ns, %d delay cells added" $round \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $latest $added]
+    if {!$added} break
+    incr padded $added
+    estimate_parasitics -placement
+}
+dict for {tap flops} $tap_flops {
+    puts [format "%-40s %5d flops %s ns" $tap [llength $flops] [spread $flops max]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the tree
+# ----------------------------------------------------------------------------
 # Read data reach their capture flops directly or through repair buffers.
 proc capture_flops {net} {
     set flops {}
@@ -71,14 +333,22 @@ proc capture_flops {net} {
     return $flops
 }
 
+# Each pin gets a buffer of its own, fed from the input of the leaf buffer
+# that clocks most of its capture flops, so that the pin and its flops are
+# one stage from the same net. The buffer stands beside the driver of its
+# feed and drives the long wire to the pin itself, since that wire on a
+# tree net slowed every flop below it. A pin that is still late moves its
+# feed one stage up, and one that is early gets delay cells.
 set captures [dict create]
+set macro_buffers [dict create]
 foreach entry $macro_clocks {
     lassign $entry inst port
     set counts [dict create]
+    set key "[$inst getName] $port"
     foreach iterm [$inst getITerms] {
         if {![string match dout$port* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         foreach flop [capture_flops [$iterm getNet]] {
-            dict lappend captures "[$inst getName] $port" [$flop getName]
+            dict lappend captures $key [$flop getName]
             dict incr counts [[$flop findITerm CLK] getNet]
         }
     }
@@ -86,52 +356,80 @@ foreach entry $macro_clocks {
         error "no capture flops found for [$inst getName] port $port"
     }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    set clock_pin [$inst findITerm clk$port]
-
-    # A macro's clock pin can lie at the far end of its data edge, and as one
-    # more load on the leaf net its wire slowed the edges of every capture
-    # flop there. It gets a twin of the leaf's buffer instead, beside it and
-    # fed from the same net, and the twin drives the long wire into a second
-    # buffer beside the pin, so that the pin sees a sharp edge.
-    set driver [[$leaf getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        $clock_pin connect $leaf
-        puts "[$inst getName]/clk$port on [$leaf getName] with [dict get $counts $leaf] of its capture flops"
-        continue
-    }
+    set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
     set name [string map {. _} [$inst getName]]_clk$port
-    set twin [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-    set wire [odb::dbNet_create $block ${name}_wire]
-    $wire setSigType CLOCK
-    [$twin findITerm A] connect [$input getNet]
-    [$twin findITerm X] connect $wire
-    $twin setLocation {*}[$driver getLocation]
-    $twin setPlacementStatus PLACED
+    set net [trunk_buffer $name $macro_clock_buffer {*}[[[$feed getFirstOutput] getInst] getLocation] $feed]
+    [$inst findITerm clk$port] connect $net
+    dict set macro_buffers $key [$block findInst $name]
+}
+estimate_parasitics -placement
 
-    set pin_box [$clock_pin getBBox]
-    set macro_box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set step [expr {round(4 * $dbu)}]
-    if {$x <= [$macro_box xMin] + $step} {
-        set x [expr {[$macro_box xMin] - $step}]
-    } elseif {$x >= [$macro_box xMax] - $step} {
-        set x [expr {[$macro_box xMax] + $step}]
-    } elseif {$y <= [$macro_box yMin] + $step} {
-        set y [expr {[$macro_box yMin] - $step}]
-    } else {
-        set y [expr {[$macro_box yMax] + $step}]
+proc macro_window {key} {
+    global captures macro_early_limit macro_late_limit
+    lassign $key macro port
+    lassign [spread [lmap flop [dict get $captures $key] {string cat $flop /CLK}] max] earliest latest
+    set time [arrival $macro/clk$port max]
+    list [expr {$time - ($latest + $macro_late_limit)}] [expr {$earliest - $macro_early_limit - $time}]
+}
+
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set moved 0
+    dict for {key buffer} $macro_buffers {
+        set input [$buffer findITerm A]
+        set driver [[$input getNet] getFirstOutput]
+        if {[lindex [macro_window $key] 0] > 0 && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+            set feed [[[$driver getInst] findITerm A] getNet]
+            $input disconnect
+            $input connect $feed
+            $buffer setLocation {*}[[[$feed getFirstOutput] getInst] getLocation]
+            incr moved
+        }
     }
-    set near [odb::dbInst_create $block [$driver getMaster] ${name}_pin_buffer]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$near findITerm A] connect $wire
-    [$near findITerm X] connect $net
-    $clock_pin connect $net
-    $near setLocation $x $y
-    $near setPlacementStatus PLACED
-    puts "[$inst getName]/clk$port on [$near getName], fed by [$twin getName], a twin of [$driver getName] on [$leaf getName] with [dict get $counts $leaf] of its capture flops"
+    puts "macro round $round: $moved clock pins moved one stage up"
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# A delay cell that overshoots is swapped for the next shorter one, and the
+# shortest is taken out again.
+proc shorten_delay_cell {inst} {
+    global block balance_cells
+    set cells [dict keys $balance_cells]
+    set next [lindex $cells [expr {[lsearch $cells [[$inst getMaster] getName]] + 1}]]
+    if {$next ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        return
+    }
+    set feed [[$inst findITerm A] getNet]
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach iterm $loads {
+        $iterm connect $feed
+    }
+}
+
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set changed 0
+    dict for {key buffer} $macro_buffers {
+        lassign [macro_window $key] late early
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$late > 0 && $driver ne "NULL" && [string match [$buffer getName]_delay_* [[$driver getInst] getName]]} {
+            shorten_delay_cell [$driver getInst]
+            incr changed
+        } elseif {$early > 0} {
+            incr changed [delay_cell [$buffer getName]_delay_$round [expr {-$late}] [$buffer findITerm A]]
+        }
+    }
+    puts "macro round $round: $changed delay cells added or shortened"
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+dict for {key buffer} $macro_buffers {
+    lassign $key macro port
+    puts [format "%s/clk%s at %.3f ns, capture flops %s ns" $macro $port [arrival $macro/clk$port max] \
+        [spread [lmap flop [dict get $captures $key] {string cat $flop /CLK}] max]]
 }
 
 detailed_placement
@@ -181,15 +479,6 @@ global_connect
 # fast corner, as setup and hold see them. Port registers are compared with
 # the mean over every flop of their clock taken the same way.
 estimate_parasitics -placement
-
-proc arrival {pin side} {
-    expr {[get_property [get_pins $pin] arrival_${side}_rise]}
-}
-
-proc spread {pins side} {
-    set times [lmap pin $pins {arrival $pin $side}]
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
-}
 
 proc mean {pins side} {
     set total 0.0

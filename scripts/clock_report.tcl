@@ -98,6 +98,8 @@ if {$untreed} {
 set channel [open $report_file w]
 puts $channel "Clock arrivals at ss_100C_1v60, late rising edge with derates, placement parasitics, ns"
 puts $channel "Database [file normalize $::env(CHECK_DB)], constraints $::env(CHECK_SDC)"
+puts $channel [format "Targets: core_clk insertion %.2f ns, skew %.2f ns, macro pin %.2f ns early to %.2f ns late" \
+    $insertion_target $skew_target $macro_early_limit $macro_late_limit]
 puts $channel ""
 puts $channel [format "%-10s %6s %9s %9s %9s %9s" clock flops "min" "max" skew mean]
 
@@ -112,14 +114,27 @@ foreach clock {core_clk word_clk} {
     puts $channel [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f" $clock [llength [dict get $flop_pins $clock]] {*}$figures]
 }
 
+# Core clock targets
+if {[dict exists $clock_figures core_clk]} {
+    lassign [dict get $clock_figures core_clk] minimum maximum skew
+    if {$maximum > $insertion_target} {
+        lappend failures [format "core_clk insertion %.3f ns over the target of %.3f ns" $maximum $insertion_target]
+    }
+    if {$skew > $skew_target} {
+        lappend failures [format "core_clk skew %.3f ns over the target of %.3f ns" $skew $skew_target]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins against their capture flops
 # ----------------------------------------------------------------------------
 # The read data of port N leave on doutN after the falling edge and are
 # captured half a cycle later. Skew is the capture flops' arrival less the
-# macro pin's, so a negative figure takes time from the read.
+# macro pin's, so a negative figure takes time from the read. The window
+# holds the pin between its earliest capture flop less the early limit and
+# its latest capture flop plus the late limit.
 puts $channel ""
-puts $channel [format "%-38s %-5s %6s %9s %9s %9s %9s" macro pin flops "pin" "flop min" "flop max" skew]
+puts $channel [format "%-38s %-5s %6s %9s %9s %9s %9s  %s" macro pin flops "pin" "flop min" "flop max" skew window]
 
 set macros 0
 set worst_macro_skew 0.0
@@ -145,8 +160,13 @@ foreach inst [$block getInsts] {
         if {abs($skew) > abs($worst_macro_skew)} {
             set worst_macro_skew $skew
         }
-        puts $channel [format "%-38s %-5s %6d %9.3f %9.3f %9.3f %9.3f" $macro clk$port [llength $captures] \
-            $pin_time $minimum $maximum $skew]
+        set inside [expr {$pin_time >= $minimum - $macro_early_limit && $pin_time <= $maximum + $macro_late_limit}]
+        if {!$inside} {
+            lappend failures [format "%s/clk%d at %.3f ns outside its window of %.3f to %.3f ns" $macro $port \
+                $pin_time [expr {$minimum - $macro_early_limit}] [expr {$maximum + $macro_late_limit}]]
+        }
+        puts $channel [format "%-38s %-5s %6d %9.3f %9.3f %9.3f %9.3f  %s" $macro clk$port [llength $captures] \
+            $pin_time $minimum $maximum $skew [expr {$inside ? "in" : "out"}]]
     }
 }
 if {$macros != 10} {
@@ -196,7 +216,7 @@ close $channel
 puts [exec cat $report_file]
 
 if {[llength $failures]} {
-    puts "clock_report: FAIL, [llength $failures] missing (see $report_file)"
+    puts "clock_report: FAIL, [llength $failures] missing or off target (see $report_file)"
     exit 1
 }
 set summary {}
