@@ -50,7 +50,7 @@ R016   c4dc2cc    Clock tree           +0.501      0.000       +0.087    not run
 R016   d6bc2e3    Global route         -0.885      -6.599      +0.013    44,662 (58% use)     none   not kept
 R016   a1f274a    Detailed route       not run     not run     not run   44,662 (58% use)     245 k  not kept
 R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 (58% use)     245 k  not kept
-R017   2886b98+   Clock tree           +0.501      0.000       +0.084    not run              none   not kept
+R017   735398c    Clock tree           +0.501      0.000       +0.084    not run              none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
