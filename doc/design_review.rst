@@ -198,7 +198,7 @@ work and the changed specification. Table 3 lists the findings.
      - high
      - Section 5.2 takes its figures from the floorplan report of the new
        outline.
-     - Floorplan report and floorplan check of run R017.
+     - Floorplan report and floorplan check of run R019.
    * - T2
      - The center channel and gaps hold 214 to 235 usable met3 tracks at an
        aspect ratio of 1.65, against 229 to 247 crossing signals.
@@ -208,14 +208,14 @@ work and the changed specification. Table 3 lists the findings.
        from every boundary. The table entry rides the port 0 address lines.
        The aspect ratio is 1.62, which raises the center channel to about
        157 um.
-     - Crossings by band and kind in the trial global route of run R017.
+     - Crossings by band and kind in the trial global route of run R019.
    * - T3
      - The crossing table missed the per-column table strobes, the nets that
        reach every column (clock, ``scan_en``, reset) and the table group and
        valid bits that leave column 3, so the worst boundary is 3|4.
      - medium
      - Section 5.6 lists every kind at each boundary.
-     - Crossings by kind in run R017.
+     - Crossings by kind in run R019.
    * - T4
      - Placed areas without scan twins put both ends at a density of about
        0.58 in an outline at 45%.
@@ -223,14 +223,14 @@ work and the changed specification. Table 3 lists the findings.
      - Each end is sized from its own units' area with scan twins, and the
        evaluation queue moves with the hash into the center channel, so the
        west end holds only the stream units.
-     - Floorplan report and region densities of run R017.
+     - Floorplan report and region densities of run R019.
    * - T5
      - The hash region in the center channel reaches past column 1, and
        column 0 then holds two patterns (about 39,000 um²) with no room but
        channel 1.
      - medium
      - Pattern 5 moves to column 2.
-     - Region densities and trial global route of run R017.
+     - Region densities and trial global route of run R019.
    * - T6
      - Sections 7.3 and 11 still named the comparator array's clock gates
        and unit.
@@ -244,25 +244,25 @@ work and the changed specification. Table 3 lists the findings.
      - low
      - Pins are placed by the floorplan script from the new outline, and
        section 5.4 gives the spans of the new run.
-     - Floorplan check of run R017.
+     - Floorplan check of run R019.
    * - T8
      - Section 4.6 gave about 3,000 cells a pattern, while run R016's array
        had 12,801 cells for six.
      - low
      - Section 4.7 gives the pattern's area from one synthesis.
-     - Synthesis report of run R017.
+     - Synthesis report of run R019.
    * - T9
      - Section 8 gave 7,794 flops replaced, while the chains held 7,721.
      - low
      - Section 8 takes both counts from the scan report of one run.
-     - Scan check of run R017.
+     - Scan check of run R019.
    * - T10
      - A hit leaves column 0 at stage 11 and crosses about 1.9 mm to the merge
        unit, whose rules feed the east output register in the same cycle.
        Run R016 missed a path of that shape by 2.272 ns.
      - medium
      - None in the RTL yet. The path is timed at every stage of the flow.
-     - Setup after placement, clock tree and route of run R017.
+     - Setup after placement, clock tree and route of run R019.
 
 4. State
 --------

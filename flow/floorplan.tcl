@@ -238,7 +238,7 @@ foreach inst $macros {
 # ----------------------------------------------------------------------------
 # The gaps between the macro rows and the north and south core edges carry
 # port 1's control routing and the south pins. Soft blockages keep the
-# global placer's cells out of them: in run R017a it put about 13,000 um2
+# global placer's cells out of them: in run R018 it put about 13,000 um2
 # of column logic into each gap.
 set columns_left  [expr {round(($core_left + $west_width) * $dbu)}]
 set columns_right [expr {round(($core_left + $west_width + 4 * $column_pitch + $macro_width) * $dbu)}]

@@ -6,7 +6,7 @@ set target_utilization     0.45
 
 # The outline is sized at a lower utilization than the target: at 0.45 the
 # trial global route asked for 92.6% of the routing resources and
-# overflowed by 168,360 (run R017a).
+# overflowed by 168,360 (run R018).
 set outline_utilization    0.30
 set site_name              unithd
 set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
