@@ -234,22 +234,6 @@ foreach inst $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Edge gaps
-# ----------------------------------------------------------------------------
-# The gaps between the macro rows and the north and south core edges carry
-# port 1's control routing and the south pins. Soft blockages keep the
-# global placer's cells out of them: in run R018 it put about 13,000 um2
-# of column logic into each gap.
-set columns_left  [expr {round(($core_left + $west_width) * $dbu)}]
-set columns_right [expr {round(($core_left + $west_width + 4 * $column_pitch + $macro_width) * $dbu)}]
-foreach {low high} [list \
-        [expr {round($core_bottom * $dbu)}] [expr {round($south_y * $dbu)}] \
-        [expr {round(($north_y + $macro_height) * $dbu)}] [expr {round(($core_bottom + $core_height) * $dbu)}]] {
-    set blockage [odb::dbBlockage_create $block $columns_left $low $columns_right $high]
-    $blockage setSoft
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Streams enter on the west and leave on the east around the center channel.
