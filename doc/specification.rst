@@ -181,26 +181,16 @@ command at stage 1 from the words in the read register, and each column forms
 it at stage 10 from its queue copy in the same way. Each register is written
 at the stage where it is used.
 
+=========  ========================================  =====================================
 Stage      Registers                                 Answer written into the delay line
 =========  ========================================  =====================================
 1          HEADER_MASK                               Stage 1, zero for every other address
 9          HASH_ROW                                  Stage 9
 9, 10      TABLE (port 0 access at stage 9)          Stage 11, from the answer chain
 11         PATTERN, CARE (in the pattern's column)   Stage 11, from the answer chain
-12         TRIGGER, CONTROL, counters, GROUP_MASK,   Stage 12
-           RULE
+11         TRIGGER (in the merge unit)               Stage 12
+12         CONTROL, counters, GROUP_MASK, RULE       Stage 12
 =========  ========================================  =====================================
-=======
-=========  ====================================  =====================================
-Stage      Registers                             Answer written into the delay line
-=========  ====================================  =====================================
-1          HEADER_MASK                           Stage 1, zero for every other address
-9          HASH_ROW                              Stage 9
-9, 10      TABLE (port 0 access at stage 9)      Stage 11
-11         PATTERN, CARE                         Stage 11
-11         TRIGGER                               Stage 12
-12         CONTROL, counters, GROUP_MASK, RULE   Stage 12
-=========  ====================================  =====================================
 
 The command word's answer (address echo and the unmapped flag) is written at
 stage 1.
@@ -281,43 +271,64 @@ R016 holds 49,613 such cells.
 5.1 Outline
 ~~~~~~~~~~~
 
-The ten macros fill about 72% of the core, so the outline is set by their two
-rows and by the free area that the standard cells need at 45% utilization.
-Utilization is the standard-cell area, taps included, over the core area less
-the macro area. The core takes an aspect ratio of 1.65, inside the
-specification's 1.6 to 1.8 and about 1.7, because the center channel between
-the rows gets what the rows and edge gaps leave of the height, and at 1.7 it
-would be about 100 um for the buses of section 5.6. Synthesis keeps every
-unit's boundary until mapping (section 11), so the floorplan stage sums each
-unit's cell area, scan twins included, and sizes the outline from it by the
-rules below.
+The ten macros fill most of the core, so the outline is set by their two rows
+and by the free area that the standard cells need. Utilization is the
+standard-cell area, taps included, over the core area less the macro area.
+The specification asks for 45%. At 45% and an aspect ratio of 1.62 the nets
+asked for 92.6% of the routing resources of the whole core in the trial
+global route and overflowed by 168,360 (run R018), because the macros are
+obstructed on every signal layer and the free area of 1.13 mm² cannot hold
+the wiring of this netlist. The outline is therefore sized at 30%
+utilization, and the miss is listed as open. The aspect ratio is 1.7.
+Synthesis keeps every unit's boundary until mapping (section 11), so the
+floorplan stage sums each unit's cell area, scan twins included, and sizes
+the outline from it by the rules below. The figures are those of the
+floorplan report of run R019.
 
-=====================  ============================================================
+=====================  ==================================================  =====================
+Quantity               Rule                                                Value (R019)
+=====================  ==================================================  =====================
+Synthesized cells      Synthesis area, macros excluded                     350,331 um²
+Scan twins             Every flop replaced by its scan twin                +50,326 um²
+Placed cell area       (synthesized + scan twins) × 1.23 for repair        492,808 um²
+Taps                   One tap site in every 28 um of row                  27,827 um²
+Free area              (placed area + taps) / 0.30                         1,738,441 um²
+Core height            √((free + macro area) / 1.7), to rows of 2.72 um    1,642.88 um
+Ends                   Each end's units × 1.23 / (0.40 × core height)      127.42 um west,
+                       + 2 um of halo, in sites                            148.58 um east
+Column pitch           Width left by the ends and one macro, / 4, down     524.40 um
+                       to whole routing cells of 6.9 um
+Channels               Column pitch − 416.54                               107.86 um
+Center channel         Core height − 2 × 683.10 − the edge gaps            225.38 um
+Core                   Ends + 4 pitches + one macro, by the core height    2,790.14 × 1,642.88 um
+Aspect ratio           Core width / core height                            1.698
+Planned utilization    (placed area + taps) / (core − macro area)          0.299
+=====================  ==================================================  =====================
+
 5.1.1 Region budget
 ^^^^^^^^^^^^^^^^^^^
 
 Logic is spread along the data flow in proportion to the free area of each
-region, so that no region holds much more than the 45% average. The stream
-units stay at the west edge beside their pins, the evaluation queue and the hash move into
-the center channel at the west end's mouth, where the table addresses leave for
-the macros, the merge unit and the egress registers fill the east end, and
-the table columns, now with the trigger patterns, spread over the column
-channels and the center channel between their macros. The budget below is
-planned from the unit areas of run R016 and the pattern compares of the
-comparator array, with the outline of the rules above. Placed area counts
-scan twins and growth, without taps.
+region. The stream units stay at the west edge beside their pins, the
+evaluation queue and the hash sit in the center channel at the west end's
+mouth, where the column bus and the table addresses leave for the columns,
+the merge unit fills the east end, and the table columns with their trigger
+patterns and the egress delay line spread over the four column channels and
+the center channel. The budget below gives each region's free area and its
+planned cell area (units with scan twins × 1.23, without taps) from the
+floorplan and placement reports of run R019.
 
-=====================  =============  ============  ==============================================  ========
-Region                 Free area      Placed area   Units                                           Density
-=====================  =============  ============  ==============================================  ========
-West end               about 225,000  about 105,000 Elastic buffer, header terms, repack,            0.47
-                                                    evaluation queue, reset synchronizers
-East end               about 180,000  about 95,000  Merge and rules, egress delay line and queue    0.53
-Four column channels   about 295,000  about 210,000 Five columns: capture flops, window copies,     0.47
-and center channel     and 205,000                  slice compares, six trigger patterns, with the
-                                                    hash (about 33,000) in the center's west part
-North and south gaps   about 100,000  none          Port 1 control routing, south pins               0
-=====================  =============  ============  ==============================================  ========
+=====================  =============  ============  ========================================  =======
+Region                 Free area      Placed area   Units                                     Density
+=====================  =============  ============  ========================================  =======
+West end               209,336 um²    81,906 um²    Elastic buffer, header terms, repack,     0.39
+                                                    reset synchronizers
+Lookup region          99,468 um²     61,173 um²    Evaluation queue and hash                 0.62
+East end               244,099 um²    96,252 um²    Merge and rules                           0.39
+Channels and center    1,078,730 um²  253,477 um²   Five columns with six trigger patterns,   0.23
+channel                                             egress delay line, repair buffers
+North and south gaps   106,842 um²    none          Port 1 control routing, south pins        0
+=====================  =============  ============  ========================================  =======
 
 5.2 Macro rows and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,7 +371,17 @@ every other cell out of it (run R008). A unit left free was stretched along
 the center channel towards the columns and the merge unit, and its own nets
 then crossed every column (runs R011 and R013).
 
-===========  ==========================================  ===================================
+===========  ==========================================  ==========================================
+Region       Units                                       Box
+===========  ==========================================  ==========================================
+Stream       ``psf_ebuf``, ``psf_header``,               The west end, full height
+             ``psf_repack``, reset synchronizers
+Lookup       ``psf_evq``, ``psf_hash``                   The center channel from column 0's west
+                                                         edge, long enough for both units at a
+                                                         density of 0.50
+Merge        ``psf_merge``                               The east end, full height
+===========  ==========================================  ==========================================
+
 The table columns, their patterns and the egress delay line are left free,
 and follow their macro pins and their neighbours along the data flow. Design
 repair builds fanout trees on the large nets before global placement, and
