@@ -51,6 +51,7 @@ R016   d6bc2e3    Global route         -0.885      -6.599      +0.013    44,662 
 R016   a1f274a    Detailed route       not run     not run     not run   44,662 (58% use)     245 k  not kept
 R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 (58% use)     245 k  not kept
 R017   735398c    Clock tree           +0.501      0.000       +0.084    not run              none   not kept
+R018   06cb42c+   Detailed placement   +0.285      0.000       +0.277    168,360 (93% use)    none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -84,6 +85,10 @@ record, at six and seven threads. R016 is the committed flow, whose global
 route row gives the route stage's slack with global route parasitics after
 its repair on the global route. R017 ran the clock tree stage alone, on
 the stitched database of R016, at three threads.
+
+R018 ran the RTL of commit 06cb42c, with pattern 5 moved to column 2 and
+the regions of commit aadd5e3, on the specification's outline at 45%
+utilization. Its overflow is that of the trial global route.
 
 ``runs/signoff.csv`` holds the sign-off figures of R016, written by
 ``signoff run signoff/psf.toml --record`` on the routed database, which
