@@ -83,16 +83,55 @@ if {[llength $ring_straps] != 8} {
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 
-# The column pitch is a whole number of met4 strap pitches, so that every
-# channel holds the same three straps, centred and clear of the SRAM pins on
-# both sides.
+# Each region gets the fewest met4 pairs that keep its pair pitch within
+# its own limit, one pair at the middle of each equal share. Regions are
+# taken from the macro columns: the west end, the channels between columns,
+# the column spans (where the straps stop at the macros and serve the center
+# channel and the gaps) and the east end.
+set core_right [expr {[$core xMax] / double($dbu)}]
 set column_pitch [expr {[lindex $column_lefts 1] - [lindex $column_lefts 0]}]
-set met4_pitch [on_grid [expr {$column_pitch / $column_strap_pitches}]]
-set channel_left [expr {[lindex $column_lefts 0] + $macro_width}]
-set channel_inset [expr {($column_pitch - $macro_width - $met4_pitch - $strap_width) / 2.0}]
-set met4_offset [on_grid [expr {fmod($channel_left - $core_left + $channel_inset, $met4_pitch)}]]
-add_pdn_stripe -grid core -layer met4 -width $strap_width \
-    -pitch $met4_pitch -offset $met4_offset
+set west_right [expr {[lindex $column_lefts 0] - $macro_halo}]
+set east_left [expr {[lindex $column_lefts end] + $macro_width + $macro_halo}]
+
+set regions [list [list $core_left $west_right $west_strap_pitch]]
+foreach left [lrange $column_lefts 0 end-1] {
+    lappend regions [list [expr {$left + $macro_width + $macro_halo}] \
+        [expr {$left + $column_pitch - $macro_halo}] $channel_strap_pitch]
+}
+foreach left $column_lefts {
+    lappend regions [list $left [expr {$left + $macro_width}] $center_strap_pitch]
+}
+lappend regions [list $east_left $core_right $east_strap_pitch]
+
+# A strap centred midway between two met4 tracks takes 2 met4 and 4 met2
+# tracks, against 3 and 5 when centred on a track.
+set met4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met4]]
+set met4_tracks [$met4_grid getGridX]
+set track_origin [expr {[lindex $met4_tracks 0] / double($dbu)}]
+set track_pitch [expr {([lindex $met4_tracks 1] - [lindex $met4_tracks 0]) / double($dbu)}]
+
+proc between_tracks {x} {
+    global track_origin track_pitch
+    expr {$track_origin + (floor(($x - $track_origin) / $track_pitch) + 0.5) * $track_pitch}
+}
+
+set core_width [expr {[$core dx] / double($dbu)}]
+foreach region $regions {
+    lassign $region left right limit
+    set pairs [expr {max(1, int(ceil(($right - $left) / $limit)))}]
+    set share [expr {($right - $left) / $pairs}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        set middle [expr {$left + ($pair + 0.5) * $share}]
+        set power_x  [between_tracks [expr {$middle - $pair_separation / 2.0}]]
+        set ground_x [between_tracks [expr {$middle + $pair_separation / 2.0}]]
+        add_pdn_stripe -grid core -layer met4 -width $strap_width -starts_with POWER \
+            -offset [on_grid [expr {$power_x - $core_left}]] \
+            -spacing [on_grid [expr {$ground_x - $power_x - $strap_width}]] \
+            -pitch $core_width -number_of_straps 1
+    }
+    puts [format "met4 straps %8.2f to %8.2f um  %d pairs  pair pitch %6.1f um" \
+        $left $right $pairs $share]
+}
 
 # Offsets place strap centres from the core's south edge, and the met5
 # straps run out to the die edge for the supply pins. Each line of ring bars
