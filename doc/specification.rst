@@ -448,23 +448,25 @@ pins and the macros' ``vccd1``, and ``VGND`` joins ``VGND``, ``VNB`` and
 Layer  Direction    Width (um)  Pitch (um)                    Extent
 =====  ===========  ==========  ============================  =====================================================
 met1   East-west    0.48        2.72, every row               Cell rails
-met4   North-south  1.6         27.6 for each pair            Three straps in each channel, the same in every
-                                                              channel, and across both ends
+met4   North-south  1.6         By region (section 6.4)       One pair in each channel and across each column's
+                                                              span, two pairs in the west end, one in the east end
 met5   East-west    1.6         One on each line of ring      Eight straps across the die, on the macros' own
                                 bars                          supply bars
 met5   East-west    1.6         27.2 for each pair            Bands between the ring straps, 6.4 um clear of them
 =====  ===========  ==========  ============================  =====================================================
 
-The two nets alternate at half the pitch of a pair. The met4 pitch is the
-column pitch of 469.20 um divided by 17, so that each channel holds the same
-three straps, centred and clear of the macro pins on both sides. Turned a
-quarter turn, each macro has two met4 bars of each supply running east to
-west near its north and south edges. Both orientations put these bars at the
-same heights, so the five macros of a row share four lines of bars. A met5
-strap is laid along each line and joins the macros of the row to the channel
-straps. Regular straps keep four strap widths from the ring straps, because
-pdngen silently drops a strap that stands closer. The met4 straps connect
-down to the rails and up to met5, and the macros' bars connect to met5.
+The met4 straps of a pair stand 13.8 um apart (two routing cells), power to
+the west, at the middle of the pair's share of its region. Each strap is
+centred midway between two met4 tracks. A strap across a column's span stops
+at the macros and serves the center channel and the north and south gaps. No
+core strap crosses a macro. Turned a quarter turn, each macro has two met4
+bars of each supply running east to west near its north and south edges.
+Both orientations put these bars at the same heights, so the five macros of a
+row share four lines of bars. A met5 strap is laid along each line and joins
+the macros of the row to the channel straps. Regular straps keep four strap
+widths from the ring straps, because pdngen silently drops a strap that
+stands closer. The met4 straps connect down to the rails and up to met5, and
+the macros' bars connect to met5.
 
 6.2 Supply pins
 ~~~~~~~~~~~~~~~
@@ -478,24 +480,113 @@ nets connected (power grid stage log).
 6.3 IR budget
 ~~~~~~~~~~~~~
 
-The static drop on each rail is at most 3% of the supply, counting 5 mW for
-each SRAM macro. The drop is analysed at the typical corner and fed only at the
-block's own supply pins. The figures of the budget are listed below.
+The static drop is analysed at the typical corner, counting 5 mW for each SRAM
+macro on top of its own view's power, and is fed only at the block's supply
+pins. The chip's grid drops further on the way to those pins, and the two
+drops add, so the 3% limit of the specification is shared between the levels
+as listed below.
 
 =======================  ====================================================
 Item                     Value
 =======================  ====================================================
-Limit                    3% per rail, 54 mV at 1.80 V
-Macro power              10 × 5 mW = 50 mW, about 28 mA on each rail
-Cell power               From the sustained workload on the final netlist
+Limit, block and chip    3% per rail, 54 mV at 1.80 V
+Block share              2.0% per rail, 36 mV, from the block's pins
+Chip share               1.0% per rail, 18 mV, up to the block's pins
 Feed points              The met5 pins at the west and east edges
 =======================  ====================================================
 
-The block's 3% counts from its own pins. The chip's grid drops further on the
-way to those pins, and the two drops add, so the chip level must hold its own
-drop at the block's pins to its total budget less the block's 3%. The
-integration notes give the chip's side. The IR analysis needs a routed block
-and has not run yet.
+The integration notes give the chip's side.
+
+6.4 Strap pitch
+~~~~~~~~~~~~~~~
+
+The met4 pitch of each region is derived from the block share and from the
+vertical tracks that the straps take, in the steps below. Power figures are
+those of the sign-off run of R016 (142.18 mW, of which 51.96 mW is in the
+standard cells and 90.22 mW in the macros, 5 mW each included). Resistances
+are those of the platform's technology LEF (met1 and met2 0.125, met3 and met4
+0.047, met5 0.0285 ohm per square) and, for the cuts, of its RC settings.
+
+1. Current is drawn from a rail through the via stack of the nearest met4
+   strap of its net, along met4 to the nearest met5 strap, and along met5 to
+   the pins at the die edges. The macros draw theirs through their own bars
+   and the ring straps. A model of the met5 straps and their met4 links,
+   fed at the pins, puts the worst drop over the middle columns, where the
+   ring straps carry the macros' current out to both edges. It gives 0.95%
+   for the grid of R016, against the 0.86% that sign-off measured, and
+   0.98% for the grid below. This part hardly depends on the met4 pitch.
+
+2. Of the 2.0% share, 1.0% is set aside for that part and 0.5% (9 mV) for
+   the rails and via stacks, leaving 0.5% for the model's error and for
+   growth. A VPWR rail serves two rows (5.44 um of height). With a peak
+   current density *J* and a span *S* between straps of its net, a rail
+   drops *J* × 5.44 × 0.260 ohm/um × *S*\ :sup:`2` / 8, and the via stack
+   at its end (5, 4 and 4 cuts, 1.84 ohm) and the met4 strap up to met5 add
+   to that. Solved for 9 mV, this gives the largest span. The peak density
+   is taken over squares of 27.6 um.
+
+3. The span of a rail is the pair pitch plus the 13.8 um between the straps
+   of a pair, so the pair pitch limit is the span limit less 13.8 um. A
+   region gets the fewest pairs that keep within its limit.
+
+4. A strap of 1.6 um with its via stacks takes the met4 tracks within
+   1.25 um of its centre (half its width, 0.3 um of spacing and half a wire)
+   and the met2 tracks within 1.01 um of it (the via pads are 1.6 um wide,
+   with 0.14 um of spacing). Centred midway between met4 tracks, that is 2
+   of 0.92 um pitch and 4 of 0.46 um pitch, so 12 vertical tracks for each
+   pair. Each via pad also takes 2 of the 8 met3 tracks in 5.44 um where
+   the strap crosses them.
+
+5. After the global router's layer adjustments, a region has about 2.39
+   vertical tracks for each um of its width (1.41 on met2, 0.98 on met4).
+   The routed wires of R016 use about 1.35 of them in the ends and the
+   channels, and the overflow of R016 lay in the west end and over the
+   macros beside the ends, three quarters of it vertical. The ends and the
+   channels therefore take their pitch limit. The center channel needs few
+   vertical tracks, but its straps cut the met3 tracks of the west-to-east
+   buses, so it also takes its limit.
+
+The regions with their current, pitch, tracks and predicted drop are listed
+below. Current is that of the standard cells in the region. The predicted
+drop is the larger of the two nets, the model's part for the region added to
+the rail's part at the region's largest span.
+
+======================  ========  ===========  ==========  =====  =============  ==========
+Region                  Current   Peak         Pitch       Pairs  Tracks taken   Predicted
+                        (mA)      (A/mm²)      limit (um)         (R016)         drop
+======================  ========  ===========  ==========  =====  =============  ==========
+West end                10.70     0.330        344         2      24 (198)       1.01%
+Channels, each          1.13      0.113        621         1      12 (18)        0.89%
+Column spans, each      2.32      0.207        446         1      12 (186)       1.06%
+East end                2.05      0.093        692         1      12 (60)        0.34%
+Over the macros         50.12     own bars     none        0      0 (0)          0.98%
+======================  ========  ===========  ==========  =====  =============  ==========
+
+The column spans hold the center channel (11.33 mA in all) and the north and
+south gaps (0.26 mA). The west end's largest span is the 326 um from its east
+pair to column 0's pair along the center channel's rows. The grid has 12
+pairs, against 105 at the stock pitch of 27.6 um in R016.
+
+The grid was laid on copies of R016's routed and placed databases (run
+R016j). Static analysis of the routed copy, with the power of R016's sign-off
+run and fed at the 122 met5 pins of each net, gives the worst drops below. The
+same analysis of R016's own grid gives the sign-off figures of 0.86% and
+0.74%.
+
+================  ================  ================  ================  ================
+Region            VPWR, R016 grid   VPWR, this grid   VGND, R016 grid   VGND, this grid
+================  ================  ================  ================  ================
+West end          0.34%             0.59%             0.32%             0.58%
+Channels          0.66%             0.72%             0.58%             0.74%
+Center channel    0.66%             0.77%             0.59%             0.77%
+North, south gap  0.63%             0.67%             0.55%             0.69%
+East end          0.13%             0.21%             0.12%             0.19%
+Macro pins        0.86%             0.90%             0.74%             0.91%
+================  ================  ================  ================  ================
+
+On R016's placement the trial global route overflow fell from 34,426 to
+23,151, with 28,369 more met2 and 26,128 more met4 resources in the router's
+count (run R016j).
 
 7. Clock trees
 --------------
