@@ -204,9 +204,9 @@ below.
 ===========================  ==============  ============================================  ===================
 Level                        Share per rail  Counted                                       Run R016
 ===========================  ==============  ============================================  ===================
-Block                        1.5%, 27 mV     From the block's met5 pins to its cells       0.86% on ``VPWR``,
+Block                        2.0%, 36 mV     From the block's met5 pins to its cells       0.86% on ``VPWR``,
                                                                                            0.74% on ``VGND``
-Chip                         1.5%, 27 mV     From the chip's supply to the block's pins,   Not analysed
+Chip                         1.0%, 18 mV     From the chip's supply to the block's pins,   Not analysed
                                              with both filters drawing at once
 ===========================  ==============  ============================================  ===================
 

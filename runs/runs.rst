@@ -52,6 +52,7 @@ R016   a1f274a    Detailed route       not run     not run     not run   44,662 
 R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 (58% use)     245 k  not kept
 R017   735398c    Clock tree           +0.501      0.000       +0.084    not run              none   not kept
 R018   06cb42c+   Detailed placement   +0.285      0.000       +0.277    168,360 (93% use)    none   not kept
+R016j  2c940e0    Detailed placement   +0.716      0.000       +0.278    23,151 (51% use)     none   486,579
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -89,6 +90,9 @@ the stitched database of R016, at three threads.
 R018 ran the RTL of commit 06cb42c, with pattern 5 moved to column 2 and
 the regions of commit aadd5e3, on the specification's outline at 45%
 utilization. Its overflow is that of the trial global route.
+its repair on the global route. R016j is R016's placement with the power grid
+of commit 2c940e0 laid again, and its overflow is that of the trial global
+route at three threads.
 
 ``runs/signoff.csv`` holds the sign-off figures of R016, written by
 ``signoff run signoff/psf.toml --record`` on the routed database, which
