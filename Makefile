@@ -135,9 +135,11 @@ signoff: finish gds
 	    -log $(logs)/clock_report.log scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_func.sdc $(openroad) \
 	    -log $(logs)/eco_endpoints.log scripts/eco_endpoints.tcl || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:
 	rm -rf $(build)
 
 include flow/back_end.mk
+include eco/eco.mk

@@ -822,3 +822,141 @@ estimate.
        shorts and 27,017 wires on the macros' inner met1; DRC with 19 rule
        items failing; verdict SIGNOFF OPEN with every miss in
        ``signoff/pending`` (R016)
+
+12. Timing ECO to 75 MHz
+------------------------
+
+12.1 Rounds
+~~~~~~~~~~~
+
+The 75 MHz revision is made from the frozen base design by at most three
+timing ECO rounds. The RTL, the base constraints and the flow scripts stay as
+they are, so that ``make`` rebuilds the base database, and each round is a
+script that reads the previous routed database and writes a new one. No RTL
+or test change is part of the ECO. Every round follows the same sequence:
+
+1. The previous database is read with the ECO constraints and the sign-off
+   parasitics extracted from it at ss_100C_1v60 and ff_n40C_1v95.
+2. Fill is removed, and flops, latches, clock gates, macros, every cell that
+   drives a clock net and every clock net are marked dont-touch.
+3. The incremental global route is started.
+4. Setup and hold are repaired at 13.333 ns.
+5. Unchanged cells are locked during detailed placement, so that only new and
+   resized cells move, and are placed again after it.
+6. The round stops if it changed more cells than its budget.
+7. The wires of every net on a changed cell are removed, and the incremental
+   global route, detailed routing and up to three rounds of antenna repair
+   and routing follow.
+8. Fill is placed, and the database, DEF, netlist (with and without supply
+   pins) and GDS are written.
+
+Repair sizes cells, splits loads and inserts hold buffers. It keeps every
+buffer of the base and uses no pin swap or gate clone, because those moves
+rewire cells that are not otherwise changed, and the wires of such nets would
+not be removed in step 7. It does not rebuffer either, since rebuffering
+builds each tree along the net's global route, and on the base route some of
+those trees miss pins, which stops repair (RSZ-0074). The rounds are listed
+below.
+
+=======  ==============================  ==================================  ======
+Round    Starts from                     Repair                              Budget
+=======  ==============================  ==================================  ======
+1        Base database, base sign-off    Setup, hold                         1.5%
+         parasitics
+2        Round 1, its sign-off           Setup, hold                         1.0%
+         parasitics
+3        Round 2, its sign-off           Setup, hold, and a delay cell on    0.5%
+         parasitics                      each hold endpoint that hold
+                                         repair leaves and that has 1.5 ns
+                                         of setup slack
+=======  ==============================  ==================================  ======
+
+Each round is proved equivalent to the frozen synthesized netlist and to the
+frozen RTL by the sign-off command's equiv and rtl checks before the next
+round starts. The slack of rounds 1 and 2 is recorded with their parasitics.
+The last round is signed off with its own configuration (section 12.5).
+
+12.2 Frozen set
+~~~~~~~~~~~~~~~
+
+The rounds may add, resize or move logic cells only. The cells and shapes
+that stay exactly as in the base database are listed below.
+
+=================  ===============================================================
+Item               Held by
+=================  ===============================================================
+Flops, latches     Dont-touch in every round, and the ``logic`` kind of the
+                   frozen check, under which registers keep their names
+Macros             Dont-touch and fixed placement in every round
+Clock trees        Dont-touch on every clock net and its drivers, and the
+                   ``clock_tree`` kind of the frozen check
+Pins               The ``pins`` kind of the frozen check
+Outline            The ``outline`` kind of the frozen check
+=================  ===============================================================
+
+12.3 Change count
+~~~~~~~~~~~~~~~~~
+
+Across all rounds at most 3% of the instances may be added, resized or moved.
+The count is taken against the logic cells of the base database, which
+excludes taps, fill, decap, antenna diodes and macros, so that the limit is
+as strict as the rule allows. A cell is counted once in each comparison when
+it is added, removed, given another master (resized), or given another
+location or orientation (moved). Diodes that a round adds count as added, and
+fill is not counted. The count script compares each round with the one before
+it and the last round with the base, and fails when the total is above 3% or
+when any flop, macro or clock cell of the base has changed. The round budgets
+of section 12.1 add up to the same 3%.
+
+12.4 Margin
+~~~~~~~~~~~
+
+At 75 MHz the period is 13.333 ns and the setup uncertainty, 3% of the
+period, is 0.400 ns. The loss against 72 MHz is derived below.
+
+==============================  ===========  ===========  ==========
+Path                            72 MHz       75 MHz       Loss
+==============================  ===========  ===========  ==========
+Full cycle, period              13.888 ns    13.333 ns    0.555 ns
+Setup uncertainty               0.417 ns     0.400 ns     −0.017 ns
+Full cycle, net                                           0.538 ns
+Half cycle (SRAM read), period  6.944 ns     6.667 ns     0.278 ns
+Half cycle, net                                           0.261 ns
+==============================  ===========  ===========  ==========
+
+The base flow repairs setup against a margin of 0.55 ns, which covers the
+full-cycle loss. The rounds therefore recover only what extraction, the
+detailed route and the faster clock leave on paths that the margin did not
+reach. A half-cycle read keeps 5.23 ns for wires, buffers and skew at 75 MHz
+(section 10, an estimate on the SRAM's typical view).
+
+12.5 Constraints and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own constraint files in ``constraints/eco/``, derived from
+the base files, which stay unchanged. In func both clocks run at 13.333 ns
+with 0.400 ns of setup uncertainty, and the ports, derates and exceptions are
+those of the base (section 9). The flow set leaves ``scan_en`` and
+``test_mode`` free, as in section 9.4. Shift and capture stay at 25 MHz and
+use the base files.
+
+The sign-off configuration ``signoff/psf_eco.toml`` includes the same locked
+limits as the base and names its own design file, whose ``core_clk`` target is
+13.333 ns. Its ``[frozen]`` table holds the logic, the clock trees, the pins
+and the outline to the base database. Equivalence compares each round with
+the frozen synthesized netlist, since the ECO changes no function. The
+configuration judges the last round, and an earlier round is judged with
+``-D round=N``.
+
+The ECO is run by the targets below.
+
+================  ===================================================================
+Target            Result
+================  ===================================================================
+``eco-round-N``   Round N database, DEF, netlists and GDS, its equivalence proof, and
+                  the change count of rounds 1 to N
+``eco``           All three rounds and the total count
+``eco-signoff``   The full sign-off run of the last round
+================  ===================================================================
+
+The rounds have not yet been run on a signed-off base database.
