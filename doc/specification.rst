@@ -837,8 +837,8 @@ or test change is part of the ECO. Every round follows the same sequence:
 
 1. The previous database is read with the ECO constraints and the sign-off
    parasitics extracted from it at ss_100C_1v60 and ff_n40C_1v95.
-2. Fill is removed, and flops, latches, clock gates, macros, every cell that
-   drives a clock net and every clock net are marked dont-touch.
+2. Fill is removed, the masters of flops, latches, clock gates and clock
+   buffers are barred from repair, and every clock net is marked dont-touch.
 3. The incremental global route is started.
 4. Setup and hold are repaired at 13.333 ns.
 5. Unchanged cells are locked during detailed placement, so that only new and
@@ -885,11 +885,13 @@ that stay exactly as in the base database are listed below.
 =================  ===============================================================
 Item               Held by
 =================  ===============================================================
-Flops, latches     Dont-touch in every round, and the ``logic`` kind of the
-                   frozen check, under which registers keep their names
-Macros             Dont-touch and fixed placement in every round
-Clock trees        Dont-touch on every clock net and its drivers, and the
-                   ``clock_tree`` kind of the frozen check
+Flops, latches     Sequential masters barred from repair, the ``logic`` kind of
+                   the frozen check, under which registers keep their names, and
+                   the change count
+Macros             Fixed placement, and the change count
+Clock trees        Clock buffer and clock gate masters barred from repair,
+                   dont-touch on every clock net, the ``clock_tree`` kind of the
+                   frozen check, and the change count
 Pins               The ``pins`` kind of the frozen check
 Outline            The ``outline`` kind of the frozen check
 =================  ===============================================================
@@ -911,32 +913,36 @@ of section 12.1 add up to the same 3%.
 12.4 Margin
 ~~~~~~~~~~~
 
-At 75 MHz the period is 13.333 ns and the setup uncertainty, 3% of the
-period, is 0.400 ns. The loss against 72 MHz is derived below.
+At 75 MHz the period is 13.333 ns, and a setup uncertainty of 3% of the
+period is 0.400 ns. The loss against 72 MHz is derived below.
 
-==============================  ===========  ===========  ==========
-Path                            72 MHz       75 MHz       Loss
-==============================  ===========  ===========  ==========
-Full cycle, period              13.888 ns    13.333 ns    0.555 ns
-Setup uncertainty               0.417 ns     0.400 ns     −0.017 ns
-Full cycle, net                                           0.538 ns
-Half cycle (SRAM read), period  6.944 ns     6.667 ns     0.278 ns
-Half cycle, net                                           0.261 ns
-==============================  ===========  ===========  ==========
+================================  ===========  ===========  ==========
+Path                              72 MHz       75 MHz       Loss
+================================  ===========  ===========  ==========
+Full cycle, period                13.888 ns    13.333 ns    0.555 ns
+Setup uncertainty at 3%           0.417 ns     0.400 ns     −0.017 ns
+Full cycle, net                                             0.538 ns
+Half cycle (SRAM read), period    6.944 ns     6.667 ns     0.278 ns
+Half cycle, net                                             0.261 ns
+================================  ===========  ===========  ==========
 
-The base flow repairs setup against a margin of 0.55 ns, which covers the
-full-cycle loss. The rounds therefore recover only what extraction, the
-detailed route and the faster clock leave on paths that the margin did not
-reach. A half-cycle read keeps 5.23 ns for wires, buffers and skew at 75 MHz
+The locked limits hold the setup uncertainty of ``core_clk`` in func to at
+least 0.417 ns at any period, so the ECO constraints keep 0.417 ns, and the
+rounds must recover the full 0.555 ns and 0.278 ns. The base flow repairs
+setup against a margin of 0.55 ns, which covers nearly all of the full-cycle
+loss. The rounds therefore recover only what extraction, the detailed route
+and the faster clock leave on paths that the margin did not reach. A
+half-cycle read keeps about 5.2 ns for wires, buffers and skew at 75 MHz
 (section 10, an estimate on the SRAM's typical view).
 
 12.5 Constraints and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO has its own constraint files in ``constraints/eco/``, derived from
-the base files, which stay unchanged. In func both clocks run at 13.333 ns
-with 0.400 ns of setup uncertainty, and the ports, derates and exceptions are
-those of the base (section 9). The flow set leaves ``scan_en`` and
+the base files, which stay unchanged. In func both clocks run at 13.333 ns,
+with setup uncertainties of 0.417 ns on ``core_clk`` (section 12.4) and
+0.400 ns on ``word_clk``, and the ports, derates and exceptions are those of
+the base (section 9). The flow set leaves ``scan_en`` and
 ``test_mode`` free, as in section 9.4. Shift and capture stay at 25 MHz and
 use the base files.
 

@@ -137,9 +137,6 @@ global_connect
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-foreach inst $frozen_insts {
-    $inst setDoNotTouch 0
-}
 foreach net $frozen_nets {
     $net setDoNotTouch 0
 }

@@ -51,33 +51,29 @@ report_worst_slack -min -digits 3 >> $report.timing.txt
 # ----------------------------------------------------------------------------
 # Frozen cells and nets
 # ----------------------------------------------------------------------------
-# Flops, latches, clock gates, macros and every cell on a clock net are held
-# as they are, and no clock net gets a buffer.
+# No flop, latch, clock gate or clock buffer master may be chosen, so those
+# cells keep their size, and no clock net may be buffered. A dont-touch on
+# the flops themselves would also stop hold repair from buffering their
+# inputs (RSZ-3009).
 remove_fillers
 set block [ord::get_db_block]
 
-set frozen_insts {}
-set frozen_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    lappend frozen_nets $net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend frozen_insts [$iterm getInst]
+set frozen_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isSequential] || [string match *__clk* [$master getName]]} {
+            lappend frozen_masters [$master getName]
         }
     }
 }
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential]} {
-        lappend frozen_insts $inst
+set_dont_use [get_lib_cells $frozen_masters]
+
+set frozen_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
     }
-}
-foreach inst $frozen_insts {
-    $inst setDoNotTouch 1
-}
-foreach net $frozen_nets {
-    $net setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------
