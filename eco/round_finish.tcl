@@ -65,8 +65,9 @@ if {$changes > $budget} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The wires of every net on a changed cell are taken up, since their pins
-# were moved or reshaped.
+# Repair takes up the wires of the nets that it changes. A wire still left
+# on a net of a changed cell is taken up too, since its pins were moved or
+# reshaped.
 set rerouted 0
 foreach inst $changed_insts {
     foreach iterm [$inst getITerms] {

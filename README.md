@@ -101,7 +101,9 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, grid, scan flops, global and detailed placement |
-| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks: scan shift, four-state reset simulation, floorplan and scan check, clock report and the 75 MHz endpoint count |
+| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks: scan shift, four-state reset simulation, floorplan and scan check, clock report and the 75 MHz endpoint count, then the ECO's sign-off |
+| `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
+| `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
@@ -112,9 +114,10 @@ content of one of its inputs changes.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode, and the 75 MHz func and flow SDC in `constraints/eco/` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Floorplan and scan check, scan shift and four-state simulations |
+| `eco/` | Timing ECO rounds to 75 MHz and their make targets |
+| `scripts/` | Floorplan and scan check, scan shift and four-state simulations, ECO change count |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface specification, integration notes, review record |
 | `runs/` | Table of runs, run records, layout picture and report excerpts |
