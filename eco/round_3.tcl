@@ -19,16 +19,18 @@ repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -sk
 # ----------------------------------------------------------------------------
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
 
-# Hold repair can leave a few endpoints (RSZ-0064). Each one left on a cell
-# pin with setup slack to spare gets a delay cell of its own.
+# Hold repair can leave a few endpoints (RSZ-0064). Each register input left
+# with setup slack to spare gets a delay cell of its own. The endpoints are
+# read from the pins because the path objects of find_timing_paths crashed
+# the session (signal 11 in Path::minMax). insert_buffer is given the load
+# pin and names of its own, since the form with -net crashed as well.
 set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set delay_setup_cost 1.5
 set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || [get_property $pin slack_max] < $delay_setup_cost} continue
-    insert_buffer -buffer_cell $delay_cell -net [get_property [get_nets -of_objects $pin] full_name] \
-        -load_pins [list [get_property $pin full_name]]
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < $delay_setup_cost} continue
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $pin]] \
+        -buffer_name eco_hold_delay_$mended -net_name eco_hold_delay_net_$mended
     incr mended
 }
 puts "round 3: $mended hold endpoints mended with $delay_cell"
