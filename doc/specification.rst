@@ -938,13 +938,14 @@ half-cycle read keeps about 5.2 ns for wires, buffers and skew at 75 MHz
 12.5 Constraints and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO has its own constraint files in ``constraints/eco/``, derived from
-the base files, which stay unchanged. In func both clocks run at 13.333 ns,
+The ECO has its own constraint files in ``constraints/eco/``, one for each
+mode under the base names and one for the flow, derived from the base files,
+which stay unchanged. In func both clocks run at 13.333 ns,
 with setup uncertainties of 0.417 ns on ``core_clk`` (section 12.4) and
 0.400 ns on ``word_clk``, and the ports, derates and exceptions are those of
 the base (section 9). The flow set leaves ``scan_en`` and ``test_mode``
-free, as in section 9.4. Shift and capture stay at 25 MHz and use the base
-files.
+free, as in section 9.4. Shift and capture stay at 25 MHz, and their files
+read the base ones.
 
 The sign-off configuration ``signoff/psf_eco.toml`` includes the same locked
 limits as the base and names its own design file, whose ``core_clk`` target is

@@ -9,7 +9,10 @@ corners    := ss_100C_1v60 ff_n40C_1v95
 
 export ECO_THREADS ?= 4
 
-eco_sdc_files := $(wildcard constraints/eco/*.sdc)
+# One file per mode, as in constraints/, so that the hand-off views of the
+# last round can be timed from this folder
+eco_sdc_dir   := constraints/eco
+eco_sdc_files := $(wildcard $(eco_sdc_dir)/*.sdc)
 eco_flow := eco/round_start.tcl eco/round_finish.tcl flow/settings.tcl $(wildcard flow/settings/*.tcl) \
             $(views) $(eco_sdc_files) constraints/psf_common.sdc
 eco_signoff := signoff/psf_eco.toml signoff/psf.limits.toml design_eco.json $(sdc_files) $(eco_sdc_files) \

@@ -91,7 +91,7 @@ if {[file exists $report.congestion.rpt]} {
     set congested [regexp -all -line {^violation type:} [read $channel]]
     close $channel
 }
-write_db $eco_dir/round_$round.groute.odb
+write_db $eco_dir/groute_$round.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route and antenna rounds

@@ -21,7 +21,7 @@ read_liberty -corner ff_n40C_1v95 $sram_lib
 
 read_db $eco_input
 set ::clock_tree_built 1
-read_sdc constraints/eco/psf_eco_flow.sdc
+read_sdc constraints/eco/psf_flow.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

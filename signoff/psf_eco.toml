@@ -32,18 +32,19 @@ reason = "The 75 MHz rounds may add buffers and resize or move logic cells only.
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-# Only func changes period. Scan shift and capture stay at 25 MHz.
+# Only func changes period. Scan shift and capture stay at 25 MHz, and
+# their files in constraints/eco read the base ones.
 [[mode]]
 name = "func"
-sdc  = ["constraints/eco/psf_eco_func.sdc"]
+sdc  = ["constraints/eco/psf_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/psf_shift.sdc"]
+sdc  = ["constraints/eco/psf_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/psf_capture.sdc"]
+sdc  = ["constraints/eco/psf_capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -1,8 +1,8 @@
 # ============================================================================
-# psf_eco_flow.sdc  ECO round constraints with the test controls live
+# psf_flow.sdc  ECO round constraints with the test controls live
 # ============================================================================
 
-source constraints/eco/psf_eco_func.sdc
+source constraints/eco/psf_func.sdc
 
 # ----------------------------------------------------------------------------
 # Test controls

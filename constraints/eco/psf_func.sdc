@@ -1,5 +1,5 @@
 # ============================================================================
-# psf_eco_func.sdc  Functional mode at 75 MHz after the timing ECO
+# psf_func.sdc  Functional mode at 75 MHz after the timing ECO
 # ============================================================================
 
 # ----------------------------------------------------------------------------
