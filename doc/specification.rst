@@ -336,24 +336,21 @@ North and south gaps   106,842 um²    none          Port 1 control routing, sou
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-465.06 + 469.20 *k* um from the core's west edge.
+127.42 + 524.40 *k* um from the core's west edge (run R019).
 
 Global routing counts capacity in square cells of 6.9 um (15 met2 pitches),
 and a cell that a macro edge cuts leaves little room for the pins along that
 edge. The column edges and the rows' center-facing edges are therefore set
-just past a cell boundary, aiming at one sixth of a cell, so that the macro
-covers only 0.92 to 1.62 um of the cell beside it. The column pitch is
-rounded up to a whole number of cells, which makes the channels 52.66 um
-wide, and the west end is widened by seven sites to bring column 0 to that
-phase. The rows are moved from 20 um off the core edges onto the met3 track
-grid (0.68 um pitch, offset 0.15 um), so that the macros' met4 data pins lie
-on tracks, and then towards the center by less than one cell, to the track
-position that brings the center-facing edge nearest to that phase. This
-leaves gaps of 25.99 um at the south edge and 24.63 um at the north edge, and
-a center channel of 190.70 um. The channel is planned at 200 um, up from
-100 um, because 261 to 361 nets crossed each column there in run R012
-against 146 met3 tracks. The four channels between the columns are numbered
-1 to 4 from the west. The orientation of each row is given below.
+just past a cell boundary, aiming at one sixth of a cell. The column pitch is
+a whole number of cells, and the west end is widened by up to one cell to
+bring column 0 to that phase. The rows are moved from 20 um off the core
+edges onto the met3 track grid (0.68 um pitch, offset 0.15 um), so that the
+macros' met4 data pins lie on tracks, and then towards the center by less
+than one cell, to the track position that brings the center-facing edge
+nearest to that phase. This leaves gaps of 25.99 um at the south edge and
+25.31 um at the north edge, and a center channel of 225.38 um. The four
+channels between the columns, 107.86 um wide, are numbered 1 to 4 from the
+west. The orientation of each row is given below.
 
 =====  ======  ===========  ==========================  ============  ============
 Row    Copy    Orientation  Port 0 address and control  Port 0 data   Port 1 data
@@ -418,35 +415,38 @@ because a tie cell beside some cells breaks the kit's npc.2 rule.
 
 Pins follow the data flow. Streams enter on the west and leave on the east,
 each interface as one group in bit order. On the east edge the egress stream
-is placed within the 240 um below the middle of the edge (806.48 um) and the
-result within the 240 um above it. On the west edge both groups lie below the
-middle, facing the stream units' region. The header match is placed within the 240 um
-below the middle and the ingress stream within the 240 um below that. Clocks,
-resets and scan pins are on the south edge, in six regions from west to east.
-Each scan chain has its pins in the region of the flops it holds (section 8).
-The spans below are those of the pins placed in run R016, measured from the
-south-west corner.
+is placed within the 240 um below the middle of the edge and the result
+within the 240 um above it. On the west edge the ingress stream is placed
+within the 240 um below the middle and the header match within the 240 um
+above it, facing the stream units' region. Clocks, resets and scan pins are
+on the south edge, in six regions from west to east. Each scan chain has its
+pins in the region of the flops it holds (section 8). The spans below are
+those of the pins placed in run R019, measured from the south-west corner
+of the die (2,795.66 by 1,648.32 um).
 
 ========================================================================  =====  =====  =====================
 Pins                                                                      Side   Layer  Span (um)
 ========================================================================  =====  =====  =====================
-``ingress_*``                                                             West   met3   461.23 to 564.89
-``hdr_*``                                                                 West   met3   716.91 to 804.25
-``egress_*``                                                              East   met3   673.39 to 777.05
-``result_*``                                                              East   met3   806.67 to 812.41
-``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   3.38 to 465.36
-Scan chain 2                                                              South  met2   886.58 to 934.56
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,355.78 to 1,403.76
-Scan chain 4                                                              South  met2   1,824.98 to 1,826.96
-Scan chain 5                                                              South  met2   2,294.18 to 2,296.16
-Scan chains 6 and 7                                                       South  met2   2,763.38 to 2,769.04
+``ingress_*``                                                             West   met3   719.78 to 823.14
+``hdr_*``                                                                 West   met3   885.70 to 972.74
+``egress_*``                                                              East   met3   692.58 to 795.94
+``result_*``                                                              East   met3   825.86 to 831.30
+``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   0.24 to 126.73
+Scan chain 2                                                              South  met2   549.93 to 651.13
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,074.33 to 1,175.53
+Scan chain 4                                                              South  met2   1,598.73 to 1,600.57
+Scan chain 5                                                              South  met2   2,123.13 to 2,124.97
+Scan chains 6 and 7                                                       South  met2   2,647.53 to 2,653.05
 ``VPWR``, ``VGND``                                                        West,  met5   Every met5 strap end
                                                                           east
 ========================================================================  =====  =====  =====================
 
 Signal pins are at least four tracks apart. The middle of the south edge lies
-under the macros of column 2, so ``core_clk`` is placed in the channel just
-west of them, 99 um (0.034 of the width) from the middle.
+under the macros of column 2, so ``core_clk`` is placed in channel 2, just
+west of them. With the channels widened to 107.86 um that channel ends 219 um
+west of the middle, and the pin stands 0.116 of the width from it, outside
+the middle fifth that section 5.5 asks for (run R019). The miss is listed as
+open.
 
 5.5 Floorplan rules
 ~~~~~~~~~~~~~~~~~~~
