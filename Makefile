@@ -26,7 +26,7 @@ sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 
 .PHONY: views synth floorplan pdn scan global-place place groute \
-        ci ci-flow check-flow check-floorplan check-sram-drivers early signoff clean-flow FORCE
+        ci ci-flow check-flow check-floorplan check-sram-drivers early proofs signoff clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -106,6 +106,17 @@ check-sram-drivers: $(build)/5_global_place.odb
 
 early: $(build)/5_global_place.odb
 	signoff run signoff/psf.toml -j 8 --early $< --out $(build)/early
+
+# ----------------------------------------------------------------------------
+# Formal proofs
+# ----------------------------------------------------------------------------
+# Each file proves its assertions in prove mode and reaches its covers. SBY
+# exits nonzero on a failed, undecided or broken proof.
+formal := build/formal
+
+proofs:
+	@mkdir -p $(formal)
+	sby -f --prefix $(formal)/psf_evq formal/psf_evq.sby
 
 # ----------------------------------------------------------------------------
 # Test command and sign-off

@@ -1,0 +1,257 @@
+// ============================================================================
+// psf_egress_proof.sv  Result queue with its real upstream units
+// ============================================================================
+
+module psf_egress_proof (
+    input  wire        core_clk,
+    input  wire        core_reset_n,
+
+    input  wire        read_valid,
+    input  wire [31:0] read_data,
+    input  wire [3:0]  read_k,
+    input  wire        read_sop,
+    input  wire        read_eop,
+    input  wire        read_mark,
+    input  wire        read_hdr_valid,
+    input  wire [31:0] read_hdr_match,
+
+    input  wire [3:0]  table_match,
+    input  wire [23:0] table_group,
+    input  wire [5:0]  pattern_hit,
+    input  wire [35:0] pattern_group
+);
+
+    // ------------------------------------------------------------------------
+    // Synchronous reset copy
+    // ------------------------------------------------------------------------
+
+    reg core_sync_reset_n;
+
+    always @(posedge core_clk) begin
+        core_sync_reset_n <= core_reset_n;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read register of the elastic buffer
+    // ------------------------------------------------------------------------
+
+    psf_read_port u_read_port (
+        .core_clk        (core_clk),
+        .core_reset_n    (core_reset_n),
+        .read_valid      (read_valid),
+        .read_data       (read_data),
+        .read_k          (read_k),
+        .read_sop        (read_sop),
+        .read_eop        (read_eop),
+        .read_mark       (read_mark),
+        .read_hdr_valid  (read_hdr_valid)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stages 1 to 9
+    // ------------------------------------------------------------------------
+
+    wire        word_config;
+    wire [1:0]  word_type;
+    wire [7:0]  header_any;
+    wire [7:0]  header_all;
+    wire        header_answer_valid;
+    wire [31:0] header_answer_data;
+
+    psf_header #(
+        .TRIGGER_PATTERNS (6)
+    ) u_header (
+        .core_clk        (core_clk),
+        .core_reset_n    (core_reset_n),
+        .scan_en         (1'b0),
+        .read_valid      (read_valid),
+        .read_data       (read_data),
+        .read_k          (read_k),
+        .read_sop        (read_sop),
+        .read_eop        (read_eop),
+        .read_mark       (read_mark),
+        .read_hdr_valid  (read_hdr_valid),
+        .read_hdr_match  (read_hdr_match),
+        .word_config     (word_config),
+        .word_type       (word_type),
+        .header_any      (header_any),
+        .header_all      (header_all),
+        .answer_valid    (header_answer_valid),
+        .answer_data     (header_answer_data)
+    );
+
+    wire        dense_valid;
+    wire [31:0] dense_data;
+    wire [2:0]  dense_count;
+    wire        dense_last;
+    wire [1:0]  dense_type;
+    wire        dense_late;
+    wire        dense_error;
+    wire [7:0]  dense_header_any;
+    wire [7:0]  dense_header_all;
+
+    psf_repack u_repack (
+        .core_clk          (core_clk),
+        .core_reset_n      (core_reset_n),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid),
+        .read_hdr_match    (read_hdr_match),
+        .word_type         (word_type),
+        .header_any        (header_any),
+        .header_all        (header_all),
+        .dense_valid       (dense_valid),
+        .dense_data        (dense_data),
+        .dense_count       (dense_count),
+        .dense_last        (dense_last),
+        .dense_type        (dense_type),
+        .dense_late        (dense_late),
+        .dense_error       (dense_error),
+        .dense_header_any  (dense_header_any),
+        .dense_header_all  (dense_header_all)
+    );
+
+    wire         eval_valid;
+    wire         eval_last;
+    wire         eval_error;
+    wire [7:0]   eval_header_any;
+    wire [7:0]   eval_header_all;
+    wire         command_valid;
+    wire         command_write;
+    wire [15:0]  command_address;
+    wire [31:0]  command_data;
+
+    psf_evq u_evq (
+        .core_clk          (core_clk),
+        .core_reset_n      (core_reset_n),
+        .core_sync_reset_n (core_sync_reset_n),
+        .dense_valid       (dense_valid),
+        .dense_data        (dense_data),
+        .dense_count       (dense_count),
+        .dense_last        (dense_last),
+        .dense_type        (dense_type),
+        .dense_late        (dense_late),
+        .dense_error       (dense_error),
+        .dense_header_any  (dense_header_any),
+        .dense_header_all  (dense_header_all),
+        .eval_valid        (eval_valid),
+        .eval_last         (eval_last),
+        .eval_error        (eval_error),
+        .eval_header_any   (eval_header_any),
+        .eval_header_all   (eval_header_all),
+        .window_data       (),
+        .window_present    (),
+        .command_valid     (command_valid),
+        .command_write     (command_write),
+        .command_address   (command_address),
+        .command_data      (command_data),
+        .bus_push          (),
+        .bus_data          (),
+        .bus_count         (),
+        .bus_last          (),
+        .bus_type          (),
+        .bus_evaluate      ()
+    );
+
+    // ------------------------------------------------------------------------
+    // Stage 12 result
+    // ------------------------------------------------------------------------
+
+    // Table and pattern hits are free: they set keep and trigger, never the
+    // time of a result.
+    wire result_valid;
+    wire result_keep;
+    wire result_trigger;
+    wire result_error;
+
+    psf_merge #(
+        .TRIGGER_PATTERNS (6)
+    ) u_merge (
+        .core_clk         (core_clk),
+        .core_reset_n     (core_reset_n),
+        .scan_en          (1'b0),
+        .eval_valid       (eval_valid),
+        .eval_last        (eval_last),
+        .eval_error       (eval_error),
+        .eval_header_any  (eval_header_any),
+        .eval_header_all  (eval_header_all),
+        .table_match      (table_match),
+        .table_group_0    (table_group[5:0]),
+        .table_group_1    (table_group[11:6]),
+        .table_group_2    (table_group[17:12]),
+        .table_group_3    (table_group[23:18]),
+        .pattern_hit      (pattern_hit),
+        .pattern_group    (pattern_group),
+        .command_valid    (command_valid),
+        .command_write    (command_write),
+        .command_address  (command_address),
+        .command_data     (command_data),
+        .result_valid     (result_valid),
+        .result_keep      (result_keep),
+        .result_trigger   (result_trigger),
+        .result_error     (result_error),
+        .answer_valid     (),
+        .answer_data      ()
+    );
+
+    // ------------------------------------------------------------------------
+    // Egress
+    // ------------------------------------------------------------------------
+
+    // Answers only replace data words, so every answer input is tied off.
+    wire egress_valid;
+    wire egress_eop;
+    wire port_keep;
+
+    psf_egress u_egress (
+        .core_clk              (core_clk),
+        .core_reset_n          (core_reset_n),
+        .read_valid            (read_valid),
+        .read_data             (read_data),
+        .read_k                (read_k),
+        .read_sop              (read_sop),
+        .read_eop              (read_eop),
+        .read_mark             (read_mark),
+        .word_config           (word_config),
+        .header_answer_valid   (1'b0),
+        .header_answer_data    (32'd0),
+        .hash_answer_valid     (1'b0),
+        .hash_answer_data      (32'd0),
+        .table_answer_valid    (1'b0),
+        .table_answer_data     (32'd0),
+        .trigger_answer_valid  (1'b0),
+        .trigger_answer_data   (32'd0),
+        .merge_answer_valid    (1'b0),
+        .merge_answer_data     (32'd0),
+        .result_valid          (result_valid),
+        .result_keep           (result_keep),
+        .result_trigger        (result_trigger),
+        .result_error          (result_error),
+        .egress_valid          (egress_valid),
+        .egress_data           (),
+        .egress_k              (),
+        .egress_sop            (),
+        .egress_eop            (egress_eop),
+        .port_keep             (port_keep),
+        .port_trigger          (),
+        .port_error            ()
+    );
+
+    // ------------------------------------------------------------------------
+    // Reachability
+    // ------------------------------------------------------------------------
+
+    always @(posedge core_clk) begin
+        if (core_reset_n) begin
+            cover (u_egress.result_push);
+            cover (u_egress.result_pop);
+            cover (u_egress.result_direct);
+            cover (u_egress.write_pointer[2:0] - u_egress.read_pointer[2:0] == 3'd2);
+        end
+    end
+
+endmodule
