@@ -110,13 +110,23 @@ early: $(build)/5_global_place.odb
 # ----------------------------------------------------------------------------
 # Formal proofs
 # ----------------------------------------------------------------------------
-# Each file proves its assertions in prove mode and reaches its covers. SBY
-# exits nonzero on a failed, undecided or broken proof.
+# SBY exits nonzero on a failed, undecided or broken proof. The egress proof
+# is bounded and runs its bmc task only. The mutant copy of the repacker is
+# made from the RTL, and the check that exactly one line changed stops the
+# proof when that line moves.
 formal := build/formal
 
-proofs:
-	@mkdir -p $(formal)
+proofs: $(formal)/psf_repack_mutant.v
 	sby -f --prefix $(formal)/psf_evq formal/psf_evq.sby
+	sby -f --prefix $(formal)/psf_egress formal/psf_egress.sby bmc cover
+	sby -f --prefix $(formal)/psf_repack_mutant formal/psf_repack_mutant.sby
+
+$(formal)/psf_repack_mutant.v: rtl/psf_repack.v
+	@mkdir -p $(@D)
+	sed -e 's/^module psf_repack (/module psf_repack_mutant (/' \
+	    -e "s/dense_last  <= 1'b0;/dense_last  <= 1'b1;/" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2
+	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Test command and sign-off
