@@ -188,7 +188,8 @@ R1     closed  ``test=config`` passes
 R2     closed  ``test=backlog`` passes
 R3     closed  ``test=word_reset`` and ``test=core_reset`` pass
 R4     closed  ``test=overflow`` passes
-R5     closed  ``test=framing`` passes, and the evaluation queue's bound is an assertion
+R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluation queue's
+               bound for traces of every length (run R017)
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
 R8     open    With fanout buffers held in their units' regions and the ends widened,

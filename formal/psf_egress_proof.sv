@@ -161,8 +161,8 @@ module psf_egress_proof (
     // Stage 12 result
     // ------------------------------------------------------------------------
 
-    // Table and pattern hits are free: they set keep and trigger, never the
-    // time of a result.
+    // Table and pattern hits are left free, since they set keep and trigger
+    // but never the time of a result.
     wire result_valid;
     wire result_keep;
     wire result_trigger;

@@ -86,3 +86,6 @@ its repair on the global route.
 ``runs/signoff.csv`` holds the sign-off figures of R016, written by
 ``signoff run signoff/psf.toml --record`` on the routed database, which
 later full runs are compared with.
+
+Run R017 ran the formal proofs of ``make proofs`` and no flow stage, so it
+has a record but no row.

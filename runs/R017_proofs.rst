@@ -1,0 +1,135 @@
+.. ============================================================================
+.. R017_proofs.rst  Formal proofs of the queue assertions and a mutant
+.. ============================================================================
+
+R017 Formal Proofs of the Queue Assertions
+==========================================
+
+The evaluation queue's bound and the result queue's two checks were
+immediate assertions in the RTL that only the testbench exercised. R017 adds
+``make proofs``, which runs SymbiYosys on three harnesses in ``formal/``
+against the RTL of commit 43b5b9d, and the equivalence proof of the mutant
+that survives the bench at ``rtl/psf_repack.v:168``. No flow stage was run,
+so R017 has no row in the table of runs.
+
+Harnesses
+---------
+
+Each harness instantiates the real units from the read register onwards,
+by named ports. The inputs at the elastic buffer's read register are free,
+and ``psf_read_port.sv`` limits them to what that register can give. These
+are the only assumptions.
+
+=====================================  ==============================================================
+Assumption                             Source in ``psf_ebuf``
+=====================================  ==============================================================
+Reset in the first cycle               Power-up; the core reset may also assert again at any cycle
+No valid word during the core reset    ``read_valid`` is cleared asynchronously with the core domain
+Start, end, mark low without valid     They are loaded together with ``read_valid``
+Start exactly when no packet is open   Whole packets are read out (the buffer's framing assertion)
+A mark ends a packet and is empty      Marks clear data, K flags and header valid, and set the end
+Header valid only on an end word       Only the end word carries the header-match vector
+=====================================  ==============================================================
+
+The header masks sit behind a clock gate that the model cannot clock. They
+fall out of the cone of every assertion and are removed before the proof,
+which the script checks. The mutant harness feeds the header terms to both
+copies as free inputs for that reason. The egress harness ties every answer
+input of ``psf_egress`` low and leaves the table and pattern hits of
+``psf_merge`` free, since they set keep and trigger but never the time of a
+result.
+
+Results
+-------
+
+The table below lists the assertions that each harness was written for,
+with the tool's result. The queue's and the repacker's assertions are in
+the other two harnesses as well and pass there too. Times are wall-clock on
+this machine with one thread each, in the run of ``make proofs``.
+
+=========================  ========================================================  =======  ==================  ======  ========
+Harness                    Property                                                  Engine   Depth               Result  Time
+=========================  ========================================================  =======  ==================  ======  ========
+``psf_evq.sby``            Evaluation queue overflow (``psf_evq.v:270``)             abc pdr  unbounded           PASS    57 s
+``psf_evq.sby``            Configuration slot passed (``psf_evq.v:271``)             abc pdr  unbounded           PASS    (joint)
+``psf_evq.sby``            Two configuration words in one slot (``psf_evq.v:272``)   abc pdr  unbounded           PASS    (joint)
+``psf_evq.sby``            Last dense word missed stage 9 (``psf_evq.v:273``)        abc pdr  unbounded           PASS    (joint)
+``psf_evq.sby``            Repack stream order (``psf_repack.v:129`` and ``:130``)   abc pdr  unbounded           PASS    (joint)
+``psf_egress.sby``         End word found no result (``psf_egress.v:122``)           smtbmc   24 cycles, bounded  PASS    13.7 min
+``psf_egress.sby``         Result queue overflow (``psf_egress.v:123``)              smtbmc   24 cycles, bounded  PASS    (joint)
+``psf_egress.sby``         Table and trigger in one word (``psf_egress.v:124``)      smtbmc   24 cycles, bounded  PASS    (joint)
+``psf_egress.sby``         Command and evaluation in one slot (``psf_merge.v:111``)  smtbmc   24 cycles, bounded  PASS    (joint)
+``psf_repack_mutant.sby``  Queue, command, bus and window outputs equal              abc pdr  unbounded           PASS    21 min
+=========================  ========================================================  =======  ==================  ======  ========
+
+The summary lines of the three proofs were::
+
+    SBY 18:23:58 [build/formal/psf_evq_prove] summary: engine_0 (abc pdr) returned PASS
+    SBY 18:37:41 [build/formal/psf_egress_bmc] summary: engine_0 (smtbmc yices) returned pass
+    SBY 18:18:11 [build/formal/psf_repack_mutant_prove] summary: engine_0 (abc pdr) returned PASS
+
+The egress proof is bounded. A trace of 24 cycles holds the reset, a
+packet's path of 12 cycles to the egress register and about ten more cycles
+of traffic behind it. A separate run of the same task reached 25 cycles
+before it was stopped. PDR on the same harness counted eight of its ten
+outputs as proved (the queue and repack assertions among them) and was
+stopped after 45 minutes on the last two, and a second PDR run with the six proved queue
+and repack assertions turned into assumptions did not finish either. The
+result queue needs an invariant that counts the packets in the 11-stage
+delay line against the results still in flight, which has not been written.
+K-induction with ``smtbmc`` did not close on the evaluation queue at a depth
+of 12 without such invariants, so PDR (IC3) serves as the unbounded engine.
+The table and trigger assertion holds trivially because the answers are tied
+low.
+
+Every harness also has a cover task, which shows that the assumptions leave
+the behaviour of interest reachable: a late last dense word, a packet's
+result, a command and a full evaluation queue (steps 5 to 12), a pushed,
+popped and direct result and two queued results (steps 8 to 14), and a
+configuration word whose last bit differs between the two copies in both
+the queue and a column window (steps 4 and 6).
+
+Mutant at ``psf_repack.v:168``
+------------------------------
+
+Sign-off's mutant run (``--only mutants``) reported the survivor as::
+
+    note: survivor 6 (all): rtl/psf_repack.v:168: bit 0 of a constant inverted
+    in 'end else if (config_word) begin', in the logic of u_repack.dense_last
+
+The mutant sets ``dense_last`` on every configuration dense word. The miter
+holds two copies of ``psf_repack``, ``psf_evq`` and ``psf_window`` on the same
+inputs, one of them with the mutated repacker that make writes from the RTL,
+and compares every output of the queue except ``bus_last`` and both outputs of
+the column window, which is the only consumer of ``bus_last``. Both copies
+start from zeros and then reset, as sign-off's own mutant proof does. The
+outputs never differ. A configuration entry always follows a last dense
+word or another configuration entry, so the chain of entries in the head's
+packet never reaches one, and the evaluation rule already counts a
+configuration entry as closing the packet. The mutant is equivalent and no
+test can kill it.
+
+Checks on a bad input
+---------------------
+
+Each proof was run once on a scratch copy with one fault, none of which was
+committed.
+
+==========================  ====================================================  ===============================================
+Harness                     Fault                                                 Result
+==========================  ====================================================  ===============================================
+``psf_evq.sby``             Queue depth 5 instead of 6                            FAIL, ``psf_evq.v:270`` at step 8 (1 s)
+``psf_egress.sby``          Egress word taken from stage 11 instead of 12         FAIL, ``psf_egress.v:122`` at step 13 (2 s)
+``psf_repack_mutant.sby``   Mutant ``dense_last <= end_data`` (loses the spill)   FAIL, output compare at step 5 (1 s)
+Makefile mutant generator   Source line with one space less                       ``test`` fails, no mutant file written
+==========================  ====================================================  ===============================================
+
+Not checked
+-----------
+
+The elastic buffer's write side and the crossing are not in any harness,
+since the read register's framing stands in for them. ``psf_egress.v`` and
+``psf_window.v`` are being changed (one column answer, the configuration type
+bits), so both proofs must be run again on the new files. ``make proofs``
+takes about 40 minutes, half of it the mutant proof, and is not part of
+``make ci``.

@@ -74,7 +74,10 @@ macros) are open too, and the verdict is SIGNOFF OPEN with 22 checks
 passing. Utilization is 26.7% against 45% and the aspect ratio
 1.81 against about 1.7, because the ends and the center channel were widened
 to give the routing room. The 75 MHz ECO has not started, and at 13.333 ns
-92 endpoints miss. The design is not signed off. `signoff/pending` lists
+92 endpoints miss. The evaluation queue's assertions and the equivalence of
+the surviving repack mutant are proved without a bound, but the result
+queue's assertions only for 24 cycles from reset (run R017). The design is
+not signed off. `signoff/pending` lists
 every miss with its figure.
 
 ## RTL freeze
@@ -101,6 +104,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, grid, scan flops, global and detailed placement |
+| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's assertions and the surviving repack mutant's equivalence without a bound, the result queue's assertions bounded (run R017); about 40 minutes, outside CI |
 | `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks: scan shift, four-state reset simulation, floorplan and scan check, clock report and the 75 MHz endpoint count |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
