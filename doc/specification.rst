@@ -162,7 +162,7 @@ words in one slot, and the deadline of the last dense word) are proved
 without a bound by ``make proofs``, with the real ``psf_header`` and
 ``psf_repack`` in front of the queue and the read register limited to whole
 packets (run R017). The result queue's assertions in ``psf_egress`` are proved
-for a bounded number of cycles from reset only.
+for the first 24 cycles after reset only.
 
 The queue's contents are copied to each table column by a registered bus (push
 valid, dense word, byte count, last flag, the word type of two bits, and the
