@@ -59,14 +59,14 @@ Harness                    Property                                             
 ``psf_egress.sby``         Result queue overflow (``psf_egress.v:123``)              smtbmc   24 cycles, bounded  PASS    (joint)
 ``psf_egress.sby``         Table and trigger in one word (``psf_egress.v:124``)      smtbmc   24 cycles, bounded  PASS    (joint)
 ``psf_egress.sby``         Command and evaluation in one slot (``psf_merge.v:111``)  smtbmc   24 cycles, bounded  PASS    (joint)
-``psf_repack_mutant.sby``  Queue, command, bus and window outputs equal              abc pdr  unbounded           PASS    21 min
+``psf_repack_mutant.sby``  Queue, command, bus and window outputs equal              abc pdr  unbounded           PASS    24 min
 =========================  ========================================================  =======  ==================  ======  ========
 
 The summary lines of the three proofs were::
 
     SBY 18:23:58 [build/formal/psf_evq_prove] summary: engine_0 (abc pdr) returned PASS
     SBY 18:37:41 [build/formal/psf_egress_bmc] summary: engine_0 (smtbmc yices) returned pass
-    SBY 18:18:11 [build/formal/psf_repack_mutant_prove] summary: engine_0 (abc pdr) returned PASS
+    SBY 19:01:44 [build/formal/psf_repack_mutant_prove] summary: engine_0 (abc pdr) returned PASS
 
 The egress proof is bounded. A trace of 24 cycles holds the reset, a
 packet's path of 12 cycles to the egress register and about ten more cycles
@@ -74,7 +74,8 @@ of traffic behind it. A separate run of the same task reached 25 cycles
 before it was stopped. PDR on the same harness counted eight of its ten
 outputs as proved (the queue and repack assertions among them) and was
 stopped after 45 minutes on the last two, and a second PDR run with the six proved queue
-and repack assertions turned into assumptions did not finish either. The
+and repack assertions turned into assumptions did not finish in 30 minutes
+either. The
 result queue needs an invariant that counts the packets in the 11-stage
 delay line against the results still in flight, which has not been written.
 K-induction with ``smtbmc`` did not close on the evaluation queue at a depth
@@ -131,5 +132,5 @@ The elastic buffer's write side and the crossing are not in any harness,
 since the read register's framing stands in for them. ``psf_egress.v`` and
 ``psf_window.v`` are being changed (one column answer, the configuration type
 bits), so both proofs must be run again on the new files. ``make proofs``
-takes about 40 minutes, half of it the mutant proof, and is not part of
+took 38 min 44 s, most of it the mutant proof and the bounded egress run, and is not part of
 ``make ci``.
