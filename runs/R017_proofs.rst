@@ -132,5 +132,5 @@ The elastic buffer's write side and the crossing are not in any harness,
 since the read register's framing stands in for them. ``psf_egress.v`` and
 ``psf_window.v`` are being changed (one column answer, the configuration type
 bits), so both proofs must be run again on the new files. ``make proofs``
-took 38 min 44 s, most of it the mutant proof and the bounded egress run, and is not part of
-``make ci``.
+took 38 min 44 s, most of it the mutant proof and the bounded egress run,
+and is not part of ``make ci``.
