@@ -97,3 +97,6 @@ route at three threads.
 ``runs/signoff.csv`` holds the sign-off figures of R016, written by
 ``signoff run signoff/psf.toml --record`` on the routed database, which
 later full runs are compared with.
+
+Run R020 ran the formal proofs of ``make proofs`` and no flow stage, so it
+has a record but no row.

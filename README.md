@@ -74,7 +74,10 @@ macros) are open too, and the verdict is SIGNOFF OPEN with 22 checks
 passing. Utilization is 26.7% against 45% and the aspect ratio
 1.81 against about 1.7, because the ends and the center channel were widened
 to give the routing room. The 75 MHz ECO has not started, and at 13.333 ns
-92 endpoints miss. The design is not signed off. `signoff/pending` lists
+92 endpoints miss. The evaluation queue's assertions and the equivalence of
+the surviving repack mutant are proved without a bound, but the result
+queue's assertions only for 24 cycles from reset (run R020). The design is
+not signed off. `signoff/pending` lists
 every miss with its figure.
 
 ## RTL freeze
@@ -105,6 +108,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
+| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's assertions and the surviving repack mutant's equivalence without a bound, the result queue's assertions bounded (run R020); about 40 minutes, outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
