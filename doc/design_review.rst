@@ -267,7 +267,7 @@ work and the changed specification. Table 3 lists the findings.
 4. State
 --------
 
-The table below gives the state of each row on commit c487e08. A bench row is
+The table below gives the state of each row on the commit that the README names. A bench row is
 closed when its run passes in ``signoff run --only design,bench``, where all
 twelve runs pass.
 
@@ -305,4 +305,25 @@ S3     closed  ``test=core_reset`` passes with table writes in flight, and the S
                ports, whose registers have one)
 S4     closed  ``test=config`` passes
 S5     closed  ``test=config`` passes
+T1     closed  Section 5.2 gives the macro positions, gaps and channels of run R019's
+               floorplan report
+T2     open    At 45% the nets asked for 92.6% of the routing resources (run R018), so
+               the outline is sized at 0.30 and the center channel is 225.38 um, with
+               331 met3 tracks at each column (run R019). The merge unit's command
+               still comes from the evaluation queue
+T3     closed  The trial global route reports the crossing nets of every column by
+               band and by driving and loading unit (runs R018 and R019)
+T4     closed  Each end is sized from its own units at a density of 0.40, and the
+               queue and hash sit in the lookup region (run R019: ends 0.32, lookup
+               region 0.50 before growth)
+T5     closed  Pattern 5 is held in column 2 (``PATTERN_COLUMN``), and the bench
+               passes
+T6     closed  Sections 7.3 and 11 name the gates of ``psf_pattern`` and
+               ``psf_merge``
+T7     open    The pins of section 5.4 come from run R019, and ``core_clk`` stands
+               outside the middle fifth of the south edge (0.116 of the width)
+T8     closed  Section 4.7 gives the pattern's area from one synthesis (14,075 um²)
+T9     closed  Section 8 takes its counts from run R019's scan report (8,044 flops)
+T10    open    After the route stage's repair on the global route, setup is
+               −0.218 ns at ss on one endpoint (run R019)
 =====  ======  ==========================================================================

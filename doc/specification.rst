@@ -269,8 +269,9 @@ The planned size is 50,671 cells, the first synthesis at 6 patterns (run
 R008). Cells are counted as the netlist's standard cells, without taps, fill
 and decap, and without the ten macros. The statement of work's estimate of
 about 34,000 cells assumed about 1,300 cells a pattern, and a pattern with
-its compares at four offsets takes about 3,000. Detailed placement of run
-R016 holds 49,613 such cells.
+its compares at four offsets takes 2,354 cells (14,075 um², run R019). The
+netlist of run R019 has 46,979 cells with the macros, and its detailed
+placement holds 53,386 cells without taps (22,240 taps).
 
 5. Floorplan
 ------------
@@ -678,8 +679,8 @@ count (run R016j).
 ~~~~~~~~~~~~~~
 
 The core tree is rooted at the ``core_clk`` pin on the south edge (section
-5.4). It serves 6,467 flops, 16 clock gates and the 20 clock pins of the
-macros, as counted in the synthesized netlist. Its upper part is a trunk of
+5.4). It serves 6,790 flops, the clock gates and the 20 clock pins of the
+macros (run R019). Its upper part is a trunk of
 placed buffers that follows the data flow: a root beside the pin, a riser up
 the pin's channel, a spine along the center channel, and branches into the
 ends and the column channels. Below each tap of the trunk the clock tree
@@ -821,8 +822,10 @@ corners, so its delays get twice the derate of the cells.
 
 Every flop is replaced by its own scan twin after the power grid is built, and
 ``scan_en`` drives every ``SCE`` pin. Until the chains are stitched, each
-flop's ``SCD`` holds its own output. The scan stage replaced 7,794 flops: 7,351
-``sdfxtp_1``, 441 ``sdfrtp_1`` and 2 ``sdfstp_1`` (scan report).
+flop's ``SCD`` holds its own output. The scan stage of run R019 replaced 8,044
+flops: 7,583 ``sdfxtp_1``, 459 ``sdfrtp_1`` and 2 ``sdfstp_1`` (scan report),
+and the stitch stage put every one of them in a chain: 627 and 627 in the
+word domain, 1,131 or 1,132 in each core chain.
 
 The chains are stitched by location after detailed placement. Each clock
 domain is cut from west to east into stripes of equal flop count, one for each
@@ -836,11 +839,11 @@ counts from the synthesized netlist.
 Chain    Clock       Flops             Pins (section 5.4)
 =======  ==========  ================  ==========================
 0, 1     word_clk    About 627 each    West end
-2        core_clk    About 1,078       Channel 1
-3        core_clk    About 1,078       Channel 2
-4        core_clk    About 1,078       Channel 3
-5        core_clk    About 1,078       Channel 4
-6, 7     core_clk    About 1,078 each  East end
+2        core_clk    About 1,132       Channel 1
+3        core_clk    About 1,132       Channel 2
+4        core_clk    About 1,132       Channel 3
+5        core_clk    About 1,132       Channel 4
+6, 7     core_clk    About 1,132 each  East end
 =======  ==========  ================  ==========================
 
 One load of the longest chain takes about 1,078 × 40 ns = 43.1 µs at 25 MHz.

@@ -85,11 +85,16 @@ puts "round $round: wires of $rerouted nets taken up"
 file delete $report.congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 
+# The incremental route writes no congestion report, so the base route's
+# own report counts too: a round on a base that overflowed gets the base
+# flow's capped router rounds, or its detailed route would run every round.
 set congested 0
-if {[file exists $report.congestion.rpt]} {
-    set channel [open $report.congestion.rpt]
-    set congested [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
+foreach congestion [list $report.congestion.rpt $build_dir/reports/9_route.congestion.rpt] {
+    if {!$congested && [file exists $congestion]} {
+        set channel [open $congestion]
+        set congested [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
 }
 write_db $eco_dir/groute_$round.odb
 
