@@ -17,8 +17,7 @@ module psf_egress_proof (
 
     input  wire [3:0]  table_match,
     input  wire [23:0] table_group,
-    input  wire [5:0]  pattern_hit,
-    input  wire [35:0] pattern_group
+    input  wire [5:0]  pattern_hit
 );
 
     // ------------------------------------------------------------------------
@@ -185,7 +184,6 @@ module psf_egress_proof (
         .table_group_2    (table_group[17:12]),
         .table_group_3    (table_group[23:18]),
         .pattern_hit      (pattern_hit),
-        .pattern_group    (pattern_group),
         .command_valid    (command_valid),
         .command_write    (command_write),
         .command_address  (command_address),
@@ -223,8 +221,6 @@ module psf_egress_proof (
         .hash_answer_data      (32'd0),
         .table_answer_valid    (1'b0),
         .table_answer_data     (32'd0),
-        .trigger_answer_valid  (1'b0),
-        .trigger_answer_data   (32'd0),
         .merge_answer_valid    (1'b0),
         .merge_answer_data     (32'd0),
         .result_valid          (result_valid),

@@ -167,8 +167,13 @@ module psf_repack_equiv (
         .bus_evaluate      (bus_evaluate_design)
     );
 
+    wire         column_valid_design;
     wire [151:0] column_data_design;
     wire [18:0]  column_present_design;
+    wire         column_command_valid_design;
+    wire         column_command_write_design;
+    wire [15:0]  column_command_address_design;
+    wire [31:0]  column_command_data_design;
 
     psf_window u_window_design (
         .core_clk        (core_clk),
@@ -179,8 +184,13 @@ module psf_repack_equiv (
         .bus_last        (bus_last_design),
         .bus_type        (bus_type_design),
         .bus_evaluate    (bus_evaluate_design),
+        .column_valid    (column_valid_design),
         .column_data     (column_data_design),
-        .column_present  (column_present_design)
+        .column_present  (column_present_design),
+        .command_valid   (column_command_valid_design),
+        .command_write   (column_command_write_design),
+        .command_address (column_command_address_design),
+        .command_data    (column_command_data_design)
     );
 
     // ------------------------------------------------------------------------
@@ -272,8 +282,13 @@ module psf_repack_equiv (
         .bus_evaluate      (bus_evaluate_mutant)
     );
 
+    wire         column_valid_mutant;
     wire [151:0] column_data_mutant;
     wire [18:0]  column_present_mutant;
+    wire         column_command_valid_mutant;
+    wire         column_command_write_mutant;
+    wire [15:0]  column_command_address_mutant;
+    wire [31:0]  column_command_data_mutant;
 
     psf_window u_window_mutant (
         .core_clk        (core_clk),
@@ -284,8 +299,13 @@ module psf_repack_equiv (
         .bus_last        (bus_last_mutant),
         .bus_type        (bus_type_mutant),
         .bus_evaluate    (bus_evaluate_mutant),
+        .column_valid    (column_valid_mutant),
         .column_data     (column_data_mutant),
-        .column_present  (column_present_mutant)
+        .column_present  (column_present_mutant),
+        .command_valid   (column_command_valid_mutant),
+        .command_write   (column_command_write_mutant),
+        .command_address (column_command_address_mutant),
+        .command_data    (column_command_data_mutant)
     );
 
     // ------------------------------------------------------------------------
@@ -308,10 +328,16 @@ module psf_repack_equiv (
                                    bus_push_mutant, bus_data_mutant, bus_count_mutant,
                                    bus_type_mutant, bus_evaluate_mutant};
 
+    wire [221:0] column_outputs_design = {column_valid_design, column_data_design, column_present_design,
+                                          column_command_valid_design, column_command_write_design,
+                                          column_command_address_design, column_command_data_design};
+    wire [221:0] column_outputs_mutant = {column_valid_mutant, column_data_mutant, column_present_mutant,
+                                          column_command_valid_mutant, column_command_write_mutant,
+                                          column_command_address_mutant, column_command_data_mutant};
+
     always @(*) begin
         assert (design_outputs == mutant_outputs);
-        assert (column_data_design == column_data_mutant);
-        assert (column_present_design == column_present_mutant);
+        assert (column_outputs_design == column_outputs_mutant);
     end
 
     // ------------------------------------------------------------------------
@@ -322,7 +348,7 @@ module psf_repack_equiv (
     always @(posedge core_clk) begin
         if (core_reset_n) begin
             cover (bus_last_design != bus_last_mutant);
-            cover (u_window_design.entry_record[36] & (u_window_design.entry_record[35] != u_window_mutant.entry_record[35]));
+            cover ((u_window_design.entry_record[37:36] != 2'd0) & (u_window_design.entry_record[35] != u_window_mutant.entry_record[35]));
         end
     end
 
