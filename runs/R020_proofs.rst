@@ -5,12 +5,15 @@
 R020 Formal Proofs of the Queue Assertions
 ==========================================
 
-The evaluation queue's bound and the result queue's two checks were
+The evaluation queue's bound and the result queue's two checks are
 immediate assertions in the RTL that only the testbench exercised. R020 adds
-``make proofs``, which runs SymbiYosys on three harnesses in ``formal/``
-against the RTL of commit 43b5b9d, and the equivalence proof of the mutant
-that survives the bench at ``rtl/psf_repack.v:168``. No flow stage was run,
-so R020 has no row in the table of runs.
+``make proofs``, which runs SymbiYosys on three harnesses in ``formal/``,
+and the equivalence proof of the mutant that survives the bench at
+``rtl/psf_repack.v:168``. The proofs were first run against the RTL of
+commit 43b5b9d. After the trigger patterns moved into the table columns
+(commits 06cb42c and 6605c6e), they were run again against the RTL of
+commit 9e3e70a, and the figures below are those of that run. No flow stage
+was run, so R020 has no row in the table of runs.
 
 Harnesses
 ---------
@@ -31,64 +34,89 @@ A mark ends a packet and is empty      Marks clear data, K flags and header vali
 Header valid only on an end word       Only the end word carries the header-match vector
 =====================================  ==============================================================
 
-The header masks sit behind a clock gate that the model cannot clock. They
-fall out of the cone of every assertion and are removed before the proof,
-which the script checks. The mutant harness feeds the header terms to both
-copies as free inputs for that reason. The egress harness ties every answer
-input of ``psf_egress`` low and leaves the table and pattern hits of
-``psf_merge`` free, since they set keep and trigger but never the time of a
-result.
+The header masks and the trigger groups of ``psf_merge`` sit behind clock
+gates that the model cannot clock. They fall out of the cone of every
+assertion and are removed before the proof, which the script checks. The
+mutant harness feeds the header terms to both copies as free inputs for that
+reason. The egress harness ties every answer input of ``psf_egress`` low and
+leaves the table and pattern hits of ``psf_merge`` free, since they set keep
+and trigger but never the time of a result.
+
+The harnesses were adapted to the RTL of 9e3e70a, and no assumption or
+assertion was loosened. ``psf_egress`` lost the trigger answer inputs, since
+the column answer chain now arrives on the table answer, and ``psf_merge``
+lost its pattern group input, since it holds the enables and groups itself.
+The egress harness of 43b5b9d does not elaborate on the new RTL for those
+three ports. The column window gained a valid bit and the column's command
+outputs, and its record holds both type bits, so the mutant harness now
+compares all seven outputs of each window copy, and its cover names a
+configuration head by both type bits. The assertion that the table and
+trigger never answer in one word left the RTL with the trigger answer, and
+so left the egress harness too.
 
 Results
 -------
 
 The table below lists the assertions that each harness was written for,
-with the tool's result. The queue's and the repacker's assertions are in
-the other two harnesses as well and pass there too. Times are wall-clock on
-this machine with one thread each, in the run of ``make proofs``.
+with the tool's result on the RTL of 9e3e70a. The queue's and the
+repacker's assertions are in the other two harnesses as well and pass there
+too. Times are wall-clock on this machine with one thread each, in the run
+of ``make proofs``.
 
 =========================  ========================================================  =======  ==================  ======  ========
 Harness                    Property                                                  Engine   Depth               Result  Time
 =========================  ========================================================  =======  ==================  ======  ========
-``psf_evq.sby``            Evaluation queue overflow (``psf_evq.v:270``)             abc pdr  unbounded           PASS    57 s
+``psf_evq.sby``            Evaluation queue overflow (``psf_evq.v:270``)             abc pdr  unbounded           PASS    37 s
 ``psf_evq.sby``            Configuration slot passed (``psf_evq.v:271``)             abc pdr  unbounded           PASS    (joint)
 ``psf_evq.sby``            Two configuration words in one slot (``psf_evq.v:272``)   abc pdr  unbounded           PASS    (joint)
 ``psf_evq.sby``            Last dense word missed stage 9 (``psf_evq.v:273``)        abc pdr  unbounded           PASS    (joint)
 ``psf_evq.sby``            Repack stream order (``psf_repack.v:129`` and ``:130``)   abc pdr  unbounded           PASS    (joint)
-``psf_egress.sby``         End word found no result (``psf_egress.v:122``)           smtbmc   24 cycles, bounded  PASS    13.7 min
-``psf_egress.sby``         Result queue overflow (``psf_egress.v:123``)              smtbmc   24 cycles, bounded  PASS    (joint)
-``psf_egress.sby``         Table and trigger in one word (``psf_egress.v:124``)      smtbmc   24 cycles, bounded  PASS    (joint)
-``psf_egress.sby``         Command and evaluation in one slot (``psf_merge.v:111``)  smtbmc   24 cycles, bounded  PASS    (joint)
-``psf_repack_mutant.sby``  Queue, command, bus and window outputs equal              abc pdr  unbounded           PASS    24 min
+``psf_egress.sby``         End word found no result (``psf_egress.v:119``)           smtbmc   24 cycles, bounded  PASS    10.3 min
+``psf_egress.sby``         Result queue overflow (``psf_egress.v:120``)              smtbmc   24 cycles, bounded  PASS    (joint)
+``psf_egress.sby``         Command and evaluation in one slot (``psf_merge.v:110``)  smtbmc   24 cycles, bounded  PASS    (joint)
+``psf_repack_mutant.sby``  Queue, command, bus and column window outputs equal       abc pdr  unbounded           PASS    16.7 min
 =========================  ========================================================  =======  ==================  ======  ========
 
 The summary lines of the three proofs were::
 
-    SBY 18:23:58 [build/formal/psf_evq_prove] summary: engine_0 (abc pdr) returned PASS
-    SBY 18:37:41 [build/formal/psf_egress_bmc] summary: engine_0 (smtbmc yices) returned pass
-    SBY 19:01:44 [build/formal/psf_repack_mutant_prove] summary: engine_0 (abc pdr) returned PASS
+    SBY 19:05:48 [build/formal/psf_evq_prove] summary: engine_0 (abc pdr) returned PASS
+    SBY 19:16:08 [build/formal/psf_egress_bmc] summary: engine_0 (smtbmc yices) returned pass
+    SBY 19:32:52 [build/formal/psf_repack_mutant_prove] summary: engine_0 (abc pdr) returned PASS
+
+The table below compares the two runs of ``make proofs``. The RTL in front
+of the evaluation queue did not change, so its proof differs in time only.
+
+=======================================  ==============  ==============
+Figure                                   RTL 43b5b9d     RTL 9e3e70a
+=======================================  ==============  ==============
+Evaluation queue proof (PDR)             57 s            37 s
+Result queue proof (BMC, 24 cycles)      13.7 min        10.3 min
+Assertions in the egress harness         4               3
+Mutant proof (PDR)                       24.0 min        16.7 min
+Window output bits compared per copy     171             222
+``make proofs``                          38 min 44 s     27 min 42 s
+=======================================  ==============  ==============
 
 The egress proof is bounded. A trace of 24 cycles holds the reset, a
 packet's path of 12 cycles to the egress register and about ten more cycles
-of traffic behind it. A separate run of the same task reached 25 cycles
-before it was stopped. PDR on the same harness counted eight of its ten
-outputs as proved (the queue and repack assertions among them) and was
-stopped after 45 minutes on the last two, and a second PDR run with the six proved queue
-and repack assertions turned into assumptions did not finish in 30 minutes
-either. The
-result queue needs an invariant that counts the packets in the 11-stage
-delay line against the results still in flight, which has not been written.
+of traffic behind it. On the RTL of 43b5b9d a separate run of the same task
+reached 25 cycles before it was stopped. PDR on that harness counted eight
+of its ten outputs as proved (the queue and repack assertions among them)
+and was stopped after 45 minutes on the last two, and a second PDR run with
+the six proved queue and repack assertions turned into assumptions did not
+finish in 30 minutes either. Neither was repeated on 9e3e70a. The result
+queue needs an invariant that counts the packets in the 11-stage delay line
+against the results still in flight, which has not been written.
 K-induction with ``smtbmc`` did not close on the evaluation queue at a depth
 of 12 without such invariants, so PDR (IC3) serves as the unbounded engine.
-The table and trigger assertion holds trivially because the answers are tied
-low.
 
 Every harness also has a cover task, which shows that the assumptions leave
 the behaviour of interest reachable: a late last dense word, a packet's
 result, a command and a full evaluation queue (steps 5 to 12), a pushed,
 popped and direct result and two queued results (steps 8 to 14), and a
 configuration word whose last bit differs between the two copies in both
-the queue and a column window (steps 4 and 6).
+the queue and a column window (steps 4 and 6). Every cover was reached
+again on 9e3e70a at the same steps.
 
 Mutant at ``psf_repack.v:168``
 ------------------------------
@@ -101,27 +129,29 @@ Sign-off's mutant run (``--only mutants``) reported the survivor as::
 The mutant sets ``dense_last`` on every configuration dense word. The miter
 holds two copies of ``psf_repack``, ``psf_evq`` and ``psf_window`` on the same
 inputs, one of them with the mutated repacker that make writes from the RTL,
-and compares every output of the queue except ``bus_last`` and both outputs of
-the column window, which is the only consumer of ``bus_last``. Both copies
-start from zeros and then reset, as sign-off's own mutant proof does. The
-outputs never differ. A configuration entry always follows a last dense
+and compares every output of the queue except ``bus_last`` and every output
+of the column window, which is the only consumer of ``bus_last``. Both
+copies start from zeros and then reset, as sign-off's own mutant proof does.
+The outputs never differ. A configuration entry always follows a last dense
 word or another configuration entry, so the chain of entries in the head's
 packet never reaches one, and the evaluation rule already counts a
-configuration entry as closing the packet. The mutant is equivalent and no
-test can kill it.
+configuration entry as closing the packet. The window of 9e3e70a loads its
+bytes and present bits in every cycle rather than only on an evaluation, so
+the compare now covers every cycle of the window register, and the mutant
+is still equivalent. No test can kill it.
 
 Checks on a bad input
 ---------------------
 
-Each proof was run once on a scratch copy with one fault, none of which was
-committed.
+Each proof was run once on a scratch copy of the RTL of 9e3e70a with one
+fault, none of which was committed.
 
 ==========================  ====================================================  ===============================================
 Harness                     Fault                                                 Result
 ==========================  ====================================================  ===============================================
 ``psf_evq.sby``             Queue depth 5 instead of 6                            FAIL, ``psf_evq.v:270`` at step 8 (1 s)
-``psf_egress.sby``          Egress word taken from stage 11 instead of 12         FAIL, ``psf_egress.v:122`` at step 13 (2 s)
-``psf_repack_mutant.sby``   Mutant ``dense_last <= end_data`` (loses the spill)   FAIL, output compare at step 5 (1 s)
+``psf_egress.sby``          Egress word taken from stage 11 instead of 12         FAIL, ``psf_egress.v:119`` at step 13 (2 s)
+``psf_repack_mutant.sby``   Mutant ``dense_last <= end_data`` (loses the spill)   FAIL, queue output compare at step 5 (18 s)
 Makefile mutant generator   Source line with one space less                       ``test`` fails, no mutant file written
 ==========================  ====================================================  ===============================================
 
@@ -129,8 +159,9 @@ Not checked
 -----------
 
 The elastic buffer's write side and the crossing are not in any harness,
-since the read register's framing stands in for them. ``psf_egress.v`` and
-``psf_window.v`` are being changed (one column answer, the configuration type
-bits), so both proofs must be run again on the new files. ``make proofs``
-took 38 min 44 s, most of it the mutant proof and the bounded egress run,
-and is not part of ``make ci``.
+since the read register's framing stands in for them. The column's own
+logic (``psf_column``, ``psf_pattern``, ``psf_table``) is not in any harness
+either, so the assertion that a table command and a lookup never share a
+slot (``psf_table.v:269``) is checked by the testbench only. ``make proofs``
+took 27 min 42 s on 9e3e70a, most of it the mutant proof and the bounded
+egress run, and is not part of ``make ci``.

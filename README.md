@@ -108,7 +108,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
-| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's assertions and the surviving repack mutant's equivalence without a bound, the result queue's assertions bounded (run R020); about 40 minutes, outside CI |
+| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's assertions and the surviving repack mutant's equivalence without a bound, the result queue's assertions bounded (run R020); about 28 minutes, outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
