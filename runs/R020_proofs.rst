@@ -143,8 +143,10 @@ is still equivalent. No test can kill it.
 Checks on a bad input
 ---------------------
 
-Each proof was run once on a scratch copy of the RTL of 9e3e70a with one
-fault, none of which was committed.
+Each proof was run once on a scratch copy of the RTL of 9e3e70a and the
+harnesses with one fault, none of which was committed. The second fault of
+the mutant harness is in the harness itself and gives the mutant's window
+copy a different evaluate strobe, so that only the window compare can fail.
 
 ==========================  ====================================================  ===============================================
 Harness                     Fault                                                 Result
@@ -152,6 +154,7 @@ Harness                     Fault                                               
 ``psf_evq.sby``             Queue depth 5 instead of 6                            FAIL, ``psf_evq.v:270`` at step 8 (1 s)
 ``psf_egress.sby``          Egress word taken from stage 11 instead of 12         FAIL, ``psf_egress.v:119`` at step 13 (2 s)
 ``psf_repack_mutant.sby``   Mutant ``dense_last <= end_data`` (loses the spill)   FAIL, queue output compare at step 5 (18 s)
+``psf_repack_mutant.sby``   Mutant window copy evaluates only without a push      FAIL, window output compare at step 9 (65 s)
 Makefile mutant generator   Source line with one space less                       ``test`` fails, no mutant file written
 ==========================  ====================================================  ===============================================
 
