@@ -282,20 +282,21 @@ R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluatio
                bound for traces of every length (run R020)
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
-R8     open    With fanout buffers held in their units' regions and the ends widened,
-               the trial global route overflows by 34,426 after ten rounds, down from
-               102,258 (run R015), and 256 to 288 nets pass columns 0 to 2 in the
-               center channel against 280 met3 tracks (run R016). Column 3 carries
-               469 there, mostly its own logic. Most of what is left lies in the
-               comparator array's region and over the macros beside the ends
-R9     closed  Chains of 627 and 1,077 or 1,078 flops are stitched in the flow, the
+R8     open    With the trigger patterns beside the columns and the outline at 0.30,
+               the trial global route overflows by 16,042 and the route stage by
+               25,810 (run R019; R016: 34,426 and 44,662). The buses between the
+               columns come to 150 to 200 nets at each column against 331 met3
+               tracks, and the columns' own logic fills the rest of the center
+               channel under their macros
+R9     closed  Chains of 627 and 1,131 or 1,132 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
-               simulation passes on the final netlist (run R016)
-R10    open    Detailed placement repairs setup to +0.716 ns against the 0.55 ns
-               margin, and the clock tree step leaves +0.501 ns with placement
-               parasitics (run R016). On the overflowing route, with extracted
-               parasitics, setup is −2.272 ns at ss (89 endpoints), and at
-               13.333 ns 92 of 17,123 endpoints miss (WNS −2.810 ns)
+               simulation passes on the final netlist (run R019)
+R10    open    Detailed placement repairs setup to +0.638 ns against the 0.55 ns
+               margin, and the clock tree step leaves +0.571 ns with placement
+               parasitics (run R019). On the overflowing route, with extracted
+               parasitics, setup is −1.675 ns at ss (83 endpoints), and at
+               13.333 ns 124 endpoints miss (WNS −2.230 ns), 17 after the first
+               ECO round (run R021)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

@@ -991,13 +991,11 @@ synthesis had merged equal registers of different units, such as the five
 columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
-The flow has run from synthesis to GDS on the netlist of run R016, whose
-global route still overflows. That netlist still had the comparator array in
-the west end, and no run has yet placed the trigger patterns in the columns.
-The stages and checks are listed below
-with the run that gives their figures. Timing through the macros rests on
-their typical view, so every figure below that includes a macro path is an
-estimate.
+The flow has run from synthesis to GDS on the netlist with the trigger
+patterns beside the columns (run R019), whose global route still overflows.
+The stages and checks are listed below with the run that gives their
+figures. Timing through the macros rests on their typical view, so every
+figure below that includes a macro path is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1008,62 +1006,67 @@ estimate.
      - Figures
    * - Synthesis
      - Run
-     - 43,779 cells including the 10 macros, 331,176 um² of standard cells.
-       The comparator array, mapped for area, takes 12,801 cells (R016)
+     - 46,979 cells including the 10 macros, 350,331 um² of standard cells,
+       each trigger pattern 2,354 cells (R019)
    * - Floorplan and power grid
      - Run
-     - Section 5.1, and 122 met5 pins per net with every shape connected
+     - Section 5.1, 11 met4 strap pairs, and 124 met5 pins per net with
+       every shape connected (R019)
    * - Scan replacement and stitching
      - Run
-     - 7,721 scan flops in chains of 627, 627 and 1,077 or 1,078 flops.
-       The scan shift simulation passes on the final netlist (R016)
+     - 8,044 scan flops in chains of 627, 627 and 1,131 or 1,132 flops. The
+       scan shift simulation passes on the final netlist (R019)
    * - Placement
      - Run
-     - 73,008 cells with taps, 486,579 um², utilization 0.267. Setup WNS
-       +0.716 ns and hold WNS +0.278 ns at ss after detailed placement, with
-       ideal clocks (R016)
+     - 75,626 cells with taps, 509,462 um², utilization 0.293. Setup WNS
+       +0.638 ns and hold WNS +0.276 ns at ss after detailed placement, with
+       ideal clocks (R019)
    * - Flow, floorplan and SRAM driver checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
        legal, supplies connected, 70 floorplan items with three open
-       (utilization, aspect ratio, cells centred on an SRAM), 315 registers
-       behind the SRAM inputs with no asynchronous reset (R016)
+       (utilization, cells centred on an SRAM, ``core_clk`` position), in
+       CI on commit b4fed13
    * - Early sign-off
      - Passed
-     - placement, constrained, exceptions and sdc (R016)
+     - placement, constrained, exceptions and sdc, in CI on commit b4fed13
    * - Clock trees
      - Run
-     - Placed trunk on the stitched database of R016: core_clk 3.679 to
-       3.955 ns at the flops (skew 0.276 ns), port registers within 0.020
-       ns, 18 of 20 macro clock pins inside their window (section 7.2),
-       with placement parasitics. Setup +0.501 ns and hold +0.084 ns after
-       the stage, 154 hold buffers (R017). The routed database of R016
-       still has the tool's own tree (4.173 to 4.912 ns, skew 0.738 ns)
+     - Placed trunk: core_clk 3.807 to 4.273 ns at the flops (skew 0.466
+       ns), every SRAM clock pin inside its window, port registers within
+       0.024 ns, with placement parasitics. Setup +0.571 ns and hold +0.090
+       ns after the stage, 203 hold buffers (R019)
    * - Global route
      - Overflows
-     - 44,662 after ten rounds of congestion repair, usage 58%. Repair on
-       the global route took setup from −3.178 to −0.885 ns and hold from
-       −0.130 to +0.013 ns with global route parasitics (R016). The trial
-       route after placement left 34,426
+     - 25,810 after ten rounds of congestion repair, usage 53%. Repair on
+       the global route took setup from −4.098 to −0.218 ns with global
+       route parasitics (R019). The trial route after placement left 16,042
    * - Detailed route
      - Markers
      - Two rounds on the overflowing global route, without antenna repair,
-       left 245,247 router violations, most of them shorts, and 1,008
-       antenna nets, after 86 minutes at 14 threads (R016). Fill and GDS
-       follow
+       left 98,541 router violations and 930 antenna nets, after 46 minutes
+       at 14 threads (R019). Fill and GDS follow
    * - Sign-off netlist checks
      - Passed
-     - size, structure, equiv, crossings, gatesim (24 of 24) and rtl on the
-       routed database (R016)
+     - size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners
+       and parasitics on the routed database (R019)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
-     - The full sign-off run on the routed database: static IR drop 0.86%
-       on VPWR and 0.74% on VGND; setup −2.272 ns at ss in func (89
-       endpoints) and hold −0.009 ns at tt (1 endpoint), met at ss and ff;
-       slew, capacitance, clock slew and antenna misses; LVS with 1,221
-       shorts and 27,017 wires on the macros' inner met1; DRC with 19 rule
-       items failing; verdict SIGNOFF OPEN with every miss in
-       ``signoff/pending`` (R016)
+     - The full sign-off run on the routed database: static IR drop 0.95%
+       on VPWR and 0.94% on VGND, power 150.61 mW; setup −1.675 ns at ss in
+       func (83 endpoints) and recovery −1.261 ns in shift and capture (38
+       endpoints), hold met in every mode and corner; slew, capacitance,
+       clock slew and antenna misses; LVS with 1,452 shorts and 14,893 wires
+       on the macros' inner met1; DRC with 20 rule items failing; verdict
+       SIGNOFF OPEN with every miss in ``signoff/pending`` (R019)
+   * - Hand-off views
+     - Run
+     - ``make views`` wrote and read back every view of the R019 database
+   * - 75 MHz ECO
+     - Started
+     - Round 1 on R019 resized 120 cells and took the failing endpoints at
+       13.333 ns from 124 to 17 (WNS −0.423 ns); its detailed route did not
+       finish (R021)
 
 12. Timing ECO to 75 MHz
 ------------------------

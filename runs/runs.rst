@@ -53,6 +53,12 @@ R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 
 R017   735398c    Clock tree           +0.501      0.000       +0.084    not run              none   not kept
 R018   06cb42c+   Detailed placement   +0.285      0.000       +0.277    168,360 (93% use)    none   not kept
 R016j  2c940e0    Detailed placement   +0.716      0.000       +0.278    23,151 (51% use)     none   486,579
+R019   2818bf1    Detailed placement   +0.638      0.000       +0.276    16,042 (49% use)     none   509,462
+R019   2818bf1    Clock tree           +0.571      0.000       +0.090    not run              none   not kept
+R019   2818bf1    Global route         -0.218      -0.218      +0.055    25,810 (53% use)     none   not kept
+R019   2818bf1    Detailed route       not run     not run     not run   25,810 (53% use)     99 k   not kept
+R019   e719377    Sign-off, routed     -1.675      -83.6       +0.041    25,810 (53% use)     99 k   not kept
+R021   006d9de    ECO round 1          -0.423      -4.2        +0.041    not run              none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -100,3 +106,12 @@ later full runs are compared with.
 
 Run R020 ran the formal proofs of ``make proofs`` and no flow stage, so it
 has a record but no row.
+
+R019 is the committed flow of commit 2818bf1 on the RTL of commit fd15004.
+Its global route row gives the route stage's slack with global route
+parasitics after its repair, and its sign-off row the sign-off command's
+slack at ss in func with extracted parasitics (configuration of commit
+e719377). R021 is the first ECO round on R019's database, and its row gives
+the slack at 13.333 ns with the sign-off parasitics of R019, before the
+round's detailed route, which did not finish.
+

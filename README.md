@@ -5,92 +5,95 @@ analyzer, built as one flat sky130hd block (`psf`). It takes one direction of
 a SAS, SATA or PCIe link as 32-bit words with K flags on the word clock, drops
 fill, and searches every payload byte position of each packet at four
 positions per core cycle against a hashed table of 512 16-byte patterns, held
-twice in ten 512x32 SRAM macros, and an array of six bit-masked 12-byte
-trigger patterns in flops. Hits set a 64-bit group vector per packet, and
-eight rules combine it with the upstream classifier's header-match vector into
-keep and trigger on the packet's last egress word, exactly 12 core cycles
-after the word leaves the elastic buffer. Configuration packets arrive in-band
-and are answered in place.
+twice in ten 512x32 SRAM macros, and six bit-masked 12-byte trigger patterns
+in flops beside the table columns. Hits set a 64-bit group vector per packet,
+and eight rules combine it with the upstream classifier's header-match vector
+into keep and trigger on the packet's last egress word, exactly 12 core
+cycles after the word leaves the elastic buffer. Configuration packets arrive
+in-band and are answered in place.
 
 ![Routed layout](runs/psf_routed.png)
 
 ## Targets and results
 
-Figures below come from run R016, the committed flow of commit a1f274a
-taken from synthesis through stitching, clock trees, the global and
-detailed route, fill and GDS, and a sign-off run of that database with the
-configuration of commit 0ed543e, recorded in `runs/signoff.csv`. R016 and
-the runs before it are recorded in `runs/`.
-The function figures come from `signoff run signoff/psf.toml --only
-lock,design,bench,mutants` and `--only coverage` on the RTL of commit
-90a4298, which `make ci` repeats. The picture shows the R016 database after
-detailed routing and fill, drawn by the finish stage (`flow/finish.tcl`),
-with the supply straps hidden. Every figure through a macro rests on the
-SRAM's typical-only timing view and is an estimate.
+Figures below come from run R019: the committed flow of commit 2818bf1 (RTL
+of commit fd15004) from synthesis through stitching, the clock trees, the
+global and detailed route, fill and GDS, and a sign-off run of that database
+with the configuration of commit e719377, recorded in
+`runs/signoff.csv`. The function figures come from `make ci` on a clean
+clone of commit b4fed13 (the same RTL). The picture shows the R019 database
+after detailed routing and fill, drawn by the finish stage, with the supply
+straps hidden. Every figure through a macro rests on the SRAM's typical-only
+timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run | signoff `--only bench` |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | -2.272 ns at ss in func with extracted parasitics on the overflowing route (89 of 16,004 endpoints, `u_trigger.pattern_group[11]` to `u_egress.port_keep`); met at tt and ff and in shift and capture | R016 |
-| Core clock, ECO | 75 MHz (13.333 ns) | not started; at 13.333 ns 92 of 17,123 endpoints miss on the routed base (WNS -2.810 ns, `scripts/eco_endpoints.tcl`) | R016 |
-| Setup margin for the ECO | about 0.55 ns | +0.716 ns after detailed placement, +0.501 ns after the clock tree | R016 |
-| Hold | no violation at ss and ff | met at ss and ff in every mode; -0.009 ns at tt on 1 endpoint (a scan path inside the comparator array) | R016 |
-| Placed cells | about 34,000 | 73,008 with taps (43,779 synthesized, 23,395 taps, 6 trigger patterns) | R016 |
-| Utilization | 45% | 26.7% after detailed placement | R016 |
-| Outline | about 1.7:1, long side east-west | core 2,903.76 x 1,607.52 um, 1.81:1 | R016 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,077 to 1,078 flops; the shift simulation passes on the final netlist | R016 |
-| Clock tree | balanced; clock pins at most 150 ps at tt | core_clk 4.173 to 4.912 ns at the flops (0.738 ns), port registers within 0.084 ns, both with placement parasitics; 7 of 7,721 clock pins over 150 ps at tt on the routed database (worst 403 ps) | R016 |
-| Global route | no overflow | 34,426 overflow in the trial route (55% usage), 44,662 in the route stage (58%) | R016 |
-| Detailed route | no marker | 245,247 router violations after two rounds on the overflowing global route (mostly shorts), 1,008 antenna nets; routed database and GDS written | R016 |
-| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl pass on the routed database | R016 |
-| Static IR drop | 3% per rail | 0.86% on VPWR, 0.74% on VGND (typical corner, workload activity, 5 mW per SRAM) | R016 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
-| Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`), on RTL and on the routed netlist (gatesim 24 of 24) | R019 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -1.675 ns at ss in func with extracted parasitics (83 of 16,656 endpoints, `u_table.table_group_2[2]` to `u_egress.port_trigger`); recovery -1.261 ns at ss in shift and capture (38 endpoints, `core_rst_n` to `u_evq.bus_evaluate`); met at tt and ff | R019 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff | R019 |
+| Core clock, ECO | 75 MHz (13.333 ns) | first round (trial on R019, which is not closed): WNS -2.230 to -0.423 ns and failing endpoints 124 to 17 at 13.333 ns with R019's extraction, 120 cells resized (0.22% of 55,639); its detailed route did not finish, so no ECO database is signed off | R019, R021 |
+| Setup margin for the ECO | about 0.55 ns | +0.638 ns after detailed placement, +0.571 ns after the clock tree | R019 |
+| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 53,386 without taps after detailed placement (75,626 with 22,240 taps; 46,979 synthesized with the macros) | R019 |
+| Utilization | 45% | 29.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R019 |
+| Outline | about 1.7:1, long side east-west | core 2,790.14 x 1,642.88 um, 1.698:1 | R019 |
+| Pins | streams west and east, clocks, reset and scan south | on their sides; `core_clk` 0.116 of the width from the middle of the south edge | R019 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,131 or 1,132 flops; the shift simulation passes all eight chains on the final netlist | R019 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.807 to 4.273 ns at the flops (skew 0.466 ns), every SRAM clock pin inside its window, placement parasitics; 1 of 8,044 clock pins over 150 ps at tt on the routed database (349.66 ps) | R019 |
+| Global route | no overflow | 16,042 in the trial route (48.7% usage), 25,810 in the route stage (53.0%) | R019 |
+| Detailed route | no marker | 98,541 router violations after two rounds on the overflowing route, 930 antenna nets | R019 |
+| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics pass on the routed database | R019 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.95% on VPWR, 0.94% on VGND (typical corner, workload activity, 5 mW per SRAM), 151 mW | R019 |
+| Slew, capacitance | kit limits | 909 slew and 201 capacitance pins over at ss in func | R019 |
+| DRC, LVS | clean on the kit's decks | DRC: 20 of 23 rule items fail (m1.2 spacing 16,768); LVS: 1,452 shorts and 14,893 wires on a macro's inner met1; routing check 19,776 shorts | R019 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor at `psf_repack.v:168` is proved equivalent | CI, R020 |
+| Coverage | 90% lines and branches | 512 of 512 lines, 245 of 245 branches | CI |
+| Formal proofs | | evaluation queue and the repack mutant proved without a bound, result queue for 24 cycles | R020 |
 
 ## State
 
-Closed: the specification, the reference model, the full RTL of every unit at
-full size with six trigger patterns, the self-checking testbench (12 runs,
-every egress word checked), mutants and coverage above their bars and both in
-CI, constraints for the three modes, the sign-off configuration, and the
-flow from synthesis to GDS. RTL freeze is declared below.
+Closed: the specification with its floorplan, region and crossing budgets,
+the reference model, the full RTL of every unit at full size with six
+trigger patterns beside the table columns, the self-checking testbench (12
+runs, every egress word checked), mutants and coverage above their bars and
+both in CI, the formal proofs of the evaluation queue and of the surviving
+mutant, constraints for the three modes, the sign-off configurations of the
+base and of the 75 MHz ECO, the flow from synthesis to GDS with its
+settings split by stage, the placed clock trunk, the power grid derived
+from the IR budget, the ECO round scripts with their change count, and the
+hand-off views (`make views` wrote and read back every view of R019's
+database).
 
-Open: the design does not route clean. Fanout buffers now stay in the
-placement regions of the units that they serve, and the ends are sized at
-lower densities, so the trial global route overflow fell from 102,258
-(R015) to 34,426, and the route stage's from 113,796 to 44,662 (R016). What
-is left lies mostly in the comparator array's region, three quarters of
-it vertical, and over the macros beside the ends. Repair on the global route
-and two rounds of detailed routing then left 245,247 router violations,
-most of them shorts, and 1,008 antenna nets, since antenna repair waits for
-a route without overflow. The sign-off run of that database (R016) fails
-setup by 2.272 ns at ss (89 endpoints, a path from the comparator array's
-pattern groups to the egress keep bit across the die) and hold by 9 ps at
-tt on one scan path. Slew, capacitance, clock slew, antenna, routing, DRC
-(19 rule items, m1.2 spacing 22,669) and LVS (1,221 shorts, 27,017 wires
-on a macro's inner met1 where the router followed guides across the
-macros) are open too, and the verdict is SIGNOFF OPEN with 22 checks
-passing. Utilization is 26.7% against 45% and the aspect ratio
-1.81 against about 1.7, because the ends and the center channel were widened
-to give the routing room. The 75 MHz ECO has not started, and at 13.333 ns
-92 endpoints miss. The evaluation queue's assertions and the equivalence of
-the surviving repack mutant are proved without a bound, but the result
-queue's assertions only for 24 cycles from reset (run R020). The design is
-not signed off. `signoff/pending` lists
-every miss with its figure.
+Open: the design does not route clean and is not signed off. The trigger
+patterns moved from the west end to the table columns, and at the
+specification's 45% utilization the nets then asked for 92.6% of the routing
+resources of the whole core (run R018), so the outline is sized at 30%
+(run R019). There the trial global route overflows by 16,042 and the route
+stage by 25,810 (R016: 34,426 and 44,662), mostly where the columns' own
+logic fills the center channel under their macros and the router takes
+nets across the macro rows. Two rounds of detailed routing left 98,541
+router violations and 930 antenna nets. The sign-off run of that database
+(SIGNOFF OPEN, configuration of commit e719377) fails setup by 1.675 ns at ss in func on the
+merge unit's group decode and rules (83 endpoints), the core reset's
+recovery by 1.261 ns in shift and capture (38 endpoints), slew,
+capacitance, one clock pin's slew at tt, antenna, routing (1,452 shorts in
+LVS), DRC and LVS. Hold passes in every mode and corner, IR drop is 0.95%,
+and 21 checks pass. The clock report misses its insertion and skew
+targets (4.287 ns, 0.467 ns). The 75 MHz ECO's first round on R019
+(run R021) took the failing endpoints at 13.333 ns from 124 to 17 by
+resizing 120 cells (0.22%), and its detailed route had not finished, so no
+ECO database is signed off. The result queue's assertions are proved only
+for 24 cycles from reset (run R020). Release 1.0 has not been made: no
+`make signoff` has run from a clean checkout. `signoff/pending` lists every
+miss with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit a1f274a, whose RTL files are those of commit
-90a4298. Later RTL changes need a reason from a report, a review finding or
-a failing test. Detailed placement of run R016 gives 486,579 um² of
-standard cells with taps. At the specification's 45% utilization that is a
-free area of 1,081,287 um², so with the ten macros' 2,845,385 um² the core is
-3,926,671 um², about 2,584 by 1,520 um at 1.7:1, and the die about 2,589 by
-1,525 um with the flow's margins. The implemented core is larger, 2,903.76
-by 1,607.52 um (die 2,909.28 by 1,612.96 um), since the ends and the center
-channel are sized for the routing. That miss is listed in `signoff/pending`.
+The RTL is frozen at commit fd15004, the RTL that run R019 implemented. Its
+changes over the earlier freeze (commit a1f274a) move the trigger patterns
+into the table columns, for the reasons of run R016's reports and the third
+review round (`doc/design_review.rst`). Later RTL changes need a reason from
+a report, a review finding or a failing test.
 
 ## Using the repository
 
