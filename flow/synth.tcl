@@ -33,6 +33,12 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# The order of wires and cells after splitting and renaming changes from one
+# run to the next, and ABC's mapping and the enumerated names below follow
+# that order. Sorting here and before the enumeration makes the netlist, and
+# with it the placement, repeat on every clean build.
+sort
+
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
@@ -68,6 +74,7 @@ opt_clean -purge
 tee -q -o $build_dir/reports/synth_units.txt stat -liberty $slow_lib -liberty $sram_lib
 
 # Flatten with every cell named after its unit instance
+sort
 yosys rename -enumerate -pattern _%_ {*}$synth_units
 setattr -mod -unset keep_hierarchy {*}$synth_units
 flatten
