@@ -33,7 +33,8 @@ sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 
 .PHONY: views synth floorplan pdn scan global-place place groute \
-        ci ci-flow check-flow check-floorplan check-sram-drivers early signoff clean-flow FORCE
+        ci ci-flow check-flow check-floorplan check-sram-drivers compare-placement early signoff \
+        clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -110,6 +111,13 @@ check-floorplan: $(build)/5_global_place.odb
 
 check-sram-drivers: $(build)/5_global_place.odb
 	CHECK_DB=$< $(openroad) -log $(logs)/check_sram_drivers.log scripts/check_sram_drivers.tcl
+
+# A rebuild must place every instance where the reference database has it,
+# for example make compare-placement REFERENCE=path/to/5_global_place.odb
+compare-placement: $(build)/5_global_place.odb
+	@test -n "$(REFERENCE)" || { echo "REFERENCE names no database"; exit 1; }
+	CHECK_DB=$< CHECK_REFERENCE=$(REFERENCE) $(openroad) -log $(logs)/compare_placement.log \
+	    scripts/compare_placement.tcl
 
 early: $(build)/5_global_place.odb
 	signoff run signoff/psf.toml -j 8 --early $< --out $(build)/early

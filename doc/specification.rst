@@ -843,6 +843,14 @@ synthesis had merged equal registers of different units, such as the five
 columns' queue copies, into single flops that drove the whole die, and left
 no way to trace a net to its unit.
 
+Yosys leaves the wires and cells of a module in an order that changes from
+one run to the next once nets are split and registers renamed. ABC maps them
+in that order and the enumeration names them in that order, so every clean
+build gave another netlist and another placement. Synthesis therefore sorts
+the design before mapping and again before the enumeration. The stages from
+the floorplan to global placement already repeat exactly on the same input,
+at three threads and at eight (run R016k).
+
 The flow has run from synthesis to GDS on the present netlist (run R016),
 and the global route still overflows. The stages and checks are listed below
 with the run that gives their figures. Timing through the macros rests on

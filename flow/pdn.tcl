@@ -89,14 +89,13 @@ add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 # the column spans (where the straps stop at the macros and serve the center
 # channel and the gaps) and the east end.
 set core_right [expr {[$core xMax] / double($dbu)}]
-set column_pitch [expr {[lindex $column_lefts 1] - [lindex $column_lefts 0]}]
 set west_right [expr {[lindex $column_lefts 0] - $macro_halo}]
 set east_left [expr {[lindex $column_lefts end] + $macro_width + $macro_halo}]
 
 set regions [list [list $core_left $west_right $west_strap_pitch]]
-foreach left [lrange $column_lefts 0 end-1] {
+foreach left [lrange $column_lefts 0 end-1] next [lrange $column_lefts 1 end] {
     lappend regions [list [expr {$left + $macro_width + $macro_halo}] \
-        [expr {$left + $column_pitch - $macro_halo}] $channel_strap_pitch]
+        [expr {$next - $macro_halo}] $channel_strap_pitch]
 }
 foreach left $column_lefts {
     lappend regions [list $left [expr {$left + $macro_width}] $center_strap_pitch]

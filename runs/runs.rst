@@ -51,6 +51,7 @@ R016   d6bc2e3    Global route         -0.885      -6.599      +0.013    44,662 
 R016   a1f274a    Detailed route       not run     not run     not run   44,662 (58% use)     245 k  not kept
 R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 (58% use)     245 k  not kept
 R016j  2c940e0    Detailed placement   +0.716      0.000       +0.278    23,151 (51% use)     none   486,579
+R016k  07d9a56    Global placement     +0.742      0.000       +0.277    not run              none   486,552
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -84,7 +85,8 @@ record, at six and seven threads. R016 is the committed flow, whose global
 route row gives the route stage's slack with global route parasitics after
 its repair on the global route. R016j is R016's placement with the power grid
 of commit 2c940e0 laid again, and its overflow is that of the trial global
-route at three threads.
+route at three threads. R016k is the flow of commit 07d9a56 from synthesis to
+global placement at three threads, with the sorted netlist and the new grid.
 
 ``runs/signoff.csv`` holds the sign-off figures of R016, written by
 ``signoff run signoff/psf.toml --record`` on the routed database, which
