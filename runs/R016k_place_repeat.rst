@@ -77,6 +77,7 @@ Different netlists             6                   1
 Floorplan to scan              repeat              repeat
 Global placement, 3 and 8      repeat              repeat
 threads
+Two clean builds               differ (CI, R016)   same placement
 =============================  ==================  ==================
 
 Not checked
@@ -90,7 +91,15 @@ at three threads::
     worst slack max 0.742
     worst slack min 0.277
 
-It left 1,628 cells centred on a macro. It was not run twice, and CI's own
-clean build has not run it. The netlist differs from R016's, so R016's databases are not
+It left 1,628 cells centred on a macro. A second clean build of the same
+commit in another folder, from synthesis on, gave the same netlist and the
+same placement::
+
+    instances compared                72961
+    moved                                 0
+    turned                                0
+    PLACEMENT SAME
+
+CI's own clean build has not run it. The netlist differs from R016's, so R016's databases are not
 rebuilt by the present flow. Equivalence of the sorted netlist to the RTL was
 not run.
