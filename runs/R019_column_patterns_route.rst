@@ -135,3 +135,6 @@ Detailed routing was not continued past the two capped rounds, antenna
 repair did not run, and the global route was not brought to zero overflow,
 so the routing, DRC and LVS misses stand. No repair ran on the extracted
 parasitics.
+R019's synthesis ran before commit 07d9a56, which sorts the design in
+synthesis because the netlist changed from run to run (run R016k), so the
+present flow does not rebuild R019's netlist bit for bit.

@@ -53,6 +53,7 @@ R016   0ed543e    Sign-off, routed     -2.272      -125        -0.009    44,662 
 R017   735398c    Clock tree           +0.501      0.000       +0.084    not run              none   not kept
 R018   06cb42c+   Detailed placement   +0.285      0.000       +0.277    168,360 (93% use)    none   not kept
 R016j  2c940e0    Detailed placement   +0.716      0.000       +0.278    23,151 (51% use)     none   486,579
+R016k  07d9a56    Global placement     +0.742      0.000       +0.277    not run              none   486,552
 R019   2818bf1    Detailed placement   +0.638      0.000       +0.276    16,042 (49% use)     none   509,462
 R019   2818bf1    Clock tree           +0.571      0.000       +0.090    not run              none   not kept
 R019   2818bf1    Global route         -0.218      -0.218      +0.055    25,810 (53% use)     none   not kept
@@ -96,9 +97,11 @@ the stitched database of R016, at three threads.
 R018 ran the RTL of commit 06cb42c, with pattern 5 moved to column 2 and
 the regions of commit aadd5e3, on the specification's outline at 45%
 utilization. Its overflow is that of the trial global route.
-its repair on the global route. R016j is R016's placement with the power grid
+
+R016j is R016's placement with the power grid
 of commit 2c940e0 laid again, and its overflow is that of the trial global
-route at three threads.
+route at three threads. R016k is the flow of commit 07d9a56 from synthesis to
+global placement at three threads, with the sorted netlist and the new grid.
 
 ``runs/signoff.csv`` holds the sign-off figures of R016, written by
 ``signoff run signoff/psf.toml --record`` on the routed database, which

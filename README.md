@@ -24,7 +24,10 @@ with the configuration of commit e719377, recorded in
 clone of commit b4fed13 (the same RTL). The picture shows the R019 database
 after detailed routing and fill, drawn by the finish stage, with the supply
 straps hidden. Every figure through a macro rests on the SRAM's typical-only
-timing view and is an estimate.
+timing view and is an estimate. Synthesis sorts the design since commit
+07d9a56 (run R016k), because it had given a different netlist on every run,
+so a rebuild of the present commit gives a repeatable netlist that differs
+from R019's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
