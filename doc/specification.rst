@@ -670,7 +670,9 @@ Macro pins        0.86%             0.90%             0.74%             0.91%
 
 On R016's placement the trial global route overflow fell from 34,426 to
 23,151, with 28,369 more met2 and 26,128 more met4 resources in the router's
-count (run R016j).
+count (run R016j). On the outline of run R019 the grid stage laid 11 pairs,
+and sign-off measured 0.95% on ``VPWR`` and 0.94% on ``VGND`` at 150.61 mW,
+within the block's share of 2.0%.
 
 7. Clock trees
 --------------
@@ -977,7 +979,7 @@ ss_100C_1v60 is slower than its typical view, which no view of the kit states.
 Hold is checked against the rising edge half a cycle before the data change,
 so it has about half a period in hand. The address and controls have a full
 cycle from the window register through the hash to the macro pins, and a setup
-time of 0.103 ns in the typical view. The sign-off run of R016 times these
+time of 0.103 ns in the typical view. The sign-off run of R019 times these
 paths on the routed database (section 11).
 
 11. Implementation state
