@@ -295,8 +295,8 @@ R10    open    Detailed placement repairs setup to +0.638 ns against the 0.55 ns
                margin, and the clock tree step leaves +0.571 ns with placement
                parasitics (run R019). On the overflowing route, with extracted
                parasitics, setup is −1.675 ns at ss (83 endpoints), and at
-               13.333 ns 124 endpoints miss (WNS −2.230 ns), 17 after the first
-               ECO round (run R021)
+               13.333 ns 124 endpoints miss (WNS −2.230 ns). After the first ECO
+               round 44 miss on its routed database (WNS −0.454 ns, run R021)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

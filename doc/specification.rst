@@ -1074,9 +1074,9 @@ figure below that includes a macro path is an estimate.
      - ``make views`` wrote and read back every view of the R019 database
    * - 75 MHz ECO
      - Started
-     - Round 1 on R019 resized 120 cells and took the failing endpoints at
-       13.333 ns from 124 to 17 (WNS −0.423 ns); its detailed route did not
-       finish (R021)
+     - Round 1 on R019 resized 120 cells (0.22%). On its routed database
+       setup at 13.333 ns is −0.454 ns (44 endpoints), frozen, equiv, rtl
+       and gatesim pass, and the layout misses of the base remain (R021)
 
 12. Timing ECO to 75 MHz
 ------------------------

@@ -59,7 +59,8 @@ R019   2818bf1    Clock tree           +0.571      0.000       +0.090    not run
 R019   2818bf1    Global route         -0.218      -0.218      +0.055    25,810 (53% use)     none   not kept
 R019   2818bf1    Detailed route       not run     not run     not run   25,810 (53% use)     99 k   not kept
 R019   e719377    Sign-off, routed     -1.675      -83.6       +0.041    25,810 (53% use)     99 k   not kept
-R021   006d9de    ECO round 1          -0.423      -4.2        +0.041    not run              none   not kept
+R021   e719377    ECO round 1 repair   -0.423      -4.2        +0.041    not run              none   not kept
+R021   e719377    Sign-off, ECO        -0.454      -3.823      +0.041    not run              100 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -114,7 +115,8 @@ R019 is the committed flow of commit 2818bf1 on the RTL of commit fd15004.
 Its global route row gives the route stage's slack with global route
 parasitics after its repair, and its sign-off row the sign-off command's
 slack at ss in func with extracted parasitics (configuration of commit
-e719377). R021 is the first ECO round on R019's database, and its row gives
-the slack at 13.333 ns with the sign-off parasitics of R019, before the
-round's detailed route, which did not finish.
+e719377). R021 is the first ECO round on R019's database. Its repair row
+gives the slack at 13.333 ns with the sign-off parasitics of R019 before
+the round's detailed route, and its sign-off row the ECO sign-off
+command's slack at 13.333 ns on the round's routed database.
 

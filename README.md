@@ -32,10 +32,10 @@ from R019's.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`), on RTL and on the routed netlist (gatesim 24 of 24) | R019 |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`), on RTL, on R019's routed netlist and on the ECO round's netlist (gatesim 24 of 24, 48 runs each) | R019, R021 |
 | Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -1.675 ns at ss in func with extracted parasitics (83 of 16,656 endpoints, `u_table.table_group_2[2]` to `u_egress.port_trigger`); recovery -1.261 ns at ss in shift and capture (38 endpoints, `core_rst_n` to `u_evq.bus_evaluate`); met at tt and ff | R019 |
 | Hold | no violation at ss and ff | met in every mode at ss, tt and ff | R019 |
-| Core clock, ECO | 75 MHz (13.333 ns) | first round (trial on R019, which is not closed): WNS -2.230 to -0.423 ns and failing endpoints 124 to 17 at 13.333 ns with R019's extraction, 120 cells resized (0.22% of 55,639); its detailed route did not finish, so no ECO database is signed off | R019, R021 |
+| Core clock, ECO | 75 MHz (13.333 ns) | round 1 on R019 (which is not closed): 120 cells resized (0.22% of 55,639), setup at 13.333 ns -0.454 ns at ss in func with extracted parasitics on its routed database (44 endpoints, `u_table.u_column_0` pattern 0 hit to `u_egress.port_keep`; R019 at 13.333 ns: -2.230 ns, 124 endpoints), recovery -0.298 ns in shift and capture, hold met; flops, macros, pins, clock tree and outline frozen (frozen 4 of 4), equiv and rtl pass, latency 12 on the ECO netlist (gatesim 24 of 24); rounds 2 and 3 not run | R021 |
 | Setup margin for the ECO | about 0.55 ns | +0.638 ns after detailed placement, +0.571 ns after the clock tree | R019 |
 | Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 53,386 without taps after detailed placement (75,626 with 22,240 taps; 46,979 synthesized with the macros) | R019 |
 | Utilization | 45% | 29.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R019 |
@@ -64,8 +64,8 @@ mutant, constraints for the three modes, the sign-off configurations of the
 base and of the 75 MHz ECO, the flow from synthesis to GDS with its
 settings split by stage, the placed clock trunk, the power grid derived
 from the IR budget, the ECO round scripts with their change count, and the
-hand-off views (`make views` wrote and read back every view of R019's
-database).
+hand-off views (every view of R019's database and of the ECO round's was
+written and read back).
 
 Open: the design does not route clean and is not signed off. The trigger
 patterns moved from the west end to the table columns, and at the
@@ -83,9 +83,14 @@ capacitance, one clock pin's slew at tt, antenna, routing (1,452 shorts in
 LVS), DRC and LVS. Hold passes in every mode and corner, IR drop is 0.95%,
 and 21 checks pass. The clock report misses its insertion and skew
 targets (4.287 ns, 0.467 ns). The 75 MHz ECO's first round on R019
-(run R021) took the failing endpoints at 13.333 ns from 124 to 17 by
-resizing 120 cells (0.22%), and its detailed route had not finished, so no
-ECO database is signed off. The result queue's assertions are proved only
+(run R021) resized 120 cells (0.22%) and, on its own routed database, left
+setup at 13.333 ns at −0.454 ns (44 endpoints, R019: −2.230 ns and 124)
+with flops, macros, pins, clock tree and outline frozen and the netlist
+proved equivalent. Its sign-off run (`signoff/psf_eco.toml`) gave SIGNOFF
+FAIL, with no `psf_eco` row yet in `signoff/pending`, on the base's
+routing, antenna, DRC and LVS misses, slack, slew, one clock pin, the die
+area goal and the missing record; those misses are now listed. No ECO
+database is signed off, and rounds 2 and 3 have not run. The result queue's assertions are proved only
 for 24 cycles from reset (run R020). Release 1.0 has not been made: no
 `make signoff` has run from a clean checkout. `signoff/pending` lists every
 miss with its figure.
