@@ -21,7 +21,8 @@ of commit fd15004) from synthesis through stitching, the clock trees, the
 global and detailed route, fill and GDS, and a sign-off run of that database
 with the configuration of commit e719377, recorded in
 `runs/signoff.csv`. The function figures come from `make ci` on a clean
-clone of commit b4fed13 (the same RTL). The picture shows the R019 database
+clone of commit b4fed13 (the same RTL), which passed again on commit
+b8b2b89. The picture shows the R019 database
 after detailed routing and fill, drawn by the finish stage, with the supply
 straps hidden. Every figure through a macro rests on the SRAM's typical-only
 timing view and is an estimate. Synthesis sorts the design since commit
