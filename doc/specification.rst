@@ -152,8 +152,11 @@ head of the queue, in order. A data head is evaluated once the four dense
 words after it in the same packet are in the queue, or its packet's last dense
 word is. A configuration head is evaluated exactly when it has spent the fixed
 number of cycles since the read register that puts it in the window register
-at stage 9. Evaluating loads the window register with the head and the four
-entries after it, with bytes that are not in the head's packet marked absent.
+at stage 9. Evaluating loads the window register with bytes 0 to 5 of the
+window that the head and the four entries after it form, which are the hash
+keys of the four offsets. Bytes that are not in the head's packet are loaded
+as zero. The hash is the only reader of this register, and the full window of
+19 bytes with their present bits is formed in the columns.
 
 Because a packet's last dense word can be one cycle late and then has four
 words ahead of it in the queue, the last dense word of a packet is loaded into
@@ -175,41 +178,34 @@ each command at stage 10 (section 4.4).
 
 Configuration words pass through the queue like data words. ``psf_evq`` keeps
 the last command word, and a data word in the window register forms the
-command: valid, write, address (16 bits) and data (32 bits). The command is
-passed down the stages with the evaluation. ``psf_header`` forms the same
+command: valid, write, address (16 bits) and data (32 bits). This command
+serves the hash and the table at stage 9. ``psf_header`` forms the same
 command at stage 1 from the words in the read register, and each column forms
-it at stage 10 from its queue copy in the same way. Each register is written
-at the stage where it is used.
+it at stage 10 from its queue copy in the same way and registers it into
+stage 11. The merge unit takes its command from column 4's decode at stage 11
+and registers it into stage 12. Each register is written at the stage where it
+is used, and its answer enters the delay line at the stage given below.
 
+=========  ========================================  =====================================
 Stage      Registers                                 Answer written into the delay line
 =========  ========================================  =====================================
 1          HEADER_MASK                               Stage 1, zero for every other address
 9          HASH_ROW                                  Stage 9
 9, 10      TABLE (port 0 access at stage 9)          Stage 11, from the answer chain
 11         PATTERN, CARE (in the pattern's column)   Stage 11, from the answer chain
-12         TRIGGER, CONTROL, counters, GROUP_MASK,   Stage 12
-           RULE
+11         TRIGGER (in the merge unit)               Stage 12
+12         CONTROL, counters, GROUP_MASK, RULE       Stage 12
 =========  ========================================  =====================================
-=======
-=========  ====================================  =====================================
-Stage      Registers                             Answer written into the delay line
-=========  ====================================  =====================================
-1          HEADER_MASK                           Stage 1, zero for every other address
-9          HASH_ROW                              Stage 9
-9, 10      TABLE (port 0 access at stage 9)      Stage 11
-11         PATTERN, CARE                         Stage 11
-11         TRIGGER                               Stage 12
-12         CONTROL, counters, GROUP_MASK, RULE   Stage 12
-=========  ====================================  =====================================
 
 The command word's answer (address echo and the unmapped flag) is written at
 stage 1.
 
-Pattern and care words therefore ride the column bus and need no lines of
-their own. The table's write strobes and write data keep their own lines, and
-its entry rides the port 0 address lines, which carry no lookup in the
-command's slot. The answer chain of section 4.5 replaces a 32-bit read bus
-from every column and the comparator array's own answer bus.
+Pattern and care words, and every command of the merge unit, therefore ride
+the column bus and need no lines of their own. The table's write strobes and
+write data keep their own lines, and its entry rides the port 0 address lines,
+which carry no lookup in the command's slot. The answer chain of section 4.5
+replaces a 32-bit read bus from every column and the comparator array's own
+answer bus.
 
 4.5 Table
 ~~~~~~~~~
@@ -241,16 +237,16 @@ Each trigger pattern (``psf_pattern``) is held in a table column, pattern *t*
 in column *t* mod 5 except pattern 5, which is held in column 2 (parameter
 ``PATTERN_COLUMN`` of ``psf_table``), since the lookup region takes column 0's
 part of the center channel. A pattern compares its pattern and care mask
-against the column's own window copy at the four offsets at stage 11, and
-the column registers the match, qualified by the column's evaluation valid,
-as the pattern's hit. Only the hit bits cross to the east end.
-``psf_merge`` holds every pattern's enable and group number, written from its
-own command pipeline at the end of stage 11 and read with the hits at stage
-12. It passes the hits of enabled patterns only, decodes the group number of
-every hit, ORs them into the packet's group vector, and on the last dense
-word evaluates the rules' group terms with the header terms that came
-through the queue, pushes the result and clears the vector. It also answers
-the TRIGGER words, at stage 12.
+against the column's own window copy at the four offsets at stage 11, and the
+column registers the match, qualified by the column's evaluation valid, as the
+pattern's hit. Only the hit bits cross to the east end. ``psf_merge`` holds
+every pattern's enable and group number, written at the end of stage 11 from
+column 4's decode of the command and read with the hits at stage 12. It passes
+the hits of enabled patterns only, decodes the group number of every hit, ORs
+them into the packet's group vector, and on the last dense word evaluates the
+rules' group terms with the header terms that came through the queue, pushes
+the result and clears the vector. It also answers the TRIGGER words, at stage
+12.
 
 The comparator array stood in the west end until run R016, where its window
 fanout made three quarters of that end's routing overflow and its static
@@ -457,7 +453,9 @@ Scan                        The rules of section 8
 Signals use met1 to met4 and never cross a macro, so every signal from one
 side of a macro column to the other passes through the center channel or an
 edge gap. The kinds of net that must pass every column, and the reason for
-each, are listed below for the boundary between columns 2 and 3.
+each, are listed below for the boundary between columns 2 and 3. The merge
+unit's command comes from column 4's own decode (section 4.4), beside the east
+end, and crosses no boundary.
 
 =============================  =======  ===============================================================
 Kind                           Signals  Reason
@@ -469,14 +467,12 @@ Column bus                     40       Each column rebuilds the window from it 
 Table addresses                37       Four offsets of 9 bits and the lookup valid, from the hash
 Table command                  34       Write data and the write and read strobes of the command's
                                         stage-9 slot (section 4.4)
-Merge command                  18       Valid, write and address for the merge unit's registers
-                                        (the data is the table command's)
 Evaluation terms               19       Last, error, valid and the rules' header terms, to the merge
                                         unit
 Slice chain                    4        One match bit per offset
 Answer chain                   33       Column answers, west to east (section 4.4)
 Pattern hits                   up to 5  One bit for each pattern west of the boundary
-Total                          229
+Total                          211
 =============================  =======  ===============================================================
 
 The budget of a boundary is the met3 tracks that the center channel and the

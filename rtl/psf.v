@@ -180,8 +180,7 @@ module psf #(
     wire         eval_error;
     wire [7:0]   eval_header_any;
     wire [7:0]   eval_header_all;
-    wire [151:0] window_data;
-    wire [18:0]  window_present;
+    wire [47:0]  window_data;
     wire         command_valid;
     wire         command_write;
     wire [15:0]  command_address;
@@ -212,7 +211,6 @@ module psf #(
         .eval_header_any   (eval_header_any),
         .eval_header_all   (eval_header_all),
         .window_data       (window_data),
-        .window_present    (window_present),
         .command_valid     (command_valid),
         .command_write     (command_write),
         .command_address   (command_address),
@@ -242,7 +240,7 @@ module psf #(
         .core_reset_n      (core_reset_n),
         .scan_en           (scan_en),
         .eval_valid        (eval_valid),
-        .window_data       (window_data[47:0]),
+        .window_data       (window_data),
         .command_valid     (command_valid),
         .command_write     (command_write),
         .command_address   (command_address),
@@ -267,6 +265,10 @@ module psf #(
     wire [5:0]  table_group_3;
     wire        table_answer_valid;
     wire [31:0] table_answer_data;
+    wire        decode_valid;
+    wire        decode_write;
+    wire [15:0] decode_address;
+    wire [31:0] decode_data;
 
     wire [TRIGGER_PATTERNS-1:0] pattern_hit;
 
@@ -299,7 +301,11 @@ module psf #(
         .table_group_3     (table_group_3),
         .pattern_hit       (pattern_hit),
         .answer_valid      (table_answer_valid),
-        .answer_data       (table_answer_data)
+        .answer_data       (table_answer_data),
+        .decode_valid      (decode_valid),
+        .decode_write      (decode_write),
+        .decode_address    (decode_address),
+        .decode_data       (decode_data)
     );
 
     // ------------------------------------------------------------------------
@@ -330,10 +336,10 @@ module psf #(
         .table_group_2    (table_group_2),
         .table_group_3    (table_group_3),
         .pattern_hit      (pattern_hit),
-        .command_valid    (command_valid),
-        .command_write    (command_write),
-        .command_address  (command_address),
-        .command_data     (command_data),
+        .decode_valid     (decode_valid),
+        .decode_write     (decode_write),
+        .decode_address   (decode_address),
+        .decode_data      (decode_data),
         .result_valid     (result_valid),
         .result_keep      (result_keep_next),
         .result_trigger   (result_trigger_next),

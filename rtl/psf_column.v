@@ -36,7 +36,12 @@ module psf_column #(
     output wire [TRIGGER_PATTERNS-1:0] pattern_hit,
 
     input  wire [32:0]  answer_in,
-    output wire [32:0]  answer_out
+    output wire [32:0]  answer_out,
+
+    output reg          decode_valid,
+    output wire         decode_write,
+    output reg  [15:0]  decode_address,
+    output wire [31:0]  decode_data
 );
 
     // ------------------------------------------------------------------------
@@ -131,19 +136,28 @@ module psf_column #(
     reg [1:0]  word;
 
     always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n)
+        if (!core_reset_n) begin
             table_select <= 1'b0;
-        else
+            decode_valid <= 1'b0;
+        end else begin
             table_select <= command_valid & (command_address[15:12] == 4'b1000) & (command_address[2:0] == SLICE);
+            decode_valid <= command_valid;
+        end
     end
 
     always @(posedge core_clk) begin
-        write        <= command_write;
-        data         <= command_data;
-        word_pattern <= (word_10[3:2] == 2'b00) & (word_10[1:0] != 2'b11);
-        word_care    <= (word_10[3:2] == 2'b01) & (word_10[1:0] != 2'b11);
-        word         <= word_10[1:0];
+        write          <= command_write;
+        data           <= command_data;
+        decode_address <= command_address;
+        word_pattern   <= (word_10[3:2] == 2'b00) & (word_10[1:0] != 2'b11);
+        word_care      <= (word_10[3:2] == 2'b01) & (word_10[1:0] != 2'b11);
+        word           <= word_10[1:0];
     end
+
+    // The write bit is the last address word's, held whatever the valid,
+    // and the merge unit qualifies every use of it with the valid.
+    assign decode_write = write;
+    assign decode_data  = data;
 
     // ------------------------------------------------------------------------
     // Trigger patterns of this column

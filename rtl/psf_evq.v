@@ -22,8 +22,7 @@ module psf_evq (
     output reg          eval_error,
     output reg  [7:0]   eval_header_any,
     output reg  [7:0]   eval_header_all,
-    output reg  [151:0] window_data,
-    output reg  [18:0]  window_present,
+    output reg  [47:0]  window_data,
 
     output reg          command_valid,
     output reg          command_write,
@@ -145,18 +144,16 @@ module psf_evq (
     // Window of the head's packet
     // ------------------------------------------------------------------------
 
-    wire [4:0]   entry_in_packet;
-    wire [151:0] window_next;
-    wire [18:0]  present_next;
+    // Only the hash reads the window, and its keys are bytes 0 to 5, the
+    // head and the entry after it.
+    wire [1:0]  entry_in_packet;
+    wire [47:0] window_next;
 
     assign entry_in_packet[0] = head_data;
+    assign entry_in_packet[1] = head_data & ~entry_last[0] & entry_valid[1];
 
     generate
-        for (j = 1; j < 5; j = j + 1) begin : g_packet
-            assign entry_in_packet[j] = entry_in_packet[j-1] & ~entry_last[j-1] & entry_valid[j];
-        end
-
-        for (j = 0; j < 19; j = j + 1) begin : g_window
+        for (j = 0; j < 6; j = j + 1) begin : g_window
             localparam integer ENTRY = j / 4;
             localparam integer BYTE  = j % 4;
 
@@ -164,16 +161,13 @@ module psf_evq (
             wire [7:0] value   = entry_record[WIDTH*ENTRY + 8*BYTE +: 8];
             wire       present = entry_in_packet[ENTRY] & (count > BYTE[2:0]);
 
-            assign present_next[j]       = present;
             assign window_next[8*j +: 8] = present ? value : 8'h00;
         end
     endgenerate
 
     always @(posedge core_clk) begin
-        if (eval_data) begin
-            window_data    <= window_next;
-            window_present <= present_next;
-        end
+        if (eval_data)
+            window_data <= window_next;
 
         if (eval_end) begin
             eval_error      <= head_error;
@@ -271,6 +265,7 @@ module psf_evq (
             assert (!(slot_line[0] & ~eval_config)) else $error("configuration slot passed with the word not at the head");
             assert (!(slot_line[5] & config_in & dense_late)) else $error("two configuration words in one slot");
             assert (!deadline_miss) else $error("last dense word missed the window register at stage 9");
+            assert (!(command_valid & eval_valid)) else $error("command and evaluation in one slot");
         end
     end
 

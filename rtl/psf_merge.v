@@ -22,10 +22,10 @@ module psf_merge #(
     input  wire [5:0]                    table_group_3,
     input  wire [TRIGGER_PATTERNS-1:0]   pattern_hit,
 
-    input  wire                          command_valid,
-    input  wire                          command_write,
-    input  wire [15:0]                   command_address,
-    input  wire [31:0]                   command_data,
+    input  wire                          decode_valid,
+    input  wire                          decode_write,
+    input  wire [15:0]                   decode_address,
+    input  wire [31:0]                   decode_data,
 
     output wire                          result_valid,
     output wire                          result_keep,
@@ -81,46 +81,27 @@ module psf_merge #(
     end
 
     // ------------------------------------------------------------------------
-    // Command, stages 10 to 12
+    // Command, stages 11 and 12
     // ------------------------------------------------------------------------
 
-    reg        command_valid_10;
-    reg        command_valid_11;
+    // Column 4, beside this unit, decodes each command from its own queue
+    // copy and registers it into stage 11, so no command crosses the die.
     reg        command_valid_12;
-    reg        command_write_10;
-    reg        command_write_11;
     reg        command_write_12;
-    reg [15:0] command_address_10;
-    reg [15:0] command_address_11;
     reg [15:0] command_address_12;
-    reg [31:0] command_data_10;
-    reg [31:0] command_data_11;
     reg [31:0] command_data_12;
 
     always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            command_valid_10 <= 1'b0;
-            command_valid_11 <= 1'b0;
+        if (!core_reset_n)
             command_valid_12 <= 1'b0;
-        end else begin
-            command_valid_10 <= command_valid;
-            command_valid_11 <= command_valid_10;
-            command_valid_12 <= command_valid_11;
-
-            assert (!(command_valid & eval_valid)) else $error("command and evaluation in one slot");
-        end
+        else
+            command_valid_12 <= decode_valid;
     end
 
     always @(posedge core_clk) begin
-        command_write_10   <= command_write;
-        command_write_11   <= command_write_10;
-        command_write_12   <= command_write_11;
-        command_address_10 <= command_address;
-        command_address_11 <= command_address_10;
-        command_address_12 <= command_address_11;
-        command_data_10    <= command_data;
-        command_data_11    <= command_data_10;
-        command_data_12    <= command_data_11;
+        command_write_12   <= decode_write;
+        command_address_12 <= decode_address;
+        command_data_12    <= decode_data;
     end
 
     // ------------------------------------------------------------------------
@@ -130,8 +111,8 @@ module psf_merge #(
     // Enables and groups are written at the end of stage 11, the same point
     // of the stream as the pattern words in the columns, and are read with
     // the hits at stage 12.
-    wire       trigger_space = command_valid_11 & (command_address_11[15:8] == 8'h02) & (command_address_11[3:0] == 4'h8);
-    wire [3:0] trigger_index = command_address_11[7:4];
+    wire       trigger_space = decode_valid & (decode_address[15:8] == 8'h02) & (decode_address[3:0] == 4'h8);
+    wire [3:0] trigger_index = decode_address[7:4];
 
     wire [TRIGGER_PATTERNS-1:0]   pattern_enable;
     wire [6*TRIGGER_PATTERNS-1:0] pattern_group;
@@ -140,7 +121,7 @@ module psf_merge #(
 
     generate
         for (t = 0; t < TRIGGER_PATTERNS; t = t + 1) begin : g_trigger
-            wire       trigger_write = trigger_space & (trigger_index == t) & command_write_11;
+            wire       trigger_write = trigger_space & (trigger_index == t) & decode_write;
             wire       group_clock;
             reg        enable;
             reg  [5:0] group;
@@ -153,7 +134,7 @@ module psf_merge #(
             );
 
             always @(posedge group_clock) begin
-                group <= command_data_11[5:0];
+                group <= decode_data[5:0];
             end
 
             // The enable has a reset value, so it stays on the free clock:
@@ -162,7 +143,7 @@ module psf_merge #(
                 if (!core_reset_n)
                     enable <= 1'b0;
                 else if (trigger_write)
-                    enable <= command_data_11[8];
+                    enable <= decode_data[8];
             end
 
             assign pattern_enable[t]       = enable;
