@@ -22,8 +22,8 @@ detailed route, fill and GDS, and a sign-off run of that database with the
 configuration of commit 0ed543e, recorded in `runs/signoff.csv`. R016 and
 the runs before it are recorded in `runs/`.
 The function figures come from `signoff run signoff/psf.toml --only
-lock,design,bench,mutants` and `--only coverage` on the RTL of commit
-90a4298, which `make ci` repeats. The picture shows the R016 database after
+design,bench`, `--only mutants` and `--only coverage` on the RTL of commit
+3bc608f, which `make ci` repeats. The picture shows the R016 database after
 detailed routing and fill, drawn by the finish stage (`flow/finish.tcl`),
 with the supply straps hidden. Every figure through a macro rests on the
 SRAM's typical-only timing view and is an estimate.
@@ -45,8 +45,8 @@ SRAM's typical-only timing view and is an estimate.
 | Detailed route | no marker | 245,247 router violations after two rounds on the overflowing global route (mostly shorts), 1,008 antenna nets; routed database and GDS written | R016 |
 | Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl pass on the routed database | R016 |
 | Static IR drop | 3% per rail | 0.86% on VPWR, 0.74% on VGND (typical corner, workload activity, 5 mW per SRAM) | R016 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
-| Coverage | 90% lines and branches | 542 of 542 lines, 255 of 255 branches | signoff `--only coverage` |
+| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | signoff `--only mutants` |
+| Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | signoff `--only coverage` |
 
 ## State
 
