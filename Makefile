@@ -159,11 +159,13 @@ ci:
 	$(MAKE) early
 
 # The whole level from a clean checkout to GDS, then the full sign-off run,
-# the project's own checks and the hand-off views. Every step runs, and the
-# target fails at the end if any of them failed.
+# the project's own checks and the hand-off views. The ECO rounds and their
+# sign-off run beside the base sign-off, at four threads against eight.
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: finish gds
 	status=0; \
-	signoff run signoff/psf.toml -j 8 --out build/signoff/psf || status=1; \
+	$(MAKE) eco-signoff > $(logs)/eco_signoff.log 2>&1 & eco=$$!; \
+	signoff run signoff/psf.toml -j 8 --record --out build/signoff/psf || status=1; \
 	scripts/xcheck.sh || status=1; \
 	scripts/scan_shift.sh $(build)/final.v $(build)/reports/scan_chains.txt || status=1; \
 	CHECK_DB=$(build)/final.odb $(openroad) -log $(logs)/check_floorplan_final.log \
@@ -172,7 +174,8 @@ signoff: finish gds
 	    -log $(logs)/clock_report.log scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_func.sdc $(openroad) \
 	    -log $(logs)/eco_endpoints.log scripts/eco_endpoints.tcl || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 $(logs)/eco_signoff.log; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

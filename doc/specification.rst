@@ -702,7 +702,8 @@ Level              Cell         Placement                                      D
 =================  ===========  =============================================  ======================
 Root               clkbuf_16    Channel 2, 10 um above the core's south edge   Riser or spine drivers
 Riser              clkbuf_16    Channel 2, one for each 1,000 um of climb      Next riser
-Spine drivers      clkbuf_16    Two, where channel 2 meets the center channel  West and east spine
+Spine drivers      clkbuf_16    One per branch, where channel 2 meets the      Wire to one branch
+                                center channel
 Branch buffers     clkbuf_16    On the spine at the mouth of each end and of   Taps of the branch
                                 each of the four column channels
 Taps               clkbuf_8     Middle of their sinks                          Tree below the tap
@@ -715,7 +716,9 @@ within the branch its area: the end, the part of the center channel, or the
 column channel north or south of the spine. An area with more than 400 sinks
 is cut along its longer side into taps of equal size. Each clock gate has a
 tap of its own, fed one stage higher than the others, because the gate and
-the tree behind it take about one stage more than a tap.
+the tree behind it take about one stage more than a tap. Each branch has a
+spine driver of its own at the riser, because one driver for each direction
+carried 808 fF on the east spine and gave a slew of 1.2 ns at ss (run R019).
 
 The tool balances the tree below each tap on its own. The taps are then
 balanced against each other with delay cells (``clkdlybuf4s50_1``,

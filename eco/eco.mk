@@ -118,4 +118,4 @@ eco: eco-round-1 eco-round-2 eco-round-3
 # Sign-off
 # ----------------------------------------------------------------------------
 eco-signoff: eco
-	signoff run signoff/psf_eco.toml -j $(ECO_THREADS) --out build/signoff/psf_eco
+	signoff run signoff/psf_eco.toml -j $(ECO_THREADS) --record --out build/signoff/psf_eco

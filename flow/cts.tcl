@@ -168,18 +168,15 @@ for {set k 1} {$k <= $risers} {incr k} {
     set net [trunk_buffer clock_riser_$k $trunk_buffer $hub_x $y $net]
 }
 
-# Two spine drivers side by side where the riser meets the spine, one for
-# each direction, and a buffer for each branch on its side
+# One spine driver for each branch where the riser meets the spine, each
+# with its own wire to its branch buffer. A driver for each direction
+# carried 808 fF and left a 1.2 ns slew at ss on the east spine (run R019).
 set spine_nets [dict create]
 set branch_nets [dict create]
-foreach side {west east} {
-    set spine_net [trunk_buffer clock_spine_$side $trunk_buffer $hub_x $spine_y $net]
-    dict for {name x} $branches {
-        if {$side eq "west" ? $x <= $hub_x : $x > $hub_x} {
-            dict set spine_nets $name $spine_net
-            dict set branch_nets $name [trunk_buffer clock_branch_$name $trunk_buffer $x $spine_y $spine_net]
-        }
-    }
+dict for {name x} $branches {
+    set spine_net [trunk_buffer clock_spine_$name $trunk_buffer $hub_x $spine_y $net]
+    dict set spine_nets $name $spine_net
+    dict set branch_nets $name [trunk_buffer clock_branch_$name $trunk_buffer $x $spine_y $spine_net]
 }
 
 # Taps at the middle of their sinks. Each clock gate has a tap of its own

@@ -268,7 +268,7 @@ lappend south_regions [expr {$core_left + $west_width + 4 * $column_pitch + $mac
 set south_pins {
     {word_clk word_rst_n scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
     {scan_in[2] scan_out[2]}
-    {core_clk core_rst_n scan_en test_mode scan_in[3] scan_out[3]}
+    {core_rst_n scan_en test_mode scan_in[3] scan_out[3]}
     {scan_in[4] scan_out[4]}
     {scan_in[5] scan_out[5]}
     {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
@@ -276,6 +276,12 @@ set south_pins {
 foreach {low high} $south_regions pins $south_pins {
     set_io_pin_constraint -region bottom:$low-$high -pin_names $pins
 }
+
+# The core clock takes the part of channel 2 that lies in the middle fifth
+# of the south edge, where the clock trunk starts.
+lassign [lrange $south_regions 4 5] low high
+set low [expr {max($low, 0.4 * $die_width + 10.0)}]
+set_io_pin_constraint -region bottom:$low-$high -pin_names core_clk
 
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns \
     -min_distance 4 -min_distance_in_tracks
