@@ -103,15 +103,18 @@ write_db $eco_dir/groute_$round.odb
 # ----------------------------------------------------------------------------
 # As in the base flow, an overflowing global route gets only a few router
 # rounds and no antenna rounds, and its markers stand in sign-off.
-set detail_options {}
+set detail_options [list -droute_end_iter [expr {$full_route_rounds - 1}]]
+set capped [expr {$congested > $congested_cell_limit}]
 if {$congested} {
     puts "round $round: WARNING, global route overflows in $congested grid cells"
+}
+if {$capped} {
     set detail_options [list -droute_end_iter [expr {$congested_route_rounds - 1}]]
 }
 detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$detail_options
 
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_rounds [expr {$congested ? 0 : 3}]
+set antenna_rounds [expr {$capped ? 0 : 3}]
 set antenna_round 1
 while {$antenna_round <= $antenna_rounds && [set antennas [check_antennas]]} {
     puts "round $round, antenna round $antenna_round: $antennas nets"

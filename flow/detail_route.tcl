@@ -35,12 +35,16 @@ set channel [open $report.congestion.rpt]
 set congested [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 
-# A congested route is still taken through detailed routing, so that every
-# later stage and check runs on it, with the router's repair rounds cut
-# short. Its markers then stand in the sign-off's checks.
-set detail_options {}
+# A route that overflows in more grid cells than the limit is still taken
+# through detailed routing, so that every later stage and check runs on it,
+# with the router's repair rounds cut short. Its markers then stand in the
+# sign-off's checks. A few overflowing cells are left to the full rounds.
+set detail_options [list -droute_end_iter [expr {$full_route_rounds - 1}]]
+set capped [expr {$congested > $congested_cell_limit}]
 if {$congested} {
     puts "route: WARNING, global route overflows in $congested grid cells"
+}
+if {$capped} {
     set detail_options [list -droute_end_iter [expr {$congested_route_rounds - 1}]]
 }
 
@@ -55,8 +59,8 @@ proc route_signals {drc_file} {
 route_signals $report.drc.rpt
 
 # Wires that the router lengthened can break the antenna rule again. A
-# congested route gets no further rounds.
-set rounds [expr {$congested ? 0 : 2}]
+# capped route gets no further rounds.
+set rounds [expr {$capped ? 0 : 2}]
 set round 1
 while {$round <= $rounds && [set antennas [check_antennas]]} {
     puts "antenna round $round: $antennas nets"

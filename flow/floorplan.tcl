@@ -236,10 +236,13 @@ foreach inst $macros {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Streams enter on the west and leave on the east around the center channel.
+# Streams enter on the west and leave on the east, facing the center
+# channel. Pins beside a macro row sent the egress nets round the macro
+# corner, where the global route overflowed (trial of run R022).
 # Clocks, resets and scan go south: the word side at the west end, the core
 # clock and reset in the channel west of the middle column.
 set middle_y [expr {$die_height / 2.0}]
+set stream_pin_span [expr {min($stream_pin_span, ($north_y - $south_y - $macro_height) / 2.0 - $pin_end_margin)}]
 
 proc in_bit_order {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]

@@ -17,14 +17,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ----------------------------------------------------------------------------
 # Unit regions
 # ----------------------------------------------------------------------------
-# The stream units fill the west end and the merge unit the east end. The
-# evaluation queue and the hash sit in the center channel at the mouth of
-# the west end, where the column bus and the table addresses leave for the
-# columns and the macros' center-facing pins. Each region is
-# one box: the placer takes a region as its bounding box. The table columns
-# with their
-# window copies and trigger patterns are left free to spread over the
-# column channels and the center channel between their macros.
+# The stream units fill the west end and the merge unit the middle of the
+# east end and the center channel beside it. The evaluation queue and the
+# hash sit in the center channel at the mouth of the west end, where the
+# column bus and the table addresses leave for the columns and the macros'
+# center-facing pins. Each region is one box, since the placer takes a
+# region as its bounding box. The table columns with their window copies
+# and trigger patterns are left free to spread over the column channels and
+# the center channel between their macros.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -92,9 +92,15 @@ set merge_units  {^u_merge\.}
 set center_height [expr {$center_top - $center_bottom}]
 set lookup_right [expr {round($macro_left + [unit_area $lookup_units] / ($region_density * $center_height))}]
 
+# The merge unit takes the center channel's height from the east edge
+# westwards. Held in the east end's full height, its decode and rule nets
+# ran along a strip 145 um wide, whose vertical tracks overflowed by 3,001
+# (trial of run R022).
+set merge_left [expr {round([$core xMax] - [unit_area $merge_units] / ($merge_density * $center_height))}]
+
 hold_units stream $stream_units [list [list [$core xMin] [$core yMin] [expr {$macro_left - $halo}] [$core yMax]]]
 hold_units lookup $lookup_units [list [list $macro_left $center_bottom $lookup_right $center_top]]
-hold_units merge  $merge_units  [list [list [expr {$macro_right + $halo}] [$core yMin] [$core xMax] [$core yMax]]]
+hold_units merge  $merge_units  [list [list $merge_left $center_bottom [$core xMax] $center_top]]
 
 # ----------------------------------------------------------------------------
 # Port buffers and fanout trees

@@ -91,9 +91,9 @@ puts [exec cat $report.global.txt]
 # adds, so nets into the macros are judged too. On an overflowing route the
 # router's incremental pass after the diodes searched round every congested
 # cell for nets to move and had not finished after 15 minutes (run R016), so
-# the repair waits for a route that fits.
+# the repair waits for a route that nearly fits.
 set diode_cell sky130_fd_sc_hd__diode_2
-if {!$congested} {
+if {$congested <= $congested_cell_limit} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30
     check_placement
     global_connect

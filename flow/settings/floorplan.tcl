@@ -6,8 +6,10 @@ set target_utilization     0.45
 
 # The outline is sized at a lower utilization than the target: at 0.45 the
 # trial global route asked for 92.6% of the routing resources and
-# overflowed by 168,360 (run R018).
-set outline_utilization    0.30
+# overflowed by 168,360 (run R018). At 0.30 and 1.7 the center channel's
+# met3 was full at three columns, so the outline is sized at 0.27 and 1.6,
+# which gives the center channel 308 um in place of 219 (run R022).
+set outline_utilization    0.27
 set site_name              unithd
 set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance           14
@@ -16,7 +18,7 @@ set tap_distance           14
 # to placement. Run R009 grew the cells by 10%.
 set placement_growth       0.23
 
-set aspect_ratio           1.7
+set aspect_ratio           1.6
 
 # Units whose area shares out the width that the macro columns and channels
 # leave between the west and east ends
@@ -39,3 +41,4 @@ set core_margin_y          2.72
 set pin_layer_ew           met3
 set pin_layer_ns           met2
 set stream_pin_span        240.0
+set pin_end_margin         5.0

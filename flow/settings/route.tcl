@@ -9,5 +9,12 @@ set layer_adjustment       {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_congestion_rounds 10
 set congested_route_rounds 2
 
+# Overflowing grid cells that the detailed router is left to clear in its
+# full rounds, with antenna repair. Above this, as in run R019 with 14,359,
+# its rounds are capped. Full rounds stop at 30, half the router's default,
+# to bound the stage's run time.
+set congested_cell_limit   3000
+set full_route_rounds      30
+
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
