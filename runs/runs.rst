@@ -61,6 +61,13 @@ R019   2818bf1    Detailed route       not run     not run     not run   25,810 
 R019   e719377    Sign-off, routed     -1.675      -83.6       +0.041    25,810 (53% use)     99 k   not kept
 R021   e719377    ECO round 1 repair   -0.423      -4.2        +0.041    not run              none   not kept
 R021   e719377    Sign-off, ECO        -0.454      -3.823      +0.041    not run              100 k  not kept
+R022a  c27341d    Detailed placement   +0.610      0.000       +0.276    17,033 (50% use)     none   504,629
+R022b  c27341d+   Detailed placement   +0.589      0.000       +0.276    7,900 (44% use)      none   508,076
+R022c  c27341d+   Detailed placement   +0.597      0.000       +0.277    11,761 (47% use)     none   509,147
+R022d  c27341d+   Detailed placement   +1.326      0.000       +0.276    1,260 (41% use)      none   506,312
+R022e  c27341d+   Detailed placement   +1.507      0.000       +0.279    1,416 (41% use)      none   504,725
+R022f  c27341d+   Detailed placement   +0.807      0.000       +0.275    2,241 (41% use)      none   505,571
+R022g  c27341d+   Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -120,3 +127,8 @@ gives the slack at 13.333 ns with the sign-off parasitics of R019 before
 the round's detailed route, and its sign-off row the ECO sign-off
 command's slack at 13.333 ns on the round's routed database.
 
+
+R022a to R022g are trials from synthesis to the trial global route, each
+changing the outline, the placer's target density, the merge unit's region
+or the stream pins (record R022). Their overflow is that of the trial
+global route, and R022a is the committed flow of commit c27341d.
