@@ -292,31 +292,33 @@ The specification asks for 45%. At 45% and an aspect ratio of 1.62 the nets
 asked for 92.6% of the routing resources of the whole core in the trial
 global route and overflowed by 168,360 (run R018), because the macros are
 obstructed on every signal layer and the free area of 1.13 mm² cannot hold
-the wiring of this netlist. The outline is therefore sized at 30%
-utilization, and the miss is listed as open. The aspect ratio is 1.7.
-Synthesis keeps every unit's boundary until mapping (section 11), so the
-floorplan stage sums each unit's cell area, scan twins included, and sizes
-the outline from it by the rules below. The figures are those of the
-floorplan report of run R019.
+the wiring of this netlist. At 30% and 1.7 the center channel was 219 um
+tall, and its met3 was full at three columns (run R022). The outline is
+therefore sized at 27% utilization and an aspect ratio of 1.6, which gives
+the center channel 308 um, and the miss of the utilization target is listed
+as open. Synthesis keeps every unit's boundary until mapping (section 11),
+so the floorplan stage sums each unit's cell area, scan twins included, and
+sizes the outline from it by the rules below. The figures are those of the
+floorplan report of run R023.
 
 =====================  ==================================================  =====================
-Quantity               Rule                                                Value (R019)
+Quantity               Rule                                                Value (R023)
 =====================  ==================================================  =====================
-Synthesized cells      Synthesis area, macros excluded                     350,331 um²
-Scan twins             Every flop replaced by its scan twin                +50,326 um²
-Placed cell area       (synthesized + scan twins) × 1.23 for repair        492,808 um²
-Taps                   One tap site in every 28 um of row                  27,827 um²
-Free area              (placed area + taps) / 0.30                         1,738,441 um²
-Core height            √((free + macro area) / 1.7), to rows of 2.72 um    1,642.88 um
-Ends                   Each end's units × 1.23 / (0.40 × core height)      127.42 um west,
-                       + 2 um of halo, in sites                            148.58 um east
-Column pitch           Width left by the ends and one macro, / 4, down     524.40 um
+Synthesized cells      Synthesis area, macros excluded                     346,313 um²
+Scan twins             Every flop replaced by its scan twin                +49,794 um²
+Placed cell area       (synthesized + scan twins) × 1.23 for repair        487,212 um²
+Taps                   One tap site in every 28 um of row                  30,404 um²
+Free area              (placed area + taps) / 0.27                         1,921,402 um²
+Core height            √((free + macro area) / 1.6), to rows of 2.72 um    1,727.20 um
+Ends                   Each end's units × 1.23 / (0.40 × core height)      134.32 um west,
+                       + 2 um of halo, in sites                            144.90 um east
+Column pitch           Width left by the ends and one macro, / 4, down     517.50 um
                        to whole routing cells of 6.9 um
-Channels               Column pitch − 416.54                               107.86 um
-Center channel         Core height − 2 × 683.10 − the edge gaps            225.38 um
-Core                   Ends + 4 pitches + one macro, by the core height    2,790.14 × 1,642.88 um
-Aspect ratio           Core width / core height                            1.698
-Planned utilization    (placed area + taps) / (core − macro area)          0.299
+Channels               Column pitch − 416.54                               100.96 um
+Center channel         Core height − 2 × 683.10 − the edge gaps            308.34 um
+Core                   Ends + 4 pitches + one macro, by the core height    2,765.76 × 1,727.20 um
+Aspect ratio           Core width / core height                            1.601
+Planned utilization    (placed area + taps) / (core − macro area)          0.268
 =====================  ==================================================  =====================
 
 5.1.1 Region budget
@@ -350,7 +352,7 @@ North and south gaps   106,842 um²    none          Port 1 control routing, sou
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-127.42 + 524.40 *k* um from the core's west edge (run R019).
+134.32 + 517.50 *k* um from the core's west edge (run R023).
 
 Global routing counts capacity in square cells of 6.9 um (15 met2 pitches),
 and a cell that a macro edge cuts leaves little room for the pins along that
@@ -362,8 +364,8 @@ edges onto the met3 track grid (0.68 um pitch, offset 0.15 um), so that the
 macros' met4 data pins lie on tracks, and then towards the center by less
 than one cell, to the track position that brings the center-facing edge
 nearest to that phase. This leaves gaps of 25.99 um at the south edge and
-25.31 um at the north edge, and a center channel of 225.38 um. The four
-channels between the columns, 107.86 um wide, are numbered 1 to 4 from the
+26.67 um at the north edge, and a center channel of 308.34 um. The four
+channels between the columns, 100.96 um wide, are numbered 1 to 4 from the
 west. The orientation of each row is given below.
 
 =====  ======  ===========  ==========================  ============  ============
@@ -390,8 +392,16 @@ Stream       ``psf_ebuf``, ``psf_header``,               The west end, full heig
 Lookup       ``psf_evq``, ``psf_hash``                   The center channel from column 0's west
                                                          edge, long enough for both units at a
                                                          density of 0.50
-Merge        ``psf_merge``                               The east end, full height
+Merge        ``psf_merge``                               The center channel's height from the
+                                                         core's east edge westwards, long enough
+                                                         for the unit at a density of 0.50
 ===========  ==========================================  ==========================================
+
+The merge unit's region was first the east end's full height. The unit then
+clustered round the egress pins in a strip 145 um wide, and its decode and
+rule nets overflowed the strip's vertical tracks by 3,001 in the trial
+global route. In a region of the center channel's height, reaching over
+column 4, the east end kept 160 of overflow (run R022).
 
 The table columns, their patterns and the egress delay line are left free,
 and follow their macro pins and their neighbours along the data flow. Design
@@ -429,38 +439,39 @@ because a tie cell beside some cells breaks the kit's npc.2 rule.
 
 Pins follow the data flow. Streams enter on the west and leave on the east,
 each interface as one group in bit order. On the east edge the egress stream
-is placed within the 240 um below the middle of the edge and the result
-within the 240 um above it. On the west edge the ingress stream is placed
-within the 240 um below the middle and the header match within the 240 um
-above it, facing the stream units' region. Clocks, resets and scan pins are
-on the south edge, in six regions from west to east. Each scan chain has its
-pins in the region of the flops it holds (section 8). The spans below are
-those of the pins placed in run R019, measured from the south-west corner
-of the die (2,795.66 by 1,648.32 um).
+is placed below the middle of the edge and the result above it, and on the
+west edge the ingress stream below the middle and the header match above
+it, all within the center channel's height less 5 um at each end. Pins
+beside a macro row sent the egress nets round the macro's corner (run
+R022). Clocks, resets and scan pins are on the south edge, in six regions
+from west to east. Each scan chain has its pins in the region of the flops
+it holds (section 8). The spans below are those of the pins placed in run
+R023, measured from the south-west corner of the die (2,771.28 by
+1,732.64 um).
 
 ========================================================================  =====  =====  =====================
 Pins                                                                      Side   Layer  Span (um)
 ========================================================================  =====  =====  =====================
-``ingress_*``                                                             West   met3   719.78 to 823.14
-``hdr_*``                                                                 West   met3   885.70 to 972.74
-``egress_*``                                                              East   met3   692.58 to 795.94
-``result_*``                                                              East   met3   825.86 to 831.30
-``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   0.24 to 126.73
-Scan chain 2                                                              South  met2   549.93 to 651.13
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3    South  met2   1,074.33 to 1,175.53
-Scan chain 4                                                              South  met2   1,598.73 to 1,600.57
-Scan chain 5                                                              South  met2   2,123.13 to 2,124.97
-Scan chains 6 and 7                                                       South  met2   2,647.53 to 2,653.05
+``ingress_*``                                                             West   met3   760.58 to 863.94
+``hdr_*``                                                                 West   met3   926.50 to 1,013.54
+``egress_*``                                                              East   met3   719.78 to 823.14
+``result_*``                                                              East   met3   866.66 to 872.10
+``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   3.45 to 134.09
+Scan chain 2                                                              South  met2   557.29 to 651.13
+``core_clk``                                                              South  met2   1,120.33
+``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3                  South  met2   1,074.33 to 1,170.01
+Scan chain 4                                                              South  met2   1,591.37 to 1,593.21
+Scan chain 5                                                              South  met2   2,108.41 to 2,110.25
+Scan chains 6 and 7                                                       South  met2   2,627.29 to 2,632.81
 ``VPWR``, ``VGND``                                                        West,  met5   Every met5 strap end
                                                                           east
 ========================================================================  =====  =====  =====================
 
 Signal pins are at least four tracks apart. The middle of the south edge lies
-under the macros of column 2, so ``core_clk`` is placed in channel 2, just
-west of them. With the channels widened to 107.86 um that channel ends 219 um
-west of the middle, and the pin stands 0.116 of the width from it, outside
-the middle fifth that section 5.5 asks for (run R019). The miss is listed as
-open.
+under the macros of column 2, so ``core_clk`` is placed in the part of
+channel 2 that lies inside the middle fifth of the south edge, where the
+clock trunk starts (section 7.1). In run R023 it stands 0.096 of the width
+from the middle.
 
 5.5 Floorplan rules
 ~~~~~~~~~~~~~~~~~~~
