@@ -121,7 +121,7 @@ set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch] / double($d
 # pitch. The columns and their trigger patterns spread over the channels.
 set core_width [expr {$core_area / $core_height}]
 set west_need [expr {$west_area * (1.0 + $placement_growth) / ($end_density * $core_height) + $macro_halo}]
-set east_need [expr {$east_area * (1.0 + $placement_growth) / ($end_density * $core_height) + $macro_halo}]
+set east_need [expr {$east_area * (1.0 + $placement_growth) / ($east_end_density * $core_height) + $macro_halo}]
 set column_pitch [expr {floor(($core_width - $west_need - $east_need - $macro_width) / 4.0 / $gcell) * $gcell}]
 set column_pitch [expr {max($column_pitch, ceil(($macro_width + $channel_width) / $gcell) * $gcell)}]
 set channel_width [expr {$column_pitch - $macro_width}]
@@ -280,11 +280,18 @@ foreach {low high} $south_regions pins $south_pins {
     set_io_pin_constraint -region bottom:$low-$high -pin_names $pins
 }
 
-# The core clock takes the part of channel 2 that lies in the middle fifth
-# of the south edge, where the clock trunk starts.
-lassign [lrange $south_regions 4 5] low high
-set low [expr {max($low, 0.4 * $die_width + 10.0)}]
-set_io_pin_constraint -region bottom:$low-$high -pin_names core_clk
+# The core clock takes the widest part of channel 2 or 3 that lies in the
+# middle fifth of the south edge, where the clock trunk starts.
+set clock_span {0 0}
+foreach index {4 6} {
+    lassign [lrange $south_regions $index [expr {$index + 1}]] low high
+    set low [expr {max($low, 0.4 * $die_width + 10.0)}]
+    set high [expr {min($high, 0.6 * $die_width - 10.0)}]
+    if {$high - $low > [lindex $clock_span 1] - [lindex $clock_span 0]} {
+        set clock_span [list $low $high]
+    }
+}
+set_io_pin_constraint -region bottom:[join $clock_span -] -pin_names core_clk
 
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns \
     -min_distance 4 -min_distance_in_tracks

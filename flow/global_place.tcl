@@ -18,7 +18,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Unit regions
 # ----------------------------------------------------------------------------
 # The stream units fill the west end and the merge unit the middle of the
-# east end and the center channel beside it. The evaluation queue and the
+# east end. The evaluation queue and the
 # hash sit in the center channel at the mouth of the west end, where the
 # column bus and the table addresses leave for the columns and the macros'
 # center-facing pins. Each region is one box, since the placer takes a
@@ -92,15 +92,18 @@ set merge_units  {^u_merge\.}
 set center_height [expr {$center_top - $center_bottom}]
 set lookup_right [expr {round($macro_left + [unit_area $lookup_units] / ($region_density * $center_height))}]
 
-# The merge unit takes the center channel's height from the east edge
-# westwards. Held in the east end's full height, its decode and rule nets
-# ran along a strip 145 um wide, whose vertical tracks overflowed by 3,001
-# (trial of run R022).
-set merge_left [expr {round([$core xMax] - [unit_area $merge_units] / ($merge_density * $center_height))}]
+# The merge unit takes the east end's width about the middle of the core,
+# as tall as it needs. Held in a strip 145 um wide, its decode and rule nets
+# overflowed the strip's vertical tracks by 3,001, and held in the center
+# channel over column 4 they overflowed its horizontal tracks (run R022).
+set merge_left [expr {$macro_right + $halo}]
+set merge_height [expr {[unit_area $merge_units] / ($merge_density * ([$core xMax] - $merge_left))}]
+set merge_bottom [expr {round($middle - $merge_height / 2)}]
+set merge_top [expr {round($middle + $merge_height / 2)}]
 
 hold_units stream $stream_units [list [list [$core xMin] [$core yMin] [expr {$macro_left - $halo}] [$core yMax]]]
 hold_units lookup $lookup_units [list [list $macro_left $center_bottom $lookup_right $center_top]]
-hold_units merge  $merge_units  [list [list $merge_left $center_bottom [$core xMax] $center_top]]
+hold_units merge  $merge_units  [list [list $merge_left $merge_bottom [$core xMax] $merge_top]]
 
 # ----------------------------------------------------------------------------
 # Port buffers and fanout trees

@@ -7,8 +7,10 @@ set target_utilization     0.45
 # The outline is sized at a lower utilization than the target: at 0.45 the
 # trial global route asked for 92.6% of the routing resources and
 # overflowed by 168,360 (run R018). At 0.30 and 1.7 the center channel's
-# met3 was full at three columns, so the outline is sized at 0.27 and 1.6,
-# which gives the center channel 308 um in place of 219 (run R022).
+# met3 was full at three columns, so the outline is sized at 0.27 and 1.61,
+# which gives the center channel 303 um in place of 219 (run R022). The
+# aspect ratio is 1.61 rather than 1.60 because whole routing cells of
+# column pitch take a few um off the width.
 set outline_utilization    0.27
 set site_name              unithd
 set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -18,7 +20,7 @@ set tap_distance           14
 # to placement. Run R009 grew the cells by 10%.
 set placement_growth       0.23
 
-set aspect_ratio           1.6
+set aspect_ratio           1.61
 
 # Units whose area shares out the width that the macro columns and channels
 # leave between the west and east ends
@@ -28,6 +30,10 @@ set east_units {u_merge u_egress}
 # Region sizes in um from the macro plan
 set channel_width          50.0
 set end_density            0.40
+
+# The east end is sized at a lower density, which widens the merge unit's
+# region from 145 um to 229 um (run R022).
+set east_end_density       0.25
 set edge_gap               20.0
 set macro_halo             2.0
 set center_minimum         80.0

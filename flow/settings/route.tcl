@@ -11,9 +11,10 @@ set congested_route_rounds 2
 
 # Overflowing grid cells that the detailed router is left to clear in its
 # full rounds, with antenna repair. Above this, as in run R019 with 14,359,
-# its rounds are capped. Full rounds stop at 30, half the router's default,
+# its rounds are capped. The first route stage of run R023 overflowed in
+# 3,229 cells, in two spots. Full rounds stop at 30, half the router's default,
 # to bound the stage's run time.
-set congested_cell_limit   3000
+set congested_cell_limit   6000
 set full_route_rounds      30
 
 # The route stage runs alone, so its router takes most of the machine.
