@@ -88,16 +88,50 @@ Over column 3's macros    1,013 H, 100 V  3 H, 6 V        none
 All zones                 17,033          7,900           1,365
 ========================  ==============  ==============  ==============
 
+Trials after the first routed attempt
+-------------------------------------
+
+Run R023 took trial g's flow through the clock trees and the route stage,
+whose global route overflowed by 4,044 in 3,229 grid cells, 1,202 of it
+horizontal in the center channel at column 4 (the merge region) and 912 at
+column 2. Four more trials started from R023's commit, each at five
+threads, and are compared with the trial route of R023's own placement
+(1,365, the same as trial g).
+
+=====  ========================================================  ========  =========  ==============================
+Trial  Change from commit 63866d9                                Overflow  Setup      Largest zones
+=====  ========================================================  ========  =========  ==============================
+h      routability-driven global placement                       1,493     +0.745 ns  column 4 center 721 H
+i      one site of padding on the merge and pattern cells        1,365     +1.253 ns  as R023
+j      pattern 5 in column 3 in place of column 2 (RTL           1,517     +1.182 ns  column 4 center 541 H,
+       parameter)                                                                     column 3 center 205 H
+k      east end sized at a density of 0.25 (229.08 um, channels  967       +1.540 ns  east end 345 V, column 2
+       80.26 um), merge region in the east end about the                              center 181 H
+       middle of the core, as tall as the unit needs at 0.50
+=====  ========================================================  ========  =========  ==============================
+
+Routability-driven placement inflated the cells by 3% in one round and
+moved the merge unit's overflow rather than removing it. Trial i gave a
+global route equal to R023's to the unit, so the padding given to the
+instances did not reach the placer, and it was not pursued. Moving pattern 5
+moved column 2's overflow to column 3. In trial k the merge unit's region
+(58,781 um² in 117,563 um², 226 um wide and 520 um tall) stands clear of
+column 4, the center channel there carries no overflow, and setup after
+detailed placement rose to +1.540 ns. Trial k's aspect ratio came out at
+1.598, below the floorplan rule's 1.6, since the column pitch is cut to
+whole routing cells, so the flow asks for 1.61.
+
 Decision
 --------
 
-Trial g became the flow of commit 63866d9: the outline at 0.27 and 1.6,
-the merge region of trial d sized at 0.50, and the stream pins facing the
-center channel. The die grows from 4,608,153 um² (R019) to about
-4,801,600 um², further from the outline goal. The detailed router now runs
-its full rounds, up to 30, on a route with up to 3,000 overflowing grid
-cells, since capped rounds on R019's route left 98,541 violations. The
-routed run of this flow is R023.
+Trial g became the flow of commit 63866d9 (run R023): the outline at 0.27
+and 1.6, the merge region of trial d sized at 0.50, and the stream pins
+facing the center channel. Trial k then became the flow of commit 6d72406
+(run R024), at an aspect ratio of 1.61. The die grows from 4,608,153 um²
+(R019) to about 4,790,000 um², further from the outline goal. The
+detailed router now runs its full rounds, up to 30, on a route with up to
+6,000 overflowing grid cells, since capped rounds on R019's route left
+98,541 violations.
 
 Not done
 --------

@@ -68,6 +68,13 @@ R022d  c27341d+   Detailed placement   +1.326      0.000       +0.276    1,260 (
 R022e  c27341d+   Detailed placement   +1.507      0.000       +0.279    1,416 (41% use)      none   504,725
 R022f  c27341d+   Detailed placement   +0.807      0.000       +0.275    2,241 (41% use)      none   505,571
 R022g  c27341d+   Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
+R022h  63866d9+   Detailed placement   +0.745      0.000       +0.277    1,493 (42% use)      none   515,019
+R022i  63866d9+   Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
+R022j  63866d9+   Detailed placement   +1.182      0.000       +0.276    1,517 (41% use)      none   505,359
+R022k  63866d9+   Detailed placement   +1.540      0.000       +0.277    967 (41% use)        none   503,747
+R023   63866d9    Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
+R023   63866d9    Clock tree           +0.666      0.000       +0.089    not run              none   not kept
+R023   63866d9    Global route         -0.110      -0.340      +0.019    4,044 (45% use)      none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -128,7 +135,11 @@ the round's detailed route, and its sign-off row the ECO sign-off
 command's slack at 13.333 ns on the round's routed database.
 
 
-R022a to R022g are trials from synthesis to the trial global route, each
-changing the outline, the placer's target density, the merge unit's region
-or the stream pins (record R022). Their overflow is that of the trial
-global route, and R022a is the committed flow of commit c27341d.
+R022a to R022k are trials from synthesis to the trial global route, each
+changing the outline, the placer's target density, the merge unit's region,
+the stream pins or the east end (record R022). Their overflow is that of the
+trial global route, and R022a is the committed flow of commit c27341d.
+R023 is ``make signoff`` on a clean clone of commit 63866d9, stopped in
+detailed routing because its route stage overflowed in more grid cells than
+that commit let the router's full rounds take (record R022). Its placement
+row gives the trial global route of its placement, run afterwards.
