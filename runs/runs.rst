@@ -68,10 +68,10 @@ R022d  c27341d+   Detailed placement   +1.326      0.000       +0.276    1,260 (
 R022e  c27341d+   Detailed placement   +1.507      0.000       +0.279    1,416 (41% use)      none   504,725
 R022f  c27341d+   Detailed placement   +0.807      0.000       +0.275    2,241 (41% use)      none   505,571
 R022g  c27341d+   Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
-R022h  63866d9+   Detailed placement   +0.745      0.000       +0.277    1,493 (42% use)      none   515,019
+R022h  63866d9+   Detailed placement   +0.745      0.000       +0.277    1,493 (42% use)      none   506,452
 R022i  63866d9+   Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
-R022j  63866d9+   Detailed placement   +1.182      0.000       +0.276    1,517 (41% use)      none   505,359
-R022k  63866d9+   Detailed placement   +1.540      0.000       +0.277    967 (41% use)        none   503,747
+R022j  63866d9+   Detailed placement   +1.182      0.000       +0.276    1,517 (41% use)      none   506,670
+R022k  63866d9+   Detailed placement   +1.540      0.000       +0.277    967 (41% use)        none   506,865
 R023   63866d9    Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
 R023   63866d9    Clock tree           +0.666      0.000       +0.089    not run              none   not kept
 R023   63866d9    Global route         -0.110      -0.340      +0.019    4,044 (45% use)      none   not kept
