@@ -115,7 +115,7 @@ moved the merge unit's overflow rather than removing it. Trial i gave a
 global route equal to R023's to the unit, so the padding given to the
 instances did not reach the placer, and it was not pursued. Moving pattern 5
 moved column 2's overflow to column 3. In trial k the merge unit's region
-(58,781 um² in 117,563 um², 226 um wide and 520 um tall) stands clear of
+(58,781 um² in 117,563 um², 227 um wide and 518 um tall) stands clear of
 column 4, the center channel there carries no overflow, and setup after
 detailed placement rose to +1.540 ns. Trial k's aspect ratio came out at
 1.598, below the floorplan rule's 1.6, since the column pitch is cut to
