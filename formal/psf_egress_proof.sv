@@ -17,7 +17,12 @@ module psf_egress_proof (
 
     input  wire [3:0]  table_match,
     input  wire [23:0] table_group,
-    input  wire [5:0]  pattern_hit
+    input  wire [5:0]  pattern_hit,
+
+    input  wire        decode_valid,
+    input  wire        decode_write,
+    input  wire [15:0] decode_address,
+    input  wire [31:0] decode_data
 );
 
     // ------------------------------------------------------------------------
@@ -119,10 +124,6 @@ module psf_egress_proof (
     wire         eval_error;
     wire [7:0]   eval_header_any;
     wire [7:0]   eval_header_all;
-    wire         command_valid;
-    wire         command_write;
-    wire [15:0]  command_address;
-    wire [31:0]  command_data;
 
     psf_evq u_evq (
         .core_clk          (core_clk),
@@ -143,11 +144,10 @@ module psf_egress_proof (
         .eval_header_any   (eval_header_any),
         .eval_header_all   (eval_header_all),
         .window_data       (),
-        .window_present    (),
-        .command_valid     (command_valid),
-        .command_write     (command_write),
-        .command_address   (command_address),
-        .command_data      (command_data),
+        .command_valid     (),
+        .command_write     (),
+        .command_address   (),
+        .command_data      (),
         .bus_push          (),
         .bus_data          (),
         .bus_count         (),
@@ -160,8 +160,9 @@ module psf_egress_proof (
     // Stage 12 result
     // ------------------------------------------------------------------------
 
-    // Table and pattern hits are left free, since they set keep and trigger
-    // but never the time of a result.
+    // Table and pattern hits and column 4's command decode are left free,
+    // since they set keep, trigger and registers but never the time of a
+    // result.
     wire result_valid;
     wire result_keep;
     wire result_trigger;
@@ -184,10 +185,10 @@ module psf_egress_proof (
         .table_group_2    (table_group[17:12]),
         .table_group_3    (table_group[23:18]),
         .pattern_hit      (pattern_hit),
-        .command_valid    (command_valid),
-        .command_write    (command_write),
-        .command_address  (command_address),
-        .command_data     (command_data),
+        .decode_valid     (decode_valid),
+        .decode_write     (decode_write),
+        .decode_address   (decode_address),
+        .decode_data      (decode_data),
         .result_valid     (result_valid),
         .result_keep      (result_keep),
         .result_trigger   (result_trigger),

@@ -133,7 +133,6 @@ module psf_evq_proof (
         .eval_header_any   (),
         .eval_header_all   (),
         .window_data       (),
-        .window_present    (),
         .command_valid     (command_valid),
         .command_write     (),
         .command_address   (),

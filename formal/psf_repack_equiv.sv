@@ -122,8 +122,7 @@ module psf_repack_equiv (
     wire         eval_error_design;
     wire [7:0]   eval_header_any_design;
     wire [7:0]   eval_header_all_design;
-    wire [151:0] window_data_design;
-    wire [18:0]  window_present_design;
+    wire [47:0]  window_data_design;
     wire         command_valid_design;
     wire         command_write_design;
     wire [15:0]  command_address_design;
@@ -154,7 +153,6 @@ module psf_repack_equiv (
         .eval_header_any   (eval_header_any_design),
         .eval_header_all   (eval_header_all_design),
         .window_data       (window_data_design),
-        .window_present    (window_present_design),
         .command_valid     (command_valid_design),
         .command_write     (command_write_design),
         .command_address   (command_address_design),
@@ -237,8 +235,7 @@ module psf_repack_equiv (
     wire         eval_error_mutant;
     wire [7:0]   eval_header_any_mutant;
     wire [7:0]   eval_header_all_mutant;
-    wire [151:0] window_data_mutant;
-    wire [18:0]  window_present_mutant;
+    wire [47:0]  window_data_mutant;
     wire         command_valid_mutant;
     wire         command_write_mutant;
     wire [15:0]  command_address_mutant;
@@ -269,7 +266,6 @@ module psf_repack_equiv (
         .eval_header_any   (eval_header_any_mutant),
         .eval_header_all   (eval_header_all_mutant),
         .window_data       (window_data_mutant),
-        .window_present    (window_present_mutant),
         .command_valid     (command_valid_mutant),
         .command_write     (command_write_mutant),
         .command_address   (command_address_mutant),
@@ -313,16 +309,16 @@ module psf_repack_equiv (
     // ------------------------------------------------------------------------
 
     // bus_last itself is left out, since it only feeds the column copies.
-    wire [278:0] design_outputs = {eval_valid_design, eval_last_design, eval_error_design,
+    wire [155:0] design_outputs = {eval_valid_design, eval_last_design, eval_error_design,
                                    eval_header_any_design, eval_header_all_design,
-                                   window_data_design, window_present_design,
+                                   window_data_design,
                                    command_valid_design, command_write_design,
                                    command_address_design, command_data_design,
                                    bus_push_design, bus_data_design, bus_count_design,
                                    bus_type_design, bus_evaluate_design};
-    wire [278:0] mutant_outputs = {eval_valid_mutant, eval_last_mutant, eval_error_mutant,
+    wire [155:0] mutant_outputs = {eval_valid_mutant, eval_last_mutant, eval_error_mutant,
                                    eval_header_any_mutant, eval_header_all_mutant,
-                                   window_data_mutant, window_present_mutant,
+                                   window_data_mutant,
                                    command_valid_mutant, command_write_mutant,
                                    command_address_mutant, command_data_mutant,
                                    bus_push_mutant, bus_data_mutant, bus_count_mutant,
