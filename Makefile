@@ -127,14 +127,14 @@ early: $(build)/5_global_place.odb
 # Formal proofs
 # ----------------------------------------------------------------------------
 # SBY exits nonzero on a failed, undecided or broken proof. The egress proof
-# is bounded and runs its bmc task only. The mutant copy of the repacker is
-# made from the RTL, and the check that exactly one line changed stops the
-# proof when that line moves.
+# runs its k-induction task, and its bounded bmc task is left out. The mutant
+# copy of the repacker is made from the RTL, and the check that exactly one
+# line changed stops the proof when that line moves.
 formal := build/formal
 
 proofs: $(formal)/psf_repack_mutant.v
 	sby -f --prefix $(formal)/psf_evq formal/psf_evq.sby
-	sby -f --prefix $(formal)/psf_egress formal/psf_egress.sby bmc cover
+	sby -f --prefix $(formal)/psf_egress formal/psf_egress.sby prove cover
 	sby -f --prefix $(formal)/psf_repack_mutant formal/psf_repack_mutant.sby
 
 $(formal)/psf_repack_mutant.v: rtl/psf_repack.v

@@ -239,6 +239,103 @@ module psf_egress_proof (
     );
 
     // ------------------------------------------------------------------------
+    // Results against end words
+    // ------------------------------------------------------------------------
+
+    // Data end words in the delay line, by stage
+    wire [12:2] end_word;
+
+    assign end_word[2]  = u_egress.stage_valid[2] & u_egress.stage_2[36] & ~u_egress.stage_2[39];
+    assign end_word[10] = u_egress.stage_valid[10] & u_egress.stage_10[36] & ~u_egress.stage_10[39];
+    assign end_word[11] = u_egress.stage_valid[11] & u_egress.stage_11[36] & ~u_egress.stage_11[39];
+    assign end_word[12] = u_egress.stage_valid[12] & u_egress.stage_12[36] & ~u_egress.stage_12[39];
+
+    genvar s;
+
+    generate
+        for (s = 3; s <= 9; s = s + 1) begin : g_end_word
+            wire [39:0] record = u_egress.stage_3_to_9[40*(s-3) +: 40];
+
+            assign end_word[s] = u_egress.stage_valid[s] & record[36] & ~record[39];
+        end
+    endgenerate
+
+    // Counts of end words and last entries
+    reg [4:0] ends_in_line;
+    reg [4:0] ends_past_deadline;
+    reg [4:0] queue_lasts;
+    reg [3:0] queue_length;
+    reg [3:0] queue_configs;
+    reg [3:0] open_slots;
+    integer   stage;
+    integer   entry;
+
+    always @(*) begin
+        ends_in_line       = 5'd0;
+        ends_past_deadline = 5'd0;
+        for (stage = 2; stage <= 12; stage = stage + 1) begin
+            ends_in_line = ends_in_line + {4'd0, end_word[stage]};
+            if (stage >= 9)
+                ends_past_deadline = ends_past_deadline + {4'd0, end_word[stage]};
+        end
+
+        queue_lasts   = 5'd0;
+        queue_length  = 4'd0;
+        queue_configs = 4'd0;
+        open_slots    = 4'd0;
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            queue_lasts   = queue_lasts + {4'd0, u_evq.entry_valid[entry] & u_evq.entry_last[entry] & ~u_evq.entry_config[entry]};
+            queue_length  = queue_length + {3'd0, u_evq.entry_valid[entry]};
+            queue_configs = queue_configs + {3'd0, u_evq.entry_valid[entry] & u_evq.entry_config[entry]};
+            open_slots    = open_slots + {3'd0, u_evq.slot_line[entry]};
+        end
+    end
+
+    // Results in flight
+    wire       dense_end   = dense_valid & dense_last & (dense_type == 2'd0);
+    wire       carry_end   = u_repack.carry_flush & u_repack.carry_last;
+    wire [4:0] queued      = {1'b0, u_egress.write_pointer - u_egress.read_pointer};
+    wire [4:0] evaluated   = queued + {4'd0, u_merge.final_12} + {4'd0, u_merge.final_11} +
+                             {4'd0, u_merge.final_10} + {4'd0, eval_valid & eval_last};
+    wire [4:0] unevaluated = queue_lasts + {4'd0, dense_end} + {4'd0, carry_end};
+
+    always @(*) begin
+        if (core_reset_n) begin
+            // one result for every end word
+            assert (ends_in_line == evaluated + unevaluated);
+
+            // The queue's credit counts the last words evaluated before their
+            // deadline at stage 8, so it is the number of evaluated results
+            // whose end words have not yet reached stage 9.
+            assert ({1'b0, u_evq.deadline_credit} == evaluated - ends_past_deadline);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue and carry
+    // ------------------------------------------------------------------------
+
+    wire       data_open   = u_read_port.read_open & ~u_header.in_config;
+    wire [3:0] length_next = queue_length + {3'd0, dense_valid} - {3'd0, u_evq.evaluate};
+
+    always @(*) begin
+        if (core_reset_n) begin
+            // queue filled from the head
+            assert (u_evq.entry_valid[5:1] == (u_evq.entry_valid[5:1] & u_evq.entry_valid[4:0]));
+
+            // one slot for every configuration entry
+            assert (queue_configs == open_slots);
+
+            // carried bytes of an open data packet
+            assert (!((u_repack.carry_count != 3'd0) & ~u_repack.carry_flush & ~data_open));
+
+            // Carried bytes can spill into a late last word, which must find
+            // at most four entries ahead of it to meet its deadline.
+            assert (!((u_repack.carry_count != 3'd0) & (length_next > 4'd5)));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Reachability
     // ------------------------------------------------------------------------
 
