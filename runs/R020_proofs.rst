@@ -168,3 +168,68 @@ either, so the assertion that a table command and a lookup never share a
 slot (``psf_table.v:269``) is checked by the testbench only. ``make proofs``
 took 27 min 42 s on 9e3e70a, most of it the mutant proof and the bounded
 egress run, and is not part of ``make ci``.
+
+Rerun on the RTL of 3bc608f
+---------------------------
+
+The merge unit now takes its command from column 4's decode at stage 11,
+and the evaluation queue's window register holds only the hash keys. On that
+RTL every harness stopped at elaboration, since ``psf_evq`` lost
+``window_present`` and its window narrowed to 48 bits, and ``psf_merge``
+replaced its command inputs by the column's decode. The queue and mutant
+harnesses drop the present bits, so the miter compares 156 queue output bits
+per copy instead of 279. The egress harness leaves the decode free, as it
+leaves the table and pattern hits, because it never sets the time of a
+result. The check that a command and an evaluation never share a slot moved
+into ``psf_evq`` and is now proved in all three harnesses. The run was made
+at commit 77c3aa6, whose RTL is that of 3bc608f.
+
+The result queue is now proved without a bound. The egress harness asserts
+that the data end words in the delay line equal the results in flight,
+evaluated (result queue, ``final_10`` to ``final_12``, ``eval_last``) or not
+(last entries of the queue, the dense register and a late last word in the
+carry), and that the queue's deadline credit equals the evaluated results
+minus the end words past stage 8. Four further assertions state that the
+queue fills from the head, that every configuration entry has one slot, that
+carried bytes belong to an open data packet, and that a cycle with carried
+bytes leaves at most five entries. With these, k-induction closes at depth 14, so
+``make proofs`` runs the egress proof's prove task in place of its bmc task.
+PDR on a first version of the invariant (17 assertions without the queue and
+carry facts) proved 12 of its 26 outputs, not the two of ``psf_egress``,
+and was stopped at 45 minutes. The bmc task stays in the file::
+
+    SBY  0:36:51 [build/formal/psf_egress_prove] summary: successful proof by k-induction.
+
+The table below lists the proofs of this run. Times are wall-clock with one
+thread each. The bmc task and the PDR attempt ran apart from ``make proofs``,
+which took 5 min 11 s.
+
+=========================  ============  =========================  ==========  ========
+Proof                      Engine        Depth                      Result      Time
+=========================  ============  =========================  ==========  ========
+``psf_evq.sby`` prove      abc pdr       unbounded                  PASS        22 s
+``psf_egress.sby`` prove   smtbmc yices  unbounded, k-induction 14  PASS        31 s
+``psf_egress.sby`` bmc     smtbmc yices  24 cycles, bounded         PASS        3.9 min
+``psf_repack_mutant.sby``  abc pdr       unbounded                  PASS        4.3 min
+``psf_egress.sby`` PDR     abc pdr       unbounded                  undecided   45 min
+=========================  ============  =========================  ==========  ========
+
+Every cover was reached again at the steps given above. Each new assertion
+failed once, in the base case of the prove task, on a scratch copy of the
+harness with one wrong term, as the table below shows.
+
+==========================================  ==================================================  ===============
+Assertion                                   Wrong term                                          Result
+==========================================  ==================================================  ===============
+End words equal the results in flight       End words counted from stage 3                      FAIL at step 2
+Credit equals the early evaluated results   End words past the deadline counted from stage 10   FAIL at step 9
+Queue filled from the head                  Queue filled from the tail                          FAIL at step 3
+One slot for every configuration entry      Slot line bit 5 left out                            FAIL at step 3
+Carried bytes within an open data packet    Late word in the carry not excepted                 FAIL at step 3
+At most five entries with carried bytes     At most four entries                                FAIL at step 7
+==========================================  ==================================================  ===============
+
+On a scratch copy of the RTL the prove task also failed when ``psf_egress``
+took its output word from stage 11 (the end word count at step 12) and when
+its result queue counted as full at two entries (``psf_egress.v:120`` at
+step 10).
