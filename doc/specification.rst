@@ -168,8 +168,11 @@ The queue's assertions (overflow, the configuration slot, two configuration
 words in one slot, and the deadline of the last dense word) are proved
 without a bound by ``make proofs``, with the real ``psf_header`` and
 ``psf_repack`` in front of the queue and the read register limited to whole
-packets (run R020). The result queue's assertions in ``psf_egress`` are proved
-for the first 24 cycles after reset only.
+packets (run R020). The result queue's assertions in ``psf_egress`` (an end
+word finds no result, queue overflow) are proved without a bound by
+k-induction at a depth of 14, with an invariant that counts the delay line's
+data end words against the results in flight (run R020, rerun on the RTL of
+commit 3bc608f).
 
 The queue's contents are copied to each table column by a registered bus (push
 valid, dense word, byte count, last flag, the word type of two bits, and the
