@@ -297,31 +297,34 @@ global route and overflowed by 168,360 (run R018), because the macros are
 obstructed on every signal layer and the free area of 1.13 mm² cannot hold
 the wiring of this netlist. At 30% and 1.7 the center channel was 219 um
 tall, and its met3 was full at three columns (run R022). The outline is
-therefore sized at 27% utilization and an aspect ratio of 1.6, which gives
+therefore sized at 27% utilization and an aspect ratio of 1.61, which gives
 the center channel 308 um, and the miss of the utilization target is listed
-as open. Synthesis keeps every unit's boundary until mapping (section 11),
+as open. The east end is sized at a lower density than the west end, so that
+the merge unit's region is 235 um wide rather than a strip of 145 um (run
+R022). Synthesis keeps every unit's boundary until mapping (section 11),
 so the floorplan stage sums each unit's cell area, scan twins included, and
 sizes the outline from it by the rules below. The figures are those of the
-floorplan report of run R023.
+floorplan report of run R024.
 
 =====================  ==================================================  =====================
-Quantity               Rule                                                Value (R023)
+Quantity               Rule                                                Value (R024)
 =====================  ==================================================  =====================
 Synthesized cells      Synthesis area, macros excluded                     346,313 um²
 Scan twins             Every flop replaced by its scan twin                +49,794 um²
 Placed cell area       (synthesized + scan twins) × 1.23 for repair        487,212 um²
-Taps                   One tap site in every 28 um of row                  30,404 um²
+Taps                   One tap site in every 28 um of row                  30,786 um²
 Free area              (placed area + taps) / 0.27                         1,921,402 um²
-Core height            √((free + macro area) / 1.6), to rows of 2.72 um    1,727.20 um
-Ends                   Each end's units × 1.23 / (0.40 × core height)      134.32 um west,
-                       + 2 um of halo, in sites                            144.90 um east
-Column pitch           Width left by the ends and one macro, / 4, down     517.50 um
+Core height            √((free + macro area) / 1.61), to rows of 2.72 um   1,721.76 um
+Ends                   Each end's units × 1.23 / (density × core height)   134.32 um west,
+                       + 2 um of halo, in sites, at 0.40 west and 0.25     234.60 um east
+                       east
+Column pitch           Width left by the ends and one macro, / 4, down     496.80 um
                        to whole routing cells of 6.9 um
-Channels               Column pitch − 416.54                               100.96 um
+Channels               Column pitch − 416.54                               80.26 um
 Center channel         Core height − 2 × 683.10 − the edge gaps            308.34 um
-Core                   Ends + 4 pitches + one macro, by the core height    2,765.76 × 1,727.20 um
-Aspect ratio           Core width / core height                            1.601
-Planned utilization    (placed area + taps) / (core − macro area)          0.268
+Core                   Ends + 4 pitches + one macro, by the core height    2,772.66 × 1,721.76 um
+Aspect ratio           Core width / core height                            1.610
+Planned utilization    (placed area + taps) / (core − macro area)          0.269
 =====================  ==================================================  =====================
 
 5.1.1 Region budget
@@ -355,7 +358,7 @@ North and south gaps   106,842 um²    none          Port 1 control routing, sou
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-134.32 + 517.50 *k* um from the core's west edge (run R023).
+134.32 + 496.80 *k* um from the core's west edge (run R024).
 
 Global routing counts capacity in square cells of 6.9 um (15 met2 pitches),
 and a cell that a macro edge cuts leaves little room for the pins along that
@@ -367,8 +370,8 @@ edges onto the met3 track grid (0.68 um pitch, offset 0.15 um), so that the
 macros' met4 data pins lie on tracks, and then towards the center by less
 than one cell, to the track position that brings the center-facing edge
 nearest to that phase. This leaves gaps of 25.99 um at the south edge and
-26.67 um at the north edge, and a center channel of 308.34 um. The four
-channels between the columns, 100.96 um wide, are numbered 1 to 4 from the
+21.23 um at the north edge, and a center channel of 308.34 um. The four
+channels between the columns, 80.26 um wide, are numbered 1 to 4 from the
 west. The orientation of each row is given below.
 
 =====  ======  ===========  ==========================  ============  ============
@@ -395,16 +398,18 @@ Stream       ``psf_ebuf``, ``psf_header``,               The west end, full heig
 Lookup       ``psf_evq``, ``psf_hash``                   The center channel from column 0's west
                                                          edge, long enough for both units at a
                                                          density of 0.50
-Merge        ``psf_merge``                               The center channel's height from the
-                                                         core's east edge westwards, long enough
-                                                         for the unit at a density of 0.50
+Merge        ``psf_merge``                               The east end's width about the middle of
+                                                         the core, as tall as the unit needs at a
+                                                         density of 0.50
 ===========  ==========================================  ==========================================
 
 The merge unit's region was first the east end's full height. The unit then
 clustered round the egress pins in a strip 145 um wide, and its decode and
 rule nets overflowed the strip's vertical tracks by 3,001 in the trial
-global route. In a region of the center channel's height, reaching over
-column 4, the east end kept 160 of overflow (run R022).
+global route. In a region of the center channel's height reaching over
+column 4, its nets overflowed the center channel there by 489 instead. In
+the wider east end the region stands clear of the columns, and the trial
+global route overflowed by 967 in all (run R022).
 
 The table columns, their patterns and the egress delay line are left free,
 and follow their macro pins and their neighbours along the data flow. Design
@@ -449,32 +454,31 @@ beside a macro row sent the egress nets round the macro's corner (run
 R022). Clocks, resets and scan pins are on the south edge, in six regions
 from west to east. Each scan chain has its pins in the region of the flops
 it holds (section 8). The spans below are those of the pins placed in run
-R023, measured from the south-west corner of the die (2,771.28 by
-1,732.64 um).
+R024, measured from the south-west corner of the die (2,778.18 by
+1,727.20 um).
 
 ========================================================================  =====  =====  =====================
 Pins                                                                      Side   Layer  Span (um)
 ========================================================================  =====  =====  =====================
-``ingress_*``                                                             West   met3   760.58 to 863.94
-``hdr_*``                                                                 West   met3   926.50 to 1,013.54
-``egress_*``                                                              East   met3   719.78 to 823.14
-``result_*``                                                              East   met3   866.66 to 872.10
+``ingress_*``                                                             West   met3   757.86 to 861.22
+``hdr_*``                                                                 West   met3   923.78 to 1,010.82
+``egress_*``                                                              East   met3   717.06 to 820.42
+``result_*``                                                              East   met3   863.94 to 869.38
 ``word_clk``, ``word_rst_n``, scan chains 0 and 1                         South  met2   3.45 to 134.09
-Scan chain 2                                                              South  met2   557.29 to 651.13
-``core_clk``                                                              South  met2   1,120.33
-``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3                  South  met2   1,074.33 to 1,170.01
-Scan chain 4                                                              South  met2   1,591.37 to 1,593.21
-Scan chain 5                                                              South  met2   2,108.41 to 2,110.25
-Scan chains 6 and 7                                                       South  met2   2,627.29 to 2,632.81
+Scan chain 2                                                              South  met2   557.29 to 630.89
+``core_rst_n``, ``scan_en``, ``test_mode``, scan chain 3                  South  met2   1,054.09 to 1,127.69
+``core_clk``, scan chain 4                                                South  met2   1,550.89 to 1,554.57
+Scan chain 5                                                              South  met2   2,047.69 to 2,049.53
+Scan chains 6 and 7                                                       South  met2   2,544.49 to 2,550.01
 ``VPWR``, ``VGND``                                                        West,  met5   Every met5 strap end
                                                                           east
 ========================================================================  =====  =====  =====================
 
 Signal pins are at least four tracks apart. The middle of the south edge lies
-under the macros of column 2, so ``core_clk`` is placed in the part of
-channel 2 that lies inside the middle fifth of the south edge, where the
-clock trunk starts (section 7.1). In run R023 it stands 0.096 of the width
-from the middle.
+under the macros of column 2, so ``core_clk`` is placed in the wider part of
+channel 2 or 3 that lies inside the middle fifth of the south edge, where
+the clock trunk starts (section 7.1). In run R024 that is channel 3, and the
+pin stands 0.059 of the width from the middle.
 
 5.5 Floorplan rules
 ~~~~~~~~~~~~~~~~~~~
