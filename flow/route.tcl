@@ -90,10 +90,12 @@ puts [exec cat $report.global.txt]
 # The SRAM inputs carry the gate area that the flow's copy of their LEF
 # adds, so nets into the macros are judged too. On an overflowing route the
 # router's incremental pass after the diodes searched round every congested
-# cell for nets to move and had not finished after 15 minutes (run R016), so
-# the repair waits for a route that nearly fits.
+# cell for nets to move and had not finished after 15 minutes (run R016),
+# nor after 21 minutes on 2,791 such cells (run R024), so the repair waits
+# for a route that fits. The detailed route stage repairs antennas after
+# its own rounds.
 set diode_cell sky130_fd_sc_hd__diode_2
-if {$congested <= $congested_cell_limit} {
+if {!$congested} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30
     check_placement
     global_connect

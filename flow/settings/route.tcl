@@ -10,7 +10,7 @@ set route_congestion_rounds 10
 set congested_route_rounds 2
 
 # Overflowing grid cells that the detailed router is left to clear in its
-# full rounds, with antenna repair. Above this, as in run R019 with 14,359,
+# full rounds, with antenna repair after them. Above this, as in run R019 with 14,359,
 # its rounds are capped. The first route stage of run R023 overflowed in
 # 3,229 cells, in two spots. Full rounds stop at 30, half the router's default,
 # to bound the stage's run time.
