@@ -52,7 +52,7 @@ from R019's.
 | DRC, LVS | clean on the kit's decks | DRC: 20 of 23 rule items fail (m1.2 spacing 16,768); LVS: 1,452 shorts and 14,893 wires on a macro's inner met1; routing check 19,776 shorts | R019 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor at `psf_repack.v:168` is proved equivalent | CI, R020 |
 | Coverage | 90% lines and branches | 512 of 512 lines, 245 of 245 branches | CI |
-| Formal proofs | | evaluation queue and the repack mutant proved without a bound, result queue for 24 cycles | R020 |
+| Formal proofs | | evaluation queue, result queue and the repack mutant proved without a bound | R020 |
 
 ## State
 
@@ -98,11 +98,12 @@ miss with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit fd15004, the RTL that run R019 implemented. Its
-changes over the earlier freeze (commit a1f274a) move the trigger patterns
-into the table columns, for the reasons of run R016's reports and the third
-review round (`doc/design_review.rst`). Later RTL changes need a reason from
-a report, a review finding or a failing test.
+The RTL is frozen at commit c27341d. Its changes over the earlier freeze
+(commit a1f274a) move the trigger patterns into the table columns, for the
+reasons of run R016's reports and the third review round
+(`doc/design_review.rst`), and give the merge unit its command from column
+4's own decode, which takes 18 signals off every column boundary. Later RTL
+changes need a reason from a report, a review finding or a failing test.
 
 ## Using the repository
 
@@ -120,7 +121,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
-| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's assertions and the surviving repack mutant's equivalence without a bound, the result queue's assertions bounded (run R020); about 28 minutes, outside CI |
+| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the surviving repack mutant's equivalence, each without a bound (run R020); about 5 minutes, outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
