@@ -282,12 +282,11 @@ R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluatio
                bound for traces of every length (run R020)
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
-R8     open    With the trigger patterns beside the columns and the outline at 0.30,
-               the trial global route overflows by 16,042 and the route stage by
-               25,810 (run R019; R016: 34,426 and 44,662). The buses between the
-               columns come to 150 to 200 nets at each column against 331 met3
-               tracks, and the columns' own logic fills the rest of the center
-               channel under their macros
+R8     open    On the outline at 0.27 and 1.61, with a center channel of 308 um and
+               the merge unit in a wider east end, the trial global route overflows
+               by 967 (run R022, trial k) and the route stage by 3,266 (run R024;
+               R019: 16,042 and 25,810), mostly where column 2's nets turn into
+               channel 3 and about the merge region
 R9     closed  Chains of 627 and 1,131 or 1,132 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R019)
@@ -308,10 +307,10 @@ S4     closed  ``test=config`` passes
 S5     closed  ``test=config`` passes
 T1     closed  Section 5.2 gives the macro positions, gaps and channels of run R019's
                floorplan report
-T2     open    At 45% the nets asked for 92.6% of the routing resources (run R018), so
-               the outline is sized at 0.30 and the center channel is 225.38 um, with
-               331 met3 tracks at each column (run R019). The merge unit's command
-               still comes from the evaluation queue
+T2     open    The merge unit takes its command from column 4's decode (commit
+               c27341d). At 45% the nets asked for 92.6% of the routing resources
+               (run R018), so the outline is sized at 0.27 and the center channel is
+               308.34 um, with 453 met3 tracks at each column (run R024)
 T3     closed  The trial global route reports the crossing nets of every column by
                band and by driving and loading unit (runs R018 and R019)
 T4     closed  Each end is sized from its own units at a density of 0.40, and the

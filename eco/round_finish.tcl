@@ -113,15 +113,20 @@ if {$capped} {
 }
 detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$detail_options
 
+# As in the base flow, a route that the router left with violations gets
+# no antenna rounds.
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_rounds [expr {$capped ? 0 : 3}]
+set channel [open $report.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set antenna_rounds [expr {$capped || $markers ? 0 : 3}]
 set antenna_round 1
 while {$antenna_round <= $antenna_rounds && [set antennas [check_antennas]]} {
     puts "round $round, antenna round $antenna_round: $antennas nets"
     repair_antennas $diode_cell -ratio_margin 30
     check_placement
     global_connect
-    detailed_route -output_drc $report.drc.rpt -verbose 1
+    detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$detail_options
     incr antenna_round
 }
 

@@ -59,8 +59,12 @@ proc route_signals {drc_file} {
 route_signals $report.drc.rpt
 
 # Wires that the router lengthened can break the antenna rule again. A
-# capped route gets no further rounds.
-set rounds [expr {$capped ? 0 : 2}]
+# route that the router left with violations gets no further rounds, since
+# each round runs the router's rounds again over every violation.
+set channel [open $report.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set rounds [expr {$capped || $markers ? 0 : 2}]
 set round 1
 while {$round <= $rounds && [set antennas [check_antennas]]} {
     puts "antenna round $round: $antennas nets"

@@ -12,11 +12,11 @@ set congested_route_rounds 2
 # Overflowing grid cells that the detailed router is left to clear in its
 # full rounds, with antenna repair after them. Above this, as in run R019 with 14,359,
 # its rounds are capped. The first route stage of run R023 overflowed in
-# 3,229 cells, in two spots. Full rounds stop at 10: on run R024's route the
-# router's rounds 7 to 9 each took about seven minutes and removed less than
-# a tenth of the violations (4,619 to 4,169, 3,843 and 3,541).
+# 3,229 cells, in two spots. Full rounds stop at 6: on run R024's route the
+# router's rounds 6 to 9 each took six to seven minutes and removed a fifth
+# or less of the violations (5,803 to 4,619, 4,169, 3,843 and 3,541).
 set congested_cell_limit   6000
-set full_route_rounds      10
+set full_route_rounds      6
 
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
