@@ -14,18 +14,20 @@ Integration Notes
 
 The filter is delivered as one hard block, ``psf``, with ten SRAM macros
 inside. The analyzer carries two of them, one for each direction of the link.
-The die of run R016 is 2,909.28 um by 1,612.96 um, with a core of
-2,903.76 um by 1,607.52 um placed 2.76 um and 2.72 um inside it. The height
+The die of run R024 is 2,778.18 um by 1,727.20 um, with a core of
+2,772.66 um by 1,721.76 um placed 2.76 um and 2.72 um inside it. The height
 is set by the two macro rows and the width by the cells at either end of the
 data flow, as the design specification derives in section 5.1. Signals
 inside the block use met1 to met4 and the power grid uses met4 and met5, so
 chip-level wiring must go around the block. The pins lie on the die edge.
 
-The R016 database is not signed off. Its route still has shorts, DRC
-errors and antenna violations, and setup misses by 2.272 ns at ss, as the
-design specification lists in section 11. Views written from it serve the chip
-floorplan, pin planning and early timing. They must not go into a chip
-sign-off or a tape-out database.
+The R024 database is not signed off. Its route still has router
+violations and antenna violations, and setup misses by 1.611 ns at ss, as
+the design specification lists in section 11. Views written from it serve
+the chip floorplan, pin planning and early timing. They must not go into a
+chip sign-off or a tape-out database. The view figures below are those of
+the R016 database. ``make views`` runs as the last step of ``make signoff``,
+after the ECO rounds, and had not yet run on R024.
 
 2. Hand-off views
 -----------------

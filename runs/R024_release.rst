@@ -1,0 +1,103 @@
+.. ============================================================================
+.. R024_release.rst  Release run of the wide east end floorplan
+.. ============================================================================
+
+R024 Release Run
+================
+
+R024 is ``make signoff`` on a clean clone of commit 6d72406, with the
+outline at 0.27 utilization and an aspect ratio of 1.61, the east end sized
+at a density of 0.25 and the merge unit's region in it (trial k of run
+R022). The flow ran at eight threads and the route stages at fourteen.
+The run was stopped three times at the route stages, each time followed
+by a commit of the flow's route settings and ``make signoff`` again in the
+same clone (commits a76c030, 48e1fd8 and f271fcf, below). Every earlier
+stage kept its database, since none of its inputs had changed.
+
+Floorplan and placement
+-----------------------
+
+The floorplan report gave a core of 2,772.66 × 1,721.76 um (aspect ratio
+1.610) and a die of 2,778.18 × 1,727.20 um. The west end is 134.32 um wide,
+the east end 234.60 um, the channels 80.26 um and the center channel
+308.34 um. ``core_clk`` stands in channel 3, 0.059 of the width from the
+middle of the south edge.
+
+==================================  ==================  ==================
+Figure                              R019                R024
+==================================  ==================  ==================
+Core                                2,790.14 × 1,642.88 2,772.66 × 1,721.76
+Die area                            4,608,153 um²       4,798,473 um²
+Placed cells with taps              75,626              77,295
+Placed area with taps               509,462 um²         506,781 um²
+Utilization after placement         0.293               0.263
+Setup, hold after placement         +0.638, +0.276 ns   +0.583, +0.277 ns
+Trial global route                  16,042 (48.7%)      1,365 (41.0%, R023)
+==================================  ==================  ==================
+
+The merge region held 58,781 um² of cells in 117,563 um², and 671 fanout
+buffers joined it. The scan stage stitched chains of 627 flops on the word
+clock and 1,117 or 1,118 on the core clock.
+
+Clock tree
+----------
+
+Each branch of the trunk now has a spine driver of its own at the riser.
+After the clock tree stage, at the slow corner with placement parasitics,
+core_clk reached the port registers at 3.430 to 3.635 ns and word_clk at
+2.793 to 2.835 ns. The tree report gave core_clk 3.105 to 3.758 ns over all
+sinks, the macro clock pins included, and the balance put the tap middles
+within 3.464 to 3.640 ns in three rounds. The stage inserted 257 hold
+buffers and left setup at +0.612 ns and hold at +0.083 ns.
+
+Route stage
+-----------
+
+The global route after the clock trees overflowed by 3,266 in 2,791 grid
+cells::
+
+    met1            290444        137974           47.50%             5 /  1 / 1006
+    met2            348415        186622           53.56%             1 /  5 / 877
+    met3            346036        154171           44.55%             3 /  1 / 943
+    met4            245877         78270           31.83%             1 /  3 / 440
+    Total          1230772        557037           45.26%            10 / 10 / 3266
+
+Of the overflow, 834 is horizontal in the center channel at column 2's east
+edge, where the nets of column 2 and its two patterns turn into channel 3,
+and 444 lies over column 2's macros beside it. The east end keeps 669 of
+vertical overflow about the merge region. Repair on the global route took
+setup from −1.866 ns to −0.238 ns and left hold at +0.048 ns. The critical
+path with placement parasitics runs along the table's slice chain from
+column 0 through every column to ``u_table.table_match[3]``.
+
+The route stage's first pass inserted 3,765 diodes on the overflowing route
+and then spent 21 minutes in the incremental global route after them, as
+in R016, so it was stopped. Commit a76c030 runs antenna repair before
+detailed routing only on a route without overflow.
+
+Detailed route
+--------------
+
+The detailed router ran its full rounds on the route with 2,791 overflowing
+cells. Its violations fell quickly at first and then by a fifth or less a
+round, at six to seven minutes a round on fourteen threads:
+
+=====  ==========  =====  ==========
+Round  Violations  Round  Violations
+=====  ==========  =====  ==========
+0      50,248      5      5,803
+1      33,019      6      4,619
+2      31,000      7      4,169
+3      13,041      8      3,843
+4      7,795       9      3,541
+=====  ==========  =====  ==========
+
+Rounds 6 to 9 come from the first attempt at this stage (commit a76c030,
+up to 30 rounds), which was stopped after round 9 for the slow rounds. The
+second (commit 48e1fd8, up to 10 rounds) was stopped after round 5, since
+each antenna round after it would have run the router's rounds again over
+every violation. Commit f271fcf stops the router after six rounds and runs
+antenna rounds only on a route that the router left clean, in the base flow
+and in the ECO rounds. The stage then ended with 5,803 router violations
+and 913 antenna nets, the same rounds giving the same counts in every
+attempt.
