@@ -16,42 +16,40 @@ in-band and are answered in place.
 
 ## Targets and results
 
-Figures below come from run R019: the committed flow of commit 2818bf1 (RTL
-of commit fd15004) from synthesis through stitching, the clock trees, the
-global and detailed route, fill and GDS, and a sign-off run of that database
-with the configuration of commit e719377, recorded in
-`runs/signoff.csv`. The function figures come from `make ci` on a clean
-clone of commit b4fed13 (the same RTL), which passed again on commit
-b8b2b89. The picture shows the R019 database
-after detailed routing and fill, drawn by the finish stage, with the supply
-straps hidden. Every figure through a macro rests on the SRAM's typical-only
-timing view and is an estimate. Synthesis sorts the design since commit
-07d9a56 (run R016k), because it had given a different netlist on every run,
-so a rebuild of the present commit gives a repeatable netlist that differs
-from R019's.
+Figures below come from run R024, `make signoff` on a clean clone, started
+at commit 6d72406 and taken on from the route stage at commits a76c030,
+48e1fd8 and f271fcf (run record R024), with every earlier stage's database
+kept since its inputs had not changed. The sign-off figures come from that
+run's sign-off of the routed database (`signoff run signoff/psf.toml
+--record`, recorded in `runs/signoff.csv`) and the project's own checks on
+it. The function figures come from `make ci` on a clean clone of commit
+48e1fd8, whose RTL is that of the freeze. The picture shows the R024
+database after detailed routing and fill, drawn by the finish stage, with
+the supply straps hidden. Every figure through a macro rests on the SRAM's
+typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | signoff `--only bench` |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`), on RTL, on R019's routed netlist and on the ECO round's netlist (gatesim 24 of 24, 48 runs each) | R019, R021 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -1.675 ns at ss in func with extracted parasitics (83 of 16,656 endpoints, `u_table.table_group_2[2]` to `u_egress.port_trigger`); recovery -1.261 ns at ss in shift and capture (38 endpoints, `core_rst_n` to `u_evq.bus_evaluate`); met at tt and ff | R019 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff | R019 |
-| Core clock, ECO | 75 MHz (13.333 ns) | round 1 on R019 (which is not closed): 120 cells resized (0.22% of 55,639), setup at 13.333 ns -0.454 ns at ss in func with extracted parasitics on its routed database (44 endpoints, `u_table.u_column_0` pattern 0 hit to `u_egress.port_keep`; R019 at 13.333 ns: -2.230 ns, 124 endpoints), recovery -0.298 ns in shift and capture, hold met; flops, macros, pins, clock tree and outline frozen (frozen 4 of 4), equiv and rtl pass, latency 12 on the ECO netlist (gatesim 24 of 24); rounds 2 and 3 not run | R021 |
-| Setup margin for the ECO | about 0.55 ns | +0.638 ns after detailed placement, +0.571 ns after the clock tree | R019 |
-| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 53,386 without taps after detailed placement (75,626 with 22,240 taps; 46,979 synthesized with the macros) | R019 |
-| Utilization | 45% | 29.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R019 |
-| Outline | about 1.7:1, long side east-west | core 2,790.14 x 1,642.88 um, 1.698:1 | R019 |
-| Pins | streams west and east, clocks, reset and scan south | on their sides; `core_clk` 0.116 of the width from the middle of the south edge | R019 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,131 or 1,132 flops; the shift simulation passes all eight chains on the final netlist | R019 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.807 to 4.273 ns at the flops (skew 0.466 ns), every SRAM clock pin inside its window, placement parasitics; 1 of 8,044 clock pins over 150 ps at tt on the routed database (349.66 ps) | R019 |
-| Global route | no overflow | 16,042 in the trial route (48.7% usage), 25,810 in the route stage (53.0%) | R019 |
-| Detailed route | no marker | 98,541 router violations after two rounds on the overflowing route, 930 antenna nets | R019 |
-| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics pass on the routed database | R019 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.95% on VPWR, 0.94% on VGND (typical corner, workload activity, 5 mW per SRAM), 151 mW | R019 |
-| Slew, capacitance | kit limits | 909 slew and 201 capacitance pins over at ss in func | R019 |
-| DRC, LVS | clean on the kit's decks | DRC: 20 of 23 rule items fail (m1.2 spacing 16,768); LVS: 1,452 shorts and 14,893 wires on a macro's inner met1; routing check 19,776 shorts | R019 |
+| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking the latency of every word, pass on R024's routed netlist from four initial states (gatesim 24 of 24) | CI, R024 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -1.611 ns at ss in func with extracted parasitics (88 of 16,486 endpoints, `u_table.u_column_0` pattern 0 hit to `u_egress.port_trigger`); +1.820 ns at tt and +2.208 ns at ff; shift and capture +1.455 ns at ss; recovery met everywhere (R019: -1.675 ns, recovery -1.261 ns) | R024 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.051 ns at ff | R024 |
+| Core clock, ECO | 75 MHz (13.333 ns) | round 1 on R024 resized 79 cells (0.14% of 54,861) and took setup at 13.333 ns from -2.166 ns to -0.231 ns with the base's sign-off parasitics, hold +0.051 ns; its detailed route did not finish in the session; rounds 2 and 3 and the ECO sign-off have not run on R024 (on R019, run R021: -0.454 ns on the round's routed database) | R024 |
+| Setup margin for the ECO | about 0.55 ns | +0.583 ns after detailed placement, +0.612 ns after the clock tree, −0.238 ns after the repair on the global route | R024 |
+| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024 |
+| Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R024 |
+| Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R024 |
+| Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R024 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops; the shift simulation passes all eight chains on the final netlist | R024 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.105 to 3.758 ns over all sinks after the clock tree stage (placement parasitics); on the final database core_clk 3.454 to 3.769 ns at the flops (skew 0.314 ns against 0.30), every SRAM clock pin inside its window; clock slew 144.5 ps at tt, within 150 ps | R024 |
+| Global route | no overflow | 967 in the trial route of the same floorplan (R022, trial k), 3,266 in 2,791 grid cells in the route stage (45.3% usage; R019: 25,810) | R022, R024 |
+| Detailed route | no marker | 5,803 router violations after six rounds on the overflowing route (R019: 98,541 after two), 913 antenna nets; sign-off's routing check counts 822 shorts | R024 |
+| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc and power pass on the routed database | R024 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.873% on VPWR, 0.866% on VGND (typical corner, workload activity, 5 mW per SRAM), 149.29 mW | R024 |
+| Slew, capacitance | kit limits | 850 slew and 212 capacitance pins over at ss in func, worst on the scan enable tree in the merge region (3.871 ns) | R024 |
+| DRC, LVS | clean on the kit's decks | DRC: 10 of 13 rule items fail, 1,403 markers (m1.2 651, m4.1 556; R019: 16,768 on m1.2 alone); LVS: 153 shorts and 72 wires on a macro's inner met1 (R019: 1,452 and 14,893) | R024 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor at `psf_repack.v:168` is proved equivalent | CI, R020 |
-| Coverage | 90% lines and branches | 512 of 512 lines, 245 of 245 branches | CI |
+| Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI |
 | Formal proofs | | evaluation queue, result queue and the repack mutant proved without a bound | R020 |
 
 ## State
@@ -60,41 +58,53 @@ Closed: the specification with its floorplan, region and crossing budgets,
 the reference model, the full RTL of every unit at full size with six
 trigger patterns beside the table columns, the self-checking testbench (12
 runs, every egress word checked), mutants and coverage above their bars and
-both in CI, the formal proofs of the evaluation queue and of the surviving
-mutant, constraints for the three modes, the sign-off configurations of the
-base and of the 75 MHz ECO, the flow from synthesis to GDS with its
-settings split by stage, the placed clock trunk, the power grid derived
-from the IR budget, the ECO round scripts with their change count, and the
-hand-off views (every view of R019's database and of the ECO round's was
-written and read back).
+both in CI, the formal proofs of the evaluation queue, the result queue and
+the surviving mutant without a bound, constraints for the three modes, the
+sign-off configurations of the base and of the 75 MHz ECO, the flow from
+synthesis to GDS with its settings split by stage, the placed clock trunk
+with a spine driver for each branch, the power grid derived from the IR
+budget, and the ECO round scripts with their change count. On R024 hold,
+recovery, IR drop, clock slew, the port budgets, gate-level simulation,
+equivalence and the floorplan check (with `core_clk` now inside the middle
+fifth of the south edge) pass.
 
-Open: the design does not route clean and is not signed off. The trigger
-patterns moved from the west end to the table columns, and at the
-specification's 45% utilization the nets then asked for 92.6% of the routing
-resources of the whole core (run R018), so the outline is sized at 30%
-(run R019). There the trial global route overflows by 16,042 and the route
-stage by 25,810 (R016: 34,426 and 44,662), mostly where the columns' own
-logic fills the center channel under their macros and the router takes
-nets across the macro rows. Two rounds of detailed routing left 98,541
-router violations and 930 antenna nets. The sign-off run of that database
-(SIGNOFF OPEN, configuration of commit e719377) fails setup by 1.675 ns at ss in func on the
-merge unit's group decode and rules (83 endpoints), the core reset's
-recovery by 1.261 ns in shift and capture (38 endpoints), slew,
-capacitance, one clock pin's slew at tt, antenna, routing (1,452 shorts in
-LVS), DRC and LVS. Hold passes in every mode and corner, IR drop is 0.95%,
-and 21 checks pass. The clock report misses its insertion and skew
-targets (4.287 ns, 0.467 ns). The 75 MHz ECO's first round on R019
-(run R021) resized 120 cells (0.22%) and, on its own routed database, left
-setup at 13.333 ns at −0.454 ns (44 endpoints, R019: −2.230 ns and 124)
-with flops, macros, pins, clock tree and outline frozen and the netlist
-proved equivalent. Its sign-off run (`signoff/psf_eco.toml`) gave SIGNOFF
-FAIL, with no `psf_eco` row yet in `signoff/pending`, on the base's
-routing, antenna, DRC and LVS misses, slack, slew, one clock pin, the die
-area goal and the missing record; those misses are now listed. No ECO
-database is signed off, and rounds 2 and 3 have not run. The result queue's assertions are proved only
-for 24 cycles from reset (run R020). Release 1.0 has not been made: no
-`make signoff` has run from a clean checkout. `signoff/pending` lists every
-miss with its figure.
+Open: the design is not signed off. On the outline sized at 0.27 and 1.61,
+with the merge unit in a wider east end (run R022), the route stage's global
+route still overflows by 3,266 (R019: 25,810), where column 2's nets turn
+into channel 3 and about the merge region, and six rounds of detailed
+routing leave 5,803 router violations, 913 antenna nets, 153 LVS shorts and
+1,403 DRC markers. Setup misses by 1.611 ns at ss in func on the pattern hit
+path from column 0 across the die into the merge unit's rules (88
+endpoints, review finding T10), and slew and capacitance miss at 850 and
+212 pins. The clock report misses its skew target by 14 ps (0.314 ns), and
+the utilization and die area goals stay missed (0.263, 4,798,473 um²). The
+75 MHz ECO has not run to its end on R024: round 1 resized 79 cells and
+took setup at 13.333 ns from −2.166 to −0.231 ns before its detailed route,
+which did not finish in the session, and rounds 2 and 3, the ECO sign-off
+and the hand-off views of R024 have not run. `signoff/pending` lists every
+miss with its figure and cause.
+
+## Release 1.0
+
+Release 1.0 is declared on commit f271fcf, the commit on which run R024's
+`make signoff` finished its base level. The run started on a clean clone of
+commit 6d72406 and was taken on from the route stage at commits a76c030,
+48e1fd8 and f271fcf, which change only the route stage's settings and
+scripts (run record R024), so it is not a single uninterrupted run from a
+clean checkout. Its verdict at `psf` is SIGNOFF FAIL: 21 checks pass, routing,
+antenna, drc, lvs, slack, electrical and goals are open, and clocks failed
+only on the `psf:clocks` pending row, which no longer had a miss under it and
+has since been removed. The project's own scripts on its final database:
+scan shift PASS, four-state reset simulation PASS, floorplan check 0 of 86
+failed with the utilization open, clock report FAIL (skew 0.314 ns), 91 of
+17,670 endpoints negative at 13.333 ns (WNS −2.149 ns). The ECO level was not
+reached: its round 1 was still routing when the session ended, so the run
+has no `psf_eco` verdict and `make views` did not run. The pending rows
+left are `psf:routing`, `psf:slack`, `psf:antenna`, `psf:electrical`,
+`psf:lvs`, `psf:drc`, `psf:goals:die_area_um2`,
+`floorplan/cells_centred_on_a_macro`, `floorplan/utilization_within_045__003`,
+`clock_report` and `eco_rounds`, and the `psf_eco` rows of the last ECO
+sign-off (run R021, on R019). The tag `v1.0` marks commit f271fcf.
 
 ## RTL freeze
 
