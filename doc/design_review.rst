@@ -287,15 +287,16 @@ R8     open    On the outline at 0.27 and 1.61, with a center channel of 308 um 
                by 967 (run R022, trial k) and the route stage by 3,266 (run R024;
                R019: 16,042 and 25,810), mostly where column 2's nets turn into
                channel 3 and about the merge region
-R9     closed  Chains of 627 and 1,131 or 1,132 flops are stitched in the flow, the
+R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
-               simulation passes on the final netlist (run R019)
-R10    open    Detailed placement repairs setup to +0.638 ns against the 0.55 ns
-               margin, and the clock tree step leaves +0.571 ns with placement
-               parasitics (run R019). On the overflowing route, with extracted
-               parasitics, setup is −1.675 ns at ss (83 endpoints), and at
-               13.333 ns 124 endpoints miss (WNS −2.230 ns). After the first ECO
-               round 44 miss on its routed database (WNS −0.454 ns, run R021)
+               simulation passes on the final netlist (run R024)
+R10    open    Detailed placement repairs setup to +0.583 ns against the 0.55 ns
+               margin, and the clock tree step leaves +0.612 ns with placement
+               parasitics (run R024). On the overflowing route, with extracted
+               parasitics, setup is −1.611 ns at ss (88 endpoints), and at
+               13.333 ns 91 endpoints miss (WNS −2.149 ns). The first ECO round
+               took the worst to −0.231 ns before its detailed route, which did
+               not finish (run R024)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions
@@ -305,7 +306,7 @@ S3     closed  ``test=core_reset`` passes with table writes in flight, and the S
                ports, whose registers have one)
 S4     closed  ``test=config`` passes
 S5     closed  ``test=config`` passes
-T1     closed  Section 5.2 gives the macro positions, gaps and channels of run R019's
+T1     closed  Section 5.2 gives the macro positions, gaps and channels of run R024's
                floorplan report
 T2     open    The merge unit takes its command from column 4's decode (commit
                c27341d). At 45% the nets asked for 92.6% of the routing resources
@@ -313,17 +314,20 @@ T2     open    The merge unit takes its command from column 4's decode (commit
                308.34 um, with 453 met3 tracks at each column (run R024)
 T3     closed  The trial global route reports the crossing nets of every column by
                band and by driving and loading unit (runs R018 and R019)
-T4     closed  Each end is sized from its own units at a density of 0.40, and the
-               queue and hash sit in the lookup region (run R019: ends 0.32, lookup
-               region 0.50 before growth)
+T4     closed  Each end is sized from its own units, the west end at a density of
+               0.40 and the east end at 0.25, and the queue and hash sit in the
+               lookup region (run R024: ends 0.29 and 0.19, lookup region 0.50
+               before growth)
 T5     closed  Pattern 5 is held in column 2 (``PATTERN_COLUMN``), and the bench
                passes
 T6     closed  Sections 7.3 and 11 name the gates of ``psf_pattern`` and
                ``psf_merge``
-T7     open    The pins of section 5.4 come from run R019, and ``core_clk`` stands
-               outside the middle fifth of the south edge (0.116 of the width)
+T7     closed  Section 5.4 gives the pins of run R024, and ``core_clk`` stands 0.059
+               of the width from the middle of the south edge, which the
+               floorplan check passes
 T8     closed  Section 4.7 gives the pattern's area from one synthesis (14,075 um²)
-T9     closed  Section 8 takes its counts from run R019's scan report (8,044 flops)
-T10    open    After the route stage's repair on the global route, setup is
-               −0.218 ns at ss on one endpoint (run R019)
+T9     closed  Section 8 takes its counts from run R024's scan report (7,959 flops)
+T10    open    The hit path misses setup by 1.611 ns at ss on the routed database:
+               one buffer drives the 526 fF wire from column 0 to the merge unit,
+               followed by about 9.3 ns of group decode and rules (run R024)
 =====  ======  ==========================================================================

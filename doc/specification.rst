@@ -279,8 +279,8 @@ R008). Cells are counted as the netlist's standard cells, without taps, fill
 and decap, and without the ten macros. The statement of work's estimate of
 about 34,000 cells assumed about 1,300 cells a pattern, and a pattern with
 its compares at four offsets takes 2,354 cells (14,075 um², run R019). The
-netlist of run R019 has 46,979 cells with the macros, and its detailed
-placement holds 53,386 cells without taps (22,240 taps).
+netlist of run R024 has 46,295 cells with the macros, and its detailed
+placement holds 52,690 cells without taps (24,605 taps).
 
 5. Floorplan
 ------------
@@ -851,10 +851,10 @@ corners, so its delays get twice the derate of the cells.
 
 Every flop is replaced by its own scan twin after the power grid is built, and
 ``scan_en`` drives every ``SCE`` pin. Until the chains are stitched, each
-flop's ``SCD`` holds its own output. The scan stage of run R019 replaced 8,044
-flops: 7,583 ``sdfxtp_1``, 459 ``sdfrtp_1`` and 2 ``sdfstp_1`` (scan report),
+flop's ``SCD`` holds its own output. The scan stage of run R024 replaced 7,959
+flops: 7,499 ``sdfxtp_1``, 458 ``sdfrtp_1`` and 2 ``sdfstp_1`` (scan report),
 and the stitch stage put every one of them in a chain: 627 and 627 in the
-word domain, 1,131 or 1,132 in each core chain.
+word domain, 1,117 or 1,118 in each core chain.
 
 The chains are stitched by location after detailed placement. Each clock
 domain is cut from west to east into stripes of equal flop count, one for each
@@ -1028,8 +1028,8 @@ the design before mapping and again before the enumeration. The stages from
 the floorplan to global placement already repeat exactly on the same input,
 at three threads and at eight (run R016k).
 
-The flow has run from synthesis to GDS on the netlist with the trigger
-patterns beside the columns (run R019), whose global route still overflows.
+The flow has run from synthesis to GDS on the netlist of the RTL freeze
+(run R024), whose global route still overflows.
 The stages and checks are listed below with the run that gives their
 figures. Timing through the macros rests on their typical view, so every
 figure below that includes a macro path is an estimate.
@@ -1043,67 +1043,74 @@ figure below that includes a macro path is an estimate.
      - Figures
    * - Synthesis
      - Run
-     - 46,979 cells including the 10 macros, 350,331 um² of standard cells,
-       each trigger pattern 2,354 cells (R019)
+     - 46,295 cells including the 10 macros, 346,313 um² of standard cells
+       (R024)
    * - Floorplan and power grid
      - Run
-     - Section 5.1, 11 met4 strap pairs, and 124 met5 pins per net with
-       every shape connected (R019)
+     - Section 5.1, 11 met4 strap pairs, and 130 met5 pins per net with
+       every shape connected (R024)
    * - Scan replacement and stitching
      - Run
-     - 8,044 scan flops in chains of 627, 627 and 1,131 or 1,132 flops. The
-       scan shift simulation passes on the final netlist (R019)
+     - 7,959 scan flops in chains of 627, 627 and 1,117 or 1,118 flops.
+       The scan shift simulation passes on the final netlist (R024)
    * - Placement
      - Run
-     - 75,626 cells with taps, 509,462 um², utilization 0.293. Setup WNS
-       +0.638 ns and hold WNS +0.276 ns at ss after detailed placement, with
-       ideal clocks (R019)
+     - 77,295 cells with taps, 506,781 um², utilization 0.263. Setup WNS
+       +0.583 ns and hold WNS +0.277 ns at ss after detailed placement, with
+       ideal clocks (R024)
    * - Flow, floorplan and SRAM driver checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
-       legal, supplies connected, 70 floorplan items with three open
-       (utilization, cells centred on an SRAM, ``core_clk`` position), in
-       CI on commit b4fed13
+       legal, supplies connected, floorplan items with the utilization and
+       the cells centred on an SRAM open, in CI on commit 48e1fd8
    * - Early sign-off
      - Passed
-     - placement, constrained, exceptions and sdc, in CI on commit b4fed13
+     - placement, constrained, exceptions and sdc, in CI on commit 48e1fd8
    * - Clock trees
      - Run
-     - Placed trunk: core_clk 3.807 to 4.273 ns at the flops (skew 0.466
-       ns), every SRAM clock pin inside its window, port registers within
-       0.024 ns, with placement parasitics. Setup +0.571 ns and hold +0.090
-       ns after the stage, 203 hold buffers (R019)
+     - Placed trunk with a spine driver for each branch: core_clk 3.105 to
+       3.758 ns over all sinks, tap middles within 3.464 to 3.640 ns, port
+       registers 3.430 to 3.635 ns, with placement parasitics. Setup +0.612
+       ns and hold +0.083 ns after the stage, 257 hold buffers (R024)
    * - Global route
      - Overflows
-     - 25,810 after ten rounds of congestion repair, usage 53%. Repair on
-       the global route took setup from −4.098 to −0.218 ns with global
-       route parasitics (R019). The trial route after placement left 16,042
+     - 3,266 in 2,791 grid cells after ten rounds of congestion repair,
+       usage 45%. Repair on the global route took setup from −1.866 to
+       −0.238 ns with global route parasitics (R024). The trial route of the
+       same floorplan left 967 (R022, trial k)
    * - Detailed route
      - Markers
-     - Two rounds on the overflowing global route, without antenna repair,
-       left 98,541 router violations and 930 antenna nets, after 46 minutes
-       at 14 threads (R019). Fill and GDS follow
+     - Six full rounds on the global route with 2,791 overflowing cells,
+       without antenna repair, left 5,803 router violations and 913
+       antenna nets; the router's later rounds each removed a fifth or
+       less in six to seven minutes at 14 threads (R024). Fill and GDS
+       follow
    * - Sign-off netlist checks
      - Passed
-     - size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners
-       and parasitics on the routed database (R019)
+     - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
+       corners and parasitics on the routed database (R024)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
-     - The full sign-off run on the routed database: static IR drop 0.95%
-       on VPWR and 0.94% on VGND, power 150.61 mW; setup −1.675 ns at ss in
-       func (83 endpoints) and recovery −1.261 ns in shift and capture (38
-       endpoints), hold met in every mode and corner; slew, capacitance,
-       clock slew and antenna misses; LVS with 1,452 shorts and 14,893 wires
-       on the macros' inner met1; DRC with 20 rule items failing; verdict
-       SIGNOFF OPEN with every miss in ``signoff/pending`` (R019)
+     - The full sign-off run on the routed database: static IR drop
+       0.873% on VPWR and 0.866% on VGND, power 149.29 mW; setup −1.611
+       ns at ss in func (88 endpoints), recovery and hold met in every
+       mode and corner, clock slew 144.5 ps at tt; slew, capacitance and
+       antenna misses; LVS with 153 shorts and 72 wires on the macros'
+       inner met1; DRC with 10 rule items failing (1,403 markers);
+       routing check 822 shorts; verdict SIGNOFF FAIL, on a pending row
+       for clocks that no longer had a miss under it, with every other
+       miss in ``signoff/pending`` (R024)
    * - Hand-off views
-     - Run
-     - ``make views`` wrote and read back every view of the R019 database
+     - Not run
+     - ``make views`` runs last in ``make signoff``, after the ECO
+       rounds, and had not run on R024. It wrote and read back every
+       view of the R019 database
    * - 75 MHz ECO
      - Started
-     - Round 1 on R019 resized 120 cells (0.22%). On its routed database
-       setup at 13.333 ns is −0.454 ns (44 endpoints), frozen, equiv, rtl
-       and gatesim pass, and the layout misses of the base remain (R021)
+     - Round 1 on R024 resized 79 cells (0.14%) and took setup at 13.333
+       ns from −2.166 to −0.231 ns with the base's sign-off parasitics;
+       its detailed route did not finish (R024). On R019, round 1 left
+       −0.454 ns on its routed database (R021)
 
 12. Timing ECO to 75 MHz
 ------------------------
