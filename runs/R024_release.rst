@@ -101,3 +101,88 @@ antenna rounds only on a route that the router left clean, in the base flow
 and in the ECO rounds. The stage then ended with 5,803 router violations
 and 913 antenna nets, the same rounds giving the same counts in every
 attempt.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/psf.toml -j 8 --record`` on the
+routed database (configuration of commit f271fcf), which took 20 minutes
+and ended::
+
+    SIGNOFF FAIL psf (not signed off): 21 passed; failed: clocks; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The clocks check failed only on its pending row, since clock slew now
+passes (144.5 ps at tt against 150)::
+
+    fail pending/*: nothing fails under the pending row psf:clocks: remove the row
+
+The row is removed. The table compares the misses with R019's sign-off run.
+
+===============================  =====================  =====================
+Figure                           R019                   R024
+===============================  =====================  =====================
+Setup at ss, func                −1.675 ns, 83          −1.611 ns, 88
+                                 endpoints              endpoints
+Recovery at ss, shift, capture   −1.261 ns, 38          met (+1.455 ns)
+                                 endpoints
+Hold, worst of all corners       +0.041 ns              +0.051 ns at ff
+Slew, capacitance at ss          909, 201 pins          850, 212 pins
+Clock pins over 150 ps at tt     1 (349.66 ps)          none (144.5 ps)
+Antenna nets                     930                    913
+Router violations                98,541                 5,803
+Routing check shorts             19,776                 822
+LVS shorts, macro edge faults    1,452, 14,893          153, 72
+DRC markers                      about 22,000           1,403 (10 items)
+                                 (m1.2 16,768)
+Static IR drop VPWR, VGND        0.95%, 0.94%           0.873%, 0.866%
+Power (typical, workload)        150.61 mW              149.29 mW
+Die area                         4,608,153 um²          4,798,473 um²
+===============================  =====================  =====================
+
+The worst setup path starts at column 0's pattern 0 hit register and runs
+across the die into the merge unit's group decode and rules and on to the
+trigger register, 14.1 ns of data path at ss::
+
+     2    9.8803    0.1385    0.7729    4.6575 v u_table.u_column_0.g_pattern[0].g_held.hit$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+     2  526.4899    0.1208    0.4747    6.0664 v wire8925/X (sky130_fd_sc_hd__buf_16)
+     3   23.8554    0.4677    1.9289    7.9953 ^ u_merge._8142_/Y (sky130_fd_sc_hd__nand2_4)
+                    0.2881    0.0006   17.9633 v u_egress.port_trigger$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                      -1.6108   slack (VIOLATED)
+
+One buffer drives the whole 526 fF wire to the merge unit, and the gate at
+its end takes 1.93 ns. The 88 failing endpoints all lie behind the merge
+unit (result queue, counters, keep and trigger, and one egress data bit).
+The worst slew pin is the scan enable input of ``u_merge.result_valid``
+(3.871 ns at ss), on the scan enable tree in the merge region.
+
+The project's own scripts on the final database: the scan shift simulation
+passes all eight chains on ``final.v``, the four-state reset simulation
+passes, the floorplan check fails 0 of 86 items with the utilization open
+(0.283 with fill left out), the clock report gives core_clk 3.454 to
+3.769 ns at the flops (skew 0.314 ns against 0.30) with every SRAM clock pin
+inside its window, and at 13.333 ns 91 of 17,670 endpoints are negative (WNS
+−2.149 ns, ``scripts/eco_endpoints.tcl``).
+
+ECO round 1
+-----------
+
+The ECO chain ran beside the base sign-off at four threads. Round 1 read
+the base's sign-off parasitics and repaired setup by resizing only::
+
+    worst slack max -2.166     (before the repair, 13.333 ns)
+    worst slack max -0.231     (after the repair)
+    worst slack min 0.051
+
+It resized 79 of 54,861 logic cells (0.14%) and then started its
+detailed route, which runs the router's rounds over the base's 5,803
+violations at four threads and had not finished when the session ended.
+Rounds 2 and 3, the ECO sign-off and ``make views`` did not run.
+
+Not done
+--------
+
+The global route still overflows, so the route is not clean, and no repair
+ran on the extracted parasitics of the routed base. The trial global route
+of R024's own placement was not run (trial k of R022 is the same floorplan
+at five threads). The run was not one uninterrupted ``make signoff`` from a
+clean checkout, as the first section says.

@@ -75,6 +75,12 @@ R022k  63866d9+   Detailed placement   +1.540      0.000       +0.277    967 (41
 R023   63866d9    Detailed placement   +1.253      0.000       +0.276    1,365 (41% use)      none   506,453
 R023   63866d9    Clock tree           +0.666      0.000       +0.089    not run              none   not kept
 R023   63866d9    Global route         -0.110      -0.340      +0.019    4,044 (45% use)      none   not kept
+R024   6d72406    Detailed placement   +0.583      0.000       +0.277    not run              none   506,781
+R024   6d72406    Clock tree           +0.612      0.000       +0.083    not run              none   not kept
+R024   a76c030    Global route         -0.238      not kept    +0.048    3,266 (45% use)      none   not kept
+R024   f271fcf    Detailed route       not run     not run     not run   3,266 (45% use)      5.8 k  not kept
+R024   f271fcf    Sign-off, routed     -1.611      -91.66      +0.051    3,266 (45% use)      5.8 k  515,004
+R024   f271fcf    ECO round 1 repair   -0.231      -0.342      +0.051    not run              none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -143,3 +149,11 @@ R023 is ``make signoff`` on a clean clone of commit 63866d9, stopped in
 detailed routing because its route stage overflowed in more grid cells than
 that commit let the router's full rounds take (record R022). Its placement
 row gives the trial global route of its placement, run afterwards.
+
+R024 is ``make signoff`` on a clean clone of commit 6d72406, taken on from
+the route stage at commits a76c030, 48e1fd8 and f271fcf (record R024). Its
+global route row gives the route stage's slack with global route parasitics
+after its repair, its sign-off row the sign-off command's slack at ss in
+func with extracted parasitics, and its ECO row the first ECO round's slack
+at 13.333 ns with the base's sign-off parasitics before the round's
+detailed route, which did not finish.
