@@ -150,8 +150,11 @@ trigger register, 14.1 ns of data path at ss::
                                       -1.6108   slack (VIOLATED)
 
 One buffer drives the whole 526 fF wire to the merge unit, and the gate at
-its end takes 1.93 ns. The 88 failing endpoints all lie behind the merge
-unit (result queue, counters, keep and trigger, and one egress data bit).
+its end takes 1.93 ns. Of the 88 failing endpoints, 64 are the merge unit's
+counters, 16 the result queue, 5 egress data bits (from the merge unit's
+address register), and keep and trigger; 82 start at column 0's pattern 0
+hit. The last is ``u_table.table_match``, at the end of the slice chain
+from column 0.
 The worst slew pin is the scan enable input of ``u_merge.result_valid``
 (3.871 ns at ss), on the scan enable tree in the merge region.
 
