@@ -294,9 +294,9 @@ R10    open    Detailed placement repairs setup to +0.583 ns against the 0.55 ns
                margin, and the clock tree step leaves +0.612 ns with placement
                parasitics (run R024). On the overflowing route, with extracted
                parasitics, setup is −1.611 ns at ss (88 endpoints), and at
-               13.333 ns 91 endpoints miss (WNS −2.149 ns). The first ECO round
-               took the worst to −0.231 ns before its detailed route, which did
-               not finish (run R024)
+               13.333 ns 91 endpoints miss (WNS −2.149 ns). After the first ECO
+               round one endpoint misses at 13.333 ns on its routed database
+               (−0.209 ns, run R024)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

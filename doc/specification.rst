@@ -1107,10 +1107,10 @@ figure below that includes a macro path is an estimate.
        view of the R019 database
    * - 75 MHz ECO
      - Started
-     - Round 1 on R024 resized 79 cells (0.14%) and took setup at 13.333
-       ns from −2.166 to −0.231 ns with the base's sign-off parasitics;
-       its detailed route did not finish (R024). On R019, round 1 left
-       −0.454 ns on its routed database (R021)
+     - Round 1 on R024 resized 79 cells (0.14%), is proved equivalent, and
+       on its routed database setup at 13.333 ns is −0.209 ns on one
+       endpoint with 4,254 router markers kept from the base (R024).
+       Rounds 2 and 3 and the ECO sign-off have not run on R024
 
 12. Timing ECO to 75 MHz
 ------------------------

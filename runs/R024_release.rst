@@ -176,10 +176,20 @@ the base's sign-off parasitics and repaired setup by resizing only::
     worst slack max -0.231     (after the repair)
     worst slack min 0.051
 
-It resized 79 of 54,861 logic cells (0.14%) and then started its
-detailed route, which runs the router's rounds over the base's 5,803
-violations at four threads and had not finished when the session ended.
-Rounds 2 and 3, the ECO sign-off and ``make views`` did not run.
+It resized 79 of 54,861 logic cells (0.14%, ``eco_count: PASS``). Its
+detailed route at four threads ended with 4,254 router markers and 912
+antenna nets (base: 5,803 and 913). The equivalence run proved all 7,959
+registers and 42 outputs equal to the synthesized netlist and 8,123
+registers to the RTL. The slack run on the round's routed database, with
+its own extracted parasitics, gave at 13.333 ns::
+
+    slack open: -0.20916 ns (at least 0), u_table.u_column_0.decode_data[27]$_DFF_P_/Q to u_table.table_match[1]$_DFF_PN0_/D; 1 of 16486 endpoints miss
+
+The resized cells took the hit path to the merge unit off the list, so
+resizing on the extracted parasitics alone would also close the base's
+miss at 13.888 ns. Setup at tt and ff is +1.540 and +2.021 ns, and hold is
++0.051 ns. Round 2 was running when the session ended, and round 3, the
+ECO sign-off and ``make views`` did not run.
 
 Not done
 --------

@@ -34,7 +34,7 @@ typical-only timing view and is an estimate.
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking the latency of every word, pass on R024's routed netlist from four initial states (gatesim 24 of 24) | CI, R024 |
 | Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -1.611 ns at ss in func with extracted parasitics (88 of 16,486 endpoints, `u_table.u_column_0` pattern 0 hit to `u_egress.port_trigger`); +1.820 ns at tt and +2.208 ns at ff; shift and capture +1.455 ns at ss; recovery met everywhere (R019: -1.675 ns, recovery -1.261 ns) | R024 |
 | Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.051 ns at ff | R024 |
-| Core clock, ECO | 75 MHz (13.333 ns) | round 1 on R024 resized 79 cells (0.14% of 54,861) and took setup at 13.333 ns from -2.166 ns to -0.231 ns with the base's sign-off parasitics, hold +0.051 ns; its detailed route did not finish in the session; rounds 2 and 3 and the ECO sign-off have not run on R024 (on R019, run R021: -0.454 ns on the round's routed database) | R024 |
+| Core clock, ECO | 75 MHz (13.333 ns) | round 1 on R024 resized 79 cells (0.14% of 54,861; change count PASS) and, on its routed database with extracted parasitics, left setup at 13.333 ns at -0.209 ns at ss in func on 1 of 16,486 endpoints (column 0's slice compare to `u_table.table_match[1]`; the base at 13.333 ns: -2.149 ns, 91 endpoints), +1.540 ns at tt, hold +0.051 ns; equiv and rtl pass; 4,254 router markers; rounds 2 and 3 and the full ECO sign-off did not run in the session | R024 |
 | Setup margin for the ECO | about 0.55 ns | +0.583 ns after detailed placement, +0.612 ns after the clock tree, −0.238 ns after the repair on the global route | R024 |
 | Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024 |
 | Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R024 |
@@ -78,10 +78,10 @@ path from column 0 across the die into the merge unit's rules (88
 endpoints, review finding T10), and slew and capacitance miss at 850 and
 212 pins. The clock report misses its skew target by 14 ps (0.314 ns), and
 the utilization and die area goals stay missed (0.263, 4,798,473 um²). The
-75 MHz ECO has not run to its end on R024: round 1 resized 79 cells and
-took setup at 13.333 ns from −2.166 to −0.231 ns before its detailed route,
-which did not finish in the session, and rounds 2 and 3, the ECO sign-off
-and the hand-off views of R024 have not run. `signoff/pending` lists every
+75 MHz ECO has not run to its end on R024: round 1 resized 79 cells, is
+proved equivalent, and on its routed database misses setup at 13.333 ns by
+0.209 ns on one endpoint, but rounds 2 and 3, the ECO sign-off and the
+hand-off views of R024 did not run in the session. `signoff/pending` lists every
 miss with its figure and cause.
 
 ## Release 1.0
@@ -98,8 +98,9 @@ has since been removed. The project's own scripts on its final database:
 scan shift PASS, four-state reset simulation PASS, floorplan check 0 of 86
 failed with the utilization open, clock report FAIL (skew 0.314 ns), 91 of
 17,670 endpoints negative at 13.333 ns (WNS −2.149 ns). The ECO level was not
-reached: its round 1 was still routing when the session ended, so the run
-has no `psf_eco` verdict and `make views` did not run. The pending rows
+reached: round 1 finished (79 cells resized, equivalent, setup −0.209 ns at
+13.333 ns on one endpoint) and round 2 was running when the session ended,
+so the run has no `psf_eco` verdict and `make views` did not run. The pending rows
 left are `psf:routing`, `psf:slack`, `psf:antenna`, `psf:electrical`,
 `psf:lvs`, `psf:drc`, `psf:goals:die_area_um2`,
 `floorplan/cells_centred_on_a_macro`, `floorplan/utilization_within_045__003`,
