@@ -81,6 +81,7 @@ R024   a76c030    Global route         -0.238      not kept    +0.048    3,266 (
 R024   f271fcf    Detailed route       not run     not run     not run   3,266 (45% use)      5.8 k  not kept
 R024   f271fcf    Sign-off, routed     -1.611      -91.66      +0.051    3,266 (45% use)      5.8 k  515,004
 R024   f271fcf    ECO round 1 repair   -0.231      -0.342      +0.051    not run              none   not kept
+R024   f271fcf    ECO round 1, routed  -0.209      -0.209      +0.051    not run              4.3 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -156,4 +157,5 @@ global route row gives the route stage's slack with global route parasitics
 after its repair, its sign-off row the sign-off command's slack at ss in
 func with extracted parasitics, and its ECO row the first ECO round's slack
 at 13.333 ns with the base's sign-off parasitics before the round's
-detailed route, which did not finish.
+detailed route, and its routed row the slack run of the round's own
+routed database at 13.333 ns.
