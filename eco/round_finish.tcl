@@ -6,44 +6,16 @@
 # Legalization of the changed cells
 # ----------------------------------------------------------------------------
 # Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} continue
-    if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_changed $block $start_cells
 
 # ----------------------------------------------------------------------------
 # Change budget
 # ----------------------------------------------------------------------------
-set added 0
-set resized 0
-set moved 0
-set changed_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $start_cells $name]} {
-        incr added
-    } elseif {[lindex [dict get $start_cells $name] 0] ne $master} {
-        incr resized
-    } elseif {[lrange [dict get $start_cells $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    } else {
-        continue
-    }
-    lappend changed_insts $inst
+set changed [changed_cells $block $start_cells]
+foreach kind {added resized moved removed} {
+    set $kind [dict get $changed $kind]
 }
-set removed [expr {[dict size $start_cells] - ([llength [$block getInsts]] - $added)}]
+set changed_insts [dict get $changed insts]
 set changes [expr {$added + $resized + $moved + $removed}]
 set budget [expr {int($change_budget_percent / 100.0 * $logic_count)}]
 
@@ -65,21 +37,9 @@ if {$changes > $budget} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Repair takes up the wires of the nets that it changes. A wire still left
-# on a net of a changed cell is taken up too, since its pins were moved or
-# reshaped.
-set rerouted 0
-foreach inst $changed_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
+# Repair takes up the wires of the nets that it changes, and the wires
+# left on the changed cells' nets are taken up too (reroute.tcl).
+set rerouted [take_up_wires $changed_insts]
 puts "round $round: wires of $rerouted nets taken up"
 
 file delete $report.congestion.rpt
@@ -88,13 +48,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report.
 # The incremental route writes no congestion report, so the base route's
 # own report counts too: a round on a base that overflowed gets the base
 # flow's capped router rounds, or its detailed route would run every round.
-set congested 0
-foreach congestion [list $report.congestion.rpt $build_dir/reports/9_route.congestion.rpt] {
-    if {!$congested && [file exists $congestion]} {
-        set channel [open $congestion]
-        set congested [regexp -all -line {^violation type:} [read $channel]]
-        close $channel
-    }
+set congested [congested_cells $report.congestion.rpt]
+if {!$congested} {
+    set congested [congested_cells $build_dir/reports/9_route.congestion.rpt]
 }
 write_db $eco_dir/groute_$round.odb
 
@@ -102,38 +58,9 @@ write_db $eco_dir/groute_$round.odb
 # Detailed route and antenna rounds
 # ----------------------------------------------------------------------------
 # As in the base flow, an overflowing global route gets only a few router
-# rounds and no antenna rounds, and its markers stand in sign-off.
-set detail_options [list -droute_end_iter [expr {$full_route_rounds - 1}]]
-set capped [expr {$congested > $congested_cell_limit}]
-if {$congested} {
-    puts "round $round: WARNING, global route overflows in $congested grid cells"
-}
-if {$capped} {
-    set detail_options [list -droute_end_iter [expr {$congested_route_rounds - 1}]]
-}
-detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$detail_options
-
-# As in the base flow, a route that the router left with violations gets
-# no antenna rounds.
-set diode_cell sky130_fd_sc_hd__diode_2
-set channel [open $report.drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set antenna_rounds [expr {$capped || $markers ? 0 : 3}]
-set antenna_round 1
-while {$antenna_round <= $antenna_rounds && [set antennas [check_antennas]]} {
-    puts "round $round, antenna round $antenna_round: $antennas nets"
-    repair_antennas $diode_cell -ratio_margin 30
-    check_placement
-    global_connect
-    detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$detail_options
-    incr antenna_round
-}
-
-set channel [open $report.drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set antennas [check_antennas -report_file $report.antenna.txt]
+# rounds, and only a route that the router leaves clean gets antenna rounds.
+file delete $report.txt
+lassign [route_detail $report $congested 3] markers antennas
 puts [format "round %d: %d router markers, %d antenna nets" $round $markers $antennas]
 
 # ----------------------------------------------------------------------------

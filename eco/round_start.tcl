@@ -5,31 +5,9 @@
 source flow/settings.tcl
 set_thread_count $::env(ECO_THREADS)
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-
-# ----------------------------------------------------------------------------
-# Corners
-# ----------------------------------------------------------------------------
-set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $slow_lib
-read_liberty -corner ss_100C_1v60 $sram_lib
-read_liberty -corner ff_n40C_1v95 $fast_lib
-read_liberty -corner ff_n40C_1v95 $sram_lib
-
-read_db $eco_input
-set ::clock_tree_built 1
-read_sdc constraints/eco/psf_flow.sdc
-
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_dont_use [get_lib_cells $dont_use_cells]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/corners.tcl
+source flow/reroute.tcl
+open_routed $eco_input constraints/eco/psf_flow.sdc
 
 set eco_dir build/eco
 set report $eco_dir/reports/round_$round
@@ -81,11 +59,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Master, location and orientation of every cell before repair, to find
 # what the round changes
-set start_cells [dict create]
+set start_cells [cell_snapshot $block]
 set logic_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    dict set start_cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
     if {![[$inst getMaster] isBlock] && ![string match $tap_master $master] &&
         ![regexp {__(fill|decap|diode)_} $master]} {
         incr logic_count

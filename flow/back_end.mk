@@ -7,16 +7,22 @@ cell_gds     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 sram_gds     := $(sram_kit)/gds/$(sram).gds
 final_views  := $(build)/10_final.odb $(build)/final.odb $(build)/final.def $(build)/final.v
 
-.PHONY: stitch cts route-global route finish gds scan-shift
+.PHONY: stitch cts route-global route route-repair finish gds scan-shift
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 inputs_stitch := flow/stitch.tcl $(common) $(settings_place) $(sdc_files) $(build)/6_detail_place.odb
-inputs_cts    := flow/cts.tcl $(common) $(settings_clock) $(macro_views) $(sdc_files) $(build)/7_stitch.odb
-inputs_route_global := flow/route.tcl $(settings_route) $(macro_views) $(sdc_files) $(build)/8_cts.odb
-inputs_route  := flow/detail_route.tcl $(settings_route) $(macro_views) $(sdc_files) $(build)/9_global_route.odb
-inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_route.odb
+inputs_cts    := flow/cts.tcl flow/corners.tcl $(common) $(settings_clock) $(macro_views) $(sdc_files) $(build)/7_stitch.odb
+route_spef    := $(build)/9_route_ss_100C_1v60.spef $(build)/9_route_ff_n40C_1v95.spef
+inputs_route_global := flow/route.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
+                       $(build)/8_cts.odb
+inputs_route  := flow/detail_route.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
+                 $(build)/9_global_route.odb
+inputs_extract := flow/extract.tcl $(settings_kit) $(macro_views) $(build)/9_route.odb
+inputs_route_repair := flow/route_repair.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
+                       $(build)/9_route.odb $(route_spef)
+inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_repair.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -36,6 +42,19 @@ $(build)/9_global_route.odb: $(stamps)/route_global.sum
 route: $(build)/9_route.odb
 $(build)/9_route.odb: $(stamps)/route.sum
 	$(openroad) -log $(logs)/9_route.log flow/detail_route.tcl
+
+# The slow and fast corners of the detailed route are extracted side by
+# side, each in a run of its own, for the repair on them.
+$(route_spef) &: $(stamps)/extract.sum
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    EXTRACT_DB=$(build)/9_route.odb EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(build)/9_route_$$corner.spef \
+	        $(openroad) -log $(logs)/9_extract_$$corner.log flow/extract.tcl & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+route-repair: $(build)/9_repair.odb
+$(build)/9_repair.odb: $(stamps)/route_repair.sum
+	$(openroad) -log $(logs)/9_repair.log flow/route_repair.tcl
 
 # The layout picture is drawn offscreen, with no display attached.
 finish: $(final_views)

@@ -5,21 +5,11 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-# The SRAM has a typical view only, which serves both corners under the
-# SDC's doubled derate.
-set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $slow_lib
-read_liberty -corner ss_100C_1v60 $sram_lib
-read_liberty -corner ff_n40C_1v95 $fast_lib
-read_liberty -corner ff_n40C_1v95 $sram_lib
+source flow/corners.tcl
+read_corner_views
 
 read_db $build_dir/7_stitch.odb
 read_sdc $flow_sdc

@@ -5,31 +5,9 @@
 source flow/settings.tcl
 set_thread_count $route_thread_count
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-
-# ----------------------------------------------------------------------------
-# Corners
-# ----------------------------------------------------------------------------
-set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $slow_lib
-read_liberty -corner ss_100C_1v60 $sram_lib
-read_liberty -corner ff_n40C_1v95 $fast_lib
-read_liberty -corner ff_n40C_1v95 $sram_lib
-
-read_db $build_dir/8_cts.odb
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_dont_use [get_lib_cells $dont_use_cells]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/corners.tcl
+source flow/reroute.tcl
+open_routed $build_dir/8_cts.odb $flow_sdc
 
 set report $build_dir/reports/9_route
 
@@ -72,12 +50,7 @@ report_worst_slack -max -digits 3 >> $report.repair.txt
 report_worst_slack -min -digits 3 >> $report.repair.txt
 puts [exec cat $report.repair.txt]
 
-set congested 0
-if {[file exists $report.congestion.rpt]} {
-    set channel [open $report.congestion.rpt]
-    set congested [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
+set congested [congested_cells $report.congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $report.global.txt
 report_tns -digits 3 >> $report.global.txt

@@ -102,10 +102,14 @@ foreach clock {word_clk core_clk} {
 # Chain order
 # ----------------------------------------------------------------------------
 # Each domain is cut from west to east into stripes of equal flop count,
-# one for each chain. A chain runs north and south in turn through narrow
-# strips of its stripe, an even number of them, so that it starts and ends
-# on the south edge near its pins and crosses between the SRAM rows only in
-# short steps.
+# one for each chain, and each chain visits its stripe's flops from the one
+# nearest its scan_in pin, always to the nearest flop not yet on the chain.
+# The earlier order ran north and south in turn through strips 55 um wide:
+# in a dense unit each step then crossed the strip, and run R024's chains
+# took 146 mm of horizontal wire against 33 mm of vertical. The stitch took
+# the trial global route of R024's placement from 804 to 2,294 overflow,
+# 743 of it horizontal in the center channel at column 2. The nearest-flop
+# order of the same flops takes 44 mm horizontal and 57 mm vertical.
 proc flop_count {units} {
     set count 0
     foreach unit $units {
@@ -131,36 +135,42 @@ proc stripes {units count} {
     lappend stripes $stripe
 }
 
-proc serpentine {units strip_width} {
-    set units [lsort -integer -index 0 $units]
-    set west [lindex $units 0 0]
-    set width [expr {[lindex $units end 0] - $west + 1}]
-    set count [expr {max(2, 2 * round($width / (2.0 * $strip_width)))}]
-    set strips [dict create]
-    foreach unit $units {
-        dict lappend strips [expr {([lindex $unit 0] - $west) * $count / $width}] $unit
-    }
+# Flops of a stripe's units in nearest-neighbour order from a point, ties
+# going to the unit that comes first in the stripe
+proc nearest_order {units x y} {
     set order {}
-    for {set strip 0} {$strip < $count} {incr strip} {
-        if {![dict exists $strips $strip]} continue
-        set column [lsort -integer -index 1 [dict get $strips $strip]]
-        if {$strip % 2} {
-            set column [lreverse $column]
+    while {[llength $units]} {
+        set best 0
+        set best_distance {}
+        set index 0
+        foreach unit $units {
+            set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+            if {$best_distance eq {} || $distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
         }
-        foreach unit $column {
-            lappend order {*}[lindex $unit 2]
-        }
+        lassign [lindex $units $best] x y members
+        lappend order {*}$members
+        set units [lreplace $units $best $best]
     }
     return $order
 }
 
-set strip_width [expr {round(55.0 * $dbu)}]
-set chains {}
-foreach stripe [stripes [dict get $units word_clk] 2] {
-    lappend chains [serpentine $stripe $strip_width]
+proc pin_centre {port} {
+    global block
+    set box [[$block findBTerm $port] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-foreach stripe [stripes [dict get $units core_clk] 6] {
-    lappend chains [serpentine $stripe $strip_width]
+
+set chains {}
+set index 0
+foreach {clock count} {word_clk 2 core_clk 6} {
+    foreach stripe [stripes [dict get $units $clock] $count] {
+        lappend chains [nearest_order $stripe {*}[pin_centre scan_in\[$index\]]]
+        incr index
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 view_corners := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 view_modes   := func shift capture
-view_inputs  := flow/views.tcl $(settings_kit) $(macro_views) $(sdc_files)
+view_inputs  := flow/views.tcl flow/extract.tcl $(settings_kit) $(macro_views) $(sdc_files)
 
 # The ECO rounds number from 1 to at most 3, so a plain sort finds the last.
 eco_database := $(lastword $(sort $(wildcard build/eco/round_*.odb)))

@@ -43,21 +43,10 @@ read_liberty $sram_lib
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit's extraction rules come in max, nom and min sets for the slow,
-# typical and fast corners. The technology LEF gives the cuts no resistance,
-# so they get the kit's figures for one cut in ohms.
-set rc_rules(ss_100C_1v60) max
-set rc_rules(tt_025C_1v80) nom
-set rc_rules(ff_n40C_1v95) min
-
+# Each corner is extracted in a run of its own (extract.tcl).
+source flow/extract.tcl
 if {$corner ne ""} {
-    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules
-    write_spef $out_dir/psf_$corner.spef
+    extract_corner $corner $out_dir/psf_$corner.spef
 }
 
 read_spef $out_dir/psf_$lib_corner.spef

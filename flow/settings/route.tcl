@@ -20,3 +20,8 @@ set full_route_rounds      6
 
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
+
+# Setup and hold margins of the repair on the extracted parasitics of the
+# detailed route, at the slow and fast corners
+set route_repair_setup_margin 0.3
+set route_repair_hold_margin  0.05

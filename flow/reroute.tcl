@@ -1,0 +1,149 @@
+# ============================================================================
+# reroute.tcl  Legalization and routing after a change to a routed netlist
+# ============================================================================
+# Shared by the detailed route stage, the base flow's repair on the
+# extracted parasitics of the detailed route, and the timing ECO rounds.
+
+# Master, location and orientation of every instance, to find later what a
+# repair changed
+proc cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Legalizes the new and resized cells, with every unchanged cell locked so
+# that only those move
+proc legalize_changed {block start_cells} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} continue
+        if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+}
+
+# Counts of added, resized, moved and removed instances against the
+# snapshot, and the instances that changed
+proc changed_cells {block start_cells} {
+    set counts [dict create added 0 resized 0 moved 0]
+    set insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $start_cells $name]} {
+            dict incr counts added
+        } elseif {[lindex [dict get $start_cells $name] 0] ne $master} {
+            dict incr counts resized
+        } elseif {[lrange [dict get $start_cells $name] 1 end] ne
+                  [list {*}[$inst getLocation] [$inst getOrient]]} {
+            dict incr counts moved
+        } else {
+            continue
+        }
+        lappend insts $inst
+    }
+    dict set counts removed [expr {[dict size $start_cells] -
+        ([llength [$block getInsts]] - [dict get $counts added])}]
+    dict set counts insts $insts
+    return $counts
+}
+
+# Repair takes up the wires of the nets that it changes. A wire still left
+# on a net of a changed cell is taken up too, since its pins were moved or
+# reshaped. Returns the number of nets taken up.
+proc take_up_wires {insts} {
+    set count 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Lines that open with the given pattern in a report, 0 for a report that
+# does not exist
+proc count_report_lines {report pattern} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line $pattern [read $channel]]
+    close $channel
+    return $count
+}
+
+proc congested_cells {report} {
+    count_report_lines $report {^violation type:}
+}
+
+proc router_markers {report} {
+    count_report_lines $report {^\s*violation type:}
+}
+
+# Detailed route and antenna rounds, with the router's report in
+# REPORT.drc.rpt, the antenna check's in REPORT.antenna.txt, and the
+# markers and antenna nets left added to REPORT.txt. A route that
+# overflows in more grid cells than the limit is still taken through
+# detailed routing, so that every later stage and check runs on it, with
+# the router's repair rounds cut short; its markers then stand in the
+# sign-off's checks. Wires that the router lengthened can break the antenna
+# rule again, but a route that the router left with violations gets no
+# antenna rounds, since each round runs the router's rounds again over
+# every violation. Returns the markers and antenna nets left.
+proc route_detail {report congested antenna_rounds} {
+    global full_route_rounds congested_route_rounds congested_cell_limit
+    set capped [expr {$congested > $congested_cell_limit}]
+    set options [list -droute_end_iter [expr {$full_route_rounds - 1}]]
+    if {$congested} {
+        puts "route: WARNING, global route overflows in $congested grid cells"
+    }
+    if {$capped} {
+        set options [list -droute_end_iter [expr {$congested_route_rounds - 1}]]
+    }
+    detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$options
+
+    set rounds [expr {$capped || [router_markers $report.drc.rpt] ? 0 : $antenna_rounds}]
+    set round 1
+    while {$round <= $rounds && [set antennas [check_antennas]]} {
+        puts "antenna round $round: $antennas nets"
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        check_placement
+        global_connect
+        detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$options
+        incr round
+    }
+
+    # A route with markers or antenna nets left still goes on to fill, GDS
+    # and sign-off, whose layout checks then count them.
+    set markers [router_markers $report.drc.rpt]
+    set antennas [check_antennas -report_file $report.antenna.txt]
+    set channel [open $report.txt a]
+    puts $channel [format "%-26s %8d" "router markers" $markers]
+    puts $channel [format "%-26s %8d" "antenna nets" $antennas]
+    close $channel
+    puts [exec cat $report.txt]
+    if {$markers || $antennas} {
+        puts "route: WARNING, $markers router markers and $antennas antenna nets remain"
+    }
+    list $markers $antennas
+}
