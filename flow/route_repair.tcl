@@ -7,7 +7,7 @@
 # scan enable net routed at 759 fF reached a slew of 3.871 ns. This stage
 # reads the kit's extraction of the detailed route at the slow and fast
 # corners and repairs slew, capacitance, setup and hold on it, as a timing
-# ECO does, then routes the changed nets.
+# ECO does, then routes every signal net again.
 
 source flow/settings.tcl
 set_thread_count $route_thread_count
@@ -36,39 +36,48 @@ report_repair_slack $report.txt "before repair, extracted parasitics"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The incremental route is opened before repair, since the router follows
-# every netlist change through the database (ECO round scripts). Setup is
-# repaired by resizing only: rebuffering builds its trees along the global
-# route, where some trees missed pins and stopped repair (RSZ-0074), and pin
-# swaps and clones rewire cells that would keep their old wires.
+# Setup is repaired by resizing only: rebuffering builds its trees along the
+# global route, where some trees missed pins and stopped repair (RSZ-0074).
 set start_cells [cell_snapshot $block]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_repair_setup_margin -skip_buffering \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    -skip_buffer_removal
 repair_timing -hold -hold_margin $route_repair_hold_margin
 
 report_repair_slack $report.txt "after repair, extracted parasitics of the unchanged nets"
 
 # ----------------------------------------------------------------------------
-# Legalization and route of the changed cells
+# Legalization and a new route
 # ----------------------------------------------------------------------------
+# Every signal net is routed again from the global route. On run R026's
+# route, detailed routing of only the changed nets stopped in its first
+# round on an unchanged net's pin that it could no longer reach (DRT-1231).
 legalize_changed $block $start_cells
 set changed [changed_cells $block $start_cells]
+set taken 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+}
 set channel [open $report.txt a]
 foreach kind {added resized moved removed} {
     puts $channel [format "%-26s %8d" "cells $kind" [dict get $changed $kind]]
 }
-puts $channel [format "%-26s %8d" "nets taken up" [take_up_wires [dict get $changed insts]]]
+puts $channel [format "%-26s %8d" "nets routed again" $taken]
 close $channel
 
 file delete $report.congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
+    -congestion_report_file $report.congestion.rpt -verbose
 
-# A base route that overflowed keeps the capped router rounds here as well.
+# As in the route stage, antennas are repaired before detailed routing only
+# on a global route that fits (route.tcl).
 set congested [congested_cells $report.congestion.rpt]
 if {!$congested} {
-    set congested [congested_cells $build_dir/reports/9_route.congestion.rpt]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement
+    global_connect
 }
 route_detail $report $congested 2
 write_db $build_dir/9_repair.odb
