@@ -160,7 +160,7 @@ ci:
 
 # The whole level from a clean checkout to GDS, then the full sign-off run,
 # the project's own checks and the hand-off views. The ECO rounds and their
-# sign-off run beside the base sign-off, at four threads against eight.
+# sign-off run beside the base sign-off, at six threads against eight.
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: finish gds
 	status=0; \

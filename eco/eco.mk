@@ -7,7 +7,7 @@ eco_stamps := $(eco_build)/stamps
 eco_logs   := $(eco_build)/logs
 corners    := ss_100C_1v60 ff_n40C_1v95
 
-export ECO_THREADS ?= 4
+export ECO_THREADS ?= 6
 
 # One file per mode, as in constraints/, so that the hand-off views of the
 # last round can be timed from this folder

@@ -50,7 +50,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report.
 # flow's capped router rounds, or its detailed route would run every round.
 set congested [congested_cells $report.congestion.rpt]
 if {!$congested} {
-    set congested [congested_cells $build_dir/reports/9_route.congestion.rpt]
+    set congested [congested_cells $build_dir/reports/9_repair.congestion.rpt]
 }
 write_db $eco_dir/groute_$round.odb
 
@@ -59,9 +59,17 @@ write_db $eco_dir/groute_$round.odb
 # ----------------------------------------------------------------------------
 # As in the base flow, an overflowing global route gets only a few router
 # rounds, and only a route that the router leaves clean gets antenna rounds.
+# A round that changed no cell keeps the previous round's route as it is.
 file delete $report.txt
-lassign [route_detail $report $congested 3] markers antennas
-puts [format "round %d: %d router markers, %d antenna nets" $round $markers $antennas]
+if {$changes} {
+    lassign [route_detail $report $congested 3] markers antennas
+    puts [format "round %d: %d router markers, %d antenna nets" $round $markers $antennas]
+} else {
+    set channel [open $report.txt w]
+    puts $channel "detailed route not run: no cell changed"
+    close $channel
+    puts "round $round: no cell changed, the previous round's route is kept"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
