@@ -42,16 +42,23 @@ if {$changes > $budget} {
 set rerouted [take_up_wires $changed_insts]
 puts "round $round: wires of $rerouted nets taken up"
 
-file delete $report.congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+global_route -end_incremental -allow_congestion
 
-# The incremental route writes no congestion report, so the base route's
-# own report counts too: a round on a base that overflowed gets the base
-# flow's capped router rounds, or its detailed route would run every round.
-set congested [congested_cells $report.congestion.rpt]
-if {!$congested} {
-    set congested [congested_cells $build_dir/reports/9_repair.congestion.rpt]
+# Detailed routing of only the changed nets stopped on a pin that it could
+# no longer reach (DRT-1231), in round 1 of run R026 on a macro pin as in
+# the base's route repair stage, so a round that changed cells routes every
+# signal net again from a new global route, as that stage does.
+file delete $report.congestion.rpt
+if {$changes} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
+        -congestion_report_file $report.congestion.rpt
 }
+set congested [congested_cells $report.congestion.rpt]
 write_db $eco_dir/groute_$round.odb
 
 # ----------------------------------------------------------------------------
