@@ -282,21 +282,18 @@ R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluatio
                bound for traces of every length (run R020)
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
-R8     open    On the outline at 0.27 and 1.61, with a center channel of 308 um and
-               the merge unit in a wider east end, the trial global route overflows
-               by 967 (run R022, trial k) and the route stage by 3,266 (run R024;
-               R019: 16,042 and 25,810), mostly where column 2's nets turn into
-               channel 3 and about the merge region
+R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-flop
+               order, the route stage's global route overflows by 2,180 (run R026;
+               R024: 3,266), mostly in column 2's two trigger patterns' nets in the
+               center channel and the merge unit's own nets in the east end
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
-               simulation passes on the final netlist (run R024)
-R10    open    Detailed placement repairs setup to +0.583 ns against the 0.55 ns
-               margin, and the clock tree step leaves +0.612 ns with placement
-               parasitics (run R024). On the overflowing route, with extracted
-               parasitics, setup is −1.611 ns at ss (88 endpoints), and at
-               13.333 ns 91 endpoints miss (WNS −2.149 ns). After the first ECO
-               round one endpoint misses at 13.333 ns on its routed database
-               (−0.209 ns, run R024)
+               simulation passes on the final netlist (run R026)
+R10    open    The clock tree step leaves +0.643 ns with placement parasitics (run
+               R026). With extracted parasitics setup is −1.305 ns at ss on the
+               detailed route; the repair on them projects +0.235 ns, and the new
+               route leaves −0.832 ns at sign-off (78 endpoints); at 13.333 ns 87
+               endpoints miss (WNS −1.370 ns)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions
@@ -327,7 +324,8 @@ T7     closed  Section 5.4 gives the pins of run R024, and ``core_clk`` stands 0
                floorplan check passes
 T8     closed  Section 4.7 gives the pattern's area from one synthesis (14,075 um²)
 T9     closed  Section 8 takes its counts from run R024's scan report (7,959 flops)
-T10    open    The hit path misses setup by 1.611 ns at ss on the routed database:
-               one buffer drives the 526 fF wire from column 0 to the merge unit,
-               followed by about 9.3 ns of group decode and rules (run R024)
+T10    open    Setup misses by 0.832 ns at ss (run R026). The worst path now runs
+               from the table's group register through the merge unit's rules,
+               where the new route detoured a net in the east end to 245.5 fF on a
+               clkinv_1; the hit path's own slack on R026 was not read
 =====  ======  ==========================================================================

@@ -858,10 +858,16 @@ word domain, 1,117 or 1,118 in each core chain.
 
 The chains are stitched by location after detailed placement. Each clock
 domain is cut from west to east into stripes of equal flop count, one for each
-of its chains. A chain runs north and south in turn through strips 55 um wide,
-an even number of them, so that it starts and ends on the south edge near its
-pins and crosses between the macro rows only in short steps. Chains never mix
-clocks, so no lockup latch is needed. The chains are listed below, with flop
+of its chains. A chain starts at the flop nearest its ``scan_in`` pin and goes
+on each time to the nearest flop not yet on it, a synchronizer's second stage
+always following its first. Chains never mix clocks, so no lockup latch is
+needed. Until run R024 a chain ran north and south in turn through strips
+55 um wide; in a dense unit each step then crossed the strip, so R024's chains
+took 146 mm of horizontal wire against 33 mm of vertical (24.5 to 30.0 mm a
+core chain), and the stitch took the trial global route of R024's placement
+from 804 to 2,294 overflow. In the nearest-flop order the same flops take
+12.9 to 15.6 mm a core chain, and the trial route after the stitch overflows
+by 1,280 (run R025). The chains are listed below, with flop
 counts from the synthesized netlist.
 
 =======  ==========  ================  ==========================
@@ -978,6 +984,34 @@ set the paths from ``scan_en`` itself are false, because ``scan_en`` holds
 steady through each shift and each capture, and every mode of sign-off fixes
 it by case analysis. Sign-off never reads this set.
 
+9.5 Repair stages
+~~~~~~~~~~~~~~~~~
+
+Slew, capacitance, setup and hold are repaired three times after the clock
+trees, each time on better parasitics:
+
+=========================  ===================================  ==================
+Stage                      Parasitics                           Setup margin
+=========================  ===================================  ==================
+Clock trees                Placement estimate                   0.55 ns
+Global route               Global route estimate                0.20 ns
+After detailed routing     The kit's extraction at ss and ff,   0.30 ns
+                           each corner in a run of its own
+=========================  ===================================  ==================
+
+The global route's estimate misses what the detailed router adds: on run
+R024 the route stage left setup at −0.238 ns, and sign-off measured
+−1.611 ns on the extracted route, with a scan enable net detoured to 759 fF
+and a slew of 3.871 ns. The last stage therefore reads the same extraction as
+sign-off (on R024's routed database it gave sign-off's own −1.611 ns, a total
+of −91.662 ns and hold +0.051 ns) and repairs as a timing ECO does: setup by
+resizing only, slew and capacitance by resizing and buffering, hold by
+buffering. The changed cells are legalized with every other cell locked, and
+every signal net is routed again from a new global route: on run R026's
+route, detailed routing of only the changed nets stopped in its first round
+on an unchanged net's pin that it could no longer reach (DRT-1231). On R024's database the stage resized 275 cells and added 19
+buffers, and projected setup at +0.308 ns before the new wires (run R025).
+
 10. SRAM read timing
 --------------------
 
@@ -1051,8 +1085,9 @@ figure below that includes a macro path is an estimate.
        every shape connected (R024)
    * - Scan replacement and stitching
      - Run
-     - 7,959 scan flops in chains of 627, 627 and 1,117 or 1,118 flops.
-       The scan shift simulation passes on the final netlist (R024)
+     - 7,959 scan flops in chains of 627, 627 and 1,117 or 1,118 flops,
+       in nearest-flop order, 12.9 to 15.6 mm a core chain. The scan shift
+       simulation passes on the final netlist (R026)
    * - Placement
      - Run
      - 77,295 cells with taps, 506,781 um², utilization 0.263. Setup WNS
@@ -1068,49 +1103,50 @@ figure below that includes a macro path is an estimate.
      - placement, constrained, exceptions and sdc, in CI on commit 48e1fd8
    * - Clock trees
      - Run
-     - Placed trunk with a spine driver for each branch: core_clk 3.105 to
-       3.758 ns over all sinks, tap middles within 3.464 to 3.640 ns, port
-       registers 3.430 to 3.635 ns, with placement parasitics. Setup +0.612
-       ns and hold +0.083 ns after the stage, 257 hold buffers (R024)
+     - Placed trunk with a spine driver for each branch: core_clk 3.454 to
+       3.769 ns at the flops (skew 0.314 ns against 0.30), with placement
+       parasitics. Setup +0.643 ns and hold +0.083 ns after the stage, 189
+       hold buffers (R026)
    * - Global route
      - Overflows
-     - 3,266 in 2,791 grid cells after ten rounds of congestion repair,
-       usage 45%. Repair on the global route took setup from −1.866 to
-       −0.238 ns with global route parasitics (R024). The trial route of the
-       same floorplan left 967 (R022, trial k)
+     - 2,180 after ten rounds of congestion repair, usage 44% (R024:
+       3,266). Repair on the global route took setup to −0.006 ns with
+       global route parasitics (R026)
    * - Detailed route
      - Markers
-     - Six full rounds on the global route with 2,791 overflowing cells,
-       without antenna repair, left 5,803 router violations and 913
-       antenna nets; the router's later rounds each removed a fifth or
-       less in six to seven minutes at 14 threads (R024). Fill and GDS
-       follow
+     - Six rounds left 3,669 router violations (R024: 5,803) (R026)
+   * - Repair on the extracted route
+     - Run
+     - Section 9.5: extracted setup −1.305 ns (TNS −73.458 ns) taken to
+       +0.235 ns with 224 resized and 27 added cells; the new route
+       overflowed by 2,510, and six rounds left 3,245 router violations and
+       905 antenna nets, about 870 of them at the SRAM data pins (R026)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
-       corners and parasitics on the routed database (R024)
+       corners, parasitics, constrained, exceptions, sdc and power on the
+       routed database (R026)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
      - The full sign-off run on the routed database: static IR drop
-       0.873% on VPWR and 0.866% on VGND, power 149.29 mW; setup −1.611
-       ns at ss in func (88 endpoints), recovery and hold met in every
-       mode and corner, clock slew 144.5 ps at tt; slew, capacitance and
-       antenna misses; LVS with 153 shorts and 72 wires on the macros'
-       inner met1; DRC with 10 rule items failing (1,403 markers);
-       routing check 822 shorts; verdict SIGNOFF FAIL, on a pending row
-       for clocks that no longer had a miss under it, with every other
-       miss in ``signoff/pending`` (R024)
+       0.871% on VPWR and 0.864% on VGND, power 148.76 mW; setup −0.832
+       ns at ss in func (78 endpoints), recovery and hold met in every
+       mode and corner; slew and capacitance over at 449 and 83 pins; clock
+       slew 152.98 ps at tt on 8 pins; 905 antenna nets; LVS with 144
+       shorts and 23 wires on the macros' inner met1; DRC with 7 rule items
+       failing (1,078 markers); routing check 351 shorts; verdict SIGNOFF
+       FAIL (R026)
    * - Hand-off views
-     - Not run
-     - ``make views`` runs last in ``make signoff``, after the ECO
-       rounds, and had not run on R024. It wrote and read back every
-       view of the R019 database
+     - Run
+     - ``make views`` wrote every view of the R026 base database and of its
+       ECO round 3 database and read each back (``VIEWS PASS``)
    * - 75 MHz ECO
-     - Started
-     - Round 1 on R024 resized 79 cells (0.14%), is proved equivalent, and
-       on its routed database setup at 13.333 ns is −0.209 ns on one
-       endpoint with 4,254 router markers kept from the base (R024).
-       Rounds 2 and 3 and the ECO sign-off have not run on R024
+     - Run, open
+     - Three rounds resized 13, 8 and 2 cells (0.04%), each proved
+       equivalent, frozen set PASS, gatesim 24 of 24; each round routes the
+       block again, and setup at 13.333 ns on the routed rounds was −2.094,
+       −0.410 and −0.765 ns (40 endpoints), with output setup −0.134 ns at
+       ``scan_out[2]``; verdict SIGNOFF FAIL (R026)
 
 12. Timing ECO to 75 MHz
 ------------------------
@@ -1133,16 +1169,19 @@ or test change is part of the ECO. Every round follows the same sequence:
 5. Unchanged cells are locked during detailed placement, so that only new and
    resized cells move, and are placed again after it.
 6. The round stops if it changed more cells than its budget.
-7. The wires of every net on a changed cell are removed, and the incremental
-   global route, detailed routing and up to three rounds of antenna repair
-   and routing follow.
+7. If the round changed any cell, every signal wire is removed and the block
+   is routed again from a new global route, with detailed routing and up to
+   three rounds of antenna repair and routing; a round that changed nothing
+   keeps the previous route. Detailed routing of only the changed nets
+   stopped on a pin that it could no longer reach (DRT-1231) in round 1 of
+   run R026, as the base's route repair stage had.
 8. Fill is placed, and the database, DEF, netlist (with and without supply
    pins) and GDS are written.
 
 Repair sizes cells, splits loads and inserts hold buffers. It keeps every
 buffer of the base and uses no pin swap or gate clone, because those moves
 rewire cells that are not otherwise changed, and the wires of such nets would
-not be removed in step 7. It does not rebuffer either, since rebuffering
+not be removed when only the changed nets were routed again. It does not rebuffer either, since rebuffering
 builds each tree along the net's global route, and on the base route some of
 those trees miss pins, which stops repair (RSZ-0074). The rounds are listed
 below.

@@ -82,6 +82,19 @@ R024   f271fcf    Detailed route       not run     not run     not run   3,266 (
 R024   f271fcf    Sign-off, routed     -1.611      -91.66      +0.051    3,266 (45% use)      5.8 k  515,004
 R024   f271fcf    ECO round 1 repair   -0.231      -0.342      +0.051    not run              none   not kept
 R024   f271fcf    ECO round 1, routed  -0.209      -0.209      +0.051    not run              4.3 k  not kept
+R025a  47ac497+   Detailed placement   +1.049      0.000       +0.278    3,019 (48% use)      none   506,296
+R025b  47ac497+   Detailed placement   +0.812      0.000       +0.282    4,247 (50% use)      none   506,490
+R025c  47ac497+   Detailed placement   +0.683      0.000       +0.277    16,319 (55% use)     none   503,682
+R025e  8294221+   Detailed placement   +1.049      0.000       +0.278    2,593 (47% use)      none   506,296
+R025f  8294221+   Detailed placement   +0.672      0.000       +0.276    3,112 (45% use)      none   507,350
+R026   8294221    Clock tree           +0.643      0.000       +0.083    not run              none   not kept
+R026   8294221    Global route         -0.006      -0.006      +0.047    2,180 (44% use)      none   not kept
+R026   8294221    Detailed route       -1.305      -73.46      +0.030    2,180 (44% use)      3.7 k  not kept
+R026   0162ffb    Route repair         +0.235      0.000       +0.051    not run              none   not kept
+R026   0162ffb    Repair, routed       not run     not run     not run   2,510 (45% use)      3.2 k  not kept
+R026   a773326    Sign-off, routed     -0.832      -24.78      +0.035    2,510 (45% use)      3.2 k  515,762
+R026   3e26a3a    ECO round 1 repair   +0.047      0.000       +0.035    not run              none   not kept
+R026   3e26a3a    ECO round 1, routed  -2.094      -130.2      +0.040    not kept             3.4 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -159,3 +172,14 @@ func with extracted parasitics, and its ECO row the first ECO round's slack
 at 13.333 ns with the base's sign-off parasitics before the round's
 detailed route, and its routed row the slack run of the round's own
 routed database at 13.333 ns.
+
+R025a to R025f are trials from synthesis to the route stage's first global
+route (record R025). Their overflow is that global route's, before its
+repair; R025d is R026's own route stage and has no row of its own. R026 is
+``make route-global`` and then ``make signoff`` on a clean clone of commit
+8294221, taken on at the route repair stage at commit 0162ffb and with the
+ECO chain at commit 3e26a3a (record R026). Its detailed route row gives the
+slack that the route repair stage read from the extraction of the detailed
+route, its route repair row the slack after that repair before the new
+route, and its sign-off row the sign-off command's slack at ss in func.
+The ECO rows give slack at 13.333 ns.

@@ -1,16 +1,31 @@
 name,figure,value
 psf,bench_bytes_per_cycle,4
 psf,bench_latency_cycles,12
-psf,cell_area_um2,515004
+psf,cell_area_um2,515762
 psf,core_area_um2,4.77344e+06
 psf,die_area_um2,4.79847e+06
 psf,excepted_endpoints,2378
 psf,exceptions,10
-psf,hold_slack_ns,0.050983
+psf,hold_slack_ns,0.03481
 psf,max_delays_ns,10
 psf,period_ns,13.888
-psf,power_mw,149.292
-psf,setup_slack_ns,-1.61083
+psf,power_mw,148.755
+psf,setup_slack_ns,-0.832239
 psf,synth_cells,46285
 psf,timed_endpoints,50984
-psf,wire_length_um,3.94746e+06
+psf,wire_length_um,3.84663e+06
+psf_eco,bench_bytes_per_cycle,4
+psf_eco,bench_latency_cycles,12
+psf_eco,cell_area_um2,515856
+psf_eco,core_area_um2,4.77344e+06
+psf_eco,die_area_um2,4.79847e+06
+psf_eco,excepted_endpoints,2378
+psf_eco,exceptions,10
+psf_eco,hold_slack_ns,0.063738
+psf_eco,max_delays_ns,10
+psf_eco,period_ns,13.333
+psf_eco,power_mw,152.411
+psf_eco,setup_slack_ns,-0.764995
+psf_eco,synth_cells,46285
+psf_eco,timed_endpoints,50984
+psf_eco,wire_length_um,3.85072e+06

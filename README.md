@@ -16,40 +16,43 @@ in-band and are answered in place.
 
 ## Targets and results
 
-Figures below come from run R024, `make signoff` on a clean clone, started
-at commit 6d72406 and taken on from the route stage at commits a76c030,
-48e1fd8 and f271fcf (run record R024), with every earlier stage's database
-kept since its inputs had not changed. The sign-off figures come from that
-run's sign-off of the routed database (`signoff run signoff/psf.toml
---record`, recorded in `runs/signoff.csv`) and the project's own checks on
-it. The function figures come from `make ci` on a clean clone of commit
-48e1fd8, whose RTL is that of the freeze. The picture shows the R024
-database after detailed routing and fill, drawn by the finish stage, with
-the supply straps hidden. Every figure through a macro rests on the SRAM's
+Figures below come from run R026 (record `runs/R026_release.rst`): a clean
+clone of commit 8294221 ran `make route-global` and `make signoff`, taken on
+at the route repair stage at commit 0162ffb, with the ECO chain finished at
+commit 3e26a3a by `make eco-signoff` at 14 threads; every stage before the
+one that changed kept its database, since its inputs had not changed. The
+sign-off figures come from that run's `signoff run --record` of the base
+(`signoff/psf.toml`) and of the ECO's last round (`signoff/psf_eco.toml`),
+recorded in `runs/signoff.csv`, and the project's own checks. The function
+figures come from `make ci` on a clean clone of commit 48e1fd8, whose RTL is
+that of the freeze, and from the sign-off runs' bench and gate-level bench.
+The picture shows the R026 base database after routing and fill, with the
+supply straps hidden. Every figure through a macro rests on the SRAM's
 typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking the latency of every word, pass on R024's routed netlist from four initial states (gatesim 24 of 24) | CI, R024 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -1.611 ns at ss in func with extracted parasitics (88 of 16,486 endpoints, `u_table.u_column_0` pattern 0 hit to `u_egress.port_trigger`); +1.820 ns at tt and +2.208 ns at ff; shift and capture +1.455 ns at ss; recovery met everywhere (R019: -1.675 ns, recovery -1.261 ns) | R024 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.051 ns at ff | R024 |
-| Core clock, ECO | 75 MHz (13.333 ns) | round 1 on R024 resized 79 cells (0.14% of 54,861; change count PASS) and, on its routed database with extracted parasitics, left setup at 13.333 ns at -0.209 ns at ss in func on 1 of 16,486 endpoints (column 0's slice compare to `u_table.table_match[1]`; the base at 13.333 ns: -2.149 ns, 91 endpoints), +1.540 ns at tt, hold +0.051 ns; equiv and rtl pass; 4,254 router markers; rounds 2 and 3 and the full ECO sign-off did not run in the session | R024 |
-| Setup margin for the ECO | about 0.55 ns | +0.583 ns after detailed placement, +0.612 ns after the clock tree, −0.238 ns after the repair on the global route | R024 |
-| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024 |
-| Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R024 |
-| Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R024 |
-| Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R024 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops; the shift simulation passes all eight chains on the final netlist | R024 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.105 to 3.758 ns over all sinks after the clock tree stage (placement parasitics); on the final database core_clk 3.454 to 3.769 ns at the flops (skew 0.314 ns against 0.30), every SRAM clock pin inside its window; clock slew 144.5 ps at tt, within 150 ps | R024 |
-| Global route | no overflow | 967 in the trial route of the same floorplan (R022, trial k), 3,266 in 2,791 grid cells in the route stage (45.3% usage; R019: 25,810) | R022, R024 |
-| Detailed route | no marker | 5,803 router violations after six rounds on the overflowing route (R019: 98,541 after two), 913 antenna nets; sign-off's routing check counts 822 shorts | R024 |
-| Sign-off netlist checks | pass | size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc and power pass on the routed database | R024 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.873% on VPWR, 0.866% on VGND (typical corner, workload activity, 5 mW per SRAM), 149.29 mW | R024 |
-| Slew, capacitance | kit limits | 850 slew and 212 capacitance pins over at ss in func, worst on the scan enable tree in the merge region (3.871 ns) | R024 |
-| DRC, LVS | clean on the kit's decks | DRC: 10 of 13 rule items fail, 1,403 markers (m1.2 651, m4.1 556; R019: 16,768 on m1.2 alone); LVS: 153 shorts and 72 wires on a macro's inner met1 (R019: 1,452 and 14,893) | R024 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor at `psf_repack.v:168` is proved equivalent | CI, R020 |
-| Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI |
+| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist and on the ECO round 3 netlist from four initial states (gatesim 24 of 24 on each) | R026 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -0.832 ns at ss in func with extracted parasitics (78 of 16,486 endpoints, `u_table.table_group_0` to `u_egress.port_trigger` through the merge unit); +1.794 ns at tt, +2.195 ns at ff; recovery met everywhere (R024: -1.611 ns) | R026 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.035 ns at ff | R026 |
+| Core clock, ECO | 75 MHz (13.333 ns) | three rounds resized 13, 8 and 2 cells (0.04% of 54,824, change count PASS), each proved equivalent, frozen set PASS; on the round 3 database setup -0.765 ns at ss in func (40 endpoints) and output setup -0.134 ns at `scan_out[2]`, hold +0.064 ns | R026 |
+| Setup margin for the ECO | about 0.55 ns | +0.643 ns after the clock tree, -0.006 ns after the repair on the global route, +0.235 ns projected by the repair on the extracted route | R026 |
+| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024, R026 |
+| Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R026 |
+| Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R026 |
+| Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.454 to 3.769 ns at the flops (skew 0.314 ns against 0.30), one SRAM clock pin 6 ps before its window; clock slew 152.98 ps at tt on 8 of 7,959 pins | R026 |
+| Global route | no overflow | 2,180 in the route stage (44.1% usage; R024: 3,266), 2,510 in the route after the repair | R026 |
+| Detailed route | no marker | 3,245 router violations after six rounds (R024: 5,803), about 870 of them at the SRAM data pins; 905 antenna nets; sign-off's routing check counts 351 shorts | R026 |
+| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc and power pass | R026 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.871% on VPWR, 0.864% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.76 mW | R026 |
+| Slew, capacitance | kit limits | 449 slew and 83 capacitance pins over at ss in func, worst 10.65 ns on a net that the route detoured in the east end | R026 |
+| DRC, LVS | clean on the kit's decks | DRC: 7 rule items fail, 1,078 markers (m4.1 554 at the SRAM data pins, m1.2 430); LVS: 144 shorts and 23 wires on a macro's inner met1 | R026 |
+| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the base and for ECO round 3 and read back (`VIEWS PASS` on each) | R026 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor at `psf_repack.v:168` is proved equivalent | R026, R020 |
+| Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI, R026 |
 | Formal proofs | | evaluation queue, result queue and the repack mutant proved without a bound | R020 |
 
 ## State
@@ -58,54 +61,62 @@ Closed: the specification with its floorplan, region and crossing budgets,
 the reference model, the full RTL of every unit at full size with six
 trigger patterns beside the table columns, the self-checking testbench (12
 runs, every egress word checked), mutants and coverage above their bars and
-both in CI, the formal proofs of the evaluation queue, the result queue and
-the surviving mutant without a bound, constraints for the three modes, the
-sign-off configurations of the base and of the 75 MHz ECO, the flow from
-synthesis to GDS with its settings split by stage, the placed clock trunk
-with a spine driver for each branch, the power grid derived from the IR
-budget, and the ECO round scripts with their change count. On R024 hold,
-recovery, IR drop, clock slew, the port budgets, gate-level simulation,
-equivalence and the floorplan check (with `core_clk` now inside the middle
-fifth of the south edge) pass.
+both in CI, the formal proofs, constraints for the three modes, the sign-off
+configurations of the base and of the 75 MHz ECO, the flow from synthesis to
+GDS with its settings split by stage, scan chains in nearest-flop order, a
+repair stage on the extraction of the detailed route, the placed clock trunk,
+the power grid derived from the IR budget, and the three ECO rounds with
+their change count and equivalence. On R026 hold, recovery, IR drop, the
+port budgets, gate-level simulation on both netlists, equivalence, the
+frozen set of the ECO and the floorplan check pass.
 
-Open: the design is not signed off. On the outline sized at 0.27 and 1.61,
-with the merge unit in a wider east end (run R022), the route stage's global
-route still overflows by 3,266 (R019: 25,810), where column 2's nets turn
-into channel 3 and about the merge region, and six rounds of detailed
-routing leave 5,803 router violations, 913 antenna nets, 153 LVS shorts and
-1,403 DRC markers. Setup misses by 1.611 ns at ss in func on the pattern hit
-path from column 0 across the die into the merge unit's rules (88
-endpoints, review finding T10), and slew and capacitance miss at 850 and
-212 pins. The clock report misses its skew target by 14 ps (0.314 ns), and
-the utilization and die area goals stay missed (0.263, 4,798,473 um²). The
-75 MHz ECO has not run to its end on R024: round 1 resized 79 cells, is
-proved equivalent, and on its routed database misses setup at 13.333 ns by
-0.209 ns on one endpoint, but rounds 2 and 3, the ECO sign-off and the
-hand-off views of R024 did not run in the session. `signoff/pending` lists every
+Open: the design is not signed off at either level. The route still
+overflows (2,180 in the route stage), in column 2's two trigger patterns in
+the center channel and the merge unit's own nets in the east end, and six
+rounds of detailed routing leave 3,245 router violations; about 870 of them
+lie at the SRAM data pins on the channel-facing macro edges whatever the
+congestion, so the macro pin access needs its own fix. Setup misses by
+0.832 ns at 72 MHz and 0.765 ns at 75 MHz: the repair on the extracted route
+meets timing before the block is routed again, and the new route detours
+other nets where it overflows. Slew and capacitance, antenna, DRC and LVS
+miss at the router's violations, clock slew misses by 3 ps on 8 pins, the
+clock report misses its skew target by 14 ps, and the utilization and die
+area goals stay missed (0.263, 4,798,473 um²). `signoff/pending` lists every
 miss with its figure and cause.
 
 ## Release 1.0
 
-Release 1.0 is declared on commit f271fcf, the commit on which run R024's
-`make signoff` finished its base level. The run started on a clean clone of
-commit 6d72406 and was taken on from the route stage at commits a76c030,
-48e1fd8 and f271fcf, which change only the route stage's settings and
-scripts (run record R024), so it is not a single uninterrupted run from a
-clean checkout. Its verdict at `psf` is SIGNOFF FAIL: 21 checks pass, routing,
-antenna, drc, lvs, slack, electrical and goals are open, and clocks failed
-only on the `psf:clocks` pending row, which no longer had a miss under it and
-has since been removed. The project's own scripts on its final database:
-scan shift PASS, four-state reset simulation PASS, floorplan check 0 of 86
-failed with the utilization open, clock report FAIL (skew 0.314 ns), 91 of
-17,670 endpoints negative at 13.333 ns (WNS −2.149 ns). The ECO level was not
-reached: round 1 finished (79 cells resized, equivalent, setup −0.209 ns at
-13.333 ns on one endpoint) and round 2 was running when the session ended,
-so the run has no `psf_eco` verdict and `make views` did not run. The pending rows
-left are `psf:routing`, `psf:slack`, `psf:antenna`, `psf:electrical`,
-`psf:lvs`, `psf:drc`, `psf:goals:die_area_um2`,
-`floorplan/cells_centred_on_a_macro`, `floorplan/utilization_within_045__003`,
-`clock_report` and `eco_rounds`, and the `psf_eco` rows of the last ECO
-sign-off (run R021, on R019). The tag `v1.0` marks commit f271fcf.
+Release 1.0 is declared on commit 3e26a3a, the commit on which run R026
+finished, and the tag `v1.0` moves there from commit f271fcf (run R024).
+R026 is not one uninterrupted `make signoff`: a clean clone of commit
+8294221 ran `make route-global` and `make signoff`, which stopped in the
+route repair stage and went on at commit 0162ffb, and the ECO chain, which
+stopped in round 1, went on at commit 3e26a3a with `make eco-signoff` at 14
+threads (the committed default is 6, beside the base sign-off). Verdicts of
+the run:
+
+- `psf`: SIGNOFF FAIL, 20 passed; clocks failed on clock slew at tt (8 pins,
+  152.98 ps), which had no pending row then and has one now; routing,
+  antenna, drc, lvs, slack, electrical and goals open. The lock check was not
+  applicable in the clone and passed when run on its own with the locked
+  limits beside it.
+- `psf_eco`: SIGNOFF FAIL, 22 passed; clocks and record failed only on the
+  stale pending rows `psf_eco:clocks` and `psf_eco:record`, since removed;
+  routing, antenna, drc, lvs, slack, electrical and goals open; frozen,
+  equiv, rtl and gatesim pass.
+- Own scripts on the base: scan shift PASS, four-state reset simulation
+  PASS, floorplan check 0 of 86 failed with the utilization open, clock
+  report FAIL (skew 0.314 ns, one SRAM clock pin 6 ps early), 87 of 17,670
+  endpoints negative at 13.333 ns (WNS -1.370 ns); ECO change count PASS
+  (23 cells, 0.04%).
+- Hand-off views: `make views` wrote the base and the ECO round 3 views and read each back (`VIEWS PASS` for both, the ECO views timed with the base constraints, as `flow/views.mk` does by default).
+
+Pending rows left: `psf:routing`, `psf:slack`, `psf:antenna`,
+`psf:electrical`, `psf:lvs`, `psf:drc`, `psf:clocks`,
+`psf:goals:die_area_um2`, `floorplan/cells_centred_on_a_macro`,
+`floorplan/utilization_within_045__003`, `clock_report`, `eco_rounds`,
+`psf_eco:slack`, `psf_eco:routing`, `psf_eco:antenna`, `psf_eco:electrical`,
+`psf_eco:lvs`, `psf_eco:drc` and `psf_eco:goals:die_area_um2`.
 
 ## RTL freeze
 
@@ -128,6 +139,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, grid, scan flops, global and detailed placement |
+| `make route-repair` | Through the clock trees, the global and detailed route, the extraction of the detailed route at ss and ff, and the repair on it with the changed nets routed again (`build/flow/9_repair.odb`) |
 | `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks: scan shift, four-state reset simulation, floorplan and scan check, clock report and the 75 MHz endpoint count, then the ECO rounds with their sign-off and the hand-off views |
 | `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
