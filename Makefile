@@ -182,6 +182,31 @@ signoff: finish gds
 clean-flow:
 	rm -rf $(build)
 
+# ----------------------------------------------------------------------------
+# SRAM pin access test (record R027)
+# ----------------------------------------------------------------------------
+# One SRAM with a buffer on each signal pin, routed alone at column 0's
+# position and at a shift of its west edge, at two threads and ten router
+# rounds each. Each case writes its markers by macro edge. Run with -j3.
+pin_access := build/pin_access
+pin_access_cases := R90_0 MYR90_0 R90_-0.14
+
+.PHONY: pin-access
+pin-access: $(foreach c,$(pin_access_cases),$(pin_access)/$(c).txt)
+	cat $^
+
+$(pin_access)/pin_access_test.v: scripts/pin_access/netlist.py
+	@mkdir -p $(@D)
+	python3 $< $@
+
+$(pin_access)/%.txt: scripts/pin_access/pin_access.tcl scripts/pin_access/markers.py \
+                     $(pin_access)/pin_access_test.v $(macro_views) $(settings_kit)
+	x=$$(python3 -c "print(round(137.08 + $(lastword $(subst _, ,$*)), 3))"); \
+	PA_ORIENT=$(firstword $(subst _, ,$*)) PA_X=$$x PA_Y=28.71 PA_THREADS=2 PA_ROUNDS=10 \
+	PA_NETLIST=$(pin_access)/pin_access_test.v PA_OUT=$(pin_access)/$* \
+	    $(openroad) -log $(pin_access)/$*.log scripts/pin_access/pin_access.tcl && \
+	python3 scripts/pin_access/markers.py $(pin_access)/$*.drc $$x > $@
+
 include flow/back_end.mk
 include eco/eco.mk
 include flow/views.mk

@@ -183,3 +183,7 @@ slack that the route repair stage read from the extraction of the detailed
 route, its route repair row the slack after that repair before the new
 route, and its sign-off row the sign-off command's slack at ss in func.
 The ECO rows give slack at 13.333 ns.
+
+R027 ran the SRAM pin access test of ``make -j3 pin-access`` (one macro on
+an empty die) and read R026's reports; it ran no flow stage of the block,
+so it has a record but no row.

@@ -73,9 +73,15 @@ frozen set of the ECO and the floorplan check pass.
 Open: the design is not signed off at either level. The route still
 overflows (2,180 in the route stage), in column 2's two trigger patterns in
 the center channel and the merge unit's own nets in the east end, and six
-rounds of detailed routing leave 3,245 router violations; about 870 of them
-lie at the SRAM data pins on the channel-facing macro edges whatever the
-congestion, so the macro pin access needs its own fix. Setup misses by
+rounds of detailed routing leave 3,245 router violations; about 1,200 of
+them lie at the SRAM pins whatever the congestion. Record R027 traced them
+(pin access test, `make -j3 pin-access`): at the east-facing port 0 pins the
+only met4 track inside each pin lies 0.24 um inside the macro edge, so the
+router's via and jog come too near the macro's abstract; at the west-facing
+port 1 pins, half a met3 pitch off the tracks, its met4 jog runs half on the
+pin and leaves the 0.15 um slivers that are all 554 of the kit's m4.1
+markers. No shift of the macro suits both edges, so the pin access itself
+needs a fix, which is not made yet. Setup misses by
 0.832 ns at 72 MHz and 0.765 ns at 75 MHz: the repair on the extracted route
 meets timing before the block is routed again, and the new route detours
 other nets where it overflows. Slew and capacitance, antenna, DRC and LVS
@@ -144,6 +150,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
+| `make -j3 pin-access` | The SRAM pin access test of record R027: one macro with a buffer on each signal pin, routed alone at column 0's position and 0.14 um west of it, with the router's markers counted by macro edge in `build/pin_access/`; about 5 minutes, outside CI |
 | `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the surviving repack mutant's equivalence, each without a bound (run R020); about 5 minutes, outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
