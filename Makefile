@@ -42,9 +42,9 @@ modes     := psf_func psf_shift psf_capture
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of one of its inputs changes. Each stamp
 # holds the inputs' hashes and is rewritten only when they differ.
-inputs_macro_views  := flow/macro_views.tcl $(call settings_upto,1) $(sram_kit)/lef/$(sram).lef \
-                       $(sram_kit)/lib/$(sram)_TT_1p8V_25C.lib
-inputs_synth        := flow/synth.tcl $(call settings_upto,2) $(rtl_files) $(macro_views)
+inputs_macro_views  := flow/macro_views.tcl flow/macro_abstract.py $(call settings_upto,1) $(sram_kit)/lef/$(sram).lef \
+                       $(sram_kit)/lib/$(sram)_TT_1p8V_25C.lib $(sram_kit)/gds/$(sram).gds
+inputs_synth        := flow/synth.tcl $(call settings_upto,2) $(rtl_files) $(lastword $(macro_views))
 inputs_floorplan    := flow/floorplan.tcl $(common) $(settings_kit) $(settings_floorplan) $(build)/synth.v $(macro_views)
 inputs_pdn          := flow/pdn.tcl $(common) $(settings_power) $(build)/2_floorplan.odb
 inputs_scan         := flow/scan.tcl $(common) $(settings_power) $(build)/3_pdn.odb
@@ -63,6 +63,7 @@ $(stamps)/%.sum: $$(inputs_$$*) FORCE
 macro-views: $(macro_views)
 $(macro_views) &: $(stamps)/macro_views.sum
 	tclsh flow/macro_views.tcl
+	python3 flow/macro_abstract.py $(firstword $(macro_views)) $(sram_kit)/gds/$(sram).gds
 
 synth: $(build)/synth.v
 $(build)/synth.v: $(stamps)/synth.sum

@@ -442,6 +442,23 @@ Routing obstruction          met1 to met4, macro less 2 um       No signal cross
 Tie cells also get one site of padding on each side at every legalization,
 because a tie cell beside some cells breaks the kit's npc.2 rule.
 
+The flow, and sign-off through its ``[[macro]]`` entry, read a run-time copy
+of the macro's abstract (``flow/macro_views.tcl``, then
+``flow/macro_abstract.py``). Along each long edge, where the data pins lie,
+the kit's abstract obstructs a band that holds no metal in the kit's GDS: a
+met3 strip 0.62 to 0.76 um inside the edge, and met4 from 0.62 to 1.66 um
+inside it between the pins. There the only met4 track inside an east-facing
+pin lies too near the met3 strip for a via, and the router's jogs at the
+west-facing pins left met4 slivers that are the kit's m4.1 faults (record
+R027). The copy drops the obstructions of both bands (7 met3 and 118 met4
+rectangles) and obstructs instead the metal that the GDS draws there, the
+met4 of each pin's column beyond its LEF pin shape (107 rectangles). The
+script stops if the GDS draws any met3 in the met3 band or any other met4 in
+the met4 band, so the copy stays true to the drawn layout, and the kit's DRC
+on the merged GDS judges the result. On the pin access test the router's
+markers at one macro fell from 112 and 116 (orientations R90 and MYR90) to
+none (record R028).
+
 5.4 Pins
 ~~~~~~~~
 

@@ -46,19 +46,22 @@ global_route -end_incremental -allow_congestion
 
 # Detailed routing of only the changed nets stopped on a pin that it could
 # no longer reach (DRT-1231), in round 1 of run R026 on a macro pin as in
-# the base's route repair stage, so a round that changed cells routes every
-# signal net again from a new global route, as that stage does.
-file delete $report.congestion.rpt
+# the base's route repair stage, so a round that changed cells takes up
+# every signal wire and routes it again. Every net keeps its route guides,
+# and the new nets get theirs from the incremental global route, so the
+# router takes each net along its earlier path: a new global route of the
+# whole block detoured other nets in R026 (setup after rounds 1 to 3 of
+# -2.094, -0.410 and -0.765 ns, against +0.004 to +0.047 ns projected).
 if {$changes} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
-        -congestion_report_file $report.congestion.rpt
 }
-set congested [congested_cells $report.congestion.rpt]
+# The guides are those of the base's route stage, so its overflow stands
+# for them.
+set congested [congested_cells build/flow/reports/9_route.congestion.rpt]
 write_db $eco_dir/groute_$round.odb
 
 # ----------------------------------------------------------------------------

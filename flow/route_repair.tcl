@@ -38,7 +38,10 @@ report_repair_slack $report.txt "before repair, extracted parasitics"
 # ----------------------------------------------------------------------------
 # Setup is repaired by resizing only: rebuffering builds its trees along the
 # global route, where some trees missed pins and stopped repair (RSZ-0074).
+# The global router follows the repair incrementally, so that only the nets
+# that the repair adds get new route guides.
 set start_cells [cell_snapshot $block]
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_repair_setup_margin -skip_buffering \
     -skip_buffer_removal
@@ -47,12 +50,18 @@ repair_timing -hold -hold_margin $route_repair_hold_margin
 report_repair_slack $report.txt "after repair, extracted parasitics of the unchanged nets"
 
 # ----------------------------------------------------------------------------
-# Legalization and a new route
+# Legalization and a new detailed route on the kept guides
 # ----------------------------------------------------------------------------
-# Every signal net is routed again from the global route. On run R026's
-# route, detailed routing of only the changed nets stopped in its first
-# round on an unchanged net's pin that it could no longer reach (DRT-1231).
+# Every signal net keeps the route guides of the route stage, and the new
+# nets get theirs from the incremental global route, so the detailed router
+# takes each net along its earlier path. On run R026 a new global route of
+# the whole block detoured the nets that the repair had just sized (setup
+# +0.235 ns before it, -0.832 ns after). Every signal wire is taken up and
+# routed again: on R026's route, detailed routing of only the changed nets
+# stopped in its first round on an unchanged net's pin that it could no
+# longer reach (DRT-1231).
 legalize_changed $block $start_cells
+global_route -end_incremental -allow_congestion
 set changed [changed_cells $block $start_cells]
 set taken 0
 foreach net [$block getNets] {
@@ -60,20 +69,25 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr taken
 }
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
 set channel [open $report.txt a]
 foreach kind {added resized moved removed} {
     puts $channel [format "%-26s %8d" "cells $kind" [dict get $changed $kind]]
 }
 puts $channel [format "%-26s %8d" "nets routed again" $taken]
+puts $channel [format "%-26s %8d" "nets without guides" $unguided]
 close $channel
 
-file delete $report.congestion.rpt
-global_route -allow_congestion -congestion_iterations $route_congestion_rounds \
-    -congestion_report_file $report.congestion.rpt -verbose
-
-# As in the route stage, antennas are repaired before detailed routing only
-# on a global route that fits (route.tcl).
-set congested [congested_cells $report.congestion.rpt]
+# The guides are the route stage's, so its overflow stands for them, and
+# antennas are repaired before detailed routing only where that route fits
+# (route.tcl).
+set congested [congested_cells $build_dir/reports/9_route.congestion.rpt]
 if {!$congested} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     check_placement
