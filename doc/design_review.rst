@@ -283,17 +283,20 @@ R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluatio
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
 R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-flop
-               order, the route stage's global route overflows by 2,180 (run R026;
-               R024: 3,266), mostly in column 2's two trigger patterns' nets in the
-               center channel and the merge unit's own nets in the east end
+               order, the route stage's global route overflows by 2,079 (run R028;
+               R026: 2,180), mostly in column 2's two trigger patterns' nets in the
+               center channel and the merge unit's own nets in the east end; a
+               trial global route with those patterns held apart overflowed by 490
+               against 959 (R028b), not yet routed
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R026)
 R10    open    The clock tree step leaves +0.643 ns with placement parasitics (run
-               R026). With extracted parasitics setup is −1.305 ns at ss on the
-               detailed route; the repair on them projects +0.235 ns, and the new
-               route leaves −0.832 ns at sign-off (78 endpoints); at 13.333 ns 87
-               endpoints miss (WNS −1.370 ns)
+               R028, as R026). With extracted parasitics setup is −1.806 ns at ss
+               on the detailed route; the repair on them projects +0.379 ns, and
+               the route along the kept guides leaves +0.348 ns at sign-off; at
+               13.333 ns 5 endpoints miss (WNS −0.190 ns), short of the 0.55 ns
+               margin, and the ECO rounds have not run on this base
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions
@@ -324,8 +327,7 @@ T7     closed  Section 5.4 gives the pins of run R024, and ``core_clk`` stands 0
                floorplan check passes
 T8     closed  Section 4.7 gives the pattern's area from one synthesis (14,075 um²)
 T9     closed  Section 8 takes its counts from run R024's scan report (7,959 flops)
-T10    open    Setup misses by 0.832 ns at ss (run R026). The worst path now runs
-               from the table's group register through the merge unit's rules,
-               where the new route detoured a net in the east end to 245.5 fF on a
-               clkinv_1; the hit path's own slack on R026 was not read
+T10    closed  Setup is met at ss in every mode at sign-off, worst +0.348 ns in
+               func (run R028), so the hit paths from the columns through the merge
+               unit's rules are met; their own slack was not read apart
 =====  ======  ==========================================================================

@@ -1023,10 +1023,17 @@ and a slew of 3.871 ns. The last stage therefore reads the same extraction as
 sign-off (on R024's routed database it gave sign-off's own −1.611 ns, a total
 of −91.662 ns and hold +0.051 ns) and repairs as a timing ECO does: setup by
 resizing only, slew and capacitance by resizing and buffering, hold by
-buffering. The changed cells are legalized with every other cell locked, and
-every signal net is routed again from a new global route: on run R026's
-route, detailed routing of only the changed nets stopped in its first round
-on an unchanged net's pin that it could no longer reach (DRT-1231). On R024's database the stage resized 275 cells and added 19
+buffering. The changed cells are legalized with every other cell locked.
+The global router follows the repair incrementally, so that the nets that
+the repair adds get route guides and every other net keeps the guides of the
+route stage; every signal wire is then taken up and routed again along those
+guides. Detailed routing of only the changed nets stopped in its first round
+on run R026's route, on an unchanged net's pin that it could no longer reach
+(DRT-1231). A new global route of the whole block, which R026 used instead,
+detoured the nets that the repair had just sized: setup went from +0.235 ns
+projected to −0.832 ns at sign-off. On the kept guides of run R028 the stage
+resized 210 cells and added 23, projected +0.379 ns, and sign-off measured
++0.348 ns. On R024's database the stage resized 275 cells and added 19
 buffers, and projected setup at +0.308 ns before the new wires (run R025).
 
 10. SRAM read timing
@@ -1126,37 +1133,40 @@ figure below that includes a macro path is an estimate.
        hold buffers (R026)
    * - Global route
      - Overflows
-     - 2,180 after ten rounds of congestion repair, usage 44% (R024:
-       3,266). Repair on the global route took setup to −0.006 ns with
-       global route parasitics (R026)
+     - 2,079 after ten rounds of congestion repair, usage 44% (R026:
+       2,180). Repair on the global route took setup to −0.445 ns with
+       global route parasitics (R028)
    * - Detailed route
      - Markers
-     - Six rounds left 3,669 router violations (R024: 5,803) (R026)
+     - Six rounds left 2,370 router markers (R026: 3,669), 107 of them
+       within 3 um of a macro edge (R028)
    * - Repair on the extracted route
      - Run
-     - Section 9.5: extracted setup −1.305 ns (TNS −73.458 ns) taken to
-       +0.235 ns with 224 resized and 27 added cells; the new route
-       overflowed by 2,510, and six rounds left 3,245 router violations and
-       905 antenna nets, about 870 of them at the SRAM data pins (R026)
+     - Section 9.5: extracted setup −1.806 ns (TNS −108.684 ns) taken to
+       +0.379 ns with 210 resized and 23 added cells; routed again along the
+       kept guides, six rounds left 2,824 router markers and 1,030 antenna
+       nets, 123 of the markers within 3 um of a macro edge (R028)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
        corners, parasitics, constrained, exceptions, sdc and power on the
-       routed database (R026)
+       routed database (R028)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
      - The full sign-off run on the routed database: static IR drop
-       0.871% on VPWR and 0.864% on VGND, power 148.76 mW; setup −0.832
-       ns at ss in func (78 endpoints), recovery and hold met in every
-       mode and corner; slew and capacitance over at 449 and 83 pins; clock
-       slew 152.98 ps at tt on 8 pins; 905 antenna nets; LVS with 144
-       shorts and 23 wires on the macros' inner met1; DRC with 7 rule items
-       failing (1,078 markers); routing check 351 shorts; verdict SIGNOFF
-       FAIL (R026)
+       0.87% on VPWR and 0.86% on VGND, 148.71 mW; setup +0.348 ns at ss in
+       func, recovery and hold met in every mode and corner (worst hold
+       +0.054 ns at ff), clock checks pass; slew and capacitance over at 320
+       and 28 pins; 1,030 antenna nets; LVS with 171 shorts and 9 wires on
+       the macros' inner met1 or met2; DRC with 9 rule items failing (656
+       markers, none of them m4.1); routing check 576 shorts; verdict
+       SIGNOFF FAIL on routing, antenna, drc, lvs, electrical and goals
+       (R028)
    * - Hand-off views
      - Run
-     - ``make views`` wrote every view of the R026 base database and of its
-       ECO round 3 database and read each back (``VIEWS PASS``)
+     - ``make views`` wrote every view of the R028 base database and read
+       each back (``VIEWS PASS``); the ECO round 3 views were written and
+       read back in R026
    * - 75 MHz ECO
      - Run, open
      - Three rounds resized 13, 8 and 2 cells (0.04%), each proved
@@ -1186,12 +1196,16 @@ or test change is part of the ECO. Every round follows the same sequence:
 5. Unchanged cells are locked during detailed placement, so that only new and
    resized cells move, and are placed again after it.
 6. The round stops if it changed more cells than its budget.
-7. If the round changed any cell, every signal wire is removed and the block
-   is routed again from a new global route, with detailed routing and up to
+7. The incremental global route ends, which gives the new nets their route
+   guides; every other net keeps its guides. If the round changed any cell,
+   every signal wire is removed and the block is routed again along the
+   kept guides, with detailed routing and up to
    three rounds of antenna repair and routing; a round that changed nothing
    keeps the previous route. Detailed routing of only the changed nets
    stopped on a pin that it could no longer reach (DRT-1231) in round 1 of
-   run R026, as the base's route repair stage had.
+   run R026, as the base's route repair stage had. The rounds of R026
+   routed from a new global route instead; the form on kept guides has not
+   run on an ECO round yet (record R028).
 8. Fill is placed, and the database, DEF, netlist (with and without supply
    pins) and GDS are written.
 

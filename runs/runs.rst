@@ -95,6 +95,13 @@ R026   0162ffb    Repair, routed       not run     not run     not run   2,510 (
 R026   a773326    Sign-off, routed     -0.832      -24.78      +0.035    2,510 (45% use)      3.2 k  515,762
 R026   3e26a3a    ECO round 1 repair   +0.047      0.000       +0.035    not run              none   not kept
 R026   3e26a3a    ECO round 1, routed  -2.094      -130.2      +0.040    not kept             3.4 k  not kept
+R028   a5cbfa4    Global route         -0.445      -6.351      +0.047    2,079 (44% use)      none   not kept
+R028   a5cbfa4    Detailed route       -1.806      -108.7      -0.000    2,079 (44% use)      2.4 k  not kept
+R028   a5cbfa4    Route repair         +0.379      0.000       +0.057    kept guides          none   not kept
+R028   a5cbfa4    Repair, routed       not run     not run     not run   kept guides          2.8 k  not kept
+R028   a5cbfa4    Sign-off, routed     +0.348      0.000       +0.054    kept guides          2.8 k  515,621
+R028a  a5cbfa4    Detailed placement   +0.583      0.000       +0.277    959 (40% use)        none   506,781
+R028b  a5cbfa4+   Detailed placement   +1.345      0.000       +0.276    490 (40% use)        none   506,185
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -183,6 +190,19 @@ slack that the route repair stage read from the extraction of the detailed
 route, its route repair row the slack after that repair before the new
 route, and its sign-off row the sign-off command's slack at ss in func.
 The ECO rows give slack at 13.333 ns.
+
+R028 is ``make route-global`` on commit 475b7bd and then ``make
+route-repair``, ``make finish gds``, the base sign-off run and the project's
+own scripts on commit a5cbfa4, on a machine whose build folder started
+empty (record R028). Its placement and clock trees equal R026's, since the
+abstract changes neither. Its global route row is the route stage's, after
+its repair, its detailed route row the extraction that the route repair
+stage read, its route repair row the slack after that repair on the kept
+guides, and its sign-off row the sign-off command's slack at ss in func,
+hold the worst of all modes and corners. R028a and R028b are trial global
+routes of ``make groute`` on the detailed placement, before the clock trees:
+R028a on R028's own placement, R028b with column 2's two trigger patterns
+held in halves of the center channel (record R028).
 
 R027 ran the SRAM pin access test of ``make -j3 pin-access`` (one macro on
 an empty die) and read R026's reports; it ran no flow stage of the block,

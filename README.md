@@ -16,42 +16,43 @@ in-band and are answered in place.
 
 ## Targets and results
 
-Figures below come from run R026 (record `runs/R026_release.rst`): a clean
-clone of commit 8294221 ran `make route-global` and `make signoff`, taken on
-at the route repair stage at commit 0162ffb, with the ECO chain finished at
-commit 3e26a3a by `make eco-signoff` at 14 threads; every stage before the
-one that changed kept its database, since its inputs had not changed. The
-sign-off figures come from that run's `signoff run --record` of the base
-(`signoff/psf.toml`) and of the ECO's last round (`signoff/psf_eco.toml`),
-recorded in `runs/signoff.csv`, and the project's own checks. The function
-figures come from `make ci` on a clean clone of commit 48e1fd8, whose RTL is
-that of the freeze, and from the sign-off runs' bench and gate-level bench.
-The picture shows the R026 base database after routing and fill, with the
-supply straps hidden. Every figure through a macro rests on the SRAM's
-typical-only timing view and is an estimate.
+Figures of the base design come from run R028 (record
+`runs/R028_macro_abstract.rst`): on a machine whose build folder started
+empty, `make route-global` ran on commit 475b7bd, then `make route-repair`,
+`make finish gds`, `signoff run signoff/psf.toml -j 8 --record` and the
+project's own scripts on commit a5cbfa4, which changed only the SRAM
+abstract and the route repair stage, so the earlier stages kept their
+databases. Figures of the 75 MHz ECO still come from run R026 (record
+`runs/R026_release.rst`) on R026's base database, since the ECO rounds did
+not run on R028's. The sign-off figures are recorded in `runs/signoff.csv`.
+The function figures come from `make ci` on a clean clone of commit 48e1fd8,
+whose RTL is that of the freeze, and from the sign-off runs' bench and
+gate-level bench. The picture shows the R028 base database after routing and
+fill, with the supply straps hidden. Every figure through a macro rests on
+the SRAM's typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist and on the ECO round 3 netlist from four initial states (gatesim 24 of 24 on each) | R026 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | setup -0.832 ns at ss in func with extracted parasitics (78 of 16,486 endpoints, `u_table.table_group_0` to `u_egress.port_trigger` through the merge unit); +1.794 ns at tt, +2.195 ns at ff; recovery met everywhere (R024: -1.611 ns) | R026 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.035 ns at ff | R026 |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist from four initial states (gatesim 24 of 24, R028) and on the ECO round 3 netlist of R026 (24 of 24) | R028, R026 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.348 ns at ss in func with extracted parasitics, +1.685 ns at tt, +2.169 ns at ff; shift and capture +1.695 ns at ss; recovery met everywhere (R026: -0.832 ns) | R028 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.054 ns at ff in shift and capture, +0.124 ns at tt, +0.333 ns at ss | R028 |
 | Core clock, ECO | 75 MHz (13.333 ns) | three rounds resized 13, 8 and 2 cells (0.04% of 54,824, change count PASS), each proved equivalent, frozen set PASS; on the round 3 database setup -0.765 ns at ss in func (40 endpoints) and output setup -0.134 ns at `scan_out[2]`, hold +0.064 ns | R026 |
-| Setup margin for the ECO | about 0.55 ns | +0.643 ns after the clock tree, -0.006 ns after the repair on the global route, +0.235 ns projected by the repair on the extracted route | R026 |
+| Setup margin for the ECO | about 0.55 ns | +0.643 ns after the clock tree, -0.445 ns after the repair on the global route, +0.379 ns projected by the repair on the extracted route, +0.348 ns at sign-off; at 13.333 ns 5 of 17,670 endpoints negative, WNS -0.190 ns, TNS -0.546 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R026: 87, -1.370 ns) | R028 |
 | Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024, R026 |
 | Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R026 |
 | Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R026 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.454 to 3.769 ns at the flops (skew 0.314 ns against 0.30), one SRAM clock pin 6 ps before its window; clock slew 152.98 ps at tt on 8 of 7,959 pins | R026 |
-| Global route | no overflow | 2,180 in the route stage (44.1% usage; R024: 3,266), 2,510 in the route after the repair | R026 |
-| Detailed route | no marker | 3,245 router violations after six rounds (R024: 5,803), about 870 of them at the SRAM data pins; 905 antenna nets; sign-off's routing check counts 351 shorts | R026 |
-| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc and power pass | R026 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.871% on VPWR, 0.864% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.76 mW | R026 |
-| Slew, capacitance | kit limits | 449 slew and 83 capacitance pins over at ss in func, worst 10.65 ns on a net that the route detoured in the east end | R026 |
-| DRC, LVS | clean on the kit's decks | DRC: 7 rule items fail, 1,078 markers (m4.1 554 at the SRAM data pins, m1.2 430); LVS: 144 shorts and 23 wires on a macro's inner met1 | R026 |
-| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the base and for ECO round 3 and read back (`VIEWS PASS` on each) | R026 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor at `psf_repack.v:168` is proved equivalent | R026, R020 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026, R028 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.454 to 3.769 ns at the flops (skew 0.314 ns against 0.30), one SRAM clock pin 6 ps before its window (R026's tree); sign-off's clock checks pass, clock slew within 150 ps at tt (R026: 152.98 ps on 8 pins) | R028 |
+| Global route | no overflow | 2,079 in the route stage (43.8% usage; R026: 2,180), whose guides the route repair stage keeps; a trial global route with column 2's patterns held apart overflowed by 490 against 959 (R028b, not yet routed) | R028 |
+| Detailed route | no marker | 2,824 router markers after six rounds of the route repair stage (R026: 3,245), 123 of them within 3 um of a macro edge (R026: about 1,200) and the rest where the global route overflows; 1,030 antenna nets; sign-off's routing check counts 576 shorts | R028 |
+| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack and clocks pass | R028 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.87% on VPWR, 0.86% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.71 mW | R028 |
+| Slew, capacitance | kit limits | 320 slew and 28 capacitance pins over at ss in func (R026: 449, 83), worst 9.61 ns at `u_egress.stage_valid[2]` on a net that the router detours in the east end | R028 |
+| DRC, LVS | clean on the kit's decks | DRC: 9 rule items fail, 656 markers (m1.2 547; no m4.1, R026: 554 at the SRAM data pins); LVS: 171 shorts and 9 wires on a macro's inner met1 or met2 (R026: 144, 23) | R028 |
+| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R028 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R028, R026 |
+| Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` (proved equivalent, R020) and `psf_evq.v:172` (new in this draw, believed equivalent from the RTL, not proved, no test kills it) | R028, R020 |
 | Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI, R026 |
 | Formal proofs | | evaluation queue, result queue and the repack mutant proved without a bound | R020 |
 
@@ -64,33 +65,34 @@ runs, every egress word checked), mutants and coverage above their bars and
 both in CI, the formal proofs, constraints for the three modes, the sign-off
 configurations of the base and of the 75 MHz ECO, the flow from synthesis to
 GDS with its settings split by stage, scan chains in nearest-flop order, a
-repair stage on the extraction of the detailed route, the placed clock trunk,
-the power grid derived from the IR budget, and the three ECO rounds with
-their change count and equivalence. On R026 hold, recovery, IR drop, the
-port budgets, gate-level simulation on both netlists, equivalence, the
-frozen set of the ECO and the floorplan check pass.
+repair stage on the extraction of the detailed route that keeps the route
+guides, an SRAM abstract that follows the macro's layout, the placed clock
+trunk, the power grid derived from the IR budget, and the three ECO rounds
+with their change count and equivalence. On R028 setup, hold and recovery
+at 72 MHz in every mode and corner, clock slew, IR drop, the port budgets,
+gate-level simulation, equivalence and the floorplan check pass.
 
-Open: the design is not signed off at either level. The route still
-overflows (2,180 in the route stage), in column 2's two trigger patterns in
-the center channel and the merge unit's own nets in the east end, and six
-rounds of detailed routing leave 3,245 router violations; about 1,200 of
-them lie at the SRAM pins whatever the congestion. Record R027 traced them
-(pin access test, `make -j3 pin-access`): at the east-facing port 0 pins the
-only met4 track inside each pin lies 0.24 um inside the macro edge, so the
-router's via and jog come too near the macro's abstract; at the west-facing
-port 1 pins, half a met3 pitch off the tracks, its met4 jog runs half on the
-pin and leaves the 0.15 um slivers that are all 554 of the kit's m4.1
-markers. No shift of the macro suits both edges, so the pin access itself
-needs a fix, which is not made yet. Setup misses by
-0.832 ns at 72 MHz and 0.765 ns at 75 MHz: the repair on the extracted route
-meets timing before the block is routed again, and the new route detours
-other nets where it overflows. Slew and capacitance, antenna, DRC and LVS
-miss at the router's violations, clock slew misses by 3 ps on 8 pins, the
-clock report misses its skew target by 14 ps, and the utilization and die
-area goals stay missed (0.263, 4,798,473 um²). `signoff/pending` lists every
-miss with its figure and cause.
+Open: the design is not signed off at either level. The SRAM pin markers
+that R027 traced to the kit's abstract are gone (about 1,200 router markers
+and all 554 m4.1 DRC markers in R026; 123 router markers near macro edges
+and no m4.1 in R028), but the route still overflows (2,079 in the route
+stage) where column 2's two trigger patterns cluster at the column's east
+side and where the merge unit clusters in the east end, and six rounds of
+detailed routing leave 2,824 markers there. Routing, antenna (1,030 nets),
+DRC (656 markers), LVS (171 shorts), slew and capacitance (320 and 28 pins)
+stay open at those markers. A trial global route with column 2's patterns
+held in halves of the center channel removed that cluster's overflow (490
+against 959, R028b); the commit after R028's carries it into the flow, and
+it has not been routed. The ECO rounds did not run on R028's base: the
+75 MHz figures are R026's, where setup missed by 0.765 ns, while R028's base
+leaves 5 endpoints and 0.190 ns to mend at 13.333 ns. The clock report
+misses its skew target by 14 ps, and the utilization and die area goals stay
+missed (0.263, 4,798,473 um²). `signoff/pending` lists every miss with its
+figure and cause.
 
 ## Release 1.0
+
+Run R028 is not a release run, and release 1.0 stays as declared below.
 
 Release 1.0 is declared on commit 3e26a3a, the commit on which run R026
 finished, and the tag `v1.0` moves there from commit f271fcf (run R024).
@@ -136,7 +138,7 @@ changes need a reason from a report, a review finding or a failing test.
 ## Using the repository
 
 The project needs these tools on the path: Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, and the machine's sign-off command
+Verilator, Icarus Verilog, KLayout, Python 3 with KLayout's `klayout` module, and the machine's sign-off command
 `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` from it is
 signed off. The kit is sky130A in `$PDK_ROOT` with its SRAM macros, and the
 flow reads the sky130hd platform files of `$FLOW_HOME`.
@@ -150,7 +152,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco` | The three 75 MHz timing ECO rounds on the routed base database, each proved equivalent, and the change count against the 3% limit |
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
-| `make -j3 pin-access` | The SRAM pin access test of record R027: one macro with a buffer on each signal pin, routed alone at column 0's position and 0.14 um west of it, with the router's markers counted by macro edge in `build/pin_access/`; about 5 minutes, outside CI |
+| `make -j3 pin-access` | The SRAM pin access test of record R027: one macro with a buffer on each signal pin, routed alone at column 0's position and 0.14 um west of it, with the router's markers counted by macro edge in `build/pin_access/`; about 5 minutes, outside CI (R028: no marker in any case, R027: 50 to 116) |
 | `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the surviving repack mutant's equivalence, each without a bound (run R020); about 5 minutes, outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
