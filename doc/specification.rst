@@ -384,7 +384,7 @@ South  B       MYR90        Center channel              East          West
 Port 1's control pins face the die edge, so the north and south gaps carry its
 routing.
 
-Global placement holds three groups of units in placement regions, each a
+Global placement holds five groups of cells in placement regions, each a
 single box, since the placer takes a region as its bounding box and keeps
 every other cell out of it (run R008). A unit left free was stretched along
 the center channel towards the columns and the merge unit, and its own nets
@@ -401,6 +401,10 @@ Lookup       ``psf_evq``, ``psf_hash``                   The center channel from
 Merge        ``psf_merge``                               The east end's width about the middle of
                                                          the core, as tall as the unit needs at a
                                                          density of 0.50
+Pattern 2    Trigger pattern 2 of column 2               The west half of the center channel at
+                                                         column 2 (density 0.24)
+Pattern 5    Trigger pattern 5 of column 2               The east half of the center channel at
+                                                         column 2 (density 0.24)
 ===========  ==========================================  ==========================================
 
 The merge unit's region was first the east end's full height. The unit then
@@ -411,7 +415,15 @@ column 4, its nets overflowed the center channel there by 489 instead. In
 the wider east end the region stands clear of the columns, and the trial
 global route overflowed by 967 in all (run R022).
 
-The table columns, their patterns and the egress delay line are left free,
+Column 2 holds two trigger patterns, 2 and 5. Left free, both clustered at
+the column's east side, towards the merge unit, and the route stage's global
+route overflowed by 496 horizontally in the center channel there and by 246
+in the channel east of the column (run R028). Held in the two halves of the
+center channel at column 2, they took the trial global route from 959 to
+490, and setup after detailed placement from +0.583 to +1.345 ns (R028b).
+That placement has not been routed yet.
+
+The other table columns, their patterns and the egress delay line are left free,
 and follow their macro pins and their neighbours along the data flow. Design
 repair builds fanout trees on the large nets before global placement, and
 each of their buffers joins the region of the units that its tree reaches,

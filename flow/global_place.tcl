@@ -105,6 +105,29 @@ hold_units stream $stream_units [list [list [$core xMin] [$core yMin] [expr {$ma
 hold_units lookup $lookup_units [list [list $macro_left $center_bottom $lookup_right $center_top]]
 hold_units merge  $merge_units  [list [list $merge_left $merge_bottom [$core xMax] $merge_top]]
 
+# Column 2 holds trigger patterns 2 and 5. Left free, both clustered at the
+# column's east side, towards the merge unit, and the route stage's global
+# route overflowed by 496 horizontally in the center channel there and by
+# 246 in the channel east of the column (run R028). Each pattern is held in
+# half of the center channel's width at column 2, pattern 2 in the west
+# half: the trial global route fell from 959 to 490 overflow (R028b).
+set column_2 {}
+foreach inst [$block getInsts] {
+    if {[string match "u_table.u_column_2.u_copy_*" [$inst getName]] && [[$inst getMaster] isBlock]} {
+        lappend column_2 [$inst getBBox]
+    }
+}
+if {[llength $column_2] != 2} {
+    error "expected the two macros of column 2, found [llength $column_2]"
+}
+set column_2_left   [tcl::mathfunc::min {*}[lmap box $column_2 {$box xMin}]]
+set column_2_right  [tcl::mathfunc::max {*}[lmap box $column_2 {$box xMax}]]
+set column_2_middle [expr {($column_2_left + $column_2_right) / 2}]
+hold_units pattern_2 {^u_table\.u_column_2\.g_pattern\\?\[2\\?\]\.} \
+    [list [list $column_2_left $center_bottom $column_2_middle $center_top]]
+hold_units pattern_5 {^u_table\.u_column_2\.g_pattern\\?\[5\\?\]\.} \
+    [list [list $column_2_middle $center_bottom $column_2_right $center_top]]
+
 # ----------------------------------------------------------------------------
 # Port buffers and fanout trees
 # ----------------------------------------------------------------------------

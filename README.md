@@ -82,8 +82,9 @@ detailed routing leave 2,824 markers there. Routing, antenna (1,030 nets),
 DRC (656 markers), LVS (171 shorts), slew and capacitance (320 and 28 pins)
 stay open at those markers. A trial global route with column 2's patterns
 held in halves of the center channel removed that cluster's overflow (490
-against 959, R028b); the commit after R028's carries it into the flow, and
-it has not been routed. The ECO rounds did not run on R028's base: the
+against 959, R028b); the commit after 41e2476 carries it into the flow (`flow/global_place.tcl`),
+and it has not been routed, so `make` from that commit on places the block
+as R028b did, not as R028. The ECO rounds did not run on R028's base: the
 75 MHz figures are R026's, where setup missed by 0.765 ns, while R028's base
 leaves 5 endpoints and 0.190 ns to mend at 13.333 ns. The clock report
 misses its skew target by 14 ps, and the utilization and die area goals stay
