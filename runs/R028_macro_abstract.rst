@@ -198,7 +198,7 @@ The overflow at column 2 and in the channel beside it is gone, and setup
 after detailed placement rose. The east end's vertical overflow in the merge
 unit's nets stays. Setup at the trial global route was -1.903 ns (R028a)
 and -2.004 ns (R028b) with global route parasitics, before any repair.
-R028b is the flow of the commit after R028's; it has not run past the trial
+R028b is the flow of the commit after 41e2476; it has not run past the trial
 global route.
 
 ECO rounds
