@@ -8,8 +8,10 @@ R028 SRAM Abstract and Route Repair on Kept Guides
 
 R028 is the flow of commit a5cbfa4 on a machine whose build folder started
 empty: ``make route-global`` on commit 475b7bd first (the kit's abstract),
-then ``make route-repair``, ``make finish gds``, the base sign-off run and
-the project's own scripts on commit a5cbfa4. The flow ran at eight threads
+then, on the content of commit a5cbfa4, ``make route-global`` again (every
+stage from the SRAM views on, since the abstract is an input of each),
+``make route-repair``, ``make finish gds``, the base sign-off run and the
+project's own scripts. The flow ran at eight threads
 and the route stages at fourteen. The ECO rounds did not run (below).
 
 Reproduction

@@ -191,10 +191,10 @@ route, its route repair row the slack after that repair before the new
 route, and its sign-off row the sign-off command's slack at ss in func.
 The ECO rows give slack at 13.333 ns.
 
-R028 is ``make route-global`` on commit 475b7bd and then ``make
-route-repair``, ``make finish gds``, the base sign-off run and the project's
-own scripts on commit a5cbfa4, on a machine whose build folder started
-empty (record R028). Its placement and clock trees equal R026's, since the
+R028 is ``make route-global`` on commit 475b7bd, then ``make
+route-global``, ``make route-repair``, ``make finish gds``, the base sign-off
+run and the project's own scripts on commit a5cbfa4, on a machine whose
+build folder started empty (record R028). Its placement and clock trees equal R026's, since the
 abstract changes neither. Its global route row is the route stage's, after
 its repair, its detailed route row the extraction that the route repair
 stage read, its route repair row the slack after that repair on the kept

@@ -18,11 +18,11 @@ in-band and are answered in place.
 
 Figures of the base design come from run R028 (record
 `runs/R028_macro_abstract.rst`): on a machine whose build folder started
-empty, `make route-global` ran on commit 475b7bd, then `make route-repair`,
-`make finish gds`, `signoff run signoff/psf.toml -j 8 --record` and the
-project's own scripts on commit a5cbfa4, which changed only the SRAM
-abstract and the route repair stage, so the earlier stages kept their
-databases. Figures of the 75 MHz ECO still come from run R026 (record
+empty, `make route-global` ran on commit 475b7bd (it repeated R026's route
+stage to the unit), then on the content of commit a5cbfa4 `make
+route-global` again (every stage from the SRAM views on, since the abstract
+is an input of each), `make route-repair`, `make finish gds`, `signoff run
+signoff/psf.toml -j 8 --record` and the project's own scripts. Figures of the 75 MHz ECO still come from run R026 (record
 `runs/R026_release.rst`) on R026's base database, since the ECO rounds did
 not run on R028's. The sign-off figures are recorded in `runs/signoff.csv`.
 The function figures come from `make ci` on a clean clone of commit 48e1fd8,
