@@ -133,16 +133,42 @@ early: $(build)/5_global_place.odb
 # line changed stops the proof when that line moves.
 formal := build/formal
 
-proofs: $(formal)/psf_repack_mutant.v
+proofs: $(formal)/psf_repack_mutant.v $(formal)/psf_evq_mutant.v
 	sby -f --prefix $(formal)/psf_evq formal/psf_evq.sby
 	sby -f --prefix $(formal)/psf_egress formal/psf_egress.sby prove cover
 	sby -f --prefix $(formal)/psf_repack_mutant formal/psf_repack_mutant.sby
+	sby -f --prefix $(formal)/psf_evq_mutant formal/psf_evq_mutant.sby
 
 $(formal)/psf_repack_mutant.v: rtl/psf_repack.v
 	@mkdir -p $(@D)
 	sed -e 's/^module psf_repack (/module psf_repack_mutant (/' \
 	    -e "s/dense_last  <= 1'b0;/dense_last  <= 1'b1;/" $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" = 2
+	mv $@.new $@
+
+# Queue mutant: eval_header_any alone loads on every cycle, so its assignment
+# moves out of the eval_end block. The copy must differ from the RTL by
+# exactly these lines and their context, or the rule stops.
+evq_mutant_hunk := \
+    ' ' \
+    '-module psf_evq (' \
+    '+module psf_evq_mutant (' \
+    '     input  wire         core_clk,' \
+    ' ' \
+    '+        eval_header_any <= head_header_any;' \
+    '         if (eval_end) begin' \
+    '             eval_error      <= head_error;' \
+    '-            eval_header_any <= head_header_any;' \
+    '             eval_header_all <= head_header_all;'
+
+$(formal)/psf_evq_mutant.v: rtl/psf_evq.v
+	@mkdir -p $(@D)
+	sed -e 's/^module psf_evq (/module psf_evq_mutant (/' \
+	    -e '/^            eval_header_any <= head_header_any;$$/d' \
+	    -e 's/^        if (eval_end) begin$$/        eval_header_any <= head_header_any;\n&/' $< > $@.new
+	{ diff -U1 $< $@.new || test $$? = 1; } | sed -e '1,2d' -e '/^@@/d' > $@.hunk
+	printf '%s\n' $(evq_mutant_hunk) | diff - $@.hunk
+	rm $@.hunk
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
