@@ -89,9 +89,40 @@ close $channel
 # (route.tcl).
 set congested [congested_cells $build_dir/reports/9_route.congestion.rpt]
 if {!$congested} {
+    set start_cells [cell_snapshot $block]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    check_placement
-    global_connect
+    legalize_changed $block $start_cells
 }
-route_detail $report $congested 2
+lassign [route_detail $report $congested 0] markers antennas
+
+# ----------------------------------------------------------------------------
+# Antenna round on a route with markers left
+# ----------------------------------------------------------------------------
+# route_detail's own antenna rounds run only on a route that the router left
+# clean, and on run R028 the route kept 2,824 markers and 1,030 antenna nets
+# went to sign-off unrepaired. Here route_detail runs none, and one round
+# repairs antennas on the detailed route, markers or not, as long as the
+# markers are few enough for the router's incremental rounds over them and
+# the new diodes' nets. The diodes are then legalized with every other cell
+# locked: on R028's database, repair_antennas placed 5,043 diodes and left
+# one beside a tie cell inside its padding, which failed the placement
+# check (DPL-0033).
+set antenna_marker_limit 4000
+if {$antennas > 0 && $markers <= $antenna_marker_limit} {
+    set start_cells [cell_snapshot $block]
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    legalize_changed $block $start_cells
+    set diodes [dict get [changed_cells $block $start_cells] added]
+    detailed_route -output_drc $report.drc.rpt -verbose 1 -droute_end_iter [expr {$full_route_rounds - 1}]
+    set markers [router_markers $report.drc.rpt]
+    set antennas [check_antennas -report_file $report.antenna.txt]
+    set channel [open $report.txt a]
+    puts $channel [format "%-26s %8d" "antenna round diodes" $diodes]
+    puts $channel [format "%-26s %8d" "router markers" $markers]
+    puts $channel [format "%-26s %8d" "antenna nets" $antennas]
+    close $channel
+    puts [exec cat $report.txt]
+} elseif {$antennas > 0} {
+    puts "route repair: WARNING, $markers router markers are over the antenna round's limit of $antenna_marker_limit"
+}
 write_db $build_dir/9_repair.odb
