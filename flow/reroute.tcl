@@ -126,9 +126,10 @@ proc route_detail {report congested antenna_rounds} {
     set round 1
     while {$round <= $rounds && [set antennas [check_antennas]]} {
         puts "antenna round $round: $antennas nets"
+        set block [ord::get_db_block]
+        set start_cells [cell_snapshot $block]
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-        check_placement
-        global_connect
+        legalize_changed $block $start_cells
         detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$options
         incr round
     }

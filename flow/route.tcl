@@ -69,8 +69,9 @@ puts [exec cat $report.global.txt]
 # its own rounds.
 set diode_cell sky130_fd_sc_hd__diode_2
 if {!$congested} {
+    set block [ord::get_db_block]
+    set start_cells [cell_snapshot $block]
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    check_placement
-    global_connect
+    legalize_changed $block $start_cells
 }
 write_db $build_dir/9_global_route.odb

@@ -96,19 +96,16 @@ if {!$congested} {
 lassign [route_detail $report $congested 0] markers antennas
 
 # ----------------------------------------------------------------------------
-# Antenna round on a route with markers left
+# Antenna round
 # ----------------------------------------------------------------------------
-# route_detail's own antenna rounds run only on a route that the router left
-# clean, and on run R028 the route kept 2,824 markers and 1,030 antenna nets
-# went to sign-off unrepaired. Here route_detail runs none, and one round
-# repairs antennas on the detailed route, markers or not, as long as the
-# markers are few enough for the router's incremental rounds over them and
-# the new diodes' nets. The diodes are then legalized with every other cell
+# route_detail runs no antenna round here, and one round follows on a route
+# that the router left clean. The diodes are legalized with every other cell
 # locked: on R028's database, repair_antennas placed 5,043 diodes and left
-# one beside a tie cell inside its padding, which failed the placement
-# check (DPL-0033).
-set antenna_marker_limit 4000
-if {$antennas > 0 && $markers <= $antenna_marker_limit} {
+# one beside a tie cell inside its padding, which failed the placement check
+# (DPL-0033). On run R029 the round also ran on a route with 2,314 markers
+# left: it placed 4,945 diodes, and the router's rounds after them ended
+# with 13,467 markers for 139 antenna nets (987 before).
+if {$antennas > 0 && $markers == 0} {
     set start_cells [cell_snapshot $block]
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     legalize_changed $block $start_cells
@@ -123,6 +120,6 @@ if {$antennas > 0 && $markers <= $antenna_marker_limit} {
     close $channel
     puts [exec cat $report.txt]
 } elseif {$antennas > 0} {
-    puts "route repair: WARNING, $markers router markers are over the antenna round's limit of $antenna_marker_limit"
+    puts "route repair: WARNING, no antenna round on a route with $markers router markers"
 }
 write_db $build_dir/9_repair.odb

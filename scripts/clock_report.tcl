@@ -57,9 +57,11 @@ proc spread {pins} {
     list $minimum $maximum [expr {$maximum - $minimum}] $mean
 }
 
+# Antenna diodes on a net end its fanout too, and have no clock pin.
 proc clock_pins {cells} {
     set pins {}
     foreach cell $cells {
+        if {[string match sky130_fd_sc_hd__diode_* [get_property $cell ref_name]]} continue
         lappend pins [get_pins [get_full_name $cell]/CLK]
     }
     return $pins
