@@ -283,20 +283,19 @@ R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluatio
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
 R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-flop
-               order, the route stage's global route overflows by 2,079 (run R028;
-               R026: 2,180), mostly in column 2's two trigger patterns' nets in the
-               center channel and the merge unit's own nets in the east end; a
-               trial global route with those patterns held apart overflowed by 490
-               against 959 (R028b), not yet routed
+               order and column 2's two trigger patterns held apart, the route
+               stage's global route overflows by 1,439 (run R029; R028: 2,079),
+               mostly in the merge unit's own nets in the east end; three other
+               placements of the merge unit overflowed more in the trial route
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R026)
-R10    open    The clock tree step leaves +0.643 ns with placement parasitics (run
-               R028, as R026). With extracted parasitics setup is −1.806 ns at ss
-               on the detailed route; the repair on them projects +0.379 ns, and
-               the route along the kept guides leaves +0.348 ns at sign-off; at
-               13.333 ns 5 endpoints miss (WNS −0.190 ns), short of the 0.55 ns
-               margin, and the ECO rounds have not run on this base
+R10    open    The clock tree step leaves +0.546 ns with placement parasitics (run
+               R029; R028: +0.643 ns). With extracted parasitics setup is −1.976 ns
+               at ss on the detailed route; the repair on them projects −0.114 ns,
+               and sign-off measures +0.197 ns; at 13.333 ns 5 endpoints miss
+               (WNS −0.341 ns), short of the 0.55 ns margin, and the ECO rounds
+               have not run on this base
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions
@@ -327,7 +326,7 @@ T7     closed  Section 5.4 gives the pins of run R024, and ``core_clk`` stands 0
                floorplan check passes
 T8     closed  Section 4.7 gives the pattern's area from one synthesis (14,075 um²)
 T9     closed  Section 8 takes its counts from run R024's scan report (7,959 flops)
-T10    closed  Setup is met at ss in every mode at sign-off, worst +0.348 ns in
-               func (run R028), so the hit paths from the columns through the merge
+T10    closed  Setup is met at ss in every mode at sign-off, worst +0.197 ns in
+               func (run R029; R028: +0.348 ns), so the hit paths from the columns through the merge
                unit's rules are met; their own slack was not read apart
 =====  ======  ==========================================================================

@@ -1048,6 +1048,13 @@ resized 210 cells and added 23, projected +0.379 ns, and sign-off measured
 +0.348 ns. On R024's database the stage resized 275 cells and added 19
 buffers, and projected setup at +0.308 ns before the new wires (run R025).
 
+Antennas are repaired after the stage's detailed route only on a route
+that the router left without markers, with the diodes legalized while every
+other cell is locked (a diode placed inside a tie cell's padding failed the
+placement check on R028's database). On run R029 one round ran on a route
+with 2,314 markers: it cut the antenna nets from 987 to 139 and left 13,467
+markers, so the round was limited to a clean route.
+
 10. SRAM read timing
 --------------------
 
@@ -1139,44 +1146,44 @@ figure below that includes a macro path is an estimate.
      - placement, constrained, exceptions and sdc, in CI on commit 48e1fd8
    * - Clock trees
      - Run
-     - Placed trunk with a spine driver for each branch: core_clk 3.454 to
-       3.769 ns at the flops (skew 0.314 ns against 0.30), with placement
-       parasitics. Setup +0.643 ns and hold +0.083 ns after the stage, 189
-       hold buffers (R026)
+     - Placed trunk with a spine driver for each branch: core_clk 3.465 to
+       3.784 ns at the flops (skew 0.319 ns against 0.30), with placement
+       parasitics. Setup +0.546 ns and hold +0.096 ns after the stage, 189
+       hold buffers (R029)
    * - Global route
      - Overflows
-     - 2,079 after ten rounds of congestion repair, usage 44% (R026:
-       2,180). Repair on the global route took setup to −0.445 ns with
-       global route parasitics (R028)
+     - 1,439 after ten rounds of congestion repair, usage 44% (R028:
+       2,079). Repair on the global route took setup to +0.042 ns with
+       global route parasitics (R029)
    * - Detailed route
      - Markers
-     - Six rounds left 2,370 router markers (R026: 3,669), 107 of them
-       within 3 um of a macro edge (R028)
+     - Six rounds left 1,751 router markers (R028: 2,370), 822 of them in
+       the east end and 422 in the center channel at column 2 (R029)
    * - Repair on the extracted route
      - Run
-     - Section 9.5: extracted setup −1.806 ns (TNS −108.684 ns) taken to
-       +0.379 ns with 210 resized and 23 added cells; routed again along the
-       kept guides, six rounds left 2,824 router markers and 1,030 antenna
-       nets, 123 of the markers within 3 um of a macro edge (R028)
+     - Section 9.5: extracted setup −1.976 ns (TNS −98.939 ns) taken to
+       −0.114 ns with 192 resized and 17 added cells; routed again along
+       the kept guides, six rounds left 2,314 router markers and 987
+       antenna nets; an antenna round then left 139 antenna nets and
+       13,467 markers (R029)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
        corners, parasitics, constrained, exceptions, sdc and power on the
-       routed database (R028)
+       routed database (R029)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
      - The full sign-off run on the routed database: static IR drop
-       0.87% on VPWR and 0.86% on VGND, 148.71 mW; setup +0.348 ns at ss in
+       0.88% on VPWR and 0.87% on VGND, 147.47 mW; setup +0.197 ns at ss in
        func, recovery and hold met in every mode and corner (worst hold
-       +0.054 ns at ff), clock checks pass; slew and capacitance over at 320
-       and 28 pins; 1,030 antenna nets; LVS with 171 shorts and 9 wires on
-       the macros' inner met1 or met2; DRC with 9 rule items failing (656
-       markers, none of them m4.1); routing check 576 shorts; verdict
-       SIGNOFF FAIL on routing, antenna, drc, lvs, electrical and goals
-       (R028)
+       +0.058 ns at ff), clock checks pass; slew and capacitance over at 599
+       and 62 pins; 139 antenna nets; LVS with 240 shorts and 2 wires on
+       the macros' inner met2; DRC with 11 rule items failing (1,911
+       markers); routing check 3,602 shorts; verdict SIGNOFF OPEN on
+       routing, antenna, drc, lvs, electrical and goals (R029)
    * - Hand-off views
      - Run
-     - ``make views`` wrote every view of the R028 base database and read
+     - ``make views`` wrote every view of the R029 base database and read
        each back (``VIEWS PASS``); the ECO round 3 views were written and
        read back in R026
    * - 75 MHz ECO

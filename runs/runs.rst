@@ -102,6 +102,16 @@ R028   a5cbfa4    Repair, routed       not run     not run     not run   kept gu
 R028   a5cbfa4    Sign-off, routed     +0.348      0.000       +0.054    kept guides          2.8 k  515,621
 R028a  a5cbfa4    Detailed placement   +0.583      0.000       +0.277    959 (40% use)        none   506,781
 R028b  a5cbfa4+   Detailed placement   +1.345      0.000       +0.276    490 (40% use)        none   506,185
+R029   0073dab    Clock tree           +0.546      0.000       +0.096    not run              none   not kept
+R029   0073dab    Global route         +0.042      0.000       +0.014    1,439 (44% use)      none   not kept
+R029   0073dab    Detailed route       -1.976      -98.94      +0.024    1,439 (44% use)      1.8 k  not kept
+R029   b62de62    Route repair         -0.114      -0.114      +0.051    kept guides          none   not kept
+R029   b62de62    Repair, routed       not run     not run     not run   kept guides          2.3 k  not kept
+R029   b62de62    Antenna round        not run     not run     not run   kept guides          13 k   not kept
+R029   b62de62    Sign-off, routed     +0.197      0.000       +0.058    kept guides          13 k   526,560
+R029a  0073dab+   Detailed placement   +0.693      0.000       +0.275    3,285 (42% use)      none   506,940
+R029b  0073dab+   Detailed placement   +0.601      0.000       +0.276    6,103 (43% use)      none   not kept
+R029c  0073dab+   Detailed placement   +0.855      0.000       +0.275    788 (42% use)        none   504,922
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -203,6 +213,19 @@ hold the worst of all modes and corners. R028a and R028b are trial global
 routes of ``make groute`` on the detailed placement, before the clock trees:
 R028a on R028's own placement, R028b with column 2's two trigger patterns
 held in halves of the center channel (record R028).
+
+R029 is ``make route-global`` and ``make route`` on commit 0073dab, then
+``make route-repair``, ``make finish gds``, the base sign-off run and the
+project's own scripts on commit b62de62, on R028's build folder (record
+R029). Its placement is R028b's. Its rows read as R028's; the antenna round
+row gives the router's markers after the route repair stage's antenna round,
+and the sign-off row the markers of that route. R029a to R029c are trial
+global routes of the merge unit's placement from R028b's scan database, at
+four threads (record R029): cells padded by one and by two sites, and a
+target density of 0.50.
+
+R030 ran ``make proofs`` with the queue mutant's new proof and no flow stage,
+so it has a record but no row.
 
 R027 ran the SRAM pin access test of ``make -j3 pin-access`` (one macro on
 an empty die) and read R026's reports; it ran no flow stage of the block,

@@ -16,45 +16,48 @@ in-band and are answered in place.
 
 ## Targets and results
 
-Figures of the base design come from run R028 (record
-`runs/R028_macro_abstract.rst`): on a machine whose build folder started
-empty, `make route-global` ran on commit 475b7bd (it repeated R026's route
-stage to the unit), then on the content of commit a5cbfa4 `make
-route-global` again (every stage from the SRAM views on, since the abstract
-is an input of each), `make route-repair`, `make finish gds`, `signoff run
-signoff/psf.toml -j 8 --record` and the project's own scripts. Figures of the 75 MHz ECO still come from run R026 (record
-`runs/R026_release.rst`) on R026's base database, since the ECO rounds did
-not run on R028's. The sign-off figures are recorded in `runs/signoff.csv`.
-The function figures come from `make ci` on a clean clone of commit 48e1fd8,
-whose RTL is that of the freeze, and from the sign-off runs' bench and
-gate-level bench. The picture shows the R028 base database after routing and
-fill, with the supply straps hidden. Every figure through a macro rests on
-the SRAM's typical-only timing view and is an estimate.
+Figures of the base design come from run R029 (record
+`runs/R029_route_patterns.rst`): on R028's build folder, `make route-global`
+and `make route` ran on commit 0073dab (column 2's trigger patterns held in
+halves of the center channel, from global placement on), then `make
+route-repair`, `make finish gds`, `signoff run signoff/psf.toml -j 8
+--record` and the project's own scripts on commit b62de62, whose route
+repair stage adds an antenna round. That round took the antenna nets from
+987 to 139 but left 13,467 router markers where there had been 2,314, and
+the commit after b62de62 limits it to a route without markers, so HEAD's
+`make` redoes the route stages. Figures of the 75 MHz ECO still come from
+run R026 (record `runs/R026_release.rst`) on R026's base database, since
+the ECO rounds ran on neither R028's nor R029's. The sign-off figures are
+recorded in `runs/signoff.csv`. The function figures come from `make ci`
+on a clean clone of commit b62de62 and from the sign-off runs' bench and
+gate-level bench. The picture shows the R029 base database after routing
+and fill, with the supply straps hidden. Every figure through a macro rests
+on the SRAM's typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist from four initial states (gatesim 24 of 24, R028) and on the ECO round 3 netlist of R026 (24 of 24) | R028, R026 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.348 ns at ss in func with extracted parasitics, +1.685 ns at tt, +2.169 ns at ff; shift and capture +1.695 ns at ss; recovery met everywhere (R026: -0.832 ns) | R028 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.054 ns at ff in shift and capture, +0.124 ns at tt, +0.333 ns at ss | R028 |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist from four initial states (gatesim 24 of 24, R029) and on the ECO round 3 netlist of R026 (24 of 24) | R029, R026 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.197 ns at ss in func with extracted parasitics, +1.795 ns at tt, +2.201 ns at ff; shift and capture +1.536 ns at ss; recovery met everywhere (R028: +0.348 ns) | R029 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.058 ns at ff, +0.137 ns at tt, +0.375 ns at ss | R029 |
 | Core clock, ECO | 75 MHz (13.333 ns) | three rounds resized 13, 8 and 2 cells (0.04% of 54,824, change count PASS), each proved equivalent, frozen set PASS; on the round 3 database setup -0.765 ns at ss in func (40 endpoints) and output setup -0.134 ns at `scan_out[2]`, hold +0.064 ns | R026 |
-| Setup margin for the ECO | about 0.55 ns | +0.643 ns after the clock tree, -0.445 ns after the repair on the global route, +0.379 ns projected by the repair on the extracted route, +0.348 ns at sign-off; at 13.333 ns 5 of 17,670 endpoints negative, WNS -0.190 ns, TNS -0.546 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R026: 87, -1.370 ns) | R028 |
+| Setup margin for the ECO | about 0.55 ns | +0.546 ns after the clock tree, +0.042 ns after the repair on the global route (R028: -0.445 ns), -0.114 ns projected by the repair on the extracted route (one reset path under its 10 ns max_delay), +0.197 ns at sign-off; at 13.333 ns 5 of 22,443 endpoints negative, WNS -0.341 ns, TNS -0.666 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R028: 5, -0.190 ns) | R029 |
 | Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024, R026 |
 | Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R026 |
 | Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R026 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026, R028 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.454 to 3.769 ns at the flops (skew 0.314 ns against 0.30), one SRAM clock pin 6 ps before its window (R026's tree); sign-off's clock checks pass, clock slew within 150 ps at tt (R026: 152.98 ps on 8 pins) | R028 |
-| Global route | no overflow | 2,079 in the route stage (43.8% usage; R026: 2,180), whose guides the route repair stage keeps; a trial global route with column 2's patterns held apart overflowed by 490 against 959 (R028b, not yet routed) | R028 |
-| Detailed route | no marker | 2,824 router markers after six rounds of the route repair stage (R026: 3,245), 123 of them within 3 um of a macro edge (R026: about 1,200) and the rest where the global route overflows; 1,030 antenna nets; sign-off's routing check counts 576 shorts | R028 |
-| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack and clocks pass | R028 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.87% on VPWR, 0.86% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.71 mW | R028 |
-| Slew, capacitance | kit limits | 320 slew and 28 capacitance pins over at ss in func (R026: 449, 83), worst 9.61 ns at `u_egress.stage_valid[2]` on a net that the router detours in the east end | R028 |
-| DRC, LVS | clean on the kit's decks | DRC: 9 rule items fail, 656 markers (m1.2 547; no m4.1, R026: 554 at the SRAM data pins); LVS: 171 shorts and 9 wires on a macro's inner met1 or met2 (R026: 144, 23) | R028 |
-| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R028 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R028, R026 |
-| Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` (proved equivalent, R020) and `psf_evq.v:172` (new in this draw, believed equivalent from the RTL, not proved, no test kills it) | R028, R020 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026, R029 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.465 to 3.784 ns at the flops (skew 0.319 ns against 0.30), two SRAM clk0 pins 24 and 18 ps after their windows; sign-off's clock checks pass, clock slew within 150 ps at tt | R029 |
+| Global route | no overflow | 1,439 in the route stage (43.8% usage; R028: 2,079), whose guides the route repair stage keeps; 717 of it vertical in the east end, in the merge unit's own nets | R029 |
+| Detailed route | no marker | 1,751 router markers after the route stage (R028: 2,370), 2,314 after the route repair stage, 13,467 after its antenna round; 139 antenna nets after that round (987 before it, R028: 1,030); sign-off's routing check counts 3,602 shorts (R028: 576) | R029 |
+| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack and clocks pass | R029 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% on VPWR, 0.87% on VGND (typical corner, workload activity, 5 mW per SRAM), 147.47 mW | R029 |
+| Slew, capacitance | kit limits | 599 slew and 62 capacitance pins over at ss in func (R028: 320, 28), worst 9.68 ns on an antenna diode of a net that the router detoured after the antenna round | R029 |
+| DRC, LVS | clean on the kit's decks | DRC: 11 rule items fail, 1,911 markers (m1.2 1,223; R028: 9 items, 656); LVS: 240 shorts and 2 wires on a macro's inner met2 (R028: 171, 9) | R029 |
+| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R029 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R029, R026 |
+| Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` and `psf_evq.v:172`, each proved equivalent by `make proofs` (R020, R030) | R029, R030 |
 | Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI, R026 |
-| Formal proofs | | evaluation queue, result queue and the repack mutant proved without a bound | R020 |
+| Formal proofs | | evaluation queue, result queue and both surviving mutants proved without a bound | R020, R030 |
 
 ## State
 
@@ -68,32 +71,33 @@ GDS with its settings split by stage, scan chains in nearest-flop order, a
 repair stage on the extraction of the detailed route that keeps the route
 guides, an SRAM abstract that follows the macro's layout, the placed clock
 trunk, the power grid derived from the IR budget, and the three ECO rounds
-with their change count and equivalence. On R028 setup, hold and recovery
+with their change count and equivalence. On R029 setup, hold and recovery
 at 72 MHz in every mode and corner, clock slew, IR drop, the port budgets,
-gate-level simulation, equivalence and the floorplan check pass.
+gate-level simulation, equivalence and the floorplan check pass. Both
+mutants that survive the bench are proved equivalent.
 
-Open: the design is not signed off at either level. The SRAM pin markers
-that R027 traced to the kit's abstract are gone (about 1,200 router markers
-and all 554 m4.1 DRC markers in R026; 123 router markers near macro edges
-and no m4.1 in R028), but the route still overflows (2,079 in the route
-stage) where column 2's two trigger patterns cluster at the column's east
-side and where the merge unit clusters in the east end, and six rounds of
-detailed routing leave 2,824 markers there. Routing, antenna (1,030 nets),
-DRC (656 markers), LVS (171 shorts), slew and capacitance (320 and 28 pins)
-stay open at those markers. A trial global route with column 2's patterns
-held in halves of the center channel removed that cluster's overflow (490
-against 959, R028b); the commit after 41e2476 carries it into the flow (`flow/global_place.tcl`),
-and it has not been routed, so `make` from that commit on places the block
-as R028b did, not as R028. The ECO rounds did not run on R028's base: the
-75 MHz figures are R026's, where setup missed by 0.765 ns, while R028's base
-leaves 5 endpoints and 0.190 ns to mend at 13.333 ns. The clock report
-misses its skew target by 14 ps, and the utilization and die area goals stay
-missed (0.263, 4,798,473 um²). `signoff/pending` lists every miss with its
-figure and cause.
+Open: the design is not signed off at either level. With column 2's
+trigger patterns held apart, the route stage's global route overflows by
+1,439 (R028: 2,079), most of it in the merge unit's own nets in the east
+end, and six rounds of detailed routing leave 1,751 markers, 822 of them in
+the east end and 422 where the placer packs pattern 5 into one corner of its
+region at column 2. Three placements of the merge unit (padded cells, a
+lower target density) overflowed more at the trial global route. After the
+route repair stage 2,314 markers were left, and the antenna round that the
+stage then ran (commit b62de62) cut the antenna nets from 987 to 139 but
+left 13,467 markers, so routing (3,602 shorts), DRC (1,911 markers), LVS
+(240 shorts), slew and capacitance (599 and 62 pins) are worse than in R028.
+The round now runs only on a route without markers, and HEAD's route stages
+have not run. The ECO rounds did not run on R028's or R029's base: the
+75 MHz figures are R026's, where setup missed by 0.765 ns, while R029's base
+leaves 5 endpoints and 0.341 ns to mend at 13.333 ns. The clock report
+misses its skew target by 19 ps with two SRAM clock pins late, and the
+utilization and die area goals stay missed (0.263, 4,798,473 um²).
+`signoff/pending` lists every miss with its figure and cause.
 
 ## Release 1.0
 
-Run R028 is not a release run, and release 1.0 stays as declared below.
+Runs R028 and R029 are not release runs, and release 1.0 stays as declared below.
 
 Release 1.0 is declared on commit 3e26a3a, the commit on which run R026
 finished, and the tag `v1.0` moves there from commit f271fcf (run R024).
@@ -154,7 +158,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
 | `make -j3 pin-access` | The SRAM pin access test of record R027: one macro with a buffer on each signal pin, routed alone at column 0's position and 0.14 um west of it, with the router's markers counted by macro edge in `build/pin_access/`; about 5 minutes, outside CI (R028: no marker in any case, R027: 50 to 116) |
-| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the surviving repack mutant's equivalence, each without a bound (run R020); about 5 minutes, outside CI |
+| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the equivalence of the two surviving mutants (repack and queue), each without a bound (runs R020, R030); about 12 minutes, outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
