@@ -14,8 +14,9 @@ set report $build_dir/reports/9_route
 # Detailed route
 # ----------------------------------------------------------------------------
 # A route that overflows in more grid cells than the limit gets the capped
-# router rounds, a few overflowing cells the full rounds, and only a route
-# that the router leaves clean gets antenna rounds (reroute.tcl).
+# router rounds, a few overflowing cells the full rounds (reroute.tcl).
+# Antennas are repaired once, in the route repair stage, after the timing
+# repair whose wires would otherwise break them again.
 file delete $report.txt
-route_detail $report [congested_cells $report.congestion.rpt] 2
+route_detail $report [congested_cells $report.congestion.rpt] 0
 write_db $build_dir/9_route.odb

@@ -80,6 +80,49 @@ proc take_up_wires {insts} {
     return $count
 }
 
+# The changed cells and the unchanged cells beside them, within MARGIN um
+# along their row and in the rows above and below. A resized cell can cover
+# the access point through which a neighbour's wire reached its pin: an
+# incremental route that kept those wires stopped on such a pin
+# (DRT-1231, round 1 of run R026), so their wires are taken up as well.
+proc cells_near {block insts margin} {
+    set dbu [$block getDefUnits]
+    set reach [expr {round($margin * $dbu)}]
+    set bin [expr {20 * $dbu}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend bins "$bx $by" $inst
+            }
+        }
+    }
+    set near [dict create]
+    foreach inst $insts {
+        dict set near $inst 1
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - 1}]
+        set y1 [expr {[$box yMax] + 1}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins "$bx $by"]} continue
+                foreach other [dict get $bins "$bx $by"] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 &&
+                        [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+                        dict set near $other 1
+                    }
+                }
+            }
+        }
+    }
+    dict keys $near
+}
+
 # Lines that open with the given pattern in a report, 0 for a report that
 # does not exist
 proc count_report_lines {report pattern} {

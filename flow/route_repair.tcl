@@ -50,25 +50,22 @@ repair_timing -hold -hold_margin $route_repair_hold_margin
 report_repair_slack $report.txt "after repair, extracted parasitics of the unchanged nets"
 
 # ----------------------------------------------------------------------------
-# Legalization and a new detailed route on the kept guides
+# Legalization and an incremental detailed route
 # ----------------------------------------------------------------------------
-# Every signal net keeps the route guides of the route stage, and the new
-# nets get theirs from the incremental global route, so the detailed router
-# takes each net along its earlier path. On run R026 a new global route of
-# the whole block detoured the nets that the repair had just sized (setup
-# +0.235 ns before it, -0.832 ns after). Every signal wire is taken up and
-# routed again: on R026's route, detailed routing of only the changed nets
-# stopped in its first round on an unchanged net's pin that it could no
-# longer reach (DRT-1231).
+# Every net keeps its route guides, and the new nets get theirs from the
+# incremental global route: on run R026 a new global route of the whole
+# block detoured the nets that the repair had just sized (setup +0.235 ns
+# before it, -0.832 ns after). Only the wires of the changed cells' nets,
+# and of the nets of the cells beside them, are taken up, and the router
+# keeps every other wire: run R029 took up all 54,015 signal wires here and
+# routed them again from the guides, which left 2,314 markers where the
+# route stage had left 1,751. Continued on the kept wires of R029's route,
+# the router's rounds start from that route's markers and work only round
+# them (record R031).
 legalize_changed $block $start_cells
 global_route -end_incremental -allow_congestion
 set changed [changed_cells $block $start_cells]
-set taken 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr taken
-}
+set taken [take_up_wires [cells_near $block [dict get $changed insts] $route_repair_reach]]
 set unguided 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
@@ -93,7 +90,22 @@ if {!$congested} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     legalize_changed $block $start_cells
 }
-lassign [route_detail $report $congested 0] markers antennas
+# If the router still stops on a pin that it cannot reach, every signal
+# wire is taken up and routed again on the kept guides, as before.
+if {[catch {route_detail $report $congested 0} result]} {
+    puts "route repair: WARNING, incremental route stopped: $result"
+    set taken 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+    }
+    set channel [open $report.txt a]
+    puts $channel [format "%-26s %8d" "nets routed again, all" $taken]
+    close $channel
+    set result [route_detail $report $congested 0]
+}
+lassign $result markers antennas
 
 # ----------------------------------------------------------------------------
 # Antenna round
@@ -105,21 +117,31 @@ lassign [route_detail $report $congested 0] markers antennas
 # (DPL-0033). On run R029 the round also ran on a route with 2,314 markers
 # left: it placed 4,945 diodes, and the router's rounds after them ended
 # with 13,467 markers for 139 antenna nets (987 before).
-if {$antennas > 0 && $markers == 0} {
+# The database before the round is written first, and the round's database
+# replaces it only if the round left no more router markers than it found
+# and fewer antenna nets.
+write_db $build_dir/9_repair.odb
+if {$antennas > 0 && $markers <= $antenna_round_marker_limit} {
     set start_cells [cell_snapshot $block]
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     legalize_changed $block $start_cells
     set diodes [dict get [changed_cells $block $start_cells] added]
-    detailed_route -output_drc $report.drc.rpt -verbose 1 -droute_end_iter [expr {$full_route_rounds - 1}]
-    set markers [router_markers $report.drc.rpt]
-    set antennas [check_antennas -report_file $report.antenna.txt]
+    detailed_route -output_drc $report.round.drc.rpt -verbose 1 -droute_end_iter [expr {$full_route_rounds - 1}]
+    set round_markers [router_markers $report.round.drc.rpt]
+    set round_antennas [check_antennas -report_file $report.round.antenna.txt]
+    set kept [expr {$round_markers <= $markers && $round_antennas < $antennas}]
     set channel [open $report.txt a]
     puts $channel [format "%-26s %8d" "antenna round diodes" $diodes]
-    puts $channel [format "%-26s %8d" "router markers" $markers]
-    puts $channel [format "%-26s %8d" "antenna nets" $antennas]
+    puts $channel [format "%-26s %8d" "round router markers" $round_markers]
+    puts $channel [format "%-26s %8d" "round antenna nets" $round_antennas]
+    puts $channel [format "%-26s %8s" "antenna round kept" [expr {$kept ? "yes" : "no"}]]
     close $channel
     puts [exec cat $report.txt]
+    if {$kept} {
+        file copy -force $report.round.drc.rpt $report.drc.rpt
+        file copy -force $report.round.antenna.txt $report.antenna.txt
+        write_db $build_dir/9_repair.odb
+    }
 } elseif {$antennas > 0} {
     puts "route repair: WARNING, no antenna round on a route with $markers router markers"
 }
-write_db $build_dir/9_repair.odb

@@ -10,13 +10,14 @@ set route_congestion_rounds 10
 set congested_route_rounds 2
 
 # Overflowing grid cells that the detailed router is left to clear in its
-# full rounds, with antenna repair after them. Above this, as in run R019 with 14,359,
-# its rounds are capped. The first route stage of run R023 overflowed in
-# 3,229 cells, in two spots. Full rounds stop at 6: on run R024's route the
-# router's rounds 6 to 9 each took six to seven minutes and removed a fifth
-# or less of the violations (5,803 to 4,619, 4,169, 3,843 and 3,541).
+# full rounds. Above this, as in run R019 with 14,359, its rounds are
+# capped. The first route stage of run R023 overflowed in 3,229 cells, in
+# two spots. Full rounds went up from 6 to 30: continued on the kept wires
+# of run R029's route stage, the router's rounds took its 1,751 markers to
+# 1,413, 1,206 and 943 in about four minutes each at eight threads (record
+# R031), and the router stops on its own once no marker is left.
 set congested_cell_limit   6000
-set full_route_rounds      6
+set full_route_rounds      30
 
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
@@ -25,3 +26,13 @@ set route_thread_count     14
 # detailed route, at the slow and fast corners
 set route_repair_setup_margin 0.3
 set route_repair_hold_margin  0.05
+
+# Cells beside a changed cell, within this many um along its row and in the
+# rows above and below, have their wires taken up with the changed cells'
+# nets in the route repair stage (reroute.tcl, cells_near).
+set route_repair_reach     1.0
+
+# The route repair stage's antenna round runs on a route with at most this
+# many router markers left. On run R029 it ran on 2,314 and ended with
+# 13,467.
+set antenna_round_marker_limit 50
