@@ -1038,10 +1038,14 @@ resizing only, slew and capacitance by resizing and buffering, hold by
 buffering. The changed cells are legalized with every other cell locked.
 The global router follows the repair incrementally, so that the nets that
 the repair adds get route guides and every other net keeps the guides of the
-route stage; every signal wire is then taken up and routed again along those
-guides. Detailed routing of only the changed nets stopped in its first round
-on run R026's route, on an unchanged net's pin that it could no longer reach
-(DRT-1231). A new global route of the whole block, which R026 used instead,
+route stage. The wires of the changed cells' nets, and of the nets of every
+cell within 1 um of a changed cell along its row and in the rows above and
+below, are taken up, and the router keeps every other wire: detailed routing
+of only the changed nets stopped in its first round on run R026's route, on
+an unchanged neighbour's pin that it could no longer reach (DRT-1231), and
+if the router still stops so, every signal wire is taken up and routed
+again along the kept guides, as runs R028 and R029 did for all 54,015
+nets. A new global route of the whole block, which R026 used instead,
 detoured the nets that the repair had just sized: setup went from +0.235 ns
 projected to −0.832 ns at sign-off. On the kept guides of run R028 the stage
 resized 210 cells and added 23, projected +0.379 ns, and sign-off measured
@@ -1217,21 +1221,21 @@ or test change is part of the ECO. Every round follows the same sequence:
 6. The round stops if it changed more cells than its budget.
 7. The incremental global route ends, which gives the new nets their route
    guides; every other net keeps its guides. If the round changed any cell,
-   every signal wire is removed and the block is routed again along the
-   kept guides, with detailed routing and up to
-   three rounds of antenna repair and routing; a round that changed nothing
-   keeps the previous route. Detailed routing of only the changed nets
-   stopped on a pin that it could no longer reach (DRT-1231) in round 1 of
-   run R026, as the base's route repair stage had. The rounds of R026
-   routed from a new global route instead; the form on kept guides has not
-   run on an ECO round yet (record R028).
+   the wires of the changed cells' nets and of their neighbours' nets are
+   taken up as in the base's route repair stage, and the router routes them
+   along the kept guides and keeps every other wire, with up to three
+   rounds of antenna repair and routing on a route that it leaves clean; if
+   it stops on a pin that it cannot reach (DRT-1231, round 1 of run R026),
+   every signal wire is taken up and routed again. A round that changed
+   nothing keeps the previous route. The rounds of R026 routed from a new
+   global route; the form on kept guides has not run on an ECO round yet.
 8. Fill is placed, and the database, DEF, netlist (with and without supply
    pins) and GDS are written.
 
 Repair sizes cells, splits loads and inserts hold buffers. It keeps every
 buffer of the base and uses no pin swap or gate clone, because those moves
 rewire cells that are not otherwise changed, and the wires of such nets would
-not be removed when only the changed nets were routed again. It does not rebuffer either, since rebuffering
+not be taken up when only the changed nets are routed again. It does not rebuffer either, since rebuffering
 builds each tree along the net's global route, and on the base route some of
 those trees miss pins, which stops repair (RSZ-0074). The rounds are listed
 below.

@@ -37,28 +37,22 @@ if {$changes > $budget} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Repair takes up the wires of the nets that it changes, and the wires
-# left on the changed cells' nets are taken up too (reroute.tcl).
-set rerouted [take_up_wires $changed_insts]
+# Only the wires of the changed cells' nets, and of the nets of the cells
+# beside them, are taken up (reroute.tcl, cells_near), and the router keeps
+# every other wire and its route guides. New nets get their guides from the
+# incremental global route. Earlier rounds took up every signal wire and
+# routed it again, since detailed routing of only the changed nets stopped
+# on a neighbour's pin that it could no longer reach (DRT-1231, round 1 of
+# run R026); the neighbours' wires are now taken up with them, and if the
+# router still stops on a pin, every wire is taken up and routed again on
+# the kept guides, as before. A new global route of the whole block
+# detoured other nets in R026 (setup after rounds 1 to 3 of -2.094, -0.410
+# and -0.765 ns, against +0.004 to +0.047 ns projected).
+set rerouted [take_up_wires [cells_near $block $changed_insts $route_repair_reach]]
 puts "round $round: wires of $rerouted nets taken up"
 
 global_route -end_incremental -allow_congestion
 
-# Detailed routing of only the changed nets stopped on a pin that it could
-# no longer reach (DRT-1231), in round 1 of run R026 on a macro pin as in
-# the base's route repair stage, so a round that changed cells takes up
-# every signal wire and routes it again. Every net keeps its route guides,
-# and the new nets get theirs from the incremental global route, so the
-# router takes each net along its earlier path: a new global route of the
-# whole block detoured other nets in R026 (setup after rounds 1 to 3 of
-# -2.094, -0.410 and -0.765 ns, against +0.004 to +0.047 ns projected).
-if {$changes} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
 # The guides are those of the base's route stage, so its overflow stands
 # for them.
 set congested [congested_cells build/flow/reports/9_route.congestion.rpt]
@@ -72,7 +66,16 @@ write_db $eco_dir/groute_$round.odb
 # A round that changed no cell keeps the previous round's route as it is.
 file delete $report.txt
 if {$changes} {
-    lassign [route_detail $report $congested 3] markers antennas
+    if {[catch {route_detail $report $congested 3} result]} {
+        puts "round $round: WARNING, incremental route stopped: $result"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set result [route_detail $report $congested 3]
+    }
+    lassign $result markers antennas
     puts [format "round %d: %d router markers, %d antenna nets" $round $markers $antennas]
 } else {
     set channel [open $report.txt w]

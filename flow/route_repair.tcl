@@ -121,7 +121,7 @@ lassign $result markers antennas
 # replaces it only if the round left no more router markers than it found
 # and fewer antenna nets.
 write_db $build_dir/9_repair.odb
-if {$antennas > 0 && $markers <= $antenna_round_marker_limit} {
+if {$antenna_round && $antennas > 0 && $markers <= $antenna_round_marker_limit} {
     set start_cells [cell_snapshot $block]
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     legalize_changed $block $start_cells
@@ -143,5 +143,5 @@ if {$antennas > 0 && $markers <= $antenna_round_marker_limit} {
         write_db $build_dir/9_repair.odb
     }
 } elseif {$antennas > 0} {
-    puts "route repair: WARNING, no antenna round on a route with $markers router markers"
+    puts "route repair: WARNING, no antenna round ($markers router markers, antenna round setting $antenna_round)"
 }

@@ -34,5 +34,8 @@ set route_repair_reach     1.0
 
 # The route repair stage's antenna round runs on a route with at most this
 # many router markers left. On run R029 it ran on 2,314 and ended with
-# 13,467.
+# 13,467. The round is off: on R029 it placed 4,945 diodes for 987 nets,
+# and the router's six rounds after them took 70 minutes from 77,394
+# violations, longer than a new route.
+set antenna_round              0
 set antenna_round_marker_limit 50
