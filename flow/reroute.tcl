@@ -152,11 +152,15 @@ proc router_markers {report} {
 # sign-off's checks. Wires that the router lengthened can break the antenna
 # rule again, but a route that the router left with violations gets no
 # antenna rounds, since each round runs the router's rounds again over
-# every violation. Returns the markers and antenna nets left.
-proc route_detail {report congested antenna_rounds} {
+# every violation. ROUNDS, if given, replaces the full rounds. Returns the
+# markers and antenna nets left.
+proc route_detail {report congested antenna_rounds {rounds ""}} {
     global full_route_rounds congested_route_rounds congested_cell_limit
+    if {$rounds eq ""} {
+        set rounds $full_route_rounds
+    }
     set capped [expr {$congested > $congested_cell_limit}]
-    set options [list -droute_end_iter [expr {$full_route_rounds - 1}]]
+    set options [list -droute_end_iter [expr {$rounds - 1}]]
     if {$congested} {
         puts "route: WARNING, global route overflows in $congested grid cells"
     }

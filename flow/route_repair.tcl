@@ -92,7 +92,7 @@ if {!$congested} {
 }
 # If the router still stops on a pin that it cannot reach, every signal
 # wire is taken up and routed again on the kept guides, as before.
-if {[catch {route_detail $report $congested 0} result]} {
+if {[catch {route_detail $report $congested 0 $route_repair_rounds} result]} {
     puts "route repair: WARNING, incremental route stopped: $result"
     set taken 0
     foreach net [$block getNets] {
@@ -103,7 +103,7 @@ if {[catch {route_detail $report $congested 0} result]} {
     set channel [open $report.txt a]
     puts $channel [format "%-26s %8d" "nets routed again, all" $taken]
     close $channel
-    set result [route_detail $report $congested 0]
+    set result [route_detail $report $congested 0 $route_repair_rounds]
 }
 lassign $result markers antennas
 

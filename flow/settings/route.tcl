@@ -32,6 +32,12 @@ set route_repair_hold_margin  0.05
 # nets in the route repair stage (reroute.tcl, cells_near).
 set route_repair_reach     1.0
 
+# Router rounds of the route repair stage. On run R029's route the
+# incremental route of the repair's 2,239 nets started from 22,684
+# violations and was at 3,409 after four rounds (record R031); each round
+# of the late rounds takes three to ten minutes.
+set route_repair_rounds    14
+
 # The route repair stage's antenna round runs on a route with at most this
 # many router markers left. On run R029 it ran on 2,314 and ended with
 # 13,467. The round is off: on R029 it placed 4,945 diodes for 987 nets,
