@@ -12,12 +12,14 @@ set congested_route_rounds 2
 # Overflowing grid cells that the detailed router is left to clear in its
 # full rounds. Above this, as in run R019 with 14,359, its rounds are
 # capped. The first route stage of run R023 overflowed in 3,229 cells, in
-# two spots. Full rounds went up from 6 to 30: continued on the kept wires
-# of run R029's route stage, the router's rounds took its 1,751 markers to
-# 1,413, 1,206 and 943 in about four minutes each at eight threads (record
-# R031), and the router stops on its own once no marker is left.
+# two spots. Full rounds stop at 6. With 30 on R029's placement (record
+# R031), rounds 6 to 10 took the 1,751 markers to 1,203, 867, 663, 520
+# and 307 in 4, 3, 6, 10 and 12 minutes, the late rounds on about three of
+# the fourteen threads (the hardest clips, in the east end and at pattern
+# 5). At that pace the 19 rounds left would have taken about four hours
+# more, and the run was stopped in round 11.
 set congested_cell_limit   6000
-set full_route_rounds      30
+set full_route_rounds      6
 
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
@@ -34,9 +36,8 @@ set route_repair_reach     1.0
 
 # Router rounds of the route repair stage. On run R029's route the
 # incremental route of the repair's 2,239 nets started from 22,684
-# violations and was at 3,409 after four rounds (record R031); each round
-# of the late rounds takes three to ten minutes.
-set route_repair_rounds    14
+# violations and was at 3,409 after four rounds (record R031).
+set route_repair_rounds    10
 
 # The route repair stage's antenna round runs on a route with at most this
 # many router markers left. On run R029 it ran on 2,314 and ended with
