@@ -286,16 +286,18 @@ R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-
                order and column 2's two trigger patterns held apart, the route
                stage's global route overflows by 1,439 (run R029; R028: 2,079),
                mostly in the merge unit's own nets in the east end; three other
-               placements of the merge unit overflowed more in the trial route
+               placements of the merge unit overflowed more in the trial route.
+               The route repair stage that routes only what it changed leaves 431
+               router markers, 283 of them in the east end (run R031)
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R026)
 R10    open    The clock tree step leaves +0.546 ns with placement parasitics (run
                R029; R028: +0.643 ns). With extracted parasitics setup is −1.976 ns
                at ss on the detailed route; the repair on them projects −0.114 ns,
-               and sign-off measures +0.197 ns; at 13.333 ns 5 endpoints miss
-               (WNS −0.341 ns), short of the 0.55 ns margin, and the ECO rounds
-               have not run on this base
+               and sign-off measures +0.000 ns (run R031; R029: +0.197 ns); at
+               13.333 ns 26 endpoints miss (WNS −0.538 ns), short of the 0.55 ns
+               margin, and the ECO rounds have not run on this base
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions
@@ -326,7 +328,9 @@ T7     closed  Section 5.4 gives the pins of run R024, and ``core_clk`` stands 0
                floorplan check passes
 T8     closed  Section 4.7 gives the pattern's area from one synthesis (14,075 um²)
 T9     closed  Section 8 takes its counts from run R024's scan report (7,959 flops)
-T10    closed  Setup is met at ss in every mode at sign-off, worst +0.197 ns in
-               func (run R029; R028: +0.348 ns), so the hit paths from the columns through the merge
-               unit's rules are met; their own slack was not read apart
+T10    closed  Setup is met at ss in every mode at sign-off, worst +0.000 ns in
+               func (run R031; R029: +0.197 ns, R028: +0.348 ns), on the hit path from
+               column 1's trigger pattern through the merge unit's rules to
+               ``u_egress.port_trigger``, so the hit paths are met with nothing to
+               spare
 =====  ======  ==========================================================================

@@ -1052,12 +1052,24 @@ resized 210 cells and added 23, projected +0.379 ns, and sign-off measured
 +0.348 ns. On R024's database the stage resized 275 cells and added 19
 buffers, and projected setup at +0.308 ns before the new wires (run R025).
 
-Antennas are repaired after the stage's detailed route only on a route
-that the router left without markers, with the diodes legalized while every
-other cell is locked (a diode placed inside a tie cell's padding failed the
-placement check on R028's database). On run R029 one round ran on a route
-with 2,314 markers: it cut the antenna nets from 987 to 139 and left 13,467
-markers, so the round was limited to a clean route.
+The stage's router gets ten rounds of its own (``route_repair_rounds``):
+on R029's route stage database they took the markers of the 2,239 nets
+that it routed again from 22,684 to 431, in 62 minutes at fourteen threads
+(run R031), where R029's stage, with every wire taken up, left 2,314 after
+six rounds.
+
+An antenna round after the stage's detailed route is written but switched
+off (``antenna_round``). It would run on a route with at most 50 router
+markers, with the diodes legalized while every other cell is locked (a
+diode placed inside a tie cell's padding failed the placement check on
+R028's database), and its database would replace the stage's only if it
+left no more markers and fewer antenna nets. On run R029 one round ran on a
+route with 2,314 markers: it placed 4,945 diodes and cut the antenna nets
+from 987 to 139, but the router's six rounds after it took 70 minutes from
+77,394 violations and left 13,467 markers. Repair on the global route is
+the candidate instead: with ``-allow_congestion`` it took 215 seconds on
+R029's overflowing global route and left 17 of 1,128 antenna nets with
+8,391 diodes (run R031); no detailed route has run on it yet.
 
 10. SRAM read timing
 --------------------
@@ -1150,10 +1162,11 @@ figure below that includes a macro path is an estimate.
      - placement, constrained, exceptions and sdc, in CI on commit 48e1fd8
    * - Clock trees
      - Run
-     - Placed trunk with a spine driver for each branch: core_clk 3.465 to
-       3.784 ns at the flops (skew 0.319 ns against 0.30), with placement
-       parasitics. Setup +0.546 ns and hold +0.096 ns after the stage, 189
-       hold buffers (R029)
+     - Placed trunk with a spine driver for each branch: core_clk 3.425 to
+       3.700 ns at the flops (skew 0.275 ns against 0.30) on the stage's
+       database and 3.455 to 3.776 ns (0.321 ns) on the final one, with
+       placement parasitics. Setup +0.546 ns and hold +0.096 ns after the
+       stage, 189 hold buffers (R029, R031)
    * - Global route
      - Overflows
      - 1,439 after ten rounds of congestion repair, usage 44% (R028:
@@ -1162,32 +1175,35 @@ figure below that includes a macro path is an estimate.
    * - Detailed route
      - Markers
      - Six rounds left 1,751 router markers (R028: 2,370), 822 of them in
-       the east end and 422 in the center channel at column 2 (R029)
+       the east end and 422 in the center channel at column 2 (R029); with
+       30 rounds 307 were left after round 10, whose late rounds took 10 to
+       12 minutes each, and the trial was stopped (R031d)
    * - Repair on the extracted route
      - Run
      - Section 9.5: extracted setup −1.976 ns (TNS −98.939 ns) taken to
-       −0.114 ns with 192 resized and 17 added cells; routed again along
-       the kept guides, six rounds left 2,314 router markers and 987
-       antenna nets; an antenna round then left 139 antenna nets and
-       13,467 markers (R029)
+       −0.114 ns with 192 resized and 17 added cells; the 2,239 changed and
+       neighbouring nets routed again along the kept guides in ten rounds,
+       which left 431 router markers and 993 antenna nets (R031; R029, with
+       every wire routed again: 2,314 markers)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
        corners, parasitics, constrained, exceptions, sdc and power on the
-       routed database (R029)
+       routed database (R031)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
      - The full sign-off run on the routed database: static IR drop
-       0.88% on VPWR and 0.87% on VGND, 147.47 mW; setup +0.197 ns at ss in
+       0.88% on VPWR and 0.87% on VGND, 148.03 mW; setup +0.000 ns at ss in
        func, recovery and hold met in every mode and corner (worst hold
-       +0.058 ns at ff), clock checks pass; slew and capacitance over at 599
-       and 62 pins; 139 antenna nets; LVS with 240 shorts and 2 wires on
-       the macros' inner met2; DRC with 11 rule items failing (1,911
-       markers); routing check 3,602 shorts; verdict SIGNOFF OPEN on
-       routing, antenna, drc, lvs, electrical and goals (R029)
+       +0.044 ns at ff); clock slew at tt over at 14 pins behind one
+       east-end leaf (366.85 ps); slew and capacitance over at 294 and 31
+       pins; 993 antenna nets; LVS with 42 shorts and 1 wire on a macro's
+       inner met2; DRC with 7 rule items failing (111 markers); routing
+       check 96 shorts; verdict SIGNOFF FAIL on clocks, open on routing,
+       antenna, drc, lvs, electrical and goals (R031)
    * - Hand-off views
      - Run
-     - ``make views`` wrote every view of the R029 base database and read
+     - ``make views`` wrote every view of the R031 base database and read
        each back (``VIEWS PASS``); the ECO round 3 views were written and
        read back in R026
    * - 75 MHz ECO

@@ -112,6 +112,13 @@ R029   b62de62    Sign-off, routed     +0.197      0.000       +0.058    kept gu
 R029a  0073dab+   Detailed placement   +0.693      0.000       +0.275    3,285 (42% use)      none   506,940
 R029b  0073dab+   Detailed placement   +0.601      0.000       +0.276    6,103 (43% use)      none   not kept
 R029c  0073dab+   Detailed placement   +0.855      0.000       +0.275    788 (42% use)        none   504,922
+R031   d7c39d5    Route repair         -0.114      -0.114      +0.051    kept guides          none   not kept
+R031   d7c39d5    Repair, routed       not run     not run     not run   kept guides          431    not kept
+R031   d7c39d5    Sign-off, routed     +0.000      0.000       +0.044    kept guides          431    514,186
+R031a  92e4d03+   Detailed route       not run     not run     not run   1,439 (44% use)      494    not kept
+R031b  1dcb51f    Repair, routed       not run     not run     not run   kept guides          3.4 k  not kept
+R031d  1dcb51f    Global route         +0.042      0.000       +0.014    1,439 (44% use)      none   not kept
+R031d  1dcb51f    Detailed route       not run     not run     not run   1,439 (44% use)      307    not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -223,6 +230,18 @@ and the sign-off row the markers of that route. R029a to R029c are trial
 global routes of the merge unit's placement from R028b's scan database, at
 four threads (record R029): cells padded by one and by two sites, and a
 target density of 0.50.
+
+R031 is the route repair stage of commit d7c39d5, run on its own on R029's
+route stage database and extraction, then ``make finish gds``, the base
+sign-off run and the project's own scripts (record R031). Its rows read as
+R029's. R031a to R031d are trials on R029's build folder (record R031): R031a the
+router's rounds continued on R029's route stage database, stopped after
+round 7; R031b the route repair stage of commit 1dcb51f, which routes only
+the changed nets and their neighbours, stopped after round 3; R031d the
+route stage with 30 router rounds, stopped in round 11 with its database
+not written, so its detailed route row gives the markers after round 10.
+R031c, antenna repair on the global route, has no row; its figures are in
+the record.
 
 R030 ran ``make proofs`` with the queue mutant's new proof and no flow stage,
 so it has a record but no row.

@@ -16,46 +16,46 @@ in-band and are answered in place.
 
 ## Targets and results
 
-Figures of the base design come from run R029 (record
-`runs/R029_route_patterns.rst`): on R028's build folder, `make route-global`
-and `make route` ran on commit 0073dab (column 2's trigger patterns held in
-halves of the center channel, from global placement on), then `make
-route-repair`, `make finish gds`, `signoff run signoff/psf.toml -j 8
---record` and the project's own scripts on commit b62de62, whose route
-repair stage adds an antenna round. That round took the antenna nets from
-987 to 139 but left 13,467 router markers where there had been 2,314, and
-the commit after b62de62 limits it to a route without markers, so HEAD's
-`make` redoes the route stages. Figures of the 75 MHz ECO still come from
-run R026 (record `runs/R026_release.rst`) on R026's base database, since
-the ECO rounds ran on neither R028's nor R029's. The sign-off figures are
-recorded in `runs/signoff.csv`. The function figures come from `make ci`
-on a clean clone of commit b62de62 and from the sign-off runs' bench and
-gate-level bench. The picture shows the R029 base database after routing
-and fill, with the supply straps hidden. Every figure through a macro rests
-on the SRAM's typical-only timing view and is an estimate.
+Figures of the base design come from run R031 (record
+`runs/R031_route_rounds.rst`): R029's placement, clock trees and route
+stage (commit 0073dab, record `runs/R029_route_patterns.rst`), then the
+route repair stage of commit d7c39d5, which routes only the changed nets
+and their neighbours again, run on its own on R029's route stage database,
+then `make finish gds`, `signoff run signoff/psf.toml -j 8 --record` and
+the project's own scripts on commit d7c39d5. HEAD's `make` redoes the route
+stages from the global route, since their flow files changed after
+R029; its route stage's first six rounds repeated R029's to the marker in
+trial R031d. Figures of the 75 MHz ECO still come from run R026 (record
+`runs/R026_release.rst`) on R026's base database, since the ECO rounds ran
+on none of R028's, R029's or R031's. The sign-off figures are recorded in
+`runs/signoff.csv`. The function figures come from `make ci` on a clean
+clone of commit b62de62 and from the sign-off runs' bench and gate-level
+bench. The picture shows the R031 base database after routing and fill,
+with the supply straps hidden. Every figure through a macro rests on the
+SRAM's typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist from four initial states (gatesim 24 of 24, R029) and on the ECO round 3 netlist of R026 (24 of 24) | R029, R026 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.197 ns at ss in func with extracted parasitics, +1.795 ns at tt, +2.201 ns at ff; shift and capture +1.536 ns at ss; recovery met everywhere (R028: +0.348 ns) | R029 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.058 ns at ff, +0.137 ns at tt, +0.375 ns at ss | R029 |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist from four initial states (gatesim 24 of 24, R031) and on the ECO round 3 netlist of R026 (24 of 24) | R031, R026 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met with nothing to spare: setup +0.000 ns (+0.000149) at ss in func with extracted parasitics, on the hit path from column 1's trigger pattern to `u_egress.port_trigger` (R029: +0.197 ns); +1.737 ns at tt, +2.162 ns at ff; shift and capture +1.830 ns at ss; recovery met everywhere | R031 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.044 ns at ff, +0.101 ns at tt, +0.345 ns at ss | R031 |
 | Core clock, ECO | 75 MHz (13.333 ns) | three rounds resized 13, 8 and 2 cells (0.04% of 54,824, change count PASS), each proved equivalent, frozen set PASS; on the round 3 database setup -0.765 ns at ss in func (40 endpoints) and output setup -0.134 ns at `scan_out[2]`, hold +0.064 ns | R026 |
-| Setup margin for the ECO | about 0.55 ns | +0.546 ns after the clock tree, +0.042 ns after the repair on the global route (R028: -0.445 ns), -0.114 ns projected by the repair on the extracted route (one reset path under its 10 ns max_delay), +0.197 ns at sign-off; at 13.333 ns 5 of 22,443 endpoints negative, WNS -0.341 ns, TNS -0.666 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R028: 5, -0.190 ns) | R029 |
+| Setup margin for the ECO | about 0.55 ns | +0.546 ns after the clock tree, +0.042 ns after the repair on the global route, -0.114 ns projected by the repair on the extracted route (one reset path under its 10 ns max_delay), +0.000 ns at sign-off; at 13.333 ns 26 of 17,668 endpoints negative, WNS -0.538 ns, TNS -2.921 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R029: 5, -0.341 ns) | R031 |
 | Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024, R026 |
-| Utilization | 45% | 26.3% after detailed placement; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R026 |
+| Utilization | 45% | 26.3% after detailed placement, 28.3% on the final database; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R031 |
 | Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R026 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026, R029 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.465 to 3.784 ns at the flops (skew 0.319 ns against 0.30), two SRAM clk0 pins 24 and 18 ps after their windows; sign-off's clock checks pass, clock slew within 150 ps at tt | R029 |
+| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026, R031 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.455 to 3.776 ns at the flops (skew 0.321 ns against 0.30; 0.275 ns on the clock tree database), one SRAM clk0 pin 2 ps before its window; sign-off's clock slew at tt fails at 14 pins, 366.85 ps, all behind one east-end leaf whose 15 flops span 389 um and whose wire the route stage detoured to 1,214 um | R031 |
 | Global route | no overflow | 1,439 in the route stage (43.8% usage; R028: 2,079), whose guides the route repair stage keeps; 717 of it vertical in the east end, in the merge unit's own nets | R029 |
-| Detailed route | no marker | 1,751 router markers after the route stage (R028: 2,370), 2,314 after the route repair stage, 13,467 after its antenna round; 139 antenna nets after that round (987 before it, R028: 1,030); sign-off's routing check counts 3,602 shorts (R028: 576) | R029 |
-| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack and clocks pass | R029 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% on VPWR, 0.87% on VGND (typical corner, workload activity, 5 mW per SRAM), 147.47 mW | R029 |
-| Slew, capacitance | kit limits | 599 slew and 62 capacitance pins over at ss in func (R028: 320, 28), worst 9.68 ns on an antenna diode of a net that the router detoured after the antenna round | R029 |
-| DRC, LVS | clean on the kit's decks | DRC: 11 rule items fail, 1,911 markers (m1.2 1,223; R028: 9 items, 656); LVS: 240 shorts and 2 wires on a macro's inner met2 (R028: 171, 9) | R029 |
-| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R029 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R029, R026 |
-| Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` and `psf_evq.v:172`, each proved equivalent by `make proofs` (R020, R030) | R029, R030 |
+| Detailed route | no marker | 1,751 router markers after the route stage's six rounds (R029); 431 after the route repair stage, which routes only its 2,239 changed and neighbouring nets again in ten rounds (R029, which routed all 54,015 again: 2,314), 283 of them in the east end; 993 antenna nets, with the antenna round off; sign-off's routing check counts 96 shorts (R029: 3,602, R028: 576) | R031 |
+| Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement and slack pass | R031 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% on VPWR, 0.87% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.03 mW | R031 |
+| Slew, capacitance | kit limits | 294 slew and 31 capacitance pins over at ss in func (R029: 599, 62; R028: 320, 28), worst 8.609 ns at `u_egress.stage_valid[2]` behind a wire buffer with 468.7 fF on a net detoured through the east end | R031 |
+| DRC, LVS | clean on the kit's decks | DRC: 7 rule items fail, 111 markers (m1.2 83; R029: 11 items, 1,911; R028: 9 items, 656); LVS: 42 shorts and 1 wire on a macro's inner met2 (R029: 240, 2; R028: 171, 9) | R031 |
+| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R031 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R031, R026 |
+| Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` and `psf_evq.v:172`, each proved equivalent by `make proofs` (R020, R030) | R031, R030 |
 | Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI, R026 |
 | Formal proofs | | evaluation queue, result queue and both surviving mutants proved without a bound | R020, R030 |
 
@@ -71,33 +71,38 @@ GDS with its settings split by stage, scan chains in nearest-flop order, a
 repair stage on the extraction of the detailed route that keeps the route
 guides, an SRAM abstract that follows the macro's layout, the placed clock
 trunk, the power grid derived from the IR budget, and the three ECO rounds
-with their change count and equivalence. On R029 setup, hold and recovery
-at 72 MHz in every mode and corner, clock slew, IR drop, the port budgets,
-gate-level simulation, equivalence and the floorplan check pass. Both
-mutants that survive the bench are proved equivalent.
+with their change count and equivalence. On R031 setup (with nothing to
+spare), hold and recovery at 72 MHz in every mode and corner, IR drop, the
+port budgets, gate-level simulation, equivalence, scan shift, the
+four-state reset simulation and the floorplan check pass. Both mutants that
+survive the bench are proved equivalent.
 
-Open: the design is not signed off at either level. With column 2's
-trigger patterns held apart, the route stage's global route overflows by
-1,439 (R028: 2,079), most of it in the merge unit's own nets in the east
-end, and six rounds of detailed routing leave 1,751 markers, 822 of them in
-the east end and 422 where the placer packs pattern 5 into one corner of its
-region at column 2. Three placements of the merge unit (padded cells, a
-lower target density) overflowed more at the trial global route. After the
-route repair stage 2,314 markers were left, and the antenna round that the
-stage then ran (commit b62de62) cut the antenna nets from 987 to 139 but
-left 13,467 markers, so routing (3,602 shorts), DRC (1,911 markers), LVS
-(240 shorts), slew and capacitance (599 and 62 pins) are worse than in R028.
-The round now runs only on a route without markers, and HEAD's route stages
-have not run. The ECO rounds did not run on R028's or R029's base: the
-75 MHz figures are R026's, where setup missed by 0.765 ns, while R029's base
-leaves 5 endpoints and 0.341 ns to mend at 13.333 ns. The clock report
-misses its skew target by 19 ps with two SRAM clock pins late, and the
-utilization and die area goals stay missed (0.263, 4,798,473 um²).
+Open: the design is not signed off at either level. R031's sign-off verdict
+is SIGNOFF FAIL: the clock slew at tt fails at 14 pins behind one east-end
+clock leaf that the route stage detoured, which had no pending row then and
+has one now (`psf:clocks`), and routing, antenna, DRC, LVS,
+electrical and the goals are open. The route stage's global route
+overflows by 1,439, most of it in the merge unit's own nets in the east
+end; the route repair stage, which now routes only the changed nets and
+their neighbours, left 431 router markers (R029: 2,314), 283 of them in
+the east end, so routing (96 shorts), DRC (111 markers) and LVS (42 shorts)
+are far below R029 and R028 but not clean. More router rounds do not close
+them in reasonable time: with 30 rounds the route stage reached 307 markers
+after round 10, and its late rounds took 10 to 12 minutes each on a few
+clips (trial R031d, stopped). 993 nets break an antenna rule: the antenna
+round after the detailed route is off (on R029 it left 13,467 markers),
+and repair on the global route, which left 17 of 1,128 nets in 215 s, has
+not been taken through a detailed route. Setup at sign-off is +0.000 ns,
+and at 13.333 ns 26 endpoints miss (WNS -0.538 ns), which the ECO rounds
+would have to mend; they did not run on R028's, R029's or R031's base, and
+the 75 MHz figures are R026's, where setup missed by 0.765 ns. The clock report
+misses its skew target by 21 ps with one SRAM clock pin 2 ps early, and
+the utilization and die area goals stay missed (0.263, 4,798,473 um²).
 `signoff/pending` lists every miss with its figure and cause.
 
 ## Release 1.0
 
-Runs R028 and R029 are not release runs, and release 1.0 stays as declared below.
+Runs R028, R029 and R031 are not release runs, and release 1.0 stays as declared below.
 
 Release 1.0 is declared on commit 3e26a3a, the commit on which run R026
 finished, and the tag `v1.0` moves there from commit f271fcf (run R024).
