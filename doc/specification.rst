@@ -1069,7 +1069,9 @@ from 987 to 139, but the router's six rounds after it took 70 minutes from
 77,394 violations and left 13,467 markers. Repair on the global route is
 the candidate instead: with ``-allow_congestion`` it took 215 seconds on
 R029's overflowing global route and left 17 of 1,128 antenna nets with
-8,391 diodes (run R031); no detailed route has run on it yet.
+8,391 diodes (run R031), but the router's first two rounds on it met
+78,013 and 59,634 violations against 40,151 and 23,519 without the diodes,
+and its route was stopped there.
 
 10. SRAM read timing
 --------------------

@@ -13,7 +13,8 @@ extraction at ss and ff. Three trials came first, each at fewer threads on
 a machine shared with the others (R031a to R031c), then the route stage with
 30 rounds (R031d, stopped), then the run itself: the route repair stage of
 commit d7c39d5 on R029's route stage database, ``make finish gds``, the
-base sign-off run and the project's own scripts.
+base sign-off run and the project's own scripts. Two clock tree trials
+(R031e and R031f) followed the sign-off.
 
 R031a: more rounds on the kept route
 ------------------------------------
@@ -67,9 +68,20 @@ the repair took 215 seconds and the legalization of its diodes 3 seconds::
     diodes in all                               8,391
     antenna nets on the global route, after     17
 
-No detailed route ran on it, so it is not known yet whether 8,391 diodes
-cost the router markers, nor how many antenna nets the detailed route
-leaves.
+A detailed route of it (six rounds at six threads, sharing the machine
+with the sign-off run and then with CI) started after the run's route
+repair stage. Its first two rounds, against R029's route stage without
+diodes::
+
+    round                          0       1
+    with 8,391 diodes, 6 threads   78,013  59,634
+    minutes                        27.5    27.9
+    R029, no diodes, 14 threads    40,151  23,519
+
+It was stopped after round 1, before the landing of this record, so
+neither its last markers nor the antenna nets that its route leaves are
+known. The diodes nearly double the violations of the router's first
+round and more than double those of its second.
 
 R031d: the route stage with 30 rounds
 -------------------------------------
@@ -93,8 +105,8 @@ round 11 and its database was not written. Commit d7c39d5 sets the route
 stage back to six rounds (R029's route stage) and gives the route repair
 stage ten rounds of its own.
 
-Clock report at the clock tree
-------------------------------
+Clock report at the clock tree and two clustering trials
+--------------------------------------------------------
 
 ``scripts/clock_report.tcl`` on R029's clock tree database (``8_cts.odb``)
 reads a core skew of 0.275 ns (target 0.30) and one SRAM clock pin,
@@ -102,6 +114,28 @@ reads a core skew of 0.275 ns (target 0.30) and one SRAM clock pin,
 3.692 ns); on R029's final database the same script read 0.319 ns and two
 pins 24 and 18 ps late. The stages after the tree add the rest; which of
 their changes did was not traced.
+
+The tree builder clusters each tap's sinks by its buffers' maximum
+capacitance (its log: "Sinks will be clustered based on buffer max cap"). On
+R029's clock tree database the east end's leaves are the longest: five of
+them span 230 to 431 um (half-perimeter of their sinks), and 12 of the 410
+leaves span more than 150 um. Two trials ran ``flow/cts.tcl`` at four
+threads on R029's stitched database with the clustering bounded, and read
+the same script:
+
+=====  =======================================  ======  ==========  =====  ========  ======  ====
+Trial  Clustering                               Leaves  Over 150 um  Skew   Setup     Hold    Hold
+                                                                    (ns)   (ns)      (ns)    buf.
+=====  =======================================  ======  ==========  =====  ========  ======  ====
+R029   the tree builder's own                   410     12          0.275  +0.546    +0.096  189
+R031e  diameter at most 100 um                  192     29          0.471  +0.546    +0.082  222
+R031f  diameter at most 40 um, 12 sinks         521     6           0.610  +0.546    +0.088  187
+=====  =======================================  ======  ==========  =====  ========  ======  ====
+
+With 40 um and 12 sinks the east end's leaves span at most 129 um, but the
+taps' balance leaves a core skew of 0.610 ns and one SRAM clock pin 4 ps
+early; with 100 um the leaves grew. Neither was kept: bounded leaves need
+the tap balance to follow them.
 
 R031: the route repair stage on R029's route
 --------------------------------------------

@@ -119,6 +119,8 @@ R031a  92e4d03+   Detailed route       not run     not run     not run   1,439 (
 R031b  1dcb51f    Repair, routed       not run     not run     not run   kept guides          3.4 k  not kept
 R031d  1dcb51f    Global route         +0.042      0.000       +0.014    1,439 (44% use)      none   not kept
 R031d  1dcb51f    Detailed route       not run     not run     not run   1,439 (44% use)      307    not kept
+R031e  f6a2601+   Clock tree           +0.546      0.000       +0.082    not run              none   not kept
+R031f  f6a2601+   Clock tree           +0.546      0.000       +0.088    not run              none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -240,8 +242,10 @@ round 7; R031b the route repair stage of commit 1dcb51f, which routes only
 the changed nets and their neighbours, stopped after round 3; R031d the
 route stage with 30 router rounds, stopped in round 11 with its database
 not written, so its detailed route row gives the markers after round 10.
-R031c, antenna repair on the global route, has no row; its figures are in
-the record.
+R031e and R031f are the clock tree stage on R029's stitched database with
+the tree builder's clustering bounded to 100 um, and to 40 um and 12
+sinks. R031c, antenna repair on the global route, has no row; its figures
+are in the record.
 
 R030 ran ``make proofs`` with the queue mutant's new proof and no flow stage,
 so it has a record but no row.

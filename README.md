@@ -52,7 +52,7 @@ SRAM's typical-only timing view and is an estimate.
 | Detailed route | no marker | 1,751 router markers after the route stage's six rounds (R029); 431 after the route repair stage, which routes only its 2,239 changed and neighbouring nets again in ten rounds (R029, which routed all 54,015 again: 2,314), 283 of them in the east end; 993 antenna nets, with the antenna round off; sign-off's routing check counts 96 shorts (R029: 3,602, R028: 576) | R031 |
 | Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement and slack pass | R031 |
 | Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% on VPWR, 0.87% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.03 mW | R031 |
-| Slew, capacitance | kit limits | 294 slew and 31 capacitance pins over at ss in func (R029: 599, 62; R028: 320, 28), worst 8.609 ns at `u_egress.stage_valid[2]` behind a wire buffer with 468.7 fF on a net detoured through the east end | R031 |
+| Slew, capacitance | kit limits | 294 slew and 31 capacitance pins over at ss in func (R029: 599, 62; R028: 320, 28), worst 8.609 ns at `u_egress.stage_valid[2]` behind the wire buffer `wire11192`, which drives 468.7 fF | R031 |
 | DRC, LVS | clean on the kit's decks | DRC: 7 rule items fail, 111 markers (m1.2 83; R029: 11 items, 1,911; R028: 9 items, 656); LVS: 42 shorts and 1 wire on a macro's inner met2 (R029: 240, 2; R028: 171, 9) | R031 |
 | Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R031 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R031, R026 |
 | Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` and `psf_evq.v:172`, each proved equivalent by `make proofs` (R020, R030) | R031, R030 |
@@ -91,8 +91,9 @@ them in reasonable time: with 30 rounds the route stage reached 307 markers
 after round 10, and its late rounds took 10 to 12 minutes each on a few
 clips (trial R031d, stopped). 993 nets break an antenna rule: the antenna
 round after the detailed route is off (on R029 it left 13,467 markers),
-and repair on the global route, which left 17 of 1,128 nets in 215 s, has
-not been taken through a detailed route. Setup at sign-off is +0.000 ns,
+and repair on the global route, which left 17 of 1,128 nets in 215 s,
+nearly doubled the router's violations in its first two rounds (trial
+R031c, stopped). Setup at sign-off is +0.000 ns,
 and at 13.333 ns 26 endpoints miss (WNS -0.538 ns), which the ECO rounds
 would have to mend; they did not run on R028's, R029's or R031's base, and
 the 75 MHz figures are R026's, where setup missed by 0.765 ns. The clock report
