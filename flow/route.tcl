@@ -35,7 +35,7 @@ report_worst_slack -min -digits 3 >> $report.repair.txt
 # legalization then moves are routed again.
 set route_setup_margin 0.2
 set route_hold_margin  0.05
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental

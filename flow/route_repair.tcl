@@ -42,7 +42,7 @@ report_repair_slack $report.txt "before repair, extracted parasitics"
 # that the repair adds get new route guides.
 set start_cells [cell_snapshot $block]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_repair_setup_margin -skip_buffering \
     -skip_buffer_removal
 repair_timing -hold -hold_margin $route_repair_hold_margin
@@ -110,28 +110,44 @@ lassign $result markers antennas
 # ----------------------------------------------------------------------------
 # Antenna round
 # ----------------------------------------------------------------------------
-# route_detail runs no antenna round here, and one round follows on a route
-# that the router left clean. The diodes are legalized with every other cell
-# locked: on R028's database, repair_antennas placed 5,043 diodes and left
-# one beside a tie cell inside its padding, which failed the placement check
-# (DPL-0033). On run R029 the round also ran on a route with 2,314 markers
-# left: it placed 4,945 diodes, and the router's rounds after them ended
-# with 13,467 markers for 139 antenna nets (987 before).
-# The database before the round is written first, and the round's database
-# replaces it only if the round left no more router markers than it found
-# and fewer antenna nets.
+# route_detail runs no antenna round here; one round follows, in the same
+# incremental way as the repair: the diodes are legalized with every other
+# cell locked (on R028's database, repair_antennas left one diode beside a
+# tie cell inside its padding, DPL-0033), get route guides from the
+# incremental global route, and only the wires of the diodes' nets and of
+# the cells within route_repair_reach of a diode or a moved cell are taken
+# up and routed again. On run R029 the router ran on the whole route after
+# its 4,945 diodes, started from 77,394 violations and ended with 13,467
+# markers for 139 antenna nets (987 before).
+# The database before the round is written first. The round's database
+# replaces it only if the round left fewer antenna nets and no more than
+# antenna_round_marker_growth router markers more than it found.
 write_db $build_dir/9_repair.odb
-if {$antenna_round && $antennas > 0 && $markers <= $antenna_round_marker_limit} {
+if {$antenna_round && $antennas > 0} {
     set start_cells [cell_snapshot $block]
+    global_route -start_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     legalize_changed $block $start_cells
-    set diodes [dict get [changed_cells $block $start_cells] added]
-    detailed_route -output_drc $report.round.drc.rpt -verbose 1 -droute_end_iter [expr {$full_route_rounds - 1}]
-    set round_markers [router_markers $report.round.drc.rpt]
-    set round_antennas [check_antennas -report_file $report.round.antenna.txt]
-    set kept [expr {$round_markers <= $markers && $round_antennas < $antennas}]
+    global_route -end_incremental -allow_congestion
+    set changed [changed_cells $block $start_cells]
+    set round_taken [take_up_wires [cells_near $block [dict get $changed insts] $route_repair_reach]]
+    set failed [catch {detailed_route -output_drc $report.round.drc.rpt -verbose 1 \
+        -droute_end_iter [expr {$route_repair_rounds - 1}]} message]
+    if {$failed} {
+        puts "route repair: WARNING, antenna round's route stopped: $message"
+        set round_markers -1
+        set round_antennas -1
+        set kept 0
+    } else {
+        set round_markers [router_markers $report.round.drc.rpt]
+        set round_antennas [check_antennas -report_file $report.round.antenna.txt]
+        set kept [expr {$round_antennas < $antennas &&
+                        $round_markers <= $markers + $antenna_round_marker_growth}]
+    }
     set channel [open $report.txt a]
-    puts $channel [format "%-26s %8d" "antenna round diodes" $diodes]
+    puts $channel [format "%-26s %8d" "antenna round diodes" [dict get $changed added]]
+    puts $channel [format "%-26s %8d" "antenna round cells moved" [dict get $changed moved]]
+    puts $channel [format "%-26s %8d" "antenna round nets again" $round_taken]
     puts $channel [format "%-26s %8d" "round router markers" $round_markers]
     puts $channel [format "%-26s %8d" "round antenna nets" $round_antennas]
     puts $channel [format "%-26s %8s" "antenna round kept" [expr {$kept ? "yes" : "no"}]]
@@ -143,5 +159,5 @@ if {$antenna_round && $antennas > 0 && $markers <= $antenna_round_marker_limit} 
         write_db $build_dir/9_repair.odb
     }
 } elseif {$antennas > 0} {
-    puts "route repair: WARNING, no antenna round ($markers router markers, antenna round setting $antenna_round)"
+    puts "route repair: WARNING, no antenna round ($antennas antenna nets, antenna round setting $antenna_round)"
 }

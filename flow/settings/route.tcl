@@ -24,6 +24,15 @@ set full_route_rounds      6
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
 
+# Slew and capacitance margins, in percent of the limits, of the repairs on
+# the global route and on the extracted detailed route. On run R031 the
+# repair on the global route left no slew miss that it could see, yet the
+# extracted detailed route had 274 (the detailed router lengthens and
+# lowers wires), and the repair on it, which may only resize and buffer
+# along the kept route, left 294 pins over the limit at sign-off.
+set route_slew_margin      30
+set route_cap_margin       20
+
 # Setup and hold margins of the repair on the extracted parasitics of the
 # detailed route, at the slow and fast corners
 set route_repair_setup_margin 0.3
@@ -39,10 +48,15 @@ set route_repair_reach     1.0
 # violations and was at 3,409 after four rounds (record R031).
 set route_repair_rounds    10
 
-# The route repair stage's antenna round runs on a route with at most this
-# many router markers left. On run R029 it ran on 2,314 and ended with
-# 13,467. The round is off: on R029 it placed 4,945 diodes for 987 nets,
-# and the router's six rounds after them took 70 minutes from 77,394
-# violations, longer than a new route.
-set antenna_round              0
-set antenna_round_marker_limit 50
+# The route repair stage's antenna round: 1 runs it, 0 leaves it out. It
+# places diodes on the routed database and routes only their nets and their
+# neighbours again. On run R029, with the router run on the whole route
+# after its 4,945 diodes, it ended with 13,467 markers (record R029); on
+# run R031 it was off and 993 nets broke an antenna rule.
+set antenna_round              1
+
+# Router markers that the antenna round may add and still be kept, if it
+# leaves fewer antenna nets: an antenna net and a marker each fail a
+# sign-off check, and the round is meant to take the first class down by
+# hundreds of nets.
+set antenna_round_marker_growth 50
