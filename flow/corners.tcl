@@ -22,7 +22,7 @@ proc read_corner_views {} {
 # Opens a database after the clock trees with both corners, the given
 # constraints and the routing layers, as every route stage does.
 proc open_routed {database sdc} {
-    global platform_dir signal_layers clock_layers layer_adjustment dont_use_cells tie_cell
+    global platform_dir signal_layers clock_layers layer_adjustment dont_use_cells npc_padded_cells
     read_corner_views
     read_db $database
     set ::clock_tree_built 1
@@ -34,5 +34,5 @@ proc open_routed {database sdc} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set_dont_use [get_lib_cells $dont_use_cells]
-    set_placement_padding -masters $tie_cell -left 1 -right 1
+    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 }

@@ -10,7 +10,7 @@ read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -11,8 +11,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]
 
-# Tie cells beside some cells break npc.2.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Tie cells and and2_0 beside some cells break npc.2 (settings/place.tcl).
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Unit regions

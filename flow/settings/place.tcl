@@ -14,3 +14,11 @@ set merge_density          0.50
 set timing_overflow        60
 set place_step_limit       1.0
 set setup_margin           0.55
+
+# Cells whose npc layer stops within 0.27 um of a side, so that a
+# neighbour's npc can stand closer than npc.2 allows: conb_1 on both sides
+# and and2_0 on its left (scripts/npc_edges.py on the kit's cell layouts).
+# On run R031 the one npc.2 marker stood between an and2_0 and the clock
+# buffer abutting it. Each gets a site of padding on both sides before
+# every legalization.
+set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
