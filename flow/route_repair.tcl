@@ -42,7 +42,7 @@ report_repair_slack $report.txt "before repair, extracted parasitics"
 # that the repair adds get new route guides.
 set start_cells [cell_snapshot $block]
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $route_repair_setup_margin -skip_buffering \
     -skip_buffer_removal
 repair_timing -hold -hold_margin $route_repair_hold_margin

@@ -24,14 +24,21 @@ set full_route_rounds      6
 # The route stage runs alone, so its router takes most of the machine.
 set route_thread_count     14
 
-# Slew and capacitance margins, in percent of the limits, of the repairs on
-# the global route and on the extracted detailed route. On run R031 the
-# repair on the global route left no slew miss that it could see, yet the
-# extracted detailed route had 274 (the detailed router lengthens and
-# lowers wires), and the repair on it, which may only resize and buffer
-# along the kept route, left 294 pins over the limit at sign-off.
+# Slew and capacitance margins, in percent of the limits, of the repair on
+# the global route. On run R031 that repair left no slew miss that it could
+# see, yet the extracted detailed route had 274 (the detailed router
+# lengthens and lowers wires), and the repair on it left 294 pins over the
+# limit at sign-off.
 set route_slew_margin      30
 set route_cap_margin       20
+
+# The same margins in the route repair stage, on the extracted route. With
+# 30 and 20 there (run R032) that repair resized 864 cells and added 198
+# where R031's resized 192 and added 17, its incremental route took up
+# 7,553 nets against 2,239, and the router left 1,431 markers against 431.
+# The margins are therefore spent before the detailed route.
+set route_repair_slew_margin 0
+set route_repair_cap_margin  0
 
 # Setup and hold margins of the repair on the extracted parasitics of the
 # detailed route, at the slow and fast corners
