@@ -288,7 +288,9 @@ R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-
                mostly in the merge unit's own nets in the east end; three other
                placements of the merge unit overflowed more in the trial route.
                The route repair stage that routes only what it changed leaves 431
-               router markers, 283 of them in the east end (run R031)
+               router markers, 283 of them in the east end (run R031). A wider
+               east end, a lower region density and blockage stripes did not
+               take the east end's trial overflow below 251 (run R032)
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R026)

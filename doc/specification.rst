@@ -415,6 +415,16 @@ column 4, its nets overflowed the center channel there by 489 instead. In
 the wider east end the region stands clear of the columns, and the trial
 global route overflowed by 967 in all (run R022).
 
+The unit's vertical overflow in the route stage (717 of R029's 1,439) is its
+own: the eight rules' mask bands lie across the region, so that every group
+bit, configuration data bit and readback bit runs north-south through all
+eight. Neither a wider east end (288 um, taken from the column channels)
+nor a lower region density took the trial global route's east-end overflow
+below the 251 of this floorplan (790, 426 and 476 in three trials, run
+R032), and placement blockage stripes inside the region, meant to spread the
+unit, break the global placer's area count of every other region (GPL-0301,
+run R032). The merge unit's cluster is open.
+
 Column 2 holds two trigger patterns, 2 and 5. Left free, both clustered at
 the column's east side, towards the merge unit, and the route stage's global
 route overflowed by 496 horizontally in the center channel there and by 246
@@ -451,8 +461,11 @@ Routing obstruction          met1 to met4, macro less 2 um       No signal cross
                              at each edge                        edges stay reachable
 ===========================  ==================================  ===============================================
 
-Tie cells also get one site of padding on each side at every legalization,
-because a tie cell beside some cells breaks the kit's npc.2 rule.
+Tie cells and and2_0 cells also get one site of padding on each side at
+every legalization: the npc layer of each stops within 0.27 um of a side
+(``scripts/npc_edges.py`` on the kit's cell layouts), so that a neighbour's
+npc can stand closer than the kit's npc.2 rule allows, as beside one and2_0
+in runs R029 and R031.
 
 The flow, and sign-off through its ``[[macro]]`` entry, read a run-time copy
 of the macro's abstract (``flow/macro_views.tcl``, then
@@ -1058,20 +1071,35 @@ that it routed again from 22,684 to 431, in 62 minutes at fourteen threads
 (run R031), where R029's stage, with every wire taken up, left 2,314 after
 six rounds.
 
-An antenna round after the stage's detailed route is written but switched
-off (``antenna_round``). It would run on a route with at most 50 router
-markers, with the diodes legalized while every other cell is locked (a
-diode placed inside a tie cell's padding failed the placement check on
-R028's database), and its database would replace the stage's only if it
-left no more markers and fewer antenna nets. On run R029 one round ran on a
-route with 2,314 markers: it placed 4,945 diodes and cut the antenna nets
-from 987 to 139, but the router's six rounds after it took 70 minutes from
-77,394 violations and left 13,467 markers. Repair on the global route is
-the candidate instead: with ``-allow_congestion`` it took 215 seconds on
-R029's overflowing global route and left 17 of 1,128 antenna nets with
-8,391 diodes (run R031), but the router's first two rounds on it met
-78,013 and 59,634 violations against 40,151 and 23,519 without the diodes,
-and its route was stopped there.
+The repair on the global route keeps margins of 30% on slew and 20% on
+capacitance (``route_slew_margin``, ``route_cap_margin``): on run R031 it
+left no slew miss that it could see, yet the extracted route had 274 and
+sign-off counted 294 pins over the limit at ss. The route repair stage has
+margin settings of its own, at 0: with the same margins there (run R032)
+it resized 864 cells and added 198 where R031's resized 192 and added 17,
+took up the wires of 7,553 nets against 2,239, and its router left 1,431
+markers against 431.
+
+The stage ends with an antenna round (``antenna_round``) that works like
+the repair: diodes legalized with every other cell locked (a diode placed
+inside a tie cell's padding failed the placement check on R028's
+database), guides from the incremental global route, and only the wires of
+the diodes' nets and their neighbours taken up. The database before the
+round is written first, and the round's database replaces it only if it
+leaves fewer antenna nets and at most 50 more router markers. Diodes after
+the detailed route have not paid off: on run R029, with the router on the
+whole route, 4,945 diodes cut the antenna nets from 987 to 139 but left
+13,467 markers after six rounds from 77,394 violations; on run R032, with
+only the diodes' nets and their neighbours routed again, 4,727 diodes
+started the router from 87,222 violations, and that run was stopped in its
+second round. Repair on the global route is the way that remains, and it
+waits for a global route that fits: with ``-allow_congestion`` it took 215
+seconds on R029's overflowing global route and left 17 of 1,128 antenna
+nets with 8,391 diodes (run R031), but the router's first two rounds on it
+met 78,013 and 59,634 violations against 40,151 and 23,519 without the
+diodes, and its route was stopped there. Jumpers alone, on R031's route
+stage, took the global route's 1,575 antenna violations to 1,293 (run
+R032).
 
 10. SRAM read timing
 --------------------

@@ -121,6 +121,13 @@ R031d  1dcb51f    Global route         +0.042      0.000       +0.014    1,439 (
 R031d  1dcb51f    Detailed route       not run     not run     not run   1,439 (44% use)      307    not kept
 R031e  f6a2601+   Clock tree           +0.546      0.000       +0.082    not run              none   not kept
 R031f  f6a2601+   Clock tree           +0.546      0.000       +0.088    not run              none   not kept
+R032d  8dd3e7b+   Detailed placement   +1.345      0.000       +0.276    490 (40% use)        none   not kept
+R032a  8dd3e7b+   Detailed placement   +1.096      0.000       +0.275    1,410 (41% use)      none   not kept
+R032b  8dd3e7b+   Detailed placement   +0.824      0.000       +0.276    871 (40% use)        none   not kept
+R032c  8dd3e7b+   Detailed placement   +0.587      0.000       +0.275    973 (40% use)        none   not kept
+R032   2178023    Route repair         +0.301      0.000       +0.051    kept guides          none   not kept
+R032   2178023    Repair, routed       not run     not run     not run   kept guides          1.4 k  not kept
+R032   2178023    Sign-off, routed     +0.133      0.000       +0.049    kept guides          1.4 k  518,174
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -246,6 +253,19 @@ R031e and R031f are the clock tree stage on R029's stitched database with
 the tree builder's clustering bounded to 100 um, and to 40 um and 12
 sinks. R031c, antenna repair on the global route, has no row; its figures
 are in the record.
+
+R032 is the route repair stage of commit 2178023 (slew and capacitance
+margins in the repair, and an antenna round that routes only the diodes'
+nets and their neighbours), run on its own on R029's route stage database
+and extraction as R031 was, then ``make finish gds``, the base sign-off run
+and the project's own scripts (record R032). Its rows read as R031's; the
+antenna round was stopped in its second router round, and the rows give
+the database written before it. R032a to R032d are trial global routes
+from R029's synthesized netlist at four threads: a wider east end (R032a),
+with the merge region at 0.42 (R032b), a still wider one (R032c), and the
+unchanged flow (R032d). R032e to R032g (blockage stripes, stopped in
+placement) and R032h (antenna jumpers) have no row; their figures are in
+the record.
 
 R030 ran ``make proofs`` with the queue mutant's new proof and no flow stage,
 so it has a record but no row.

@@ -1,19 +1,19 @@
 name,figure,value
 psf,bench_bytes_per_cycle,4
 psf,bench_latency_cycles,12
-psf,cell_area_um2,514186
+psf,cell_area_um2,518174
 psf,core_area_um2,4.77344e+06
 psf,die_area_um2,4.79847e+06
 psf,excepted_endpoints,2378
 psf,exceptions,10
-psf,hold_slack_ns,0.043801
+psf,hold_slack_ns,0.048761
 psf,max_delays_ns,10
 psf,period_ns,13.888
-psf,power_mw,148.029
-psf,setup_slack_ns,0.000149
+psf,power_mw,148.021
+psf,setup_slack_ns,0.13304
 psf,synth_cells,46285
 psf,timed_endpoints,50984
-psf,wire_length_um,3.84843e+06
+psf,wire_length_um,3.80614e+06
 psf_eco,bench_bytes_per_cycle,4
 psf_eco,bench_latency_cycles,12
 psf_eco,cell_area_um2,515856

@@ -27,8 +27,13 @@ stages from the global route, since their flow files changed after
 R029; its route stage's first six rounds repeated R029's to the marker in
 trial R031d. Figures of the 75 MHz ECO still come from run R026 (record
 `runs/R026_release.rst`) on R026's base database, since the ECO rounds ran
-on none of R028's, R029's or R031's. The sign-off figures are recorded in
-`runs/signoff.csv`. The function figures come from `make ci` on a clean
+on none of R028's, R029's, R031's or R032's. Run R032 (record
+`runs/R032_east_end.rst`, commit 2178023) ran the route repair stage again
+on R029's route stage database with slew and capacitance margins and an
+incremental antenna round; it is better on setup and slew and worse on
+routing, so the table keeps R031 as the base's reference and gives R032's
+figure beside it where it differs. `runs/signoff.csv` holds the figures of
+the last sign-off run, R032's. The function figures come from `make ci` on a clean
 clone of commit b62de62 and from the sign-off runs' bench and gate-level
 bench. The picture shows the R031 base database after routing and fill,
 with the supply straps hidden. Every figure through a macro rests on the
@@ -38,22 +43,22 @@ SRAM's typical-only timing view and is an estimate.
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist from four initial states (gatesim 24 of 24, R031) and on the ECO round 3 netlist of R026 (24 of 24) | R031, R026 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met with nothing to spare: setup +0.000 ns (+0.000149) at ss in func with extracted parasitics, on the hit path from column 1's trigger pattern to `u_egress.port_trigger` (R029: +0.197 ns); +1.737 ns at tt, +2.162 ns at ff; shift and capture +1.830 ns at ss; recovery met everywhere | R031 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met with nothing to spare: setup +0.000 ns (+0.000149) at ss in func with extracted parasitics, on the hit path from column 1's trigger pattern to `u_egress.port_trigger` (R029: +0.197 ns; R032: +0.133 ns); +1.737 ns at tt, +2.162 ns at ff; shift and capture +1.830 ns at ss; recovery met everywhere | R031 |
 | Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.044 ns at ff, +0.101 ns at tt, +0.345 ns at ss | R031 |
 | Core clock, ECO | 75 MHz (13.333 ns) | three rounds resized 13, 8 and 2 cells (0.04% of 54,824, change count PASS), each proved equivalent, frozen set PASS; on the round 3 database setup -0.765 ns at ss in func (40 endpoints) and output setup -0.134 ns at `scan_out[2]`, hold +0.064 ns | R026 |
-| Setup margin for the ECO | about 0.55 ns | +0.546 ns after the clock tree, +0.042 ns after the repair on the global route, -0.114 ns projected by the repair on the extracted route (one reset path under its 10 ns max_delay), +0.000 ns at sign-off; at 13.333 ns 26 of 17,668 endpoints negative, WNS -0.538 ns, TNS -2.921 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R029: 5, -0.341 ns) | R031 |
+| Setup margin for the ECO | about 0.55 ns | +0.546 ns after the clock tree, +0.042 ns after the repair on the global route, -0.114 ns projected by the repair on the extracted route (one reset path under its 10 ns max_delay), +0.000 ns at sign-off; at 13.333 ns 26 of 17,668 endpoints negative, WNS -0.538 ns, TNS -2.921 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics; R029: 5, -0.341 ns; R032: 10, -0.405 ns) | R031, R032 |
 | Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 52,690 without taps after detailed placement (77,295 with 24,605 taps; 46,295 synthesized with the macros) | R024, R026 |
 | Utilization | 45% | 26.3% after detailed placement, 28.3% on the final database; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R031 |
 | Outline | about 1.7:1, long side east-west | core 2,772.66 x 1,721.76 um, 1.610:1 | R026 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
 | Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order (core chains 12.9 to 15.6 mm, R024: up to 30.0); the shift simulation passes all eight chains on the final netlist | R026, R031 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.455 to 3.776 ns at the flops (skew 0.321 ns against 0.30; 0.275 ns on the clock tree database), one SRAM clk0 pin 2 ps before its window; sign-off's clock slew at tt fails at 14 pins, 366.85 ps, all behind one east-end leaf whose 15 flops span 389 um and whose wire the route stage detoured to 1,214 um | R031 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | core_clk 3.455 to 3.776 ns at the flops (skew 0.321 ns against 0.30; 0.275 ns on the clock tree database), one SRAM clk0 pin 2 ps before its window; sign-off's clock slew at tt fails at 14 pins, 366.85 ps, all behind one east-end leaf whose 15 flops span 389 um and whose wire the route stage detoured to 1,214 um (R032: the same 14 pins, 361.77 ps) | R031, R032 |
 | Global route | no overflow | 1,439 in the route stage (43.8% usage; R028: 2,079), whose guides the route repair stage keeps; 717 of it vertical in the east end, in the merge unit's own nets | R029 |
-| Detailed route | no marker | 1,751 router markers after the route stage's six rounds (R029); 431 after the route repair stage, which routes only its 2,239 changed and neighbouring nets again in ten rounds (R029, which routed all 54,015 again: 2,314), 283 of them in the east end; 993 antenna nets, with the antenna round off; sign-off's routing check counts 96 shorts (R029: 3,602, R028: 576) | R031 |
+| Detailed route | no marker | 1,751 router markers after the route stage's six rounds (R029); 431 after the route repair stage, which routes only its 2,239 changed and neighbouring nets again in ten rounds (R029, which routed all 54,015 again: 2,314), 283 of them in the east end; 993 antenna nets, with the antenna round off; sign-off's routing check counts 96 shorts (R029: 3,602, R028: 576); R032's route repair with slew margins routed 7,553 nets again and left 1,431 markers, 938 antenna nets and 372 shorts, and its antenna round (4,727 diodes, 87,222 violations in the router's first round) was stopped | R031, R032 |
 | Sign-off netlist checks | pass | lock, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement and slack pass | R031 |
 | Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% on VPWR, 0.87% on VGND (typical corner, workload activity, 5 mW per SRAM), 148.03 mW | R031 |
-| Slew, capacitance | kit limits | 294 slew and 31 capacitance pins over at ss in func (R029: 599, 62; R028: 320, 28), worst 8.609 ns at `u_egress.stage_valid[2]` behind the wire buffer `wire11192`, which drives 468.7 fF | R031 |
-| DRC, LVS | clean on the kit's decks | DRC: 7 rule items fail, 111 markers (m1.2 83; R029: 11 items, 1,911; R028: 9 items, 656); LVS: 42 shorts and 1 wire on a macro's inner met2 (R029: 240, 2; R028: 171, 9) | R031 |
+| Slew, capacitance | kit limits | 294 slew and 31 capacitance pins over at ss in func (R029: 599, 62; R028: 320, 28), worst 8.609 ns at `u_egress.stage_valid[2]` behind the wire buffer `wire11192`, which drives 468.7 fF; R032: 276 and 52, worst 5.631 ns behind `wire11286` | R031, R032 |
+| DRC, LVS | clean on the kit's decks | DRC: 7 rule items fail, 111 markers (m1.2 83; R029: 11 items, 1,911; R028: 9 items, 656); LVS: 42 shorts and 1 wire on a macro's inner met2 (R029: 240, 2; R028: 171, 9); R032: 10 items, 297 markers, 109 shorts | R031, R032 |
 | Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the R031 base by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` with and without supply pins); the ECO round 3 views were written and read back in R026 | R031, R026 |
 | Mutants | 85% of all, 70% in control | 28 of 30 caught with 3 equivalent, 20 of 20 in control (one set aside, one equivalent); survivors at `psf_repack.v:168` and `psf_evq.v:172`, each proved equivalent by `make proofs` (R020, R030) | R031, R030 |
 | Coverage | 90% lines and branches | 508 of 508 lines, 246 of 246 branches | CI, R026 |
@@ -99,11 +104,20 @@ would have to mend; they did not run on R028's, R029's or R031's base, and
 the 75 MHz figures are R026's, where setup missed by 0.765 ns. The clock report
 misses its skew target by 21 ps with one SRAM clock pin 2 ps early, and
 the utilization and die area goals stay missed (0.263, 4,798,473 um²).
+Run R032's sign-off verdict is SIGNOFF OPEN psf, 22 passed, with routing,
+antenna, drc, lvs, clocks, electrical and goals open on their pending rows.
+Its trials showed that the east end's overflow is the merge unit's own
+crossbar of eight rules by 64 groups: a wider east end or a lower region
+density did not take it down, and blockage stripes over the region break
+the global placer's area count of the other regions. The route repair
+stage now keeps no slew margin (it spent R032's routing), the repair on
+the global route keeps 30% and 20%, and and2_0 is padded against npc.2;
+these three changes have not run through a route stage yet.
 `signoff/pending` lists every miss with its figure and cause.
 
 ## Release 1.0
 
-Runs R028, R029 and R031 are not release runs, and release 1.0 stays as declared below.
+Runs R028, R029, R031 and R032 are not release runs, and release 1.0 stays as declared below.
 
 Release 1.0 is declared on commit 3e26a3a, the commit on which run R026
 finished, and the tag `v1.0` moves there from commit f271fcf (run R024).
