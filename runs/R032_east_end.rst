@@ -87,6 +87,14 @@ and R032f's reported 126,942 um² and a utilization of -211.6%. Stripes
 inside one region therefore break the placement of the others, and the
 approach was dropped. Nothing of it is committed.
 
+Two more trials followed on commit 9b24b44 at four threads. R032i, the
+flow as committed (with and2_0 padded): detailed placement passed, setup
++1.345 ns after it, and the trial global route overflowed by 462, 231 of
+it vertical in the east end. R032j, the same with global placement not
+timing-driven: +0.683 ns after detailed placement, 464 overflow, 207
+vertical in the east end. The timing-driven pull towards the egress pins
+therefore accounts for little of the east end's overflow.
+
 Antenna jumpers
 ---------------
 
