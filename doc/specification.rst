@@ -41,8 +41,10 @@ Module                  Domain      Function
 ``psf_column``          core        Two macros of one slice, capture flops, slice compares,
                                     its trigger patterns, configuration decode, answer chain
 ``psf_pattern``         core        One trigger pattern at four offsets
-``psf_merge``           core        Group vector, pattern enables and groups, rules' group terms,
+``psf_merge``           core        Pattern enables and groups, rules, rules' group terms,
                                     counters, results
+``psf_merge_slice``     core        Eight groups: group vector bits, every rule's mask bits, partial
+                                    group terms
 ``psf_egress``          core        Egress delay line, answers, result queue, output registers
 ======================  ==========  ================================================================
 
@@ -257,6 +259,18 @@ them into the packet's group vector, and on the last dense word evaluates the
 rules' group terms with the header terms that came through the queue, pushes
 the result and clears the vector. It also answers the TRIGGER words, at stage
 12.
+
+The 64 groups are held in eight slices of eight groups (``psf_merge_slice``).
+A slice holds its groups' bits of the group vector and every rule's mask bits
+for those groups, behind one clock gate a rule. It decodes every hit's group
+number against its own eight groups, and gives each rule two partial terms,
+any masked group of the slice set and every masked group of the slice set,
+and the read rule's mask byte. The unit ORs the first or ANDs the second over
+the eight slices by the rule's ALL bit. A slice takes only its own byte of the
+data word, since group *g* is bit *g* mod 32 of the mask word in half *g* / 32.
+Held as eight rule bands of 64 mask bits, every group bit, data bit and read
+bit ran through all eight bands, and the unit's own nets overflowed the east
+end's vertical tracks (runs R029 and R032).
 
 The comparator array stood in the west end until run R016, where its window
 fanout made three quarters of that end's routing overflow and its static
@@ -863,7 +877,7 @@ Unit             Gates  Clock       Bank
 ``psf_ebuf``     16     word_clk    One buffer entry of 72 bits
 ``psf_header``   1      core_clk    The eight header masks
 ``psf_hash``     1      core_clk    The 24 hash rows
-``psf_merge``    8      core_clk    One rule's group mask and rule fields
+``psf_merge``    64     core_clk    One rule's mask bits of one slice of eight groups
 ``psf_merge``    6      core_clk    One trigger pattern's group number
 ``psf_pattern``  1      core_clk    The pattern and care mask of one trigger pattern
 ===============  =====  ==========  ==========================================================

@@ -252,7 +252,8 @@ module psf_evq_equiv (
             cover (u_merge_design.header_any_12 != u_merge_mutant.header_any_12);
             cover (result_keep_design & (u_merge_design.g_rule[0].rule[4:3] == 2'd1) &
                    ~u_merge_design.g_rule[0].rule[6] & (u_merge_design.rule_keep == 8'h01));
-            cover (u_merge_design.g_rule[0].group_mask != u_merge_design.g_rule[1].group_mask);
+            cover (u_merge_design.g_slice[0].u_slice.g_rule[0].group_mask !=
+                   u_merge_design.g_slice[0].u_slice.g_rule[1].group_mask);
         end
     end
 

@@ -181,87 +181,89 @@ module psf_merge #(
     end
 
     // ------------------------------------------------------------------------
-    // Group hits of this evaluation
+    // Group slices
     // ------------------------------------------------------------------------
 
-    wire [3:0]  table_hit   = table_match & {4{table_enable}};
-    wire [23:0] table_group = {table_group_3, table_group_2, table_group_1, table_group_0};
+    // The 64 groups are held in eight slices of eight groups. Each slice
+    // keeps its groups' vector bits and all eight rules' mask bits for them,
+    // and answers each rule with two partial terms and the read byte. Held
+    // as eight rule bands of 64 bits, every group, data and read bit ran
+    // through all eight bands, and the unit's nets overflowed the east end's
+    // vertical tracks (runs R029 and R032).
+    localparam SOURCES = 4 + TRIGGER_PATTERNS;
 
-    // Decoded by compare rather than by shift, so that an unknown group
-    // number with no hit leaves the vector known.
-    reg [63:0] hit_groups;
-    integer    g;
-    integer    o;
-    integer    p;
+    wire [SOURCES-1:0]   source_hit   = {pattern_hit & pattern_enable, table_match & {4{table_enable}}};
+    wire [6*SOURCES-1:0] source_group = {pattern_group,
+                                         table_group_3, table_group_2, table_group_1, table_group_0};
 
-    always @(*) begin
-        for (g = 0; g < 64; g = g + 1) begin
-            hit_groups[g] = 1'b0;
-            for (o = 0; o < 4; o = o + 1)
-                hit_groups[g] = hit_groups[g] | (table_hit[o] & (table_group[6*o +: 6] == g[5:0]));
-            for (p = 0; p < TRIGGER_PATTERNS; p = p + 1)
-                hit_groups[g] = hit_groups[g] | (pattern_hit[p] & pattern_enable[p] & (pattern_group[6*p +: 6] == g[5:0]));
+    // Mask writes of each half of the 64 groups, one bit a rule
+    wire [7:0] mask_write_low;
+    wire [7:0] mask_write_high;
+
+    genvar r;
+    genvar q;
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_write
+            wire bank_write = mask_select & (rule_index == r) & write;
+            assign mask_write_low[r]  = bank_write & ~address[0];
+            assign mask_write_high[r] = bank_write &  address[0];
         end
-    end
+    endgenerate
 
-    // ------------------------------------------------------------------------
-    // Group vector
-    // ------------------------------------------------------------------------
+    wire [63:0] slice_any;
+    wire [63:0] slice_all;
+    wire [63:0] slice_read;
 
-    reg  [63:0] group_vector;
-    wire [63:0] packet_groups = group_vector | hit_groups;
+    genvar s;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n)
-            group_vector <= 64'b0;
-        else if (final_12)
-            group_vector <= 64'b0;
-        else
-            group_vector <= packet_groups;
-    end
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_slice
+            psf_merge_slice #(
+                .SOURCES (SOURCES),
+                .SLICE   (s)
+            ) u_slice (
+                .core_clk     (core_clk),
+                .core_reset_n (core_reset_n),
+                .scan_en      (scan_en),
+                .source_hit   (source_hit),
+                .source_group (source_group),
+                .clear        (final_12),
+                .mask_write   (s < 4 ? mask_write_low : mask_write_high),
+                .write_data   (data[8*(s%4) +: 8]),
+                .read_rule    (rule_index),
+                .group_any    (slice_any[8*s +: 8]),
+                .group_all    (slice_all[8*s +: 8]),
+                .read_data    (slice_read[8*s +: 8])
+            );
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Rules
     // ------------------------------------------------------------------------
 
-    wire [7:0]   rule_keep;
-    wire [7:0]   rule_trigger;
-    wire [255:0] rule_value;
-
-    genvar r;
+    wire [7:0] rule_keep;
+    wire [7:0] rule_trigger;
+    wire [6:0] rule_field [0:7];
 
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_rule
-            wire rule_clock;
-            wire bank_select = rule_space & (rule_index == r);
+            reg  [6:0] rule;
+            wire [7:0] any_part;
+            wire [7:0] all_part;
 
-            psf_clock_gate u_gate (
-                .clock       (core_clk),
-                .enable      (bank_select & write),
-                .test_enable (scan_en),
-                .gated_clock (rule_clock)
-            );
-
-            reg [63:0] group_mask;
-            reg [6:0]  rule;
-
-            // Halves are written at constant positions: Verilator misreads
-            // the negative part-select offset that Yosys writes out for a
-            // variable one.
-            always @(posedge rule_clock) begin
-                if (mask_select & ~address[0])
-                    group_mask[31:0] <= data;
-                if (mask_select & address[0])
-                    group_mask[63:32] <= data;
-            end
-
-            // RULE has a reset value, so it stays on the free clock: behind
-            // the gate it would see no edge while the gate is shut.
+            // RULE has a reset value, so it stays on the free clock.
             always @(posedge core_clk or negedge core_reset_n) begin
                 if (!core_reset_n)
                     rule <= 7'b0;
-                else if (bank_select & write & rule_select)
+                else if (rule_select & (rule_index == r) & write)
                     rule <= data[6:0];
+            end
+
+            for (q = 0; q < 8; q = q + 1) begin : g_part
+                assign any_part[q] = slice_any[8*q + r];
+                assign all_part[q] = slice_all[8*q + r];
             end
 
             wire        enable      = rule[0];
@@ -270,8 +272,8 @@ module psf_merge #(
             wire [1:0]  combine     = rule[4:3];
             wire        group_all   = rule[5];
             wire        header_all  = rule[6];
-            wire [63:0] masked      = packet_groups & group_mask;
-            wire        group_term  = group_all ? (masked == group_mask) : (|masked);
+            // Every masked group set, or any masked group set
+            wire        group_term  = group_all ? (&all_part) : (|any_part);
             wire        header_term = header_all ? header_all_12[r] : header_any_12[r];
             reg         term;
 
@@ -286,19 +288,7 @@ module psf_merge #(
 
             assign rule_keep[r]    = enable & term & keep;
             assign rule_trigger[r] = enable & term & trigger;
-
-            // Register value for readback
-            reg [31:0] value;
-
-            always @(*) begin
-                value = 32'b0;
-                if (mask_select)
-                    value = group_mask[32*address[0] +: 32];
-                if (rule_select)
-                    value = {25'b0, rule};
-            end
-
-            assign rule_value[32*r +: 32] = value & {32{bank_select}};
+            assign rule_field[r]   = rule;
         end
     endgenerate
 
@@ -348,8 +338,10 @@ module psf_merge #(
 
     always @(*) begin
         current_value = 32'b0;
-        for (k = 0; k < 8; k = k + 1)
-            current_value = current_value | rule_value[32*k +: 32];
+        if (mask_select)
+            current_value = address[0] ? slice_read[63:32] : slice_read[31:0];
+        if (rule_select)
+            current_value = {25'b0, rule_field[rule_index]};
         if (control_select)
             current_value = {31'b0, table_enable};
         if (counter_select)
@@ -372,5 +364,92 @@ module psf_merge #(
 
     assign answer_valid = control_select | counter_select | mask_select | rule_select | trigger_select;
     assign answer_data  = write ? (data & field_mask) : current_value;
+
+endmodule
+
+// ============================================================================
+// psf_merge_slice  Eight groups: vector bits, rule mask bits and partial terms
+// ============================================================================
+
+module psf_merge_slice #(
+    parameter SOURCES = 10,
+    parameter SLICE   = 0
+) (
+    input  wire                   core_clk,
+    input  wire                   core_reset_n,
+    input  wire                   scan_en,
+
+    // Hits of this evaluation, each with its group number
+    input  wire [SOURCES-1:0]     source_hit,
+    input  wire [6*SOURCES-1:0]   source_group,
+    input  wire                   clear,
+
+    // Mask writes of this slice's half of the groups, one bit a rule, and
+    // the byte of the data word that holds this slice's groups
+    input  wire [7:0]             mask_write,
+    input  wire [7:0]             write_data,
+    input  wire [2:0]             read_rule,
+
+    // Per rule: a masked group of this slice is set; every masked group of
+    // this slice is set. And the read rule's mask bits of this slice.
+    output wire [7:0]             group_any,
+    output wire [7:0]             group_all,
+    output wire [7:0]             read_data
+);
+
+    // Decoded by compare rather than by shift, so that an unknown group
+    // number with no hit leaves the vector known.
+    reg     [7:0] hit_groups;
+    integer       j;
+    integer       o;
+
+    always @(*) begin
+        for (j = 0; j < 8; j = j + 1) begin
+            hit_groups[j] = 1'b0;
+            for (o = 0; o < SOURCES; o = o + 1)
+                hit_groups[j] = hit_groups[j] |
+                                (source_hit[o] & (source_group[6*o +: 6] == 8*SLICE + j));
+        end
+    end
+
+    reg  [7:0] group_vector;
+    wire [7:0] packet_groups = group_vector | hit_groups;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            group_vector <= 8'b0;
+        else if (clear)
+            group_vector <= 8'b0;
+        else
+            group_vector <= packet_groups;
+    end
+
+    wire [7:0] mask_bits [0:7];
+
+    genvar r;
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_rule
+            wire       mask_clock;
+            reg  [7:0] group_mask;
+
+            psf_clock_gate u_gate (
+                .clock       (core_clk),
+                .enable      (mask_write[r]),
+                .test_enable (scan_en),
+                .gated_clock (mask_clock)
+            );
+
+            always @(posedge mask_clock) begin
+                group_mask <= write_data;
+            end
+
+            assign group_any[r] = |(packet_groups & group_mask);
+            assign group_all[r] = &(packet_groups | ~group_mask);
+            assign mask_bits[r] = group_mask;
+        end
+    endgenerate
+
+    assign read_data = mask_bits[read_rule];
 
 endmodule
