@@ -59,8 +59,12 @@ set route_repair_rounds    10
 # places diodes on the routed database and routes only their nets and their
 # neighbours again. On run R029, with the router run on the whole route
 # after its 4,945 diodes, it ended with 13,467 markers (record R029); on
-# run R031 it was off and 993 nets broke an antenna rule.
-set antenna_round              1
+# run R031 it was off and 993 nets broke an antenna rule. On run R032 it
+# placed 4,727 diodes for 938 antenna nets and the router's first round
+# ended with 87,222 violations after 19 minutes (record R032); a full round
+# would take longer than the route stage, so it is off until the antennas
+# are repaired before the detailed route.
+set antenna_round              0
 
 # Router markers that the antenna round may add and still be kept, if it
 # leaves fewer antenna nets: an antenna net and a marker each fail a
