@@ -29,11 +29,17 @@ set east_units {u_merge u_egress}
 
 # Region sizes in um from the macro plan
 set channel_width          50.0
-set end_density            0.40
 
-# The east end is sized at a lower density, which widens the merge unit's
-# region from 145 um to 229 um (run R022).
-set east_end_density       0.25
+# Both ends at 0.30. At 0.40 the west end was 134 um wide, and the placer
+# packed its stream units at about 0.7 between y 300 and 1,100 um; the
+# route stage's global route then overflowed by 425 there, 399 of it
+# vertical at the center channel's mouths (run R033). At 0.30 (176 um) the
+# same stage overflowed by 22 in the west end and by 456 in all, against
+# 1,058 (trial R033b). The east end had been sized at 0.25 to widen the
+# merge unit's region (run R022); with the unit in group slices it
+# overflows nowhere at 0.30 (202 um), and the core keeps its width.
+set end_density            0.30
+set east_end_density       0.30
 set edge_gap               20.0
 set macro_halo             2.0
 set center_minimum         80.0
