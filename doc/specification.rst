@@ -313,32 +313,34 @@ the wiring of this netlist. At 30% and 1.7 the center channel was 219 um
 tall, and its met3 was full at three columns (run R022). The outline is
 therefore sized at 27% utilization and an aspect ratio of 1.61, which gives
 the center channel 308 um, and the miss of the utilization target is listed
-as open. The east end is sized at a lower density than the west end, so that
-the merge unit's region is 235 um wide rather than a strip of 145 um (run
-R022). Synthesis keeps every unit's boundary until mapping (section 11),
-so the floorplan stage sums each unit's cell area, scan twins included, and
-sizes the outline from it by the rules below. The figures are those of the
-floorplan report of run R024.
+as open. Both ends are sized at a density of 0.30: at 0.40 the placer packed
+the west end's stream units at about 0.7 in a 134 um end, and the route
+stage's global route overflowed there by 425 (run R033; 22 at 0.30, trial
+R033b). The east end was sized at 0.25 until the merge unit was held in
+group slices, so that the unit's region was 235 um wide rather than a strip
+of 145 um (run R022). Synthesis keeps every unit's boundary until mapping
+(section 11), so the floorplan stage sums each unit's cell area, scan twins
+included, and sizes the outline from it by the rules below. The figures are
+those of the floorplan report of run R034.
 
 =====================  ==================================================  =====================
-Quantity               Rule                                                Value (R024)
+Quantity               Rule                                                Value (R034)
 =====================  ==================================================  =====================
-Synthesized cells      Synthesis area, macros excluded                     346,313 um²
+Synthesized cells      Synthesis area, macros excluded                     350,516 um²
 Scan twins             Every flop replaced by its scan twin                +49,794 um²
-Placed cell area       (synthesized + scan twins) × 1.23 for repair        487,212 um²
-Taps                   One tap site in every 28 um of row                  30,786 um²
-Free area              (placed area + taps) / 0.27                         1,921,402 um²
-Core height            √((free + macro area) / 1.61), to rows of 2.72 um   1,721.76 um
-Ends                   Each end's units × 1.23 / (density × core height)   134.32 um west,
-                       + 2 um of halo, in sites, at 0.40 west and 0.25     234.60 um east
-                       east
+Placed cell area       (synthesized + scan twins) × 1.23 for repair        492,382 um²
+Taps                   One tap site in every 28 um of row                  31,311 um²
+Free area              (placed area + taps) / 0.27                         1,939,604 um²
+Core height            √((free + macro area) / 1.61), to rows of 2.72 um   1,724.48 um
+Ends                   Each end's units × 1.23 / (density × core height)   175.72 um west,
+                       + 2 um of halo, in sites, at 0.30                   202.40 um east
 Column pitch           Width left by the ends and one macro, / 4, down     496.80 um
                        to whole routing cells of 6.9 um
 Channels               Column pitch − 416.54                               80.26 um
 Center channel         Core height − 2 × 683.10 − the edge gaps            308.34 um
-Core                   Ends + 4 pitches + one macro, by the core height    2,772.66 × 1,721.76 um
-Aspect ratio           Core width / core height                            1.610
-Planned utilization    (placed area + taps) / (core − macro area)          0.269
+Core                   Ends + 4 pitches + one macro, by the core height    2,781.86 × 1,724.48 um
+Aspect ratio           Core width / core height                            1.613
+Planned utilization    (placed area + taps) / (core − macro area)          0.268
 =====================  ==================================================  =====================
 
 5.1.1 Region budget
@@ -372,7 +374,7 @@ North and south gaps   106,842 um²    none          Port 1 control routing, sou
 The macros stand in two rows of five, each turned a quarter turn so that it is
 416.54 um wide and 683.10 um tall. Copy A forms the north row and copy B the
 south row, and column *k* from the west holds slice *k*. Column *k* starts at
-134.32 + 496.80 *k* um from the core's west edge (run R024).
+175.72 + 496.80 *k* um from the core's west edge (run R034).
 
 Global routing counts capacity in square cells of 6.9 um (15 met2 pitches),
 and a cell that a macro edge cuts leaves little room for the pins along that
@@ -384,7 +386,7 @@ edges onto the met3 track grid (0.68 um pitch, offset 0.15 um), so that the
 macros' met4 data pins lie on tracks, and then towards the center by less
 than one cell, to the track position that brings the center-facing edge
 nearest to that phase. This leaves gaps of 25.99 um at the south edge and
-21.23 um at the north edge, and a center channel of 308.34 um. The four
+23.95 um at the north edge, and a center channel of 308.34 um (run R034). The four
 channels between the columns, 80.26 um wide, are numbered 1 to 4 from the
 west. The orientation of each row is given below.
 
@@ -437,7 +439,12 @@ nor a lower region density took the trial global route's east-end overflow
 below the 251 of this floorplan (790, 426 and 476 in three trials, run
 R032), and placement blockage stripes inside the region, meant to spread the
 unit, break the global placer's area count of every other region (GPL-0301,
-run R032). The merge unit's cluster is open.
+run R032). The unit is therefore held in eight slices of eight groups
+(section 4.6), each with its groups' vector bits and every rule's mask bits
+for them, so that only the hits, one data byte, the write and read selects
+and each slice's partial terms run between slices. In the same region the
+trial global route of the committed flow overflowed by 341 in all and by
+none in the east end, against 462 and 231 with the rule bands (run R033).
 
 Column 2 holds two trigger patterns, 2 and 5. Left free, both clustered at
 the column's east side, towards the merge unit, and the route stage's global

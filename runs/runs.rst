@@ -128,6 +128,13 @@ R032c  8dd3e7b+   Detailed placement   +0.587      0.000       +0.275    973 (40
 R032   2178023    Route repair         +0.301      0.000       +0.051    kept guides          none   not kept
 R032   2178023    Repair, routed       not run     not run     not run   kept guides          1.4 k  not kept
 R032   2178023    Sign-off, routed     +0.133      0.000       +0.049    kept guides          1.4 k  518,174
+R033a  148ccf2+   Detailed placement   +0.899      0.000       +0.277    341 (38% use)        none   509,120
+R033   3db8a62    Clock tree           +0.558      0.000       +0.087    not run              none   not kept
+R033   3db8a62    Global route         +0.160      0.000       +0.058    1,058 (41% use)      none   not kept
+R033   3db8a62    Detailed route       not run     not run     not run   1,058 (41% use)      1.1 k  not kept
+R033b  3db8a62+   Detailed placement   +0.622      0.000       +0.276    227 (37% use)        none   508,374
+R033b  3db8a62+   Global route         +0.311      0.000       +0.053    456 (40% use)        none   not kept
+R033c  2888611+   Global route         -0.026      0.000       +0.077    747 (41% use)        none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -266,6 +273,14 @@ with the merge region at 0.42 (R032b), a still wider one (R032c), and the
 unchanged flow (R032d). R032e to R032g (blockage stripes, stopped in
 placement) and R032h (antenna jumpers) have no row; their figures are in
 the record.
+
+R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
+slices, stopped in its route repair stage (record R033). R033a is a trial
+global route of commit 148ccf2 (the same RTL) at four threads; R033b and
+R033c are trials at four threads with both ends at a density of 0.30, and
+with that and a target density of 0.50, the second taken straight to the
+route stage's global route. R033d, antenna repair on R033b's route stage
+global route, has no row; its figures are in the record.
 
 R030 ran ``make proofs`` with the queue mutant's new proof and no flow stage,
 so it has a record but no row.
