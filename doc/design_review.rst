@@ -283,22 +283,22 @@ R5     closed  ``test=framing`` passes, and ``make proofs`` proves the evaluatio
 R6     closed  ``test=framing`` passes
 R7     closed  ``test=framing`` passes
 R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-flop
-               order and column 2's two trigger patterns held apart, the route
-               stage's global route overflows by 1,439 (run R029; R028: 2,079),
-               mostly in the merge unit's own nets in the east end; three other
-               placements of the merge unit overflowed more in the trial route.
-               The route repair stage that routes only what it changed leaves 431
-               router markers, 283 of them in the east end (run R031). A wider
-               east end, a lower region density and blockage stripes did not
-               take the east end's trial overflow below 251 (run R032)
+               order, column 2's two trigger patterns held apart, the merge unit in
+               eight group slices and both ends at a density of 0.30, the route
+               stage's global route overflows by 456 (run R034; R029: 1,439), none
+               of it in the east end, mostly in the macro edges' cells of no
+               capacity and in the center channel at columns 1 and 2. The route
+               repair stage leaves 196 router markers, 150 of them in the center
+               channel at column 2 where trigger pattern 5 is held (run R034;
+               R031: 431, 283 in the east end)
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R026)
-R10    open    The clock tree step leaves +0.546 ns with placement parasitics (run
-               R029; R028: +0.643 ns). With extracted parasitics setup is −1.976 ns
-               at ss on the detailed route; the repair on them projects −0.114 ns,
-               and sign-off measures +0.000 ns (run R031; R029: +0.197 ns); at
-               13.333 ns 26 endpoints miss (WNS −0.538 ns), short of the 0.55 ns
+R10    open    The clock tree step leaves +0.718 ns with placement parasitics, the
+               extracted detailed route +0.214 ns before its repair, and sign-off
+               measures +0.375 ns (run R034; R031, on R029's tree and route: +0.546,
+               -1.976 and +0.000 ns);
+               at 13.333 ns 3 endpoints miss (WNS -0.163 ns), short of the 0.55 ns
                margin, and the ECO rounds have not run on this base
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's

@@ -1101,7 +1101,8 @@ it resized 864 cells and added 198 where R031's resized 192 and added 17,
 took up the wires of 7,553 nets against 2,239, and its router left 1,431
 markers against 431.
 
-The stage ends with an antenna round (``antenna_round``) that works like
+The stage can end with an antenna round (``antenna_round``, off since run
+R033, since a full round takes longer than the route stage) that works like
 the repair: diodes legalized with every other cell locked (a diode placed
 inside a tie cell's padding failed the placement check on R028's
 database), guides from the incremental global route, and only the wires of
@@ -1120,7 +1121,10 @@ nets with 8,391 diodes (run R031), but the router's first two rounds on it
 met 78,013 and 59,634 violations against 40,151 and 23,519 without the
 diodes, and its route was stopped there. Jumpers alone, on R031's route
 stage, took the global route's 1,575 antenna violations to 1,293 (run
-R032).
+R032). On run R034's route stage global route, which overflows by 456 in
+the macro edges' cells of no capacity, repair found 1,379 nets, jumpers
+left 1,118, its first pass placed 3,569 diodes, and the incremental global
+route of 2,901 nets had not finished after about 30 minutes (trial R033d).
 
 10. SRAM read timing
 --------------------

@@ -135,6 +135,13 @@ R033   3db8a62    Detailed route       not run     not run     not run   1,058 (
 R033b  3db8a62+   Detailed placement   +0.622      0.000       +0.276    227 (37% use)        none   508,374
 R033b  3db8a62+   Global route         +0.311      0.000       +0.053    456 (40% use)        none   not kept
 R033c  2888611+   Global route         -0.026      0.000       +0.077    747 (41% use)        none   not kept
+R034   2888611    Detailed placement   +0.622      0.000       +0.276    not run              none   508,374
+R034   2888611    Clock tree           +0.718      0.000       +0.085    not run              none   not kept
+R034   2888611    Global route         +0.311      0.000       +0.053    456 (40% use)        none   not kept
+R034   2888611    Detailed route       not run     not run     not run   456 (40% use)        1.1 k  not kept
+R034   2888611    Route repair         +0.348      0.000       +0.054    kept guides          none   not kept
+R034   2888611    Repair, routed       not run     not run     not run   kept guides          196    not kept
+R034   a84d46b    Sign-off, routed     +0.375      0.000       +0.049    kept guides          196    523,311
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -273,6 +280,11 @@ with the merge region at 0.42 (R032b), a still wider one (R032c), and the
 unchanged flow (R032d). R032e to R032g (blockage stripes, stopped in
 placement) and R032h (antenna jumpers) have no row; their figures are in
 the record.
+
+R034 is ``make finish gds`` on commit 2888611 from the floorplan on, then
+the base sign-off run on commit a84d46b and the project's own scripts
+(record R034). Its route repair row gives setup on the extracted
+parasitics after the repair, +0.214 ns before it.
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial

@@ -1,19 +1,19 @@
 name,figure,value
 psf,bench_bytes_per_cycle,4
 psf,bench_latency_cycles,12
-psf,cell_area_um2,518174
-psf,core_area_um2,4.77344e+06
-psf,die_area_um2,4.79847e+06
+psf,cell_area_um2,523311
+psf,core_area_um2,4.79685e+06
+psf,die_area_um2,4.82194e+06
 psf,excepted_endpoints,2378
 psf,exceptions,10
-psf,hold_slack_ns,0.048761
+psf,hold_slack_ns,0.049065
 psf,max_delays_ns,10
 psf,period_ns,13.888
-psf,power_mw,148.021
-psf,setup_slack_ns,0.13304
-psf,synth_cells,46285
-psf,timed_endpoints,50984
-psf,wire_length_um,3.80614e+06
+psf,power_mw,149.113
+psf,setup_slack_ns,0.375401
+psf,synth_cells,46962
+psf,timed_endpoints,51152
+psf,wire_length_um,3.57767e+06
 psf_eco,bench_bytes_per_cycle,4
 psf_eco,bench_latency_cycles,12
 psf_eco,cell_area_um2,515856
