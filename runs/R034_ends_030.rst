@@ -139,3 +139,23 @@ Script                                 Result
 The clock report's insertion rose by about 0.75 ns against R031's tree
 (3.455 to 3.776 ns); the cause is not traced. The merge unit's slices
 brought 64 clock gates of eight flops each in place of eight gates of 64.
+
+Trial R034a: the trigger patterns' cells padded
+-----------------------------------------------
+
+Commit e09762d with ``set_placement_padding -instances`` of one site on
+each side for the 13,806 cells of the six trigger patterns before every
+legalization (global placement, detailed placement, stitching, clock tree,
+route stages), at four threads in a clone, through the route stage's
+global route, to spread the patterns' packed cells where R034's markers
+lie::
+
+    setup after detailed placement      +0.621 ns (R034 +0.622)
+    route stage's global route          519 (R034 456)
+    setup after its repair              +0.170 ns (R034 +0.311)
+
+The horizontal overflow in the center channel at columns 1 and 2 rose
+(101 and 85 against 79 and 72 in trial R033b, the same placement as
+R034's). The global route does not see the met1 pin access among the
+patterns' cells that R034's markers show, so padding would have to be
+judged by a detailed route; it was not kept and has not been routed.

@@ -142,6 +142,7 @@ R034   2888611    Detailed route       not run     not run     not run   456 (40
 R034   2888611    Route repair         +0.348      0.000       +0.054    kept guides          none   not kept
 R034   2888611    Repair, routed       not run     not run     not run   kept guides          196    not kept
 R034   a84d46b    Sign-off, routed     +0.375      0.000       +0.049    kept guides          196    523,311
+R034a  e09762d+   Global route         +0.170      0.000       +0.022    519 (40% use)        none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -284,7 +285,9 @@ the record.
 R034 is ``make finish gds`` on commit 2888611 from the floorplan on, then
 the base sign-off run on commit a84d46b and the project's own scripts
 (record R034). Its route repair row gives setup on the extracted
-parasitics after the repair, +0.214 ns before it.
+parasitics after the repair, +0.214 ns before it. R034a is a trial at four
+threads with the trigger patterns' cells padded, taken to the route
+stage's global route.
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial
