@@ -8,6 +8,7 @@
     "rtl/psf_ebuf.v",
     "rtl/psf_header.v",
     "rtl/psf_repack.v",
+    "rtl/psf_queue.v",
     "rtl/psf_evq.v",
     "rtl/psf_window.v",
     "rtl/psf_egress.v",

@@ -44,7 +44,7 @@ module psf_evq (
     localparam [1:0] TYPE_VALUE   = 2'd3;
 
     // ------------------------------------------------------------------------
-    // Queue storage, entry 0 is the head
+    // Queue entries, entry 0 is the head
     // ------------------------------------------------------------------------
 
     // record fields
@@ -56,8 +56,8 @@ module psf_evq (
     localparam HEADER_ANY = 39;
     localparam HEADER_ALL = 47;
 
-    reg [DEPTH-1:0]       entry_valid;
-    reg [WIDTH*DEPTH-1:0] entry_record;
+    wire [DEPTH-1:0]       entry_valid;
+    wire [WIDTH*DEPTH-1:0] entry_record;
 
     wire [WIDTH-1:0] dense_record = {dense_header_all, dense_header_any, dense_error,
                                      dense_type, dense_last, dense_count, dense_data};
@@ -114,31 +114,18 @@ module psf_evq (
     // Queue update
     // ------------------------------------------------------------------------
 
-    wire [DEPTH:0] valid_above = {1'b0, entry_valid};
-
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            entry_valid <= {DEPTH{1'b0}};
-        end else if (evaluate) begin
-            entry_valid <= valid_above[DEPTH:1] | ({DEPTH{dense_valid}} & entry_valid);
-        end else begin
-            entry_valid <= entry_valid | ({DEPTH{dense_valid}} & {entry_valid[DEPTH-2:0], 1'b1});
-        end
-    end
-
-    wire [WIDTH*(DEPTH+1)-1:0] record_above = {{WIDTH{1'b0}}, entry_record};
-
-    integer e;
-
-    always @(posedge core_clk) begin
-        for (e = 0; e < DEPTH; e = e + 1) begin
-            if (evaluate & valid_above[e+1]) begin
-                entry_record[WIDTH*e +: WIDTH] <= record_above[WIDTH*(e+1) +: WIDTH];
-            end else if (evaluate | ~entry_valid[e]) begin
-                entry_record[WIDTH*e +: WIDTH] <= dense_record;
-            end
-        end
-    end
+    psf_queue #(
+        .WIDTH (WIDTH),
+        .DEPTH (DEPTH)
+    ) u_queue (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .push         (dense_valid),
+        .record       (dense_record),
+        .evaluate     (evaluate),
+        .entry_valid  (entry_valid),
+        .entry_record (entry_record)
+    );
 
     // ------------------------------------------------------------------------
     // Window of the head's packet

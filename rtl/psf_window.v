@@ -70,8 +70,8 @@ module psf_window (
     localparam LAST  = 35;
     localparam TYPE  = 36;
 
-    reg [DEPTH-1:0]       entry_valid;
-    reg [WIDTH*DEPTH-1:0] entry_record;
+    wire [DEPTH-1:0]       entry_valid;
+    wire [WIDTH*DEPTH-1:0] entry_record;
 
     wire [WIDTH-1:0] push_record = {push_type, push_last, push_count, push_data};
 
@@ -85,31 +85,18 @@ module psf_window (
         end
     endgenerate
 
-    wire [DEPTH:0] valid_above = {1'b0, entry_valid};
-
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            entry_valid <= {DEPTH{1'b0}};
-        end else if (evaluate) begin
-            entry_valid <= valid_above[DEPTH:1] | ({DEPTH{push}} & entry_valid);
-        end else begin
-            entry_valid <= entry_valid | ({DEPTH{push}} & {entry_valid[DEPTH-2:0], 1'b1});
-        end
-    end
-
-    wire [WIDTH*(DEPTH+1)-1:0] record_above = {{WIDTH{1'b0}}, entry_record};
-
-    integer e;
-
-    always @(posedge core_clk) begin
-        for (e = 0; e < DEPTH; e = e + 1) begin
-            if (evaluate & valid_above[e+1]) begin
-                entry_record[WIDTH*e +: WIDTH] <= record_above[WIDTH*(e+1) +: WIDTH];
-            end else if (evaluate | ~entry_valid[e]) begin
-                entry_record[WIDTH*e +: WIDTH] <= push_record;
-            end
-        end
-    end
+    psf_queue #(
+        .WIDTH (WIDTH),
+        .DEPTH (DEPTH)
+    ) u_queue (
+        .core_clk     (core_clk),
+        .core_reset_n (core_reset_n),
+        .push         (push),
+        .record       (push_record),
+        .evaluate     (evaluate),
+        .entry_valid  (entry_valid),
+        .entry_record (entry_record)
+    );
 
     // ------------------------------------------------------------------------
     // Window of the head's packet
