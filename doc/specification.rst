@@ -35,6 +35,7 @@ Module                  Domain      Function
 ``psf_repack``          core        Payload byte compaction into dense words
 ``psf_evq``             core        Evaluation queue, window register, command assembly
 ``psf_window``          core        Queue copy, window bytes and commands for a column
+``psf_queue``           core        Entries and valid bits of the queue and of each copy
 ``psf_header``          core        Rules' header terms and header masks
 ``psf_hash``            core        Hash matrix and four H3 hash trees
 ``psf_table``           core        Five table columns, table commands
@@ -184,6 +185,11 @@ patterns that the column holds. Only 40 signals cross the die for this. The
 copy follows the queue by two cycles, so a column evaluates the same head as
 the queue did, and a configuration head gives the column its own copy of
 each command at stage 10 (section 4.4).
+
+The queue and each copy hold their entries in the same module, ``psf_queue``,
+with a record of 55 bits in the queue (the dense word's fields and header
+terms) and of 38 bits in a copy. The records have no reset, and only the valid
+bits are cleared by ``core_reset_n``.
 
 4.4 Configuration command path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
