@@ -172,16 +172,57 @@ dict for {name x} $branches {
 # Taps at the middle of their sinks. Each clock gate has a tap of its own
 # on the spine driver, one stage up, because the gate and the tree behind it
 # take about a stage more than a plain tap.
+proc tap_middle {tap} {
+    lassign $tap branch name points
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+
+# A branch with many small clock gates feeds their taps from a hub buffer
+# of its own among them, and a large gate stays on the spine driver. The 64
+# gates of the merge unit's slices, each tapped on the spine driver's long
+# wire to the east end, made that driver the tree's slowest (1.68 ns
+# against 0.97 to 1.32 ns at the other branches, run R035). Trigger pattern
+# 4's gate (192 flops, two stages of tree behind it) on that driver was
+# then the latest tap, and every other tap was delayed to match it.
+proc gate_loads {tap} {
+    set gate [[lindex $tap 2 0 0] getInst]
+    expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}
+}
+
+set small_gates [dict create]
+foreach tap $taps {
+    if {[string match *_gates_* [lindex $tap 1]] && [gate_loads $tap] <= $gate_hub_loads} {
+        dict set small_gates [lindex $tap 1] 1
+    }
+}
+set gate_feeds [dict create]
+dict for {branch spine_net} $spine_nets {
+    set gate_taps [lsearch -all -inline -index 0 [lmap tap $taps {
+        expr {[dict exists $small_gates [lindex $tap 1]] ? $tap : [continue]}
+    }] $branch]
+    if {[llength $gate_taps] <= $gate_hub_taps} continue
+    set middles [lmap tap $gate_taps {tap_middle $tap}]
+    set x [expr {[tcl::mathop::+ {*}[lmap middle $middles {lindex $middle 0}]] / [llength $middles]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap middle $middles {lindex $middle 1}]] / [llength $middles]}]
+    dict set gate_feeds $branch [trunk_buffer clock_gate_hub_$branch $trunk_buffer $x $y $spine_net]
+    puts [format "gate hub %-10s %3d gate taps at %8.1f %8.1f" $branch [llength $gate_taps] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
 set tap_nets {}
 set tap_flops [dict create]
 foreach tap $taps {
     lassign $tap branch name points
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lassign [tap_middle $tap] x y
     set gated [string match *_gates_* $name]
-    set feed [dict get [expr {$gated ? $spine_nets : $branch_nets}] $branch]
+    if {[dict exists $small_gates $name] && [dict exists $gate_feeds $branch]} {
+        set feed [dict get $gate_feeds $branch]
+    } else {
+        set feed [dict get [expr {$gated ? $spine_nets : $branch_nets}] $branch]
+    }
     set net [trunk_buffer clock_tap_$name $tap_buffer $x $y $feed]
     if {!$gated} {
         lappend tap_nets [$net getName]
@@ -291,6 +332,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
     set times [dict values $middles]
+    if {$round == 1} {
+        foreach {tap time} [lrange [lsort -stride 2 -index 1 -real -decreasing $middles] 0 9] {
+            puts [format "latest tap %-36s %.3f ns" $tap $time]
+        }
+    }
     puts [format "balance round %d: tap middles %.3f to %.3f ns against %.3f ns, %d delay cells added" $round \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $latest $added]
     if {!$added} break

@@ -16,6 +16,11 @@ set branch_inset           20.0
 # Sinks per tap, before the tree builder clusters them
 set tap_sinks              400
 
+# Clock gates of up to gate_hub_loads flops hang on a hub buffer in a branch
+# with more than gate_hub_taps of them
+set gate_hub_taps          8
+set gate_hub_loads         16
+
 # Delay cells for balancing, longest first, with their delay at ss as a
 # tap's input. Each round of balance measures again, so these only choose.
 set balance_cells {

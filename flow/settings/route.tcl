@@ -21,8 +21,10 @@ set congested_route_rounds 2
 set congested_cell_limit   6000
 set full_route_rounds      6
 
-# The route stage runs alone, so its router takes most of the machine.
-set route_thread_count     14
+# Eight threads, so that a second run of the flow or a sign-off run can go
+# beside the router. Routes repeat only at the same count: runs before R036
+# routed at fourteen.
+set route_thread_count     8
 
 # Slew and capacitance margins, in percent of the limits, of the repair on
 # the global route. On run R031 that repair left no slew miss that it could
