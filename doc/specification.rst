@@ -794,7 +794,10 @@ Spine drivers      clkbuf_16    One per branch, where channel 2 meets the      W
 Branch buffers     clkbuf_16    On the spine at the mouth of each end and of   Taps of the branch
                                 each of the four column channels
 Taps               clkbuf_8     Middle of their sinks                          Tree below the tap
+Gate hubs          clkbuf_16    Middle of the branch's small gate taps, fed    Small gate taps
+                                by the spine driver
 Gate taps          clkbuf_8     Middle of their gate, fed by the spine driver  One clock gate
+                                or the branch's gate hub
 =================  ===========  =============================================  ======================
 
 The climb from the pin to the spine is about 800 um, so the present floorplan
@@ -806,6 +809,16 @@ tap of its own, fed one stage higher than the others, because the gate and
 the tree behind it take about one stage more than a tap. Each branch has a
 spine driver of its own at the riser, because one driver for each direction
 carried 808 fF on the east spine and gave a slew of 1.2 ns at ss (run R019).
+
+A branch with more than eight gates of up to 16 flops feeds those gates'
+taps from a gate hub among them, and larger gates stay on the spine driver.
+This is the east end, where the merge unit's 64 slice gates stand. Tapped
+on the spine driver's wire to the east end, they made that driver 0.4 to
+0.7 ns slower than the others, and trigger pattern 4's gate (192 flops) on
+it became the latest tap, to which every other tap was delayed (run R035:
+core insertion 4.162 to 4.479 ns at the clock tree stage). With the hub the
+same clock tree stage gave 3.673 to 3.964 ns and a skew of 0.292 ns (trial
+R035b).
 
 The tool balances the tree below each tap on its own. The taps are then
 balanced against each other with delay cells (``clkdlybuf4s50_1``,
