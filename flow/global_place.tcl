@@ -123,20 +123,10 @@ if {[llength $column_2] != 2} {
 set column_2_left   [tcl::mathfunc::min {*}[lmap box $column_2 {$box xMin}]]
 set column_2_right  [tcl::mathfunc::max {*}[lmap box $column_2 {$box xMax}]]
 set column_2_middle [expr {($column_2_left + $column_2_right) / 2}]
-
-# The column's window copy stands in a strip between the two patterns. Left
-# free, it sat east of pattern 5, and the fanout buffers of its bits to both
-# patterns (139 buf_12 among 359 buffers) crowded pattern 5's east edge,
-# where the route repair stage left 103 of its 196 markers (run R035).
-set window_2 {^u_table\.u_column_2\.u_window\.}
-set window_width [expr {[unit_area $window_2] / ($region_density * $center_height)}]
-set window_left  [expr {round($column_2_middle - $window_width / 2)}]
-set window_right [expr {round($column_2_middle + $window_width / 2)}]
 hold_units pattern_2 {^u_table\.u_column_2\.g_pattern\\?\[2\\?\]\.} \
-    [list [list $column_2_left $center_bottom $window_left $center_top]]
-hold_units window_2 $window_2 [list [list $window_left $center_bottom $window_right $center_top]]
+    [list [list $column_2_left $center_bottom $column_2_middle $center_top]]
 hold_units pattern_5 {^u_table\.u_column_2\.g_pattern\\?\[5\\?\]\.} \
-    [list [list $window_right $center_bottom $column_2_right $center_top]]
+    [list [list $column_2_middle $center_bottom $column_2_right $center_top]]
 
 # ----------------------------------------------------------------------------
 # Port buffers and fanout trees
