@@ -285,21 +285,22 @@ R7     closed  ``test=framing`` passes
 R8     open    On the outline at 0.27 and 1.61, with chains stitched in nearest-flop
                order, column 2's two trigger patterns held apart, the merge unit in
                eight group slices and both ends at a density of 0.30, the route
-               stage's global route overflows by 456 (run R034; R029: 1,439), none
-               of it in the east end, mostly in the macro edges' cells of no
-               capacity and in the center channel at columns 1 and 2. The route
-               repair stage leaves 196 router markers, 150 of them in the center
-               channel at column 2 where trigger pattern 5 is held (run R034;
-               R031: 431, 283 in the east end)
+               stage's global route overflows by 456 (runs R034 and R035; R029:
+               1,439), none of it in the east end, mostly in the macro edges' cells
+               of no capacity and in the center channel at columns 1 and 2. The
+               route repair stage leaves 196 router markers, 103 of them at trigger
+               pattern 5's north-east corner among the fanout buffers of column 2's
+               window copy (run R035; R031: 431, 283 in the east end). Holding the
+               window copy between the patterns overflowed by 8,028 (run R036)
 R9     closed  Chains of 627 and 1,117 or 1,118 flops are stitched in the flow, the
                scan check traces all eight on the final database, and the shift
                simulation passes on the final netlist (run R026)
-R10    open    The clock tree step leaves +0.718 ns with placement parasitics, the
+R10    closed  The clock tree step leaves +0.718 ns with placement parasitics, the
                extracted detailed route +0.214 ns before its repair, and sign-off
-               measures +0.375 ns (run R034; R031, on R029's tree and route: +0.546,
-               -1.976 and +0.000 ns);
-               at 13.333 ns 3 endpoints miss (WNS -0.163 ns), short of the 0.55 ns
-               margin, and the ECO rounds have not run on this base
+               measures +0.375 ns (run R035). At 13.333 ns 3 endpoints miss (WNS
+               -0.163 ns), short of the 0.55 ns margin, and ECO round 1 closes them
+               with five resized cells: setup +0.101 ns and hold +0.049 ns at
+               75 MHz on the ECO database (run R035)
 S1     closed  ``test=framing`` passes
 S2     closed  ``test=word_reset`` and ``test=core_reset`` pass, with the buffer's
                pointer assertions

@@ -14,21 +14,22 @@ Integration Notes
 
 The filter is delivered as one hard block, ``psf``, with ten SRAM macros
 inside. The analyzer carries two of them, one for each direction of the link.
-The die of run R026 is 2,778.18 um by 1,727.20 um, with a core of
-2,772.66 um by 1,721.76 um placed 2.76 um and 2.72 um inside it. The height
+The die of run R035 is 2,787.38 um by 1,729.92 um, with a core of
+2,781.86 um by 1,724.48 um placed 2.76 um and 2.72 um inside it. The height
 is set by the two macro rows and the width by the cells at either end of the
 data flow, as the design specification derives in section 5.1. Signals
 inside the block use met1 to met4 and the power grid uses met4 and met5, so
 chip-level wiring must go around the block. The pins lie on the die edge.
 
-The R026 databases are not signed off. Their route still has router
-violations and antenna violations, and setup misses by 0.832 ns at ss on the
-base and by 0.765 ns at 13.333 ns on the ECO round 3 database, as the design
-specification lists in section 11. Views written from them serve the chip
-floorplan, pin planning and early timing. They must not go into a chip
-sign-off or a tape-out database. ``make views`` wrote and read back every
-view of both R026 databases; the view figures below are those of the R016
-database and were not read again on R026.
+The R035 databases are not signed off. Setup and hold are met at 72 MHz on
+the base and at 75 MHz on the ECO round 3 database, but their route still
+has router markers, shorts and antenna violations, and 32 SRAM data inputs
+break the slew limit at ss, as the design specification lists in section
+11. Views written from them serve the chip floorplan, pin planning and
+timing. They must not go into a chip sign-off or a tape-out database.
+``make views`` wrote and read back every view of both R035 databases; the
+view figures below are those of the R016 database and were not read again
+on R035.
 
 2. Hand-off views
 -----------------

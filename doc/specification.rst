@@ -1235,58 +1235,57 @@ figure below that includes a macro path is an estimate.
      - Passed
      - placement, constrained, exceptions and sdc, in CI on commit 48e1fd8
    * - Clock trees
-     - Run
-     - Placed trunk with a spine driver for each branch: core_clk 3.425 to
-       3.700 ns at the flops (skew 0.275 ns against 0.30) on the stage's
-       database and 3.455 to 3.776 ns (0.321 ns) on the final one, with
-       placement parasitics. Setup +0.546 ns and hold +0.096 ns after the
-       stage, 189 hold buffers (R029, R031)
+     - Run, open
+     - Placed trunk with a spine driver for each branch: core_clk 4.192 to
+       4.530 ns at the flops (skew 0.338 ns against 0.30) on the final
+       database, with placement parasitics, since the merge unit's 64 slice
+       gates load the east spine driver. Setup +0.718 ns and hold +0.085 ns
+       after the stage (R035). With the gate hub (section 7.1) the stage
+       gave 3.673 to 3.964 ns and 0.292 ns (trial R035b)
    * - Global route
      - Overflows
-     - 1,439 after ten rounds of congestion repair, usage 44% (R028:
-       2,079). Repair on the global route took setup to +0.042 ns with
-       global route parasitics (R029)
+     - 456 after ten rounds of congestion repair, usage 40%, mostly in
+       the macro edges' cells of no capacity (R029: 1,439). Repair on the
+       global route took setup to +0.311 ns with global route parasitics
+       (R035)
    * - Detailed route
      - Markers
-     - Six rounds left 1,751 router markers (R028: 2,370), 822 of them in
-       the east end and 422 in the center channel at column 2 (R029); with
-       30 rounds 307 were left after round 10, whose late rounds took 10 to
-       12 minutes each, and the trial was stopped (R031d)
+     - Six rounds left 1,065 router markers (R029: 1,751), none in the
+       east end, most among the trigger patterns' cells in the center
+       channel (R035)
    * - Repair on the extracted route
      - Run
-     - Section 9.5: extracted setup −1.976 ns (TNS −98.939 ns) taken to
-       −0.114 ns with 192 resized and 17 added cells; the 2,239 changed and
-       neighbouring nets routed again along the kept guides in ten rounds,
-       which left 431 router markers and 993 antenna nets (R031; R029, with
-       every wire routed again: 2,314 markers)
+     - Section 9.5: extracted setup +0.214 ns taken to +0.348 ns with 2
+       added and 7 resized cells; the 85 changed and neighbouring nets
+       routed again along the kept guides in ten rounds, which left 196
+       router markers and 859 antenna nets (R035)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
        corners, parasitics, constrained, exceptions, sdc and power on the
-       routed database (R031)
+       routed database (R035)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
      - The full sign-off run on the routed database: static IR drop
-       0.88% on VPWR and 0.87% on VGND, 148.03 mW; setup +0.000 ns at ss in
+       0.88% on VPWR and 0.87% on VGND, 149.1 mW; setup +0.375 ns at ss in
        func, recovery and hold met in every mode and corner (worst hold
-       +0.044 ns at ff); clock slew at tt over at 14 pins behind one
-       east-end leaf (366.85 ps); slew and capacitance over at 294 and 31
-       pins; 993 antenna nets; LVS with 42 shorts and 1 wire on a macro's
-       inner met2; DRC with 7 rule items failing (111 markers); routing
-       check 96 shorts; verdict SIGNOFF FAIL on clocks, open on routing,
-       antenna, drc, lvs, electrical and goals (R031)
+       +0.049 ns at ff); clock checks pass (clock slew at tt 130.95 ps);
+       slew and capacitance over at 32 and 3 pins; 859 antenna nets; LVS
+       with 18 shorts; DRC with 5 rule items failing (77 markers); routing
+       check 42 shorts; verdict SIGNOFF OPEN on routing, antenna, drc,
+       lvs, electrical and goals (R035)
    * - Hand-off views
      - Run
-     - ``make views`` wrote every view of the R031 base database and read
-       each back (``VIEWS PASS``); the ECO round 3 views were written and
-       read back in R026
+     - ``make views`` wrote every view of the base and of the ECO round 3
+       database and read each back (R035)
    * - 75 MHz ECO
      - Run, open
-     - Three rounds resized 13, 8 and 2 cells (0.04%), each proved
-       equivalent, frozen set PASS, gatesim 24 of 24; each round routes the
-       block again, and setup at 13.333 ns on the routed rounds was −2.094,
-       −0.410 and −0.765 ns (40 endpoints), with output setup −0.134 ns at
-       ``scan_out[2]``; verdict SIGNOFF FAIL (R026)
+     - Round 1 resized 5 cells and routed 60 nets again on the kept
+       guides, leaving 132 router markers; rounds 2 and 3 changed nothing
+       (0.01% in all). Each round proved equivalent, frozen set PASS,
+       gatesim 24 of 24; setup +0.101 ns at 13.333 ns at ss in func, hold
+       +0.049 ns; verdict SIGNOFF FAIL on the stale slack pending row only,
+       open on routing, antenna, drc, lvs, electrical and goals (R035)
 
 12. Timing ECO to 75 MHz
 ------------------------
@@ -1318,7 +1317,8 @@ or test change is part of the ECO. Every round follows the same sequence:
    it stops on a pin that it cannot reach (DRT-1231, round 1 of run R026),
    every signal wire is taken up and routed again. A round that changed
    nothing keeps the previous route. The rounds of R026 routed from a new
-   global route; the form on kept guides has not run on an ECO round yet.
+   global route; on R035 round 1 took up the wires of 60 nets and routed
+   them on the kept guides in six router rounds.
 8. Fill is placed, and the database, DEF, netlist (with and without supply
    pins) and GDS are written.
 

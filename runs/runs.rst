@@ -143,6 +143,15 @@ R034   2888611    Route repair         +0.348      0.000       +0.054    kept gu
 R034   2888611    Repair, routed       not run     not run     not run   kept guides          196    not kept
 R034   a84d46b    Sign-off, routed     +0.375      0.000       +0.049    kept guides          196    523,311
 R034a  e09762d+   Global route         +0.170      0.000       +0.022    519 (40% use)        none   not kept
+R035   8942431    Global route         +0.311      0.000       +0.053    456 (40% use)        none   not kept
+R035   8942431    Repair, routed       not run     not run     not run   kept guides          196    not kept
+R035   8942431    Sign-off, routed     +0.375      0.000       +0.049    kept guides          196    523,311
+R035   8942431    ECO round 1 repair   +0.114      0.000       +0.053    not run              none   not kept
+R035   8942431    ECO round 1, routed  +0.101      0.000       +0.049    kept guides          132    523,321
+R035b  8942431+   Clock tree           +0.653      0.000       +0.087    not run              none   not kept
+R036   d054817    Detailed placement   +0.701      0.000       not kept  not run              none   507,865
+R036   d054817    Clock tree           +0.632      0.000       +0.077    not run              none   not kept
+R036   d054817    Global route         +0.181      0.000       +0.032    8,028 (43% use)      none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -288,6 +297,18 @@ the base sign-off run on commit a84d46b and the project's own scripts
 parasitics after the repair, +0.214 ns before it. R034a is a trial at four
 threads with the trigger patterns' cells padded, taken to the route
 stage's global route.
+
+R035 is one ``make signoff`` of commit 8942431 from an empty build folder,
+the release run of release 1.0 (record R035). Its base repeats R034 at
+every stage, so only the route stage, its route repair and the sign-off
+have rows. The ECO rows give slack at 13.333 ns: round 1's repair row is
+its projection after resizing, and its routed row the ECO sign-off's
+slack, which rounds 2 and 3 leave as it is. R035b is the clock tree stage
+alone on R035's stitched database with the gate hub (commit 6f2ad0c).
+
+R036 is ``make finish gds`` of commit d054817, with column 2's window copy
+held between its patterns, stopped in the router's first rounds (record
+R036).
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial

@@ -16,16 +16,16 @@ psf,timed_endpoints,51152
 psf,wire_length_um,3.57767e+06
 psf_eco,bench_bytes_per_cycle,4
 psf_eco,bench_latency_cycles,12
-psf_eco,cell_area_um2,515856
-psf_eco,core_area_um2,4.77344e+06
-psf_eco,die_area_um2,4.79847e+06
+psf_eco,cell_area_um2,523321
+psf_eco,core_area_um2,4.79685e+06
+psf_eco,die_area_um2,4.82194e+06
 psf_eco,excepted_endpoints,2378
 psf_eco,exceptions,10
-psf_eco,hold_slack_ns,0.063738
+psf_eco,hold_slack_ns,0.049065
 psf_eco,max_delays_ns,10
 psf_eco,period_ns,13.333
-psf_eco,power_mw,152.411
-psf_eco,setup_slack_ns,-0.764995
-psf_eco,synth_cells,46285
-psf_eco,timed_endpoints,50984
-psf_eco,wire_length_um,3.85072e+06
+psf_eco,power_mw,152.81
+psf_eco,setup_slack_ns,0.100707
+psf_eco,synth_cells,46962
+psf_eco,timed_endpoints,51152
+psf_eco,wire_length_um,3.57774e+06
