@@ -136,8 +136,12 @@ SRAM data input slew. The worst pin, din0[30] of column 4's copy B, is on
 net net11073, driven by one buf_16 (``wire11074``) at x 1,550.7 um on the
 core's south edge, which also drives din0[30] of copy B in columns 2 and 3.
 Column 4's pin lies on its macro's east edge at x 2,581 um, about 1,030 um
-from the driver. Why the route repair stage's repair_design left this slew
-was not traced.
+from the driver. The flow's own extraction of the detailed route gives the
+same 3.357 ns at that pin, with 0.63 pF of wire on the net, so the route
+repair stage's repair_design had the violation in view and left it. Its
+wire is long against the pins' spread (x 1,557 to 2,582 um, y 4 to 421
+um); that repair_design sized its fix on the net's estimated wire rather
+than on the routed one is likely but not shown.
 
 Trials R035a and R035b: gate hub of the clock trunk
 ---------------------------------------------------
