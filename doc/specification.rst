@@ -818,7 +818,8 @@ on the spine driver's wire to the east end, they made that driver 0.4 to
 it became the latest tap, to which every other tap was delayed (run R035:
 core insertion 4.162 to 4.479 ns at the clock tree stage). With the hub the
 same clock tree stage gave 3.673 to 3.964 ns and a skew of 0.292 ns (trial
-R035b).
+R035b), and the final database of run R037 3.559 to 3.953 ns with a skew of
+0.395 ns.
 
 The tool balances the tree below each tap on its own. The taps are then
 balanced against each other with delay cells (``clkdlybuf4s50_1``,

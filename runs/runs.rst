@@ -152,6 +152,13 @@ R035b  8942431+   Clock tree           +0.653      0.000       +0.087    not run
 R036   d054817    Detailed placement   +0.701      0.000       not kept  not run              none   507,865
 R036   d054817    Clock tree           +0.632      0.000       +0.077    not run              none   not kept
 R036   d054817    Global route         +0.181      0.000       +0.032    8,028 (43% use)      none   not kept
+R037   e2292d6    Detailed placement   +0.628      0.000       +0.276    not run              none   508,602
+R037   e2292d6    Clock tree           +0.572      0.000       +0.091    not run              none   not kept
+R037   e2292d6    Global route         +0.289      0.000       +0.038    589 (40% use)        none   not kept
+R037   e2292d6    Detailed route       not run     not run     not run   589 (40% use)        1.5 k  not kept
+R037   e2292d6    Route repair         +0.313      0.000       +0.052    kept guides          none   not kept
+R037   e2292d6    Repair, routed       not run     not run     not run   kept guides          2.5 k  not kept
+R037   e2292d6    Sign-off, routed     +0.304      0.000       +0.027    kept guides          2.5 k  521,864
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -309,6 +316,11 @@ alone on R035's stitched database with the gate hub (commit 6f2ad0c).
 R036 is ``make finish gds`` of commit d054817, with column 2's window copy
 held between its patterns, stopped in the router's first rounds (record
 R036).
+
+R037 is ``make finish gds`` of commit e2292d6 (the psf_queue RTL and the
+clock gate hub) from global placement on in R036's build folder, then
+``make signoff`` there (record R037). Its route repair stage stopped on a
+pin without access point and routed every wire again.
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial

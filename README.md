@@ -28,8 +28,11 @@ the R035 base database (the same as R034's) after routing and fill, with the
 supply straps hidden. Every figure through a macro rests on the SRAM's
 typical-only timing view and is an estimate. Commits after 8942431 change
 the RTL's form (psf_queue, commit 9be2461), the clock trunk (gate hub,
-commit 6f2ad0c) and the router's thread count, and run R037 routes them; no
-figure in this table comes from them.
+commit 6f2ad0c) and the router's thread count. Run R037 (record
+`runs/R037_gate_hub.rst`) routed them and signed off worse than R035
+(SIGNOFF FAIL psf on one clock pin's slew at tt, 84 shorts, 2,530 router
+markers after a full reroute), so R035 stays the reference; only the
+clock tree row quotes R037.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +47,7 @@ figure in this table comes from them.
 | Outline | about 1.7:1, long side east-west | core 2,781.86 x 1,724.48 um, 1.613:1; die 4,821,944 um² against the goal of 3,950,000 um² | R035 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
 | Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order; the shift simulation passes all eight chains on the final netlist | R026, R035 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | sign-off's clock checks pass on both databases: clock slew at tt 130.95 ps, port skew at most 0.212 ns; the clock report misses its targets: core_clk 4.192 to 4.530 ns at the flops against 4.20, skew 0.338 ns against 0.30, one SRAM clk0 pin 51 ps after its window, because the east spine driver carries the merge unit's 64 slice gates (866.8 fF); the gate hub of commit 6f2ad0c gave 3.673 to 3.964 ns and 0.292 ns at the clock tree stage (trial R035b), not yet signed off | R035 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | sign-off's clock checks pass on both databases: clock slew at tt 130.95 ps, port skew at most 0.212 ns; the clock report misses its targets: core_clk 4.192 to 4.530 ns at the flops against 4.20, skew 0.338 ns against 0.30, one SRAM clk0 pin 51 ps after its window, because the east spine driver carries the merge unit's 64 slice gates (866.8 fF); the gate hub of commit 6f2ad0c gave 3.673 to 3.964 ns and 0.292 ns at the clock tree stage (trial R035b), and 3.559 to 3.953 ns with a skew of 0.395 ns on R037's final database | R035, R037 |
 | Global route | no overflow | 456 in the route stage (40.0% usage; R029: 1,439), none in the east end and 22 in the west end; most of the rest in the macro edges' routing cells of no capacity and 151 horizontal in the center channel at columns 1 and 2 | R035 |
 | Detailed route | no marker | 1,065 router markers after the route stage's six rounds (R029: 1,751); 196 after the route repair stage, 103 of them at trigger pattern 5's north-east corner among the fanout buffers of column 2's window copy, 155 on met1; 132 after ECO round 1; 859 antenna nets, with the antenna round off; sign-off's routing check counts 42 shorts on the base and 30 on the ECO database | R035 |
 | Sign-off netlist checks | pass | lock, design, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack, clocks, bench, coverage and mutants pass on the base; on the ECO database the same and frozen pass, and slack fails only because its pending row found nothing to hold | R035 |
@@ -89,8 +92,12 @@ antenna nets, since antenna repair on a global route that overflows in the
 macro edges' cells did not finish (trial R033d) and the round after the
 detailed route is off; 32 slew pins at ss at SRAM data inputs; the clock
 report's insertion (4.53 ns against 4.20) and skew (0.338 ns against
-0.30), whose cause is traced and whose fix (trial R035b) is routed first in
-run R037; and the utilization and die area goals (0.284, 4,821,944 um²).
+0.30), whose cause is traced; the gate hub met the insertion in run R037
+(3.953 ns) but not the skew (0.395 ns); and the utilization and die area
+goals (0.284, 4,821,944 um²). Run R037, the first of the present HEAD's
+flow, routed worse than R035: pattern 5's hot spot grew with the new
+placement, and the route repair stage routed every wire again after the
+router stopped on a pin without access point.
 `signoff/pending` lists every miss with its figure and cause.
 
 ## Release 1.0
