@@ -13,7 +13,7 @@ export ECO_THREADS ?= 6
 # last round can be timed from this folder
 eco_sdc_dir   := constraints/eco
 eco_sdc_files := $(wildcard $(eco_sdc_dir)/*.sdc)
-eco_flow := eco/round_start.tcl eco/round_finish.tcl flow/corners.tcl flow/reroute.tcl flow/settings.tcl $(wildcard flow/settings/*.tcl) \
+eco_flow := eco/round_start.tcl eco/round_finish.tcl flow/corners.tcl flow/reroute.tcl flow/route_retry.tcl flow/settings.tcl $(wildcard flow/settings/*.tcl) \
             $(macro_views) $(eco_sdc_files) constraints/psf_common.sdc
 eco_signoff := signoff/psf_eco.toml signoff/psf.limits.toml design_eco.json $(sdc_files) $(eco_sdc_files) \
                $(build)/synth.v $(build)/final.odb

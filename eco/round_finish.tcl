@@ -66,7 +66,7 @@ write_db $eco_dir/groute_$round.odb
 # A round that changed no cell keeps the previous round's route as it is.
 file delete $report.txt
 if {$changes} {
-    if {[catch {route_detail $report $congested 3} result]} {
+    if {[catch {route_detail_kept $report $congested 3 ""} result]} {
         puts "round $round: WARNING, incremental route stopped: $result"
         foreach net [$block getNets] {
             if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

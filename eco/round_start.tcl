@@ -7,6 +7,7 @@ set_thread_count $::env(ECO_THREADS)
 
 source flow/corners.tcl
 source flow/reroute.tcl
+source flow/route_retry.tcl
 open_routed $eco_input constraints/eco/psf_flow.sdc
 
 set eco_dir build/eco

@@ -20,7 +20,7 @@ inputs_route_global := flow/route.tcl flow/corners.tcl flow/reroute.tcl $(settin
 inputs_route  := flow/detail_route.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
                  $(build)/9_global_route.odb
 inputs_extract := flow/extract.tcl $(settings_kit) $(macro_views) $(build)/9_route.odb
-inputs_route_repair := flow/route_repair.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
+inputs_route_repair := flow/route_repair.tcl flow/route_retry.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
                        $(build)/9_route.odb $(route_spef)
 inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_repair.odb
 

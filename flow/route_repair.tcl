@@ -13,6 +13,7 @@ source flow/settings.tcl
 set_thread_count $route_thread_count
 source flow/corners.tcl
 source flow/reroute.tcl
+source flow/route_retry.tcl
 open_routed $build_dir/9_route.odb $flow_sdc
 
 set block [ord::get_db_block]
@@ -90,9 +91,9 @@ if {!$congested} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     legalize_changed $block $start_cells
 }
-# If the router still stops on a pin that it cannot reach, every signal
+# If the router still stops on pins that it cannot reach, every signal
 # wire is taken up and routed again on the kept guides, as before.
-if {[catch {route_detail $report $congested 0 $route_repair_rounds} result]} {
+if {[catch {route_detail_kept $report $congested 0 $route_repair_rounds} result]} {
     puts "route repair: WARNING, incremental route stopped: $result"
     set taken 0
     foreach net [$block getNets] {
