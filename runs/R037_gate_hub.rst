@@ -100,6 +100,8 @@ pattern 5 hot spot (records R035, R036) and a fallback that takes up only
 the wires round the pin that the router cannot reach, rather than every
 wire, are the next work.
 
-The ECO chain on this base was left running when the record was written;
-its round 1 resized five cells, projecting setup at 13.333 ns from -0.251
-to +0.094 ns.
+The ECO chain on this base did not finish. Round 1 resized five cells,
+projecting setup at 13.333 ns from -0.251 to +0.094 ns, and its incremental
+route stopped on the same pin (DRT-1231), took up every wire and routed
+again; the chain was stopped in that route's second round (21,503
+violations) to free the machine for run R038.
