@@ -159,6 +159,7 @@ R037   e2292d6    Detailed route       not run     not run     not run   589 (40
 R037   e2292d6    Route repair         +0.313      0.000       +0.052    kept guides          none   not kept
 R037   e2292d6    Repair, routed       not run     not run     not run   kept guides          2.5 k  not kept
 R037   e2292d6    Sign-off, routed     +0.304      0.000       +0.027    kept guides          2.5 k  521,864
+R038   41a1a85    Repair, routed       +0.313      0.000       +0.052    kept guides          2.4 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -321,6 +322,9 @@ R037 is ``make finish gds`` of commit e2292d6 (the psf_queue RTL and the
 clock gate hub) from global placement on in R036's build folder, then
 ``make signoff`` there (record R037). Its route repair stage stopped on a
 pin without access point and routed every wire again.
+
+R038 is ``make route-repair`` of commit 41a1a85 on a copy of R037's build
+folder, with the pin access retry (record R038).
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial

@@ -97,7 +97,10 @@ report's insertion (4.53 ns against 4.20) and skew (0.338 ns against
 goals (0.284, 4,821,944 um²). Run R037, the first of the present HEAD's
 flow, routed worse than R035: pattern 5's hot spot grew with the new
 placement, and the route repair stage routed every wire again after the
-router stopped on a pin without access point.
+router stopped on a pin without access point. That stage now retries such
+a pin by taking up only the wires round it (commit 41a1a85); on R037's
+route it finished incrementally in 32 minutes with 2,432 markers (run
+R038).
 `signoff/pending` lists every miss with its figure and cause.
 
 ## Release 1.0
