@@ -24,11 +24,12 @@ their sign-off, and the hand-off views. Its base repeats run R034's (record
 `runs/R034_ends_030.rst`) at every stage and figure. The merge unit is held
 in eight group slices (commit 148ccf2) and both ends are sized at a density
 of 0.30. `runs/signoff.csv` holds R035's sign-off figures. The picture shows
-the R035 base database (the same as R034's) after routing and fill, with the
+R034's base database, which R035 repeats, after routing and fill, with the
 supply straps hidden. Every figure through a macro rests on the SRAM's
 typical-only timing view and is an estimate. Commits after 8942431 change
 the RTL's form (psf_queue, commit 9be2461), the clock trunk (gate hub,
-commit 6f2ad0c) and the router's thread count. Run R037 (record
+commit 6f2ad0c), the router's thread count and the route repair stage's
+pin access retry (commit 41a1a85, run R038). Run R037 (record
 `runs/R037_gate_hub.rst`) routed them and signed off worse than R035
 (SIGNOFF FAIL psf on one clock pin's slew at tt, 84 shorts, 2,530 router
 markers after a full reroute), so R035 stays the reference; only the
