@@ -32,3 +32,21 @@ that it continues from is R037's, whose route stage left 652 markers among
 trigger pattern 5's cells, and ten rounds take it only to 2,432. The cause
 of the markers is the placement at pattern 5 (records R035 and R037), not
 the way the stage routes. No finish, GDS or sign-off was run on R038.
+
+Trial R038a: column 2's patterns stacked
+----------------------------------------
+
+On R037's scan database (commit ec3d0e9's flow at four threads), trigger
+pattern 2 was held in the north half of the center channel at column 2 and
+pattern 5 in the south half, each across the column's whole width, so that
+the window copy east of the column reaches each pattern without crossing
+the other. It was taken to the route stage's global route::
+
+    setup after detailed placement      +0.613 ns (R037 +0.628)
+    setup after the clock tree          +0.670 ns (R037 +0.572)
+    route stage's global route          758 (R037 589)
+    setup after its repair              +0.375 ns (R037 +0.289)
+
+The congested cells in the center channel at column 2 rose from 255 to
+476, 429 of them horizontal (R037: 217), since each pattern's own wiring
+now spans the column's width. Not kept, and not routed in detail.

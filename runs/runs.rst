@@ -160,6 +160,7 @@ R037   e2292d6    Route repair         +0.313      0.000       +0.052    kept gu
 R037   e2292d6    Repair, routed       not run     not run     not run   kept guides          2.5 k  not kept
 R037   e2292d6    Sign-off, routed     +0.304      0.000       +0.027    kept guides          2.5 k  521,864
 R038   41a1a85    Repair, routed       +0.313      0.000       +0.052    kept guides          2.4 k  not kept
+R038a  ec3d0e9+   Global route         +0.375      0.000       +0.045    758 (40% use)        none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -324,7 +325,9 @@ clock gate hub) from global placement on in R036's build folder, then
 pin without access point and routed every wire again.
 
 R038 is ``make route-repair`` of commit 41a1a85 on a copy of R037's build
-folder, with the pin access retry (record R038).
+folder, with the pin access retry (record R038). R038a is a trial at four
+threads with column 2's patterns stacked, taken to the route stage's global
+route.
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial
