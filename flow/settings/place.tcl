@@ -22,3 +22,7 @@ set setup_margin           0.55
 # buffer abutting it. Each gets a site of padding on both sides before
 # every legalization.
 set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# Buffer of each SRAM data, address and control input, placed in front of
+# its pin (detail_place.tcl)
+set sram_input_buffer      sky130_fd_sc_hd__buf_2

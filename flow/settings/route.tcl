@@ -64,9 +64,13 @@ set route_repair_rounds    10
 # run R031 it was off and 993 nets broke an antenna rule. On run R032 it
 # placed 4,727 diodes for 938 antenna nets and the router's first round
 # ended with 87,222 violations after 19 minutes (record R032); a full round
-# would take longer than the route stage, so it is off until the antennas
-# are repaired before the detailed route.
-set antenna_round              0
+# would take longer than the route stage, so it was off. That round also
+# had the SRAM pins to repair, whose ratios (up to 22,268 on run R035) lie
+# far beyond the 2,775 to which one diode lifts the limit. With a buffer
+# in front of every SRAM input (detail_place.tcl) the round has only cell
+# inputs to repair, one diode each for most of them (885 of R035's 975
+# cell pins were under 2,775), and it is on again (run R039).
+set antenna_round              1
 
 # Router markers that the antenna round may add and still be kept, if it
 # leaves fewer antenna nets: an antenna net and a marker each fail a
