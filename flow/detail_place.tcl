@@ -22,8 +22,11 @@ set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 # and long met3 and met4 wires ran straight into them, up to a ratio of
 # 22,268, beyond what diodes can repair. Shared data nets also ran from one
 # driver to the pins of three columns, up to 3.356 ns of slew at column 4's
-# din0[30] (record R035). The buffers are kept from repair, which would
-# otherwise take them out again on the address paths.
+# din0[30] (record R035). The buffers are kept from this stage's setup
+# repair, which could otherwise take them out again on the address paths,
+# and released after it: held to the end, they stopped the repair on the
+# global route, which could then not buffer a long address net in front of
+# them (RSZ-3006, run R039).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster $sram_input_buffer]
@@ -84,6 +87,12 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+foreach inst [$block getInsts] {
+    if {[string match *.input_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 
 # New buffers and resized cells join the supply nets.
 global_connect
