@@ -166,21 +166,40 @@ set north_y [expr {$core_bottom + $core_height - $edge_gap - $macro_height}]
 
 # Put the met4 data pins, spaced in steps of 0.68 um, on the met3 tracks
 # that reach them. Of the track positions within one routing cell towards
-# the center, each row takes the one whose center-facing edge lies closest
-# to one sixth of a cell inside a routing cell.
+# the center, the north row takes the one whose center-facing edge lies
+# closest to one sixth of a cell inside a routing cell.
 set track_phase 0.15
 proc cell_phase {value} {
     global gcell
     expr {fmod($value + 100 * $gcell, $gcell)}
 }
 
+# The south row's top edge carries port 0's address and control pins, 1.06
+# um deep, and their wires leave it northwards. The global router blocks a
+# routing cell's vertical tracks wherever the macro reaches more than about
+# 0.7 um into it, and puts a pin in the cell that holds the pin's centre.
+# With the edge 1.11 um into a cell (runs to R039) that whole row of cells
+# had no vertical capacity: 160 of the first global route's 370 overflow
+# on R035's database lay there, on the pins' nets and on those of the cells
+# beside them. With the edge 0.66 um into the cell, the pins' centres lie
+# in it and it keeps its tracks (trial R039a: none left in that row and 5
+# in the row below). Placed so, at 6 threads, the first global route of
+# the route stage overflowed by 228, against 507 for run R039 at 8 (trial
+# R039b). The macro height is a whole number of routing cells,
+# so the row goes down to the first track position whose top edge lies in
+# that window, which widens the center channel by as much as the south
+# gap loses.
 set south_y [expr {ceil(($south_y - $track_phase) / 0.68) * 0.68 + $track_phase}]
-set best $south_y
-for {set y $south_y} {$y < $south_y + $gcell} {set y [expr {$y + 0.68}]} {
-    if {abs([cell_phase [expr {$y + $macro_height}]] - $edge_depth) <
-        abs([cell_phase [expr {$best + $macro_height}]] - $edge_depth)} {
+set best ""
+for {set y $south_y} {$y >= $core_bottom + $south_gap_min} {set y [expr {$y - 0.68}]} {
+    set phase [cell_phase [expr {$y + $macro_height}]]
+    if {$phase > $south_edge_phase_min && $phase < $south_edge_phase_max} {
         set best $y
+        break
     }
+}
+if {$best eq ""} {
+    error "no south row position above a south gap of $south_gap_min um puts the top edge in its window"
 }
 set south_y $best
 

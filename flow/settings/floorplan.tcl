@@ -41,6 +41,12 @@ set channel_width          50.0
 set end_density            0.30
 set east_end_density       0.30
 set edge_gap               20.0
+
+# Window for the depth of the south row's top edge into its routing cell,
+# in um, and the least south gap that the row may leave (floorplan.tcl)
+set south_edge_phase_min   0.58
+set south_edge_phase_max   0.70
+set south_gap_min          10.0
 set macro_halo             2.0
 set center_minimum         80.0
 set end_density_limit      0.70
