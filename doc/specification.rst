@@ -343,7 +343,9 @@ Ends                   Each end's units × 1.23 / (density × core height)   175
 Column pitch           Width left by the ends and one macro, / 4, down     496.80 um
                        to whole routing cells of 6.9 um
 Channels               Column pitch − 416.54                               80.26 um
-Center channel         Core height − 2 × 683.10 − the edge gaps            308.34 um
+Center channel         Core height − 2 × 683.10 − the edge gaps            308.34 um; 322.62
+                                                                           um with the south
+                                                                           row lowered (R040)
 Core                   Ends + 4 pitches + one macro, by the core height    2,781.86 × 1,724.48 um
 Aspect ratio           Core width / core height                            1.613
 Planned utilization    (placed area + taps) / (core − macro area)          0.268
@@ -389,10 +391,27 @@ just past a cell boundary, aiming at one sixth of a cell. The column pitch is
 a whole number of cells, and the west end is widened by up to one cell to
 bring column 0 to that phase. The rows are moved from 20 um off the core
 edges onto the met3 track grid (0.68 um pitch, offset 0.15 um), so that the
-macros' met4 data pins lie on tracks, and then towards the center by less
-than one cell, to the track position that brings the center-facing edge
-nearest to that phase. This leaves gaps of 25.99 um at the south edge and
-23.95 um at the north edge, and a center channel of 308.34 um (run R034). The four
+macros' met4 data pins lie on tracks. The north row then moves towards
+the center by less than one cell, to the track position that brings its
+center-facing edge nearest to that phase.
+
+The south row's top edge, which carries port 0's address and control pins
+(1.06 um deep), is placed by a different rule. The global router blocks the
+vertical tracks of a whole row of routing cells once a macro reaches more
+than about 0.7 um into it, and it puts each pin in the cell that holds the
+pin's centre. With the edge 1.11 um into its cell (runs to R039), every net
+with a pin in that row overflowed: 172 of run R039's 614. On R035's clock
+tree database, edge depths of 0.81 and 0.91 um left 157 and 161 there, 0.66
+um none, and 0.43 um moved 55 to the row below, where the pins' centres
+then fall (trial R039a). The south row therefore goes down from 20 um off
+the core edge, in steps of one met3 track, to the first position whose top
+edge lies 0.58 to 0.70 um into a cell, and no lower than a south gap of 10
+um. The macro is a whole 99 cells tall, so both its edges share that
+depth. This leaves a south gap of 11.71 um, a north gap of 23.95 um and a
+center channel of 322.62 um, 14.28 um more than before (run R040). The
+north row's top edge, 5.85 um into its cell, overflows in the same way on
+25 nets of port 1; the positions that fit lie 19 um lower and would narrow
+the center channel, so it is left. The four
 channels between the columns, 80.26 um wide, are numbered 1 to 4 from the
 west. The orientation of each row is given below.
 
@@ -466,8 +485,34 @@ repair builds fanout trees on the large nets before global placement, and
 each of their buffers joins the region of the units that its tree reaches,
 where those lie in one region. Left free, the placer pushed them out of the
 crowded ends into the channels, and every net of such a tree then crossed a
-macro (run R016). The regions are removed once global placement and design
-repair are done, so that legalization and later repair move cells freely.
+macro (run R016). The fanout buffers of trigger patterns 2 and 5 are left
+free: 75 of pattern 5's 119 (buf_12 of up to 34 loads, driven by column
+2's window copy east of the column) stand in a wall at x 1,550 to 1,600
+um, on the region's east edge, where run R035's route left 103 of its 196
+markers. Held in their pattern's region (runs R039 and R040) they spread
+over x 1,350 to 1,550 um, but the markers went with them: the route stage
+left 1,148, 811 of them at x 1,300 to 1,500 um, against 924 with
+the buffers free on the same floorplan (trial R040a, six router threads),
+so the buffers are free again. The regions are removed once global
+placement and design repair are done, so that legalization and later
+repair move cells freely.
+
+Every SRAM input but the two clocks gets a buf_8 of its own, placed just
+outside the halo in front of its pin before detailed placement (570 in
+all), so that the wire into the pin is a few um long. The flow's copy of
+the macro's LEF gives each input a gate area of 0.06 um², and long met3 and
+met4 wires that ran straight into the pins broke the antenna side area
+rule at 200 of them on run R035's route, with ratios up to 22,268, where
+one diode lifts the limit only to 2,775. The same wires, shared by the
+pins of up to three columns, gave the 24 SRAM data pins over the slew
+limit (3.356 ns at column 4's copy B ``din0[30]``). The buffers are held
+through the detail placement stage's setup repair and then left to later
+repair like any cell; held to the end, they stopped the repair on the
+global route (RSZ-3006, run R039). With buf_2 (run R040) the long wires
+ran into the buffers' inputs instead, and 355 of those broke the antenna
+rule at up to 27 times the ratio of 400; buf_8's input has 4.7 times the
+gate area, which brings the same wires under the 2,775 to which one diode
+lifts the limit.
 The buffers that the placer's timing-driven pass kept belonged to no region
 but stood inside one, and the placement diverged pushing them out. That pass
 therefore only reweights nets, and design repair adds the buffers after

@@ -161,6 +161,10 @@ R037   e2292d6    Repair, routed       not run     not run     not run   kept gu
 R037   e2292d6    Sign-off, routed     +0.304      0.000       +0.027    kept guides          2.5 k  521,864
 R038   41a1a85    Repair, routed       +0.313      0.000       +0.052    kept guides          2.4 k  not kept
 R038a  ec3d0e9+   Global route         +0.375      0.000       +0.045    758 (40% use)        none   not kept
+R039   d8f48b8    Detailed placement   +0.900      0.000       +0.276    not run              none   511,389
+R039   d8f48b8    Clock tree           +0.769      0.000       +0.093    not run              none   not kept
+R039   d8f48b8    Global route         +0.235      0.000       +0.063    614 (40% use)        none   not kept
+R039b  48e9a8e+   Global route         +0.219      0.000       +0.067    234 (39% use)        none   not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -323,6 +327,13 @@ R037 is ``make finish gds`` of commit e2292d6 (the psf_queue RTL and the
 clock gate hub) from global placement on in R036's build folder, then
 ``make signoff`` there (record R037). Its route repair stage stopped on a
 pin without access point and routed every wire again.
+
+R039 is ``make signoff`` of commit 0bc4ef9 from an empty build folder,
+restarted from detailed placement on commit d8f48b8 after the route stage
+stopped on RSZ-3006, and stopped in the router's third round (record R039).
+R039a, global routes of R035's clock tree database with the south macros
+moved, has no row; its figures are in the record. R039b is commit 48e9a8e's
+flow in a clone at six threads, to the route stage's global route.
 
 R038 is ``make route-repair`` of commit 41a1a85 on a copy of R037's build
 folder, with the pin access retry (record R038). R038a is a trial at four
