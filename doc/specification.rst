@@ -485,19 +485,19 @@ repair builds fanout trees on the large nets before global placement, and
 each of their buffers joins the region of the units that its tree reaches,
 where those lie in one region. Left free, the placer pushed them out of the
 crowded ends into the channels, and every net of such a tree then crossed a
-macro (run R016). The fanout buffers of trigger patterns 2 and 5 are left
-free: 75 of pattern 5's 119 (buf_12 of up to 34 loads, driven by column
-2's window copy east of the column) stand in a wall at x 1,550 to 1,600
-um, on the region's east edge, where run R035's route left 103 of its 196
-markers. Held in their pattern's region (runs R039 and R040) they spread
-over x 1,350 to 1,550 um, but the markers went with them: the route stage
-left 1,148, 811 of them at x 1,300 to 1,500 um, against 924 with
-the buffers free on the same floorplan (trial R040a, six router threads),
-so the buffers are free again. The regions are removed once global
-placement and design repair are done, so that legalization and later
-repair move cells freely.
+macro (run R016). Trigger patterns 2 and 5 count as units of their own
+here: left free, 75 of pattern 5's 119 fanout buffers (buf_12 of up to 34
+loads, driven by column 2's window copy east of the column) stood in a wall
+at x 1,550 to 1,600 um, on the region's east edge, where run R035's route
+left 103 of its 196 markers. In the region they spread over x 1,350 to
+1,550 um (runs R039 and R040), but the markers went with them: R040's route
+stage left 1,148, 811 of them at x 1,300 to 1,500 um, against 924 with the
+buffers free on the same floorplan (trial R040a, at six router threads).
+After the route repair stage R040 kept 114 markers. The regions are
+removed once global placement and design repair are done, so that
+legalization and later repair move cells freely.
 
-Every SRAM input but the two clocks gets a buf_8 of its own, placed just
+Every SRAM input but the two clocks gets a buf_2 of its own, placed just
 outside the halo in front of its pin before detailed placement (570 in
 all), so that the wire into the pin is a few um long. The flow's copy of
 the macro's LEF gives each input a gate area of 0.06 um², and long met3 and
@@ -508,11 +508,14 @@ pins of up to three columns, gave the 24 SRAM data pins over the slew
 limit (3.356 ns at column 4's copy B ``din0[30]``). The buffers are held
 through the detail placement stage's setup repair and then left to later
 repair like any cell; held to the end, they stopped the repair on the
-global route (RSZ-3006, run R039). With buf_2 (run R040) the long wires
-ran into the buffers' inputs instead, and 355 of those broke the antenna
-rule at up to 27 times the ratio of 400; buf_8's input has 4.7 times the
-gate area, which brings the same wires under the 2,775 to which one diode
-lifts the limit.
+global route (RSZ-3006, run R039). On run R040 the SRAM data pins' slew
+misses are gone (5 pins over at ss, four of them buffer inputs on the
+data nets, against R035's 32),
+but the long wires now run into the buffers' inputs, and 355 of those
+break the antenna rule at up to 27 times the ratio of 400. A buf_8, whose
+input has 4.7 times the gate area, would bring the same wires under the
+2,775 to which one diode lifts the limit; run R041 tried it and was
+stopped in its route repair stage (record R040).
 The buffers that the placer's timing-driven pass kept belonged to no region
 but stood inside one, and the placement diverged pushing them out. That pass
 therefore only reweights nets, and design repair adds the buffers after
@@ -1166,8 +1169,8 @@ it resized 864 cells and added 198 where R031's resized 192 and added 17,
 took up the wires of 7,553 nets against 2,239, and its router left 1,431
 markers against 431.
 
-The stage can end with an antenna round (``antenna_round``, off since run
-R033, since a full round takes longer than the route stage) that works like
+The stage can end with an antenna round (``antenna_round``, off, since
+no round so far could be kept) that works like
 the repair: diodes legalized with every other cell locked (a diode placed
 inside a tie cell's padding failed the placement check on R028's
 database), guides from the incremental global route, and only the wires of
@@ -1190,6 +1193,15 @@ R032). On run R034's route stage global route, which overflows by 456 in
 the macro edges' cells of no capacity, repair found 1,379 nets, jumpers
 left 1,118, its first pass placed 3,569 diodes, and the incremental global
 route of 2,901 nets had not finished after about 30 minutes (trial R033d).
+On run R040, with the SRAM inputs buffered, the round found 1,384
+violations, placed 3,801 diodes and routed 5,623 nets again in 66 minutes:
+160 antenna nets were left of 940, but the router's markers rose from 114
+to 2,268, and the round was not kept. Repair on R041's route stage global
+route, which overflows by 129, mostly in the north row's edge cells and at
+column 2, found 1,363 violations, took 361 nets to higher layers with 428
+jumpers, placed 2,433 diodes, and then stopped after 22 minutes in its
+incremental global route (GRT-0232, routing congestion too high; trial
+R040b).
 
 10. SRAM read timing
 --------------------

@@ -140,6 +140,23 @@ repair_design -pre_placement
 # Fanout buffers join the region of the unit that they serve. Left free,
 # the placer pushed those of a crowded region's nets into the nearest
 # channel, and the region's own nets then crossed the macros beside it.
+# The trigger patterns of column 2 count as units of their own, since each
+# has a region. Left free, the fanout buffers of trigger pattern 5, which
+# column 2's window copy drives from the east, stood in a wall at the
+# region's east edge: on run R035's placement 75 of its 119 buffers (buf_12
+# with 34 loads) lie at x 1,550 to 1,600 um, where the route left 103 of its
+# 196 markers, while those of pattern 2 spread over its region (record
+# R039).
+proc load_unit {name} {
+    if {[regexp {^u_table\.u_column_2\.g_pattern\\?\[([25])\\?\]\.} $name -> pattern]} {
+        return pattern_$pattern
+    }
+    if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
 proc leaf_units {inst depth} {
     set units {}
     set output [$inst getFirstOutput]
@@ -149,7 +166,8 @@ proc leaf_units {inst depth} {
     foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set load [$iterm getInst]
-        if {[regexp {^(u_[a-z_]+)\.} [$load getName] -> unit]} {
+        set unit [load_unit [$load getName]]
+        if {$unit ne ""} {
             lappend units $unit
         } elseif {![[$load getMaster] isBlock]} {
             lappend units {*}[leaf_units $load [expr {$depth + 1}]]
@@ -167,6 +185,8 @@ set unit_regions {
     u_core_reset stream
     u_hash       lookup
     u_merge      merge
+    pattern_2    pattern_2
+    pattern_5    pattern_5
 }
 set unit_groups [dict create]
 foreach group [$block getGroups] {

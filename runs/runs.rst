@@ -165,6 +165,19 @@ R039   d8f48b8    Detailed placement   +0.900      0.000       +0.276    not run
 R039   d8f48b8    Clock tree           +0.769      0.000       +0.093    not run              none   not kept
 R039   d8f48b8    Global route         +0.235      0.000       +0.063    614 (40% use)        none   not kept
 R039b  48e9a8e+   Global route         +0.219      0.000       +0.067    234 (39% use)        none   not kept
+R040   48e9a8e    Detailed placement   +0.495      0.000       +0.275    not run              none   512,306
+R040   48e9a8e    Clock tree           +0.743      0.000       +0.091    not run              none   not kept
+R040   48e9a8e    Global route         +0.219      0.000       +0.067    234 (39% use)        none   not kept
+R040   48e9a8e    Detailed route       not run     not run     not run   234 (39% use)        1.1 k  not kept
+R040   48e9a8e    Route repair         +0.276      0.000       +0.055    kept guides          none   not kept
+R040   48e9a8e    Repair, routed       not run     not run     not run   kept guides          114    not kept
+R040   48e9a8e    Sign-off, routed     +0.301      0.000       +0.055    kept guides          114    525,165
+R040a  48e9a8e+   Global route         -0.064      -0.064      +0.047    144 (39% use)        none   not kept
+R040a  48e9a8e+   Detailed route       not run     not run     not run   144 (39% use)        924    not kept
+R041   48bad76    Detailed placement   +0.513      0.000       +0.276    not run              none   517,753
+R041   48bad76    Clock tree           +0.589      0.000       +0.080    not run              none   not kept
+R041   48bad76    Global route         -0.093      -0.093      +0.060    129 (39% use)        none   not kept
+R041   48bad76    Repair, routed       not run     not run     not run   kept guides          1.7 k  not kept
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -327,6 +340,14 @@ R037 is ``make finish gds`` of commit e2292d6 (the psf_queue RTL and the
 clock gate hub) from global placement on in R036's build folder, then
 ``make signoff`` there (record R037). Its route repair stage stopped on a
 pin without access point and routed every wire again.
+
+R040 is ``make signoff`` of commit 48e9a8e on R039's build folder, with the
+ECO chain stopped in its first round (record R040). R040a is the same flow
+in a clone at six threads with the pattern fanout buffers left free, to the
+route stage's detailed route. R041 is ``make signoff`` of commit 48bad76 in a
+new clone, stopped in its route repair stage's antenna round; its flow
+changes are reverted. R040b, antenna repair on R041's overflowing global
+route, has no row; its figures are in record R040.
 
 R039 is ``make signoff`` of commit 0bc4ef9 from an empty build folder,
 restarted from detailed placement on commit d8f48b8 after the route stage

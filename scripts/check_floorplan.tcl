@@ -83,7 +83,11 @@ foreach inst $macros {
     set low_gap [expr {[$box yMin] - [$core yMin]}]
     set high_gap [expr {[$core yMax] - [$box yMax]}]
     set edge [expr {$copy eq "a" ? $high_gap : $low_gap}]
-    judge "$name gap to die edge" [expr {$edge >= round($edge_gap * $dbu)}] [um $edge]
+    # The south row sits lower, at the depth that keeps its top edge's
+    # routing cells free (floorplan.tcl), and at least south_gap_min off
+    # the core edge.
+    set least [expr {$copy eq "a" ? $edge_gap : $south_gap_min}]
+    judge "$name gap to die edge" [expr {$edge >= round($least * $dbu)}] [um $edge]
 }
 
 foreach copy {a b} {

@@ -24,10 +24,5 @@ set setup_margin           0.55
 set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Buffer of each SRAM data, address and control input, placed in front of
-# its pin (detail_place.tcl). With buf_2 (run R040) the long wires that had
-# run into the SRAM pins ran into the buffers' inputs instead, and 355 of
-# them broke the antenna rule, at up to 27 times the side area ratio of 400.
-# buf_8's input has 4.7 times the gate area (0.7425 um2 against 0.159), so
-# that the same wires stay under the 2,775 to which one diode lifts the
-# limit.
-set sram_input_buffer      sky130_fd_sc_hd__buf_8
+# its pin (detail_place.tcl)
+set sram_input_buffer      sky130_fd_sc_hd__buf_2

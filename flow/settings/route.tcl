@@ -69,8 +69,12 @@ set route_repair_rounds    10
 # far beyond the 2,775 to which one diode lifts the limit. With a buffer
 # in front of every SRAM input (detail_place.tcl) the round has only cell
 # inputs to repair, one diode each for most of them (885 of R035's 975
-# cell pins were under 2,775), and it is on again (run R039).
-set antenna_round              1
+# cell pins were under 2,775). On run R040 the round found 1,384
+# violations, placed 3,801 diodes, routed 5,623 nets again and left 160
+# antenna nets (940 before) but 2,268 router markers (114 before), so it
+# was not kept, after 66 minutes. It is off again, since it cannot be
+# kept while it adds that many markers (record R040).
+set antenna_round              0
 
 # Router markers that the antenna round may add and still be kept, if it
 # leaves fewer antenna nets: an antenna net and a marker each fail a
