@@ -16,46 +16,43 @@ in-band and are answered in place.
 
 ## Targets and results
 
-Figures of both databases come from run R035 (record
-`runs/R035_eco_rounds.rst`), the release run: one `make signoff` of commit
-8942431 from an empty build folder, which built the base to GDS, ran its
-sign-off and the project's own scripts, the three 75 MHz ECO rounds with
-their sign-off, and the hand-off views. Its base repeats run R034's (record
-`runs/R034_ends_030.rst`) at every stage and figure. The merge unit is held
-in eight group slices (commit 148ccf2) and both ends are sized at a density
-of 0.30. `runs/signoff.csv` holds R035's sign-off figures. The picture shows
-R034's base database, which R035 repeats, after routing and fill, with the
-supply straps hidden. Every figure through a macro rests on the SRAM's
-typical-only timing view and is an estimate. Commits after 8942431 change
-the RTL's form (psf_queue, commit 9be2461), the clock trunk (gate hub,
-commit 6f2ad0c), the router's thread count and the route repair stage's
-pin access retry (commit 41a1a85, run R038). Run R037 (record
-`runs/R037_gate_hub.rst`) routed them and signed off worse than R035
-(SIGNOFF FAIL psf on one clock pin's slew at tt, 84 shorts, 2,530 router
-markers after a full reroute), so R035 stays the reference; only the
-clock tree row quotes R037.
+Base figures come from run R040 (record `runs/R040_south_row.rst`): `make
+signoff` of commit 48e9a8e, whose flow HEAD keeps with the route repair's
+antenna round off (that round ran in R040 and was not kept, so HEAD's flow
+gives R040's final database). R040 adds, over the release run R035, the
+psf_queue RTL and the clock gate hub (commits 9be2461, 6f2ad0c), the pin
+access retry of the route repair (commit 41a1a85), a buffer in front of
+every SRAM input and the pattern fanout buffers held in their regions
+(commits 0bc4ef9, d8f48b8, record `runs/R039_sram_input_buffers.rst`), and
+the south SRAM row 14.28 um lower, so that its top edge no longer blocks a
+row of routing cells (commit 48e9a8e). R040's ECO chain was stopped, so the
+75 MHz figures are still R035's, on R035's base (record
+`runs/R035_eco_rounds.rst`, commit 8942431). `runs/signoff.csv` holds
+R040's base figures. The picture is R040's final database after routing and
+fill, with the supply straps hidden. Every figure through a macro rests on
+the SRAM's typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
 | Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist and on the ECO round 3 netlist from four initial states (gatesim 24 of 24 in each sign-off run) | R035 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.375 ns at ss in func with extracted parasitics, on the hit path from column 2's trigger pattern 2 to `u_egress.port_trigger`; +2.121 ns at tt, +2.420 ns at ff; shift and capture +2.227 ns at ss; recovery met everywhere | R035 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff on both databases, worst +0.049 ns at ff, +0.110 ns at tt, +0.288 ns at ss | R035 |
-| Core clock, ECO | 75 MHz (13.333 ns) | met: round 1 resized 5 cells and rounds 2 and 3 found nothing to repair (5 of 55,677 logic cells, 0.01%, change count PASS), each round proved equivalent, frozen set PASS; setup +0.101 ns at ss in func on the hit path from column 0's pattern 0 to `u_egress.port_keep`, +1.570 ns at tt, +2.041 ns at ff, shift and capture +2.229 ns; sign-off's slack check passes once its stale pending row is removed (see the record) | R035 |
-| Setup margin for the ECO | about 0.55 ns | +0.718 ns after the clock tree, +0.311 ns after the repair on the global route, +0.214 ns on the extracted detailed route and +0.348 ns after its repair, +0.375 ns at sign-off; at 13.333 ns 3 of 17,657 endpoints negative, WNS -0.163 ns, TNS -0.397 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics), which one ECO round of five resized cells closed | R035 |
-| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 53,125 without taps after detailed placement (78,150 with 25,025 taps; 46,962 synthesized with the macros; R024: 52,690) | R035 |
-| Utilization | 45% | 26.1% after detailed placement, 28.4% on the final database; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R035 |
-| Outline | about 1.7:1, long side east-west | core 2,781.86 x 1,724.48 um, 1.613:1; die 4,821,944 um² against the goal of 3,950,000 um² | R035 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.301 ns at ss in func with extracted parasitics, +1.749 ns at tt, +2.167 ns at ff; shift and capture +3.968 ns at ss; recovery met everywhere (R035: +0.375 ns) | R040 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.055 ns at ff, +0.141 ns at tt, +0.322 ns at ss (ECO database of R035: +0.049 ns at ff) | R040, R035 |
+| Core clock, ECO | 75 MHz (13.333 ns) | met on R035's base: round 1 resized 5 cells and rounds 2 and 3 found nothing to repair (5 of 55,677 logic cells, 0.01%, change count PASS), each round proved equivalent, frozen set PASS; setup +0.101 ns at ss in func, +1.570 ns at tt, +2.041 ns at ff, shift and capture +2.229 ns; not run on R040's base, where 3 of 17,671 endpoints are negative at 13.333 ns (WNS -0.237 ns) | R035, R040 |
+| Setup margin for the ECO | about 0.55 ns | +0.743 ns after the clock tree, +0.219 ns after the repair on the global route, -0.190 ns on the extracted detailed route and +0.276 ns projected after its repair, +0.301 ns at sign-off; at 13.333 ns 3 of 17,671 endpoints negative, WNS -0.237 ns, TNS -0.555 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics) | R040 |
+| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 56,163 placed without taps on the final database, with 570 SRAM input buffers (46,944 synthesized with the macros; R035: 53,125 after detailed placement) | R040 |
+| Utilization | 45% | 26.3% after detailed placement, 28.5% on the final database; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R040 |
+| Outline | about 1.7:1, long side east-west | core 2,781.16 x 1,724.48 um, 1.613:1; die 4,821,149 um² against the goal of 3,950,000 um²; south gap 11.71 um, center channel 322.62 um | R040 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
 | Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order; the shift simulation passes all eight chains on the final netlist | R026, R035 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | sign-off's clock checks pass on both databases: clock slew at tt 130.95 ps, port skew at most 0.212 ns; the clock report misses its targets: core_clk 4.192 to 4.530 ns at the flops against 4.20, skew 0.338 ns against 0.30, one SRAM clk0 pin 51 ps after its window, because the east spine driver carries the merge unit's 64 slice gates (866.8 fF); the gate hub of commit 6f2ad0c gave 3.673 to 3.964 ns and 0.292 ns at the clock tree stage (trial R035b), and 3.559 to 3.953 ns with a skew of 0.395 ns on R037's final database | R035, R037 |
-| Global route | no overflow | 456 in the route stage (40.0% usage; R029: 1,439), none in the east end and 22 in the west end; most of the rest in the macro edges' routing cells of no capacity and 151 horizontal in the center channel at columns 1 and 2 | R035 |
-| Detailed route | no marker | 1,065 router markers after the route stage's six rounds (R029: 1,751); 196 after the route repair stage, 103 of them at trigger pattern 5's north-east corner among the fanout buffers of column 2's window copy, 155 on met1; 132 after ECO round 1; 859 antenna nets, with the antenna round off; sign-off's routing check counts 42 shorts on the base and 30 on the ECO database | R035 |
-| Sign-off netlist checks | pass | lock, design, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack, clocks, bench, coverage and mutants pass on the base; on the ECO database the same and frozen pass, and slack fails only because its pending row found nothing to hold | R035 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% on VPWR, 0.87% on VGND (typical corner, workload activity, 5 mW per SRAM), 149.1 mW; 0.90% and 152.8 mW on the ECO database | R035 |
-| Slew, capacitance | kit limits | 32 slew and 3 capacitance pins over at ss in each mode on both databases, 11 slew pins at tt, 2 at ff; worst 3.356 ns at `u_table.u_column_4.u_copy_b`'s din0[30], one buf_16 on the core's south edge driving copy B's din0[30] in columns 2 to 4; capacitance 29.6 fF at an SRAM dout1 against 27.56 fF | R035 |
-| DRC, LVS | clean on the kit's decks | base: 5 DRC rule items fail, 77 markers (m1.2 59, m2.2 12, m1.1 3, m3.2 2, m1.7 1), 18 LVS shorts; ECO database: 3 items, 52 markers, 13 LVS shorts | R035 |
-| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for the base and for the ECO round 3 database by `make views`, each corner in a run of its own, and read back (`VIEWS PASS`) | R035 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | sign-off's clock slew at tt fails: 194.79 ps at column 3's `capture[121]`, 13 of 7,959 pins over 150 ps (R035: 130.95 ps, pass), cause not traced; port skew at most 0.212 ns; the clock report meets its insertion target (3.707 to 4.051 ns against 4.20; R035: 4.530) but not the skew (0.344 ns against 0.30), and two SRAM clk0 pins are 1 and 5 ps after their windows | R040 |
+| Global route | no overflow | 234 in the route stage (39.0% usage; R035: 456), 65 in the macro edges' cells of no capacity (25 at the north row's top edge), most of the rest horizontal in the center channel at column 2 | R040 |
+| Detailed route | no marker | 1,148 router markers after the route stage's six rounds, 811 of them in the center channel at column 2 (x 1,300 to 1,500 um); 114 after the route repair stage (R035: 196); 940 antenna nets; sign-off's routing check counts 20 shorts (R035: 42) | R040 |
+| Sign-off netlist checks | pass | lock, design, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack, bench, coverage and mutants pass on the base; clocks fails on the clock slew at tt | R040 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% (typical corner, workload activity, 5 mW per SRAM), 149.2 mW; 0.90% and 152.8 mW on R035's ECO database | R040, R035 |
+| Slew, capacitance | kit limits | 5 slew pins over at ss in each mode (R035: 32), 4 of them inputs of the SRAM data buffers, worst 2.064 ns against 1.5 ns; capacitance over at 7 SRAM dout pins, worst 30.52 fF against 27.56 fF | R040 |
+| DRC, LVS | clean on the kit's decks | 3 DRC rule items fail, 47 markers (m1.2 45, ct.2 1, m2.2 1; R035: 77), 16 LVS shorts (R035: 18) | R040 |
+| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for R040's base and for R035's ECO round 3 database by `make views`, each corner in a run of its own (fast view's clock-to-output 1.87 ns against 5.25 ns at ss on R035), and read back (`VIEWS PASS`) | R040, R035 |
 | Mutants | 85% of all, 70% in control | 29 of 30 caught with 4 equivalent, 20 of 20 in control (one set aside, one equivalent); the survivor at `psf_repack.v:168` is proved equivalent by `make proofs` (R020), as is the evaluation queue's mutant when drawn (R030) | R035, R020, R030 |
 | Coverage | 90% lines and branches | 499 of 499 lines, 244 of 244 branches | R035 |
 | Formal proofs | | evaluation queue, result queue and both surviving mutants proved without a bound; every task passes on commit 148ccf2 | R020, R030, R033 |
@@ -71,38 +68,32 @@ constraints for the three modes, the sign-off configurations of the base
 and of the 75 MHz ECO, the flow from synthesis to GDS with its settings
 split by stage, scan chains in nearest-flop order, a repair stage on the
 extraction of the detailed route that keeps the route guides, an SRAM
-abstract that follows the macro's layout, the placed clock trunk, the power
-grid derived from the IR budget, and the three ECO rounds with their change
-count and equivalence. On R035 setup, hold and recovery pass in every mode
-and corner at 72 MHz on the base (+0.375 ns) and at 75 MHz on the ECO
-database (+0.101 ns, five resized cells), as do sign-off's clock checks, IR
-drop, gate-level simulation with the 12-cycle latency on both netlists,
-equivalence, the frozen set, scan shift, the four-state reset simulation,
-the floorplan check and the hand-off views.
+abstract that follows the macro's layout, the placed clock trunk with its
+gate hub, the power grid derived from the IR budget, buffered SRAM inputs,
+the south macro row placed on its routing cells, and the three ECO rounds
+with their change count and equivalence. On R040 setup, hold and recovery
+pass in every mode and corner at 72 MHz (+0.301 ns), as do IR drop,
+gate-level simulation with the 12-cycle latency, equivalence, scan shift,
+the four-state reset simulation, the floorplan check and the base views; on
+R035 the ECO database met 75 MHz (+0.101 ns, five resized cells).
 
-Open: the design is not signed off at either level. R035's verdicts are
-SIGNOFF OPEN psf (23 passed; routing, antenna, drc, lvs, electrical and
-goals open on their pending rows) and SIGNOFF FAIL psf_eco (23 passed;
-slack failed only because its pending row found nothing left to hold, and
-the row is removed; routing, antenna, drc, lvs, electrical and goals open).
-What is left on both: router markers among trigger pattern 5's cells on
-column 2's east edge, where the fanout buffers of column 2's window copy
-crowd in (196 on the base, 132 after the ECO round), and with them 42 and
-30 shorts at sign-off, 77 and 52 DRC markers and 18 and 13 LVS shorts; 859
-antenna nets, since antenna repair on a global route that overflows in the
-macro edges' cells did not finish (trial R033d) and the round after the
-detailed route is off; 32 slew pins at ss at SRAM data inputs; the clock
-report's insertion (4.53 ns against 4.20) and skew (0.338 ns against
-0.30), whose cause is traced; the gate hub met the insertion in run R037
-(3.953 ns) but not the skew (0.395 ns); and the utilization and die area
-goals (0.284, 4,821,944 um²). Run R037, the first of the present HEAD's
-flow, routed worse than R035: pattern 5's hot spot grew with the new
-placement, and the route repair stage routed every wire again after the
-router stopped on a pin without access point. That stage now retries such
-a pin by taking up only the wires round it (commit 41a1a85); on R037's
-route it finished incrementally in 32 minutes with 2,432 markers (run
-R038).
-`signoff/pending` lists every miss with its figure and cause.
+Open: the design is not signed off at either level. R040's verdict is
+SIGNOFF FAIL psf (22 passed; clocks failed on 13 clock pins over 150 ps at
+tt; routing, antenna, drc, lvs, electrical and goals open on their pending
+rows); the clock slew now stands in the pending row `psf:clocks`, under
+which `--only clocks` gives OPEN on R040's build. What is left: router markers in the center channel at column 2,
+where half the nets crossing the column are its own, from its window copy
+east of it to trigger pattern 2 across pattern 5 (114 after the route
+repair, 20 shorts, 47 DRC markers, 16 LVS shorts); 940 antenna nets, now
+mostly at the inputs of the SRAM input buffers and of scan flops, which
+neither the antenna round after the detailed route (2,268 markers, not
+kept) nor repair on the overflowing global route (GRT-0232, trial R040b)
+fixed; 5 slew and 7 capacitance pins; the clock slew at tt and the clock
+report's skew (0.344 ns); the utilization and die area goals (0.285,
+4,821,149 um²); and the ECO rounds on the new base, which were not run.
+`signoff/pending` lists every miss with its figure and cause. Run R041
+(buf_8 SRAM input buffers, pattern buffers free) was stopped in its route
+repair stage at 1,668 markers, and its flow changes are reverted.
 
 ## Release 1.0
 
