@@ -34,7 +34,8 @@ sdc_files := $(wildcard constraints/*.sdc)
 modes     := psf_func psf_shift psf_capture
 
 .PHONY: macro-views synth floorplan pdn scan global-place place groute \
-        ci ci-flow check-flow check-floorplan check-sram-drivers compare-placement early proofs signoff \
+        ci ci-flow check-flow check-floorplan check-sram-drivers check-store-decisions check-scan-enable \
+        compare-placement early proofs signoff \
         clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -114,6 +115,27 @@ check-floorplan: $(build)/5_global_place.odb
 check-sram-drivers: $(build)/5_global_place.odb
 	CHECK_DB=$< $(openroad) -log $(logs)/check_sram_drivers.log scripts/check_sram_drivers.tcl
 
+# Storage without a reset and the decisions that write it: the buffer's
+# entries and write pointer on word_clk, and on core_clk the read pointer,
+# the read register and the configuration fields without a reset value.
+word_store_targets := u_ebuf.g_entry* u_ebuf.write_address* u_ebuf.u_write_gray_sync.data_in*
+core_store_targets := u_ebuf.read_address* u_ebuf.read_gray* u_ebuf.read_data* u_ebuf.read_k* \
+                      u_ebuf.read_hdr_match* u_header.u_mask_gate* u_header.g_rule*.mask* \
+                      u_hash.u_row_gate* u_hash.hash_row* u_table.*u_pattern.* \
+                      u_merge.g_trigger*.u_gate* u_merge.g_trigger*.group* \
+                      u_merge.g_slice*.g_rule*.u_gate* u_merge.g_slice*.g_rule*.group_mask*
+
+check-store-decisions: $(build)/5_global_place.odb
+	CHECK_DB=$< CHECK_RESET=word_rst_n CHECK_TARGETS='$(word_store_targets)' \
+	    $(openroad) -log $(logs)/check_store_word.log scripts/check_store_decisions.tcl
+	CHECK_DB=$< CHECK_RESET=core_rst_n CHECK_TARGETS='$(core_store_targets)' \
+	    $(openroad) -log $(logs)/check_store_core.log scripts/check_store_decisions.tcl
+
+# Capture mode must time scan_en into every SCE pin.
+check-scan-enable: $(build)/5_global_place.odb
+	CHECK_DB=$< CHECK_SDC=constraints/psf_capture.sdc $(openroad) -log $(logs)/check_scan_enable.log \
+	    scripts/check_scan_enable.tcl
+
 # A rebuild must place every instance where the reference database has it,
 # for example make compare-placement REFERENCE=path/to/5_global_place.odb
 compare-placement: $(build)/5_global_place.odb
@@ -183,6 +205,8 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-sram-drivers
+	$(MAKE) check-store-decisions
+	$(MAKE) check-scan-enable
 	$(MAKE) early
 
 # The whole level from a clean checkout to GDS, then the full sign-off run,
@@ -201,6 +225,8 @@ signoff: finish gds
 	    -log $(logs)/clock_report.log scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_func.sdc $(openroad) \
 	    -log $(logs)/eco_endpoints.log scripts/eco_endpoints.tcl || status=1; \
+	CHECK_DB=$(build)/final.odb CHECK_SDC=constraints/psf_capture.sdc $(openroad) \
+	    -log $(logs)/check_scan_enable_final.log scripts/check_scan_enable.tcl || status=1; \
 	wait $$eco || status=1; \
 	tail -n 40 $(logs)/eco_signoff.log; \
 	$(MAKE) views || status=1; \

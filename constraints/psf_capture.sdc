@@ -15,9 +15,9 @@ set_clock_uncertainty -hold  0.050 [get_clocks {core_clk word_clk}]
 # Test controls
 # ----------------------------------------------------------------------------
 # Capture mode loads functional data with the reset synchronizers bypassed.
-set_case_analysis 0 [get_ports scan_en]
-
-# Test mode stays on through capture.
+# scan_en is left free here, so that its paths into every SCE pin and clock
+# gate are timed against its budget, from the last shift edge to the capture
+# edge and back.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/psf_common.sdc

@@ -67,6 +67,12 @@ set_input_delay {*}$word_arrival -min 0.0  [get_ports scan_en]
 set_input_delay {*}$core_arrival -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0  -add_delay [get_ports scan_en]
 
+# scan_en is timed against the clock of each register it reaches. Launched on
+# one clock and caught on the other, it is the same change counted twice, so
+# these pairs are false.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks word_clk]
+set_false_path -from [get_clocks word_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

@@ -68,19 +68,32 @@ Clock          Func         Shift        Drives
 ``psf_reset_sync`` gives each domain a reset that is asserted asynchronously
 and released after two edges of its clock (``word_reset_n``,
 ``core_reset_n``). With ``test_mode`` 1 its output is the pin. A second copy in
-the core domain, ``core_sync_reset_n``, is the first one delayed by one flop
-with no asynchronous clear, so it asserts and releases on a clock edge. It
-resets the SRAM input registers and the stage before them, whose address and
-data paths have no reset. An asynchronous reset that arrives during a table
-write can then only complete or cancel that write, never turn it into a write
-at a mixed address.
+each domain, ``word_sync_reset_n`` and ``core_sync_reset_n``, is the first one
+delayed by one flop with no asynchronous clear, so it asserts and releases on a
+clock edge.
+
+The synchronous copy resets every register that decides a store into storage
+without a reset, or a step that two elements without a reset must take alike.
+These are both sides of the elastic buffer (the entries' clock gates, the write
+pointer, the read pointer and the read register), the configuration decode
+ahead of the header masks, trigger patterns, trigger groups and group masks,
+and the SRAM input registers with the stage before them. No register with an
+asynchronous clear reaches such a decision except through a register of the
+same clock. A reset that arrives at a storing edge can then only complete or
+cancel the store, never write an entry without stepping the pointer, or write
+part of a register or a table word at a mixed address. The other control
+registers keep the asynchronous reset. A structural check on the placed
+netlist (``scripts/check_store_decisions.tcl``, run in CI for each reset pin)
+holds the block to this rule.
 
 3.3 Flush handshake
 ~~~~~~~~~~~~~~~~~~~
 
-The buffer pointers have no asynchronous reset. Each domain has a request
-flop that is set by its own reset and a response flop, and the other domain
-sees both through ``psf_sync``.
+The buffer pointers have no reset. Each domain has a request flop that is set
+by its own synchronous reset and a response flop, and the other domain sees
+both through ``psf_sync``. The synchronizer stages have no reset, because they
+follow their source within two edges and their readers stay in reset for at
+least three.
 
 ========  ==============================================================================
 Step      Action
@@ -1037,14 +1050,16 @@ through every chain runs on the final netlist.
 
 Three modes are timed, each from its own constraint file, and all three share
 the port, derate and crossing constraints. Both clocks come from their own pins
-in every mode. The modes are listed below.
+in every mode. Capture leaves ``scan_en`` free, so that its paths into every
+``SCE`` pin and clock gate are timed as data from its input delay. The modes
+are listed below.
 
 =======  ==============  ==============  =========  ===========
 Mode     core_clk        word_clk        scan_en    test_mode
 =======  ==============  ==============  =========  ===========
 func     13.888 ns       13.333 ns       0          0
 shift    40 ns           40 ns           1          1
-capture  40 ns           40 ns           0          1
+capture  40 ns           40 ns           free       1
 =======  ==============  ==============  =========  ===========
 
 After the timing change to 75 MHz, ``core_clk`` is 13.333 ns in func.
@@ -1069,7 +1084,7 @@ Ports                               Clock       Delay outside           Left ins
                                                                         7.633 ns at 75 MHz
 ``scan_in``, ``scan_out`` 0 and 1   word_clk    Input, output 10.0 ns   40 − 10 − 1.2 = 28.8 ns in shift
 ``scan_in``, ``scan_out`` 2 to 7    core_clk    Input, output 10.0 ns   40 − 10 − 1.2 = 28.8 ns in shift
-``scan_en``                         both        Input 10.0 ns           Held by case analysis in every mode
+``scan_en``                         both        Input 10.0 ns           40 − 10 − 1.2 = 28.8 ns in capture
 ==================================  ==========  ======================  ===================================
 
 9.3 Exceptions
@@ -1084,7 +1099,8 @@ false path, multicycle path or clock group.
 
    * - Exception
      - Reason
-   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+   * - ``set_case_analysis`` on ``scan_en`` in func and shift, and on
+       ``test_mode`` in every mode
      - Fixes each mode as in section 9.1.
    * - ``set_max_delay 10.0 -ignore_clock_latency`` from ``word_clk`` to
        ``core_clk``
@@ -1098,6 +1114,11 @@ false path, multicycle path or clock group.
    * - ``set_false_path -hold`` between the clocks, both ways
      - No hold relation exists between asynchronous clocks. The setup bound
        above stays.
+   * - ``set_false_path`` from each clock through ``scan_en`` to the other
+     - ``scan_en`` has an input delay on both clocks and is timed against the
+       clock of each register it reaches. The pairs across the clocks count
+       one change twice, and they would fall under the 10 ns bound of the
+       crossings. These paths exist only in capture and in the flow.
    * - ``set_max_delay 10.0 -ignore_clock_latency`` from ``core_rst_n`` and
        ``word_rst_n``
      - Both resets assert asynchronously and release through a two-stage
@@ -1110,10 +1131,12 @@ false path, multicycle path or clock group.
 
 Placement, clock tree and routing read a fourth constraint set, the func mode
 with ``scan_en`` and ``test_mode`` left free. Repair then also covers the shift
-paths into every ``SCD`` pin and the reset bypass under ``test_mode``. In that
-set the paths from ``scan_en`` itself are false, because ``scan_en`` holds
-steady through each shift and each capture, and every mode of sign-off fixes
-it by case analysis. Sign-off never reads this set.
+paths into every ``SCD`` pin and the reset bypass under ``test_mode``. The
+paths from ``scan_en`` are timed on the func clocks, so its input delay is
+moved back by the difference between the 40 ns test period and the func
+period (10 − (40 − 13.888) = −16.112 ns on ``core_clk``). That leaves the
+enable tree the same 30 ns less uncertainty as in capture, and the repair
+builds it to that budget. Sign-off never reads this set.
 
 9.5 Repair stages
 ~~~~~~~~~~~~~~~~~

@@ -40,15 +40,16 @@ module psf_egress_proof (
     // ------------------------------------------------------------------------
 
     psf_read_port u_read_port (
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .read_k          (read_k),
-        .read_sop        (read_sop),
-        .read_eop        (read_eop),
-        .read_mark       (read_mark),
-        .read_hdr_valid  (read_hdr_valid)
+        .core_clk          (core_clk),
+        .core_reset_n      (core_reset_n),
+        .core_sync_reset_n (core_sync_reset_n),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid)
     );
 
     // ------------------------------------------------------------------------
@@ -65,23 +66,23 @@ module psf_egress_proof (
     psf_header #(
         .TRIGGER_PATTERNS (6)
     ) u_header (
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .scan_en         (1'b0),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .read_k          (read_k),
-        .read_sop        (read_sop),
-        .read_eop        (read_eop),
-        .read_mark       (read_mark),
-        .read_hdr_valid  (read_hdr_valid),
-        .read_hdr_match  (read_hdr_match),
-        .word_config     (word_config),
-        .word_type       (word_type),
-        .header_any      (header_any),
-        .header_all      (header_all),
-        .answer_valid    (header_answer_valid),
-        .answer_data     (header_answer_data)
+        .core_clk          (core_clk),
+        .core_sync_reset_n (core_sync_reset_n),
+        .scan_en           (1'b0),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid),
+        .read_hdr_match    (read_hdr_match),
+        .word_config       (word_config),
+        .word_type         (word_type),
+        .header_any        (header_any),
+        .header_all        (header_all),
+        .answer_valid      (header_answer_valid),
+        .answer_data       (header_answer_data)
     );
 
     wire        dense_valid;
@@ -171,30 +172,31 @@ module psf_egress_proof (
     psf_merge #(
         .TRIGGER_PATTERNS (6)
     ) u_merge (
-        .core_clk         (core_clk),
-        .core_reset_n     (core_reset_n),
-        .scan_en          (1'b0),
-        .eval_valid       (eval_valid),
-        .eval_last        (eval_last),
-        .eval_error       (eval_error),
-        .eval_header_any  (eval_header_any),
-        .eval_header_all  (eval_header_all),
-        .table_match      (table_match),
-        .table_group_0    (table_group[5:0]),
-        .table_group_1    (table_group[11:6]),
-        .table_group_2    (table_group[17:12]),
-        .table_group_3    (table_group[23:18]),
-        .pattern_hit      (pattern_hit),
-        .decode_valid     (decode_valid),
-        .decode_write     (decode_write),
-        .decode_address   (decode_address),
-        .decode_data      (decode_data),
-        .result_valid     (result_valid),
-        .result_keep      (result_keep),
-        .result_trigger   (result_trigger),
-        .result_error     (result_error),
-        .answer_valid     (),
-        .answer_data      ()
+        .core_clk          (core_clk),
+        .core_reset_n      (core_reset_n),
+        .core_sync_reset_n (core_sync_reset_n),
+        .scan_en           (1'b0),
+        .eval_valid        (eval_valid),
+        .eval_last         (eval_last),
+        .eval_error        (eval_error),
+        .eval_header_any   (eval_header_any),
+        .eval_header_all   (eval_header_all),
+        .table_match       (table_match),
+        .table_group_0     (table_group[5:0]),
+        .table_group_1     (table_group[11:6]),
+        .table_group_2     (table_group[17:12]),
+        .table_group_3     (table_group[23:18]),
+        .pattern_hit       (pattern_hit),
+        .decode_valid      (decode_valid),
+        .decode_write      (decode_write),
+        .decode_address    (decode_address),
+        .decode_data       (decode_data),
+        .result_valid      (result_valid),
+        .result_keep       (result_keep),
+        .result_trigger    (result_trigger),
+        .result_error      (result_error),
+        .answer_valid      (),
+        .answer_data       ()
     );
 
     // ------------------------------------------------------------------------

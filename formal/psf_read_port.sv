@@ -5,6 +5,7 @@
 module psf_read_port (
     input  wire        core_clk,
     input  wire        core_reset_n,
+    input  wire        core_sync_reset_n,
 
     input  wire        read_valid,
     input  wire [31:0] read_data,
@@ -19,16 +20,19 @@ module psf_read_port (
     // Power-up
     // ------------------------------------------------------------------------
 
-    // Every trace starts in reset. The core reset may also be asserted again
-    // at any later cycle, in mid-packet too.
-    reg first_cycle = 1'b1;
+    // Every trace starts with two cycles in reset, so that the synchronous
+    // copy has cleared the read register too. The core reset may also be
+    // asserted again at any later cycle, in mid-packet too.
+    reg [1:0] start_cycle = 2'd0;
 
     always @(posedge core_clk) begin
-        first_cycle <= 1'b0;
+        if (start_cycle != 2'd2) begin
+            start_cycle <= start_cycle + 2'd1;
+        end
     end
 
     always @(*) begin
-        if (first_cycle) begin
+        if (start_cycle != 2'd2) begin
             assume (!core_reset_n);
         end
     end
@@ -37,16 +41,23 @@ module psf_read_port (
     // Packet framing
     // ------------------------------------------------------------------------
 
-    // The read side's own open-packet bit, cleared by the core reset as the
-    // buffer's core_open is.
+    // The read side's own open-packet bit, cleared by the synchronous copy of
+    // the core reset as the buffer's core_open is.
     reg read_open;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n) begin
             read_open <= 1'b0;
         end else if (read_valid) begin
             read_open <= ~read_eop;
         end
+    end
+
+    // The read register is cleared by the same copy, one edge later.
+    reg read_cleared = 1'b1;
+
+    always @(posedge core_clk) begin
+        read_cleared <= ~core_sync_reset_n;
     end
 
     // ------------------------------------------------------------------------
@@ -54,8 +65,7 @@ module psf_read_port (
     // ------------------------------------------------------------------------
 
     always @(*) begin
-        // The read register is cleared asynchronously with the core domain.
-        if (!core_reset_n) begin
+        if (read_cleared) begin
             assume (!read_valid);
         end
 

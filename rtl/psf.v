@@ -41,6 +41,7 @@ module psf #(
 
     wire word_reset_n;
     wire core_reset_n;
+    reg  word_sync_reset_n;
     reg  core_sync_reset_n;
 
     psf_reset_sync u_word_reset (
@@ -57,8 +58,14 @@ module psf #(
         .reset_n_out (core_reset_n)
     );
 
-    // Synchronous copy for the SRAM input registers, so that an asynchronous
-    // reset can never change a macro's address or write enable between edges.
+    // Synchronous copies for every register behind a store decision: the
+    // buffer's pointers and entries, the SRAM inputs and the configuration
+    // fields without a reset. An asynchronous clear between edges could
+    // otherwise complete a write in one element and cancel it in another.
+    always @(posedge word_clk) begin
+        word_sync_reset_n <= word_reset_n;
+    end
+
     always @(posedge core_clk) begin
         core_sync_reset_n <= core_reset_n;
     end
@@ -77,26 +84,26 @@ module psf #(
     wire [31:0] read_hdr_match;
 
     psf_ebuf u_ebuf (
-        .word_clk        (word_clk),
-        .word_reset_n    (word_reset_n),
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .scan_en         (scan_en),
-        .ingress_valid   (ingress_valid),
-        .ingress_data    (ingress_data),
-        .ingress_k       (ingress_k),
-        .ingress_sop     (ingress_sop),
-        .ingress_eop     (ingress_eop),
-        .hdr_valid       (hdr_valid),
-        .hdr_match       (hdr_match),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .read_k          (read_k),
-        .read_sop        (read_sop),
-        .read_eop        (read_eop),
-        .read_mark       (read_mark),
-        .read_hdr_valid  (read_hdr_valid),
-        .read_hdr_match  (read_hdr_match)
+        .word_clk          (word_clk),
+        .word_sync_reset_n (word_sync_reset_n),
+        .core_clk          (core_clk),
+        .core_sync_reset_n (core_sync_reset_n),
+        .scan_en           (scan_en),
+        .ingress_valid     (ingress_valid),
+        .ingress_data      (ingress_data),
+        .ingress_k         (ingress_k),
+        .ingress_sop       (ingress_sop),
+        .ingress_eop       (ingress_eop),
+        .hdr_valid         (hdr_valid),
+        .hdr_match         (hdr_match),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid),
+        .read_hdr_match    (read_hdr_match)
     );
 
     // ------------------------------------------------------------------------
@@ -113,23 +120,23 @@ module psf #(
     psf_header #(
         .TRIGGER_PATTERNS (TRIGGER_PATTERNS)
     ) u_header (
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .scan_en         (scan_en),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .read_k          (read_k),
-        .read_sop        (read_sop),
-        .read_eop        (read_eop),
-        .read_mark       (read_mark),
-        .read_hdr_valid  (read_hdr_valid),
-        .read_hdr_match  (read_hdr_match),
-        .word_config     (word_config),
-        .word_type       (word_type),
-        .header_any      (header_any),
-        .header_all      (header_all),
-        .answer_valid    (header_answer_valid),
-        .answer_data     (header_answer_data)
+        .core_clk          (core_clk),
+        .core_sync_reset_n (core_sync_reset_n),
+        .scan_en           (scan_en),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid),
+        .read_hdr_match    (read_hdr_match),
+        .word_config       (word_config),
+        .word_type         (word_type),
+        .header_any        (header_any),
+        .header_all        (header_all),
+        .answer_valid      (header_answer_valid),
+        .answer_data       (header_answer_data)
     );
 
     // ------------------------------------------------------------------------
@@ -322,30 +329,31 @@ module psf #(
     psf_merge #(
         .TRIGGER_PATTERNS (TRIGGER_PATTERNS)
     ) u_merge (
-        .core_clk         (core_clk),
-        .core_reset_n     (core_reset_n),
-        .scan_en          (scan_en),
-        .eval_valid       (eval_valid),
-        .eval_last        (eval_last),
-        .eval_error       (eval_error),
-        .eval_header_any  (eval_header_any),
-        .eval_header_all  (eval_header_all),
-        .table_match      (table_match),
-        .table_group_0    (table_group_0),
-        .table_group_1    (table_group_1),
-        .table_group_2    (table_group_2),
-        .table_group_3    (table_group_3),
-        .pattern_hit      (pattern_hit),
-        .decode_valid     (decode_valid),
-        .decode_write     (decode_write),
-        .decode_address   (decode_address),
-        .decode_data      (decode_data),
-        .result_valid     (result_valid),
-        .result_keep      (result_keep_next),
-        .result_trigger   (result_trigger_next),
-        .result_error     (result_error_next),
-        .answer_valid     (merge_answer_valid),
-        .answer_data      (merge_answer_data)
+        .core_clk          (core_clk),
+        .core_reset_n      (core_reset_n),
+        .core_sync_reset_n (core_sync_reset_n),
+        .scan_en           (scan_en),
+        .eval_valid        (eval_valid),
+        .eval_last         (eval_last),
+        .eval_error        (eval_error),
+        .eval_header_any   (eval_header_any),
+        .eval_header_all   (eval_header_all),
+        .table_match       (table_match),
+        .table_group_0     (table_group_0),
+        .table_group_1     (table_group_1),
+        .table_group_2     (table_group_2),
+        .table_group_3     (table_group_3),
+        .pattern_hit       (pattern_hit),
+        .decode_valid      (decode_valid),
+        .decode_write      (decode_write),
+        .decode_address    (decode_address),
+        .decode_data       (decode_data),
+        .result_valid      (result_valid),
+        .result_keep       (result_keep_next),
+        .result_trigger    (result_trigger_next),
+        .result_error      (result_error_next),
+        .answer_valid      (merge_answer_valid),
+        .answer_data       (merge_answer_data)
     );
 
     // ------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module psf_column #(
 ) (
     input  wire         core_clk,
     input  wire         core_reset_n,
+    input  wire         core_sync_reset_n,
     input  wire         scan_en,
 
     input  wire         lookup_valid,
@@ -135,8 +136,10 @@ module psf_column #(
     reg        word_care;
     reg [1:0]  word;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    // The decode flops decide the pattern bank writes, so they take the
+    // synchronous reset.
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n) begin
             table_select <= 1'b0;
             decode_valid <= 1'b0;
         end else begin
@@ -175,8 +178,8 @@ module psf_column #(
                 reg  hit;
                 wire match;
 
-                always @(posedge core_clk or negedge core_reset_n) begin
-                    if (!core_reset_n)
+                always @(posedge core_clk) begin
+                    if (!core_sync_reset_n)
                         select <= 1'b0;
                     else
                         select <= pattern_space & (command_address[7:4] == t);

@@ -4,9 +4,9 @@
 
 module psf_ebuf (
     input  wire        word_clk,
-    input  wire        word_reset_n,
+    input  wire        word_sync_reset_n,
     input  wire        core_clk,
-    input  wire        core_reset_n,
+    input  wire        core_sync_reset_n,
     input  wire        scan_en,
 
     input  wire        ingress_valid,
@@ -55,8 +55,8 @@ module psf_ebuf (
     reg        port_hdr_valid;
     reg [31:0] port_hdr_match;
 
-    always @(posedge word_clk or negedge word_reset_n) begin
-        if (!word_reset_n) begin
+    always @(posedge word_clk) begin
+        if (!word_sync_reset_n) begin
             port_valid <= 1'b0;
         end else begin
             port_valid <= ingress_valid;
@@ -76,6 +76,10 @@ module psf_ebuf (
     // Word side handshake
     // ------------------------------------------------------------------------
 
+    // Every register behind the store decision takes the synchronous copy of
+    // the word reset. An asynchronous clear between edges could open an
+    // entry's clock gate and step the write pointer apart.
+
     wire word_clear;
     reg  word_request;
     reg  word_response;
@@ -89,7 +93,6 @@ module psf_ebuf (
         .WIDTH (2)
     ) u_core_handshake_sync (
         .clock    (word_clk),
-        .reset_n  (word_reset_n),
         .data_in  ({core_request, core_response}),
         .data_out ({seen_core_request, seen_core_response})
     );
@@ -100,8 +103,8 @@ module psf_ebuf (
 
     // Request and response change one cycle after the last pointer clear. The
     // other side then finds the cleared pointer settled when the bit arrives.
-    always @(posedge word_clk or negedge word_reset_n) begin
-        if (!word_reset_n) begin
+    always @(posedge word_clk) begin
+        if (!word_sync_reset_n) begin
             word_request  <= 1'b1;
             word_response <= 1'b0;
             word_cleared  <= 1'b0;
@@ -112,7 +115,7 @@ module psf_ebuf (
         end
     end
 
-    wire word_active = ~word_request & ~word_response & ~seen_core_request & ~seen_core_response;
+    wire word_active = word_sync_reset_n & ~word_request & ~word_response & ~seen_core_request & ~seen_core_response;
 
     // ------------------------------------------------------------------------
     // Free entries
@@ -128,7 +131,6 @@ module psf_ebuf (
         .WIDTH (5)
     ) u_read_gray_sync (
         .clock    (word_clk),
-        .reset_n  (word_reset_n),
         .data_in  (read_gray),
         .data_out (seen_read_gray)
     );
@@ -164,8 +166,8 @@ module psf_ebuf (
     wire store_mark   = word_active & ((word_start & word_open) | (word_body & ~two_free));
     wire write_enable = store_word | store_mark;
 
-    always @(posedge word_clk or negedge word_reset_n) begin
-        if (!word_reset_n) begin
+    always @(posedge word_clk) begin
+        if (!word_sync_reset_n) begin
             word_open <= 1'b0;
         end else if (!word_active) begin
             word_open <= 1'b0;
@@ -176,8 +178,8 @@ module psf_ebuf (
         end
     end
 
-    always @(posedge word_clk or negedge word_reset_n) begin
-        if (!word_reset_n) begin
+    always @(posedge word_clk) begin
+        if (!word_sync_reset_n) begin
             word_cont <= 1'b0;
         end else if (word_start) begin
             word_cont <= 1'b0;
@@ -256,16 +258,16 @@ module psf_ebuf (
         .WIDTH (2)
     ) u_word_handshake_sync (
         .clock    (core_clk),
-        .reset_n  (core_reset_n),
         .data_in  ({word_request, word_response}),
         .data_out ({seen_word_request, seen_word_response})
     );
 
-    // Read pointer clear
+    // The read side takes the synchronous copy of the core reset for the same
+    // reason: the read pointer and the read register must load together.
     assign core_clear = seen_word_request | (core_request & seen_word_response);
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n) begin
             core_request  <= 1'b1;
             core_response <= 1'b0;
             core_cleared  <= 1'b0;
@@ -276,7 +278,7 @@ module psf_ebuf (
         end
     end
 
-    wire core_active = ~core_request & ~core_response & ~seen_word_request & ~seen_word_response;
+    wire core_active = core_sync_reset_n & ~core_request & ~core_response & ~seen_word_request & ~seen_word_response;
 
     // ------------------------------------------------------------------------
     // Read pointer
@@ -289,7 +291,6 @@ module psf_ebuf (
         .WIDTH (5)
     ) u_write_gray_sync (
         .clock    (core_clk),
-        .reset_n  (core_reset_n),
         .data_in  (write_gray),
         .data_out (seen_write_gray)
     );
@@ -324,11 +325,11 @@ module psf_ebuf (
     wire                   entry_header = entry_word[FIELD_HEADER];
 
     // A packet that a word domain reset cuts off is ended here with a mark.
-    wire mark_insert = seen_word_request & core_open;
+    wire mark_insert = core_sync_reset_n & seen_word_request & core_open;
     wire read_plain  = read_load & ~entry_mark;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n) begin
             core_open <= 1'b0;
         end else if (mark_insert) begin
             core_open <= 1'b0;
@@ -337,8 +338,8 @@ module psf_ebuf (
         end
     end
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n) begin
             read_valid     <= 1'b0;
             read_sop       <= 1'b0;
             read_eop       <= 1'b0;

@@ -6,7 +6,7 @@ module psf_header #(
     parameter TRIGGER_PATTERNS = 8
 ) (
     input  wire        core_clk,
-    input  wire        core_reset_n,
+    input  wire        core_sync_reset_n,
     input  wire        scan_en,
 
     input  wire        read_valid,
@@ -43,8 +43,10 @@ module psf_header #(
     wire config_start = read_sop & read_k[0] & (read_data[7:0] == 8'h3C);
     wire config_body  = read_valid & ~read_sop & in_config;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    // Both flops decide the header mask writes, so they take the synchronous
+    // reset, as the buffer's read register does.
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n) begin
             in_config    <= 1'b0;
             expect_value <= 1'b0;
         end else if (read_valid) begin

@@ -7,6 +7,7 @@ module psf_merge #(
 ) (
     input  wire                          core_clk,
     input  wire                          core_reset_n,
+    input  wire                          core_sync_reset_n,
     input  wire                          scan_en,
 
     input  wire                          eval_valid,
@@ -91,8 +92,10 @@ module psf_merge #(
     reg [15:0] command_address_12;
     reg [31:0] command_data_12;
 
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n)
+    // The command valid decides the trigger group and group mask writes, so
+    // it takes the synchronous reset.
+    always @(posedge core_clk) begin
+        if (!core_sync_reset_n)
             command_valid_12 <= 1'b0;
         else
             command_valid_12 <= decode_valid;
