@@ -61,11 +61,19 @@ set_input_delay  {*}$core_arrival -min 0.0  $core_scan_in
 set_output_delay {*}$core_arrival -max 10.0 $core_scan_out
 set_output_delay {*}$core_arrival -min 0.0  $core_scan_out
 
-# Scan enable, both clocks
-set_input_delay {*}$word_arrival -max 10.0 [get_ports scan_en]
-set_input_delay {*}$word_arrival -min 0.0  [get_ports scan_en]
-set_input_delay {*}$core_arrival -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_arrival -min 0.0  -add_delay [get_ports scan_en]
+# Scan enable, both clocks. It switches at the 25 MHz test clocks, and the
+# flow times it on the func clocks instead: there its delay moves back by the
+# difference of the periods, which leaves it the same time as in capture.
+set word_scan_en_delay 10.0
+set core_scan_en_delay 10.0
+if {[info exists ::scan_en_test_period]} {
+    set word_scan_en_delay [expr {10.0 - ($::scan_en_test_period - [get_property [get_clocks word_clk] period])}]
+    set core_scan_en_delay [expr {10.0 - ($::scan_en_test_period - [get_property [get_clocks core_clk] period])}]
+}
+set_input_delay {*}$word_arrival -max $word_scan_en_delay [get_ports scan_en]
+set_input_delay {*}$word_arrival -min 0.0 [get_ports scan_en]
+set_input_delay {*}$core_arrival -max $core_scan_en_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0.0 -add_delay [get_ports scan_en]
 
 # scan_en is timed against the clock of each register it reaches. Launched on
 # one clock and caught on the other, it is the same change counted twice, so

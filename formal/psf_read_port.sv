@@ -31,8 +31,24 @@ module psf_read_port (
         end
     end
 
+    // The reset synchronizer releases the core reset two edges after the pin
+    // rises, so once low it stays low for at least two cycles. The read side
+    // then reaches its synchronous reset before the pipeline leaves its own.
+    reg [1:0] reset_cycles = 2'd0;
+
+    always @(posedge core_clk) begin
+        if (core_reset_n) begin
+            reset_cycles <= 2'd0;
+        end else if (reset_cycles != 2'd2) begin
+            reset_cycles <= reset_cycles + 2'd1;
+        end
+    end
+
     always @(*) begin
         if (start_cycle != 2'd2) begin
+            assume (!core_reset_n);
+        end
+        if (reset_cycles == 2'd1) begin
             assume (!core_reset_n);
         end
     end

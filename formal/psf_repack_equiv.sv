@@ -33,15 +33,16 @@ module psf_repack_equiv (
     // ------------------------------------------------------------------------
 
     psf_read_port u_read_port (
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .read_k          (read_k),
-        .read_sop        (read_sop),
-        .read_eop        (read_eop),
-        .read_mark       (read_mark),
-        .read_hdr_valid  (read_hdr_valid)
+        .core_clk          (core_clk),
+        .core_reset_n      (core_reset_n),
+        .core_sync_reset_n (core_sync_reset_n),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid)
     );
 
     // ------------------------------------------------------------------------
@@ -59,23 +60,23 @@ module psf_repack_equiv (
     psf_header #(
         .TRIGGER_PATTERNS (6)
     ) u_header (
-        .core_clk        (core_clk),
-        .core_reset_n    (core_reset_n),
-        .scan_en         (1'b0),
-        .read_valid      (read_valid),
-        .read_data       (read_data),
-        .read_k          (read_k),
-        .read_sop        (read_sop),
-        .read_eop        (read_eop),
-        .read_mark       (read_mark),
-        .read_hdr_valid  (read_hdr_valid),
-        .read_hdr_match  (read_hdr_match),
-        .word_config     (word_config),
-        .word_type       (word_type),
-        .header_any      (),
-        .header_all      (),
-        .answer_valid    (header_answer_valid),
-        .answer_data     (header_answer_data)
+        .core_clk          (core_clk),
+        .core_sync_reset_n (core_sync_reset_n),
+        .scan_en           (1'b0),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .read_k            (read_k),
+        .read_sop          (read_sop),
+        .read_eop          (read_eop),
+        .read_mark         (read_mark),
+        .read_hdr_valid    (read_hdr_valid),
+        .read_hdr_match    (read_hdr_match),
+        .word_config       (word_config),
+        .word_type         (word_type),
+        .header_any        (),
+        .header_all        (),
+        .answer_valid      (header_answer_valid),
+        .answer_data       (header_answer_data)
     );
 
     // ------------------------------------------------------------------------

@@ -2,7 +2,11 @@
 # psf_flow.sdc  ECO round constraints with the test controls live
 # ============================================================================
 
+# scan_en is timed here on the func clocks, against the 40 ns test period
+# that sign-off's capture mode gives it (psf_common.sdc).
+set ::scan_en_test_period 40.0
 source constraints/eco/psf_func.sdc
+unset ::scan_en_test_period
 
 # ----------------------------------------------------------------------------
 # Test controls
@@ -10,15 +14,3 @@ source constraints/eco/psf_func.sdc
 # As in the base flow, scan_en and test_mode switch, so that hold repair
 # also covers the shift paths into every SCD pin.
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# scan_en switches at the 25 MHz test clocks, with 10 ns of each period
-# spent outside the block. Moving its input delay back by the difference of
-# the periods gives it here the same time to every SCE pin and clock gate as
-# in sign-off's capture mode, so the repair builds its tree to that budget.
-set scan_period 40.0
-set word_scan_delay [expr {10.0 - ($scan_period - [get_property [get_clocks word_clk] period])}]
-set core_scan_delay [expr {10.0 - ($scan_period - [get_property [get_clocks core_clk] period])}]
-set_input_delay {*}$word_arrival -max $word_scan_delay [get_ports scan_en]
-set_input_delay {*}$word_arrival -min 0.0 [get_ports scan_en]
-set_input_delay {*}$core_arrival -max $core_scan_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$core_arrival -min 0.0 -add_delay [get_ports scan_en]
