@@ -98,6 +98,13 @@ from   = ["core_rst_n", "word_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test_mode bypasses both reset synchronizers so that the tester controls every reset directly. The tester's reset timing allows for the 10 ns bound on each pin (integration notes, section 5)."
 
+# Scan enable in capture, where it is left free so that it is timed
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["capture"]
+reason = "scan_en is held by the tester through each capture and changes only between the last shift edge and the capture edge. Capture mode times it on each clock against its 10 ns budget; the pairs launched on one clock and caught on the other are false."
+
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
