@@ -17,9 +17,11 @@ package psf_model_pkg;
   localparam int RECOVERY_EDGES   = 16;
   localparam int RECOVERY_CORE_PS = 13889;
 
-  // A word reset is seen by the read side through a two-stage synchronizer,
-  // so loads up to the fourth core edge after it are still allowed.
-  localparam int WORD_RESET_READS = 5;
+  // The write side enters a word reset at the first word edge after the pin
+  // falls and raises its flush request at the second. The read side sees the
+  // request through a two-stage synchronizer and stops at the third core
+  // edge after it.
+  localparam int WORD_RESET_READS = 3;
 
   localparam bit [7:0]  K28_1     = 8'h3C;
   localparam bit [7:0]  K28_3     = 8'h7C;
@@ -412,6 +414,8 @@ package psf_model_pkg;
     int unsigned freed_seen [2];
     int unsigned written_seen [2];
     int          discard_cycle;
+    int          closing_edges;
+    int          core_cycle_now;
     entry_t      stored [$];
     entry_t      expected [$];
     bit          read_open;
@@ -473,6 +477,8 @@ package psf_model_pkg;
       freed_seen          = '{0, 0};
       written_seen        = '{0, 0};
       discard_cycle       = -1;
+      closing_edges       = 0;
+      core_cycle_now      = 0;
       read_open           = 0;
       read_config         = 0;
       in_packet           = 0;
@@ -521,12 +527,29 @@ package psf_model_pkg;
     function void word_reset_assert(int cycle);
       word_reset     = 1;
       recovery_loose = core_reset;
-      close_write_side();
-      if (core_reset)
+      if (core_reset) begin
+        close_write_side();
         return;
+      end
       foreach (stored[i])
         stored[i].timing = UNCERTAIN;
-      discard_cycle = cycle + WORD_RESET_READS;
+      closing_edges = 1;
+    endfunction
+
+    // Word edges of a word reset's entry: the first still decides on the word
+    // sampled before the pin fell, the second raises the flush request.
+    function void word_reset_entry();
+      if (closing_edges == 1) begin
+        if (!core_reset)
+          handle_word();
+        foreach (stored[i])
+          stored[i].timing = UNCERTAIN;
+        close_write_side();
+        closing_edges = 2;
+      end else begin
+        discard_cycle = core_cycle_now + WORD_RESET_READS;
+        closing_edges = 0;
+      end
     endfunction
 
     function void word_reset_release();
@@ -543,6 +566,7 @@ package psf_model_pkg;
       words_cut_by_reset += expected.size();
       expected.delete();
       discard_cycle = -1;
+      closing_edges = 0;
       in_packet     = 0;
       config_packet = 0;
       payload.delete();
@@ -589,7 +613,9 @@ package psf_model_pkg;
     // ------------------------------------------------------------------------
 
     function void word_edge(bit valid, link_word_t sample);
-      if (!word_reset && !core_reset)
+      if (closing_edges > 0)
+        word_reset_entry();
+      else if (!word_reset && !core_reset)
         handle_word();
 
       if (recovering && !word_reset && !core_reset)
@@ -685,6 +711,7 @@ package psf_model_pkg;
     function void core_edge(int cycle);
       entry_t e;
 
+      core_cycle_now = cycle;
       if (!core_reset) begin
         if (discard_cycle >= 0 && cycle >= discard_cycle) begin
           align_pointers();
