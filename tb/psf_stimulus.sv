@@ -682,8 +682,14 @@ package psf_stimulus_pkg;
       add_slot(kind == 0 ? ASSERT_WORD : kind == 1 ? ASSERT_CORE : ASSERT_BOTH);
       random_payload(12);
       frame(RAW);
+
+      // A core reset alone gets its packet at the end of the reset, so that
+      // its words are still in the buffer at the release.
+      if (kind == 1)
+        add_idle(cycles - packet.size());
       add_packet(0, 1);
-      add_idle(cycles - packet.size());
+      if (kind != 1)
+        add_idle(cycles - packet.size());
       add_slot(kind == 0 ? RELEASE_WORD : kind == 1 ? RELEASE_CORE : RELEASE_BOTH);
       add_recovery_traffic(1);
     endfunction
