@@ -230,7 +230,7 @@ relation between them. Their sources are listed below.
 Clock         Frequency                              Source
 ============  =====================================  ==================================================
 ``core_clk``  72 MHz, 75 MHz in the next stepping    The chip's core clock, which both filters can share
-``word_clk``  75 MHz                                 The word clock of the filter's own direction
+``word_clk``  The link's word clock, at most 75 MHz  The word clock of the filter's own direction
 ============  =====================================  ==================================================
 
 Both clocks enter on the south edge, ``word_clk`` in the west end and
@@ -239,7 +239,9 @@ Each reset is active low and is asserted asynchronously. It is released
 through a two-stage synchronizer in its own domain. No order is required,
 and either reset may be asserted alone while the other domain runs. Both
 clocks must run for a reset to finish, because the buffer is emptied by a
-handshake between the two domains. The cases are listed below, as the
+handshake between the two domains. A clock may stop only while a reset pin is
+low. The reset finishes, and its recovery bound counts, once both clocks run
+again. The cases are listed below, as the
 interface specification states them in section 8.
 
 =================  ==================================================  ===========================================
@@ -247,10 +249,10 @@ Reset              Effect                                              Ready aga
 =================  ==================================================  ===========================================
 Both               Registers at their reset values, buffer empty       As for each reset alone, counted from the
                                                                        later release
-``word_rst_n``     Buffer emptied, a packet half read out is closed    A start word is accepted no later than 16
-                   with a truncation mark and ``result_error``         ``word_clk`` cycles after release
-``core_rst_n``     Egress and result outputs at 0, words inside the    A start word is accepted no later than 16
-                   pipeline lost, buffer emptied                       ``word_clk`` cycles after release
+``word_rst_n``     Buffer emptied, a packet half read out is closed    A start word sampled at the 16th rising
+                   with a truncation mark and ``result_error``         ``word_clk`` edge after release, or later
+``core_rst_n``     Egress and result outputs at 0, words inside the    A start word sampled at the 16th rising
+                   pipeline lost, buffer emptied                       ``word_clk`` edge after release, or later
 =================  ==================================================  ===========================================
 
 The recovery bounds hold with ``core_clk`` at 72 MHz or faster. The table
@@ -355,7 +357,9 @@ Step   Duty
        perfect-hashing scheme of the string-matching technical report, section
        5.5.1. A pattern that still collides, or whose first three bytes do not all
        have their care bits set, goes to the trigger pattern array instead
-       (6 patterns of 12 bytes in this release).
+       (6 patterns of 12 bytes in this release). A trigger pattern matches the
+       first 12 bytes of such a pattern, and a set that needs more than
+       ``TRIGGER_PATTERNS`` of them cannot be loaded.
 2      Write every table entry, all five slices of all 512, with the valid bit 0
        in unused entries. Each pattern goes to the index that its first three
        bytes give under the chosen rows. The table's contents are random after

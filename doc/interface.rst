@@ -140,7 +140,7 @@ End word, packet open                  Stored (an entry is always free). The pac
 =====================================  ==========================================================================
 
 A start word that is also an end word is a one-word packet and follows the
-start-word rows. A truncation mark is an end word with data 0, K flags 0 and
+start-word rows, so it is stored only if two entries are free. A truncation mark is an end word with data 0, K flags 0 and
 no payload, and its packet's result has ``result_error`` set. Every packet read
 out of the buffer therefore has exactly one start word and one end word.
 
@@ -150,8 +150,8 @@ out of the buffer therefore has exactly one start word and one end word.
 ``hdr_valid`` and ``hdr_match`` are sampled on the same ``word_clk`` edge as
 the packet's end word and are stored with it. If ``hdr_valid`` is 0 at that
 edge, the packet's header vector is taken as all zeros and ``result_error`` is
-set. A truncation mark has no header vector. ``hdr_valid`` and ``hdr_match``
-are ignored on every other edge.
+set. A truncation mark has no header vector, so its packet is judged with *H*
+all zeros. ``hdr_valid`` and ``hdr_match`` are ignored on every other edge.
 
 4.4 Crossing timing
 ~~~~~~~~~~~~~~~~~~~
@@ -264,13 +264,14 @@ word is replaced by a truncation mark. The answer packet has the same
 length as the request, and its start and end flags, K flags and gaps are those
 of the request.
 
-============  ===============================================================
-Word          Answer
-============  ===============================================================
-Start word    Unchanged
-Command       Bit 31 and bits 15:0 unchanged, bit 29 1 if no register has the address, other bits 0
-Data          The register's value after the command, unused bits 0; 0 if no register has the address
-============  ===============================================================
+================  ===============================================================
+Word              Answer
+================  ===============================================================
+Start word        Unchanged
+Command           Bit 31 and bits 15:0 unchanged, bit 29 1 if no register has the address, other bits 0
+Data              The register's value after the command, unused bits 0; 0 if no register has the address
+Truncation mark   Unchanged (data 0)
+================  ===============================================================
 
 A write to a read-only bit is ignored. Each register is written at the point
 of the pipeline where it is used, so a configuration packet takes effect
@@ -301,14 +302,15 @@ Address                   Register           Reset   Fields
 ``0204`` + 16 *t*         CARE *t* 0         none    Care bits 31 to 0
 ``0205`` + 16 *t*         CARE *t* 1         none    Care bits 63 to 32
 ``0206`` + 16 *t*         CARE *t* 2         none    Care bits 95 to 64
-``0208`` + 16 *t*         TRIGGER *t*        0       8 ``ENABLE`` (reset 0), 5:0 ``GROUP`` (no reset)
+``0208`` + 16 *t*         TRIGGER *t*        0       8 ``ENABLE``, 5:0 ``GROUP`` (no reset)
 ``0400`` + 8 *r*          GROUP_MASK *r* 0   none    Groups 31 to 0
 ``0401`` + 8 *r*          GROUP_MASK *r* 1   none    Groups 63 to 32
 ``0402`` + 8 *r*          HEADER_MASK *r*    none    Header-match bits 31 to 0
-``0403`` + 8 *r*          RULE *r*           0       0 ``ENABLE`` (reset 0), 1 ``KEEP``, 2 ``TRIGGER``, 4:3 ``COMBINE``, 5 ``GROUP_ALL``, 6 ``HEADER_ALL``
+``0403`` + 8 *r*          RULE *r*           0       0 ``ENABLE``, 1 ``KEEP``, 2 ``TRIGGER``, 4:3 ``COMBINE``, 5 ``GROUP_ALL``, 6 ``HEADER_ALL``
 ``8000`` + 8 *e* + *s*    TABLE *e* *s*      none    Slice *s* of entry *e* (section 7.3)
 ========================  =================  ======  =====================================================
 
+A register with reset value 0 clears every field that is not marked no reset.
 Fields marked with no reset keep their value through a reset and are unknown
 after power-up. The counters wrap at 2^32 and take the written value on a write.
 
@@ -361,14 +363,22 @@ empty. ``scan_out`` is not defined by reset.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``word_rst_n`` is low and until the flush handshake has finished, every
-ingress word is dropped. Every word still in the buffer is discarded. If the
-read side has passed on the start of a packet but not its end, it inserts a
-truncation mark at once, so the packet leaves the egress port with an end word
-and ``result_error`` 1. Packets already read out of the buffer finish normally.
-The write side accepts a start word again no later than 16 ``word_clk`` cycles
-after ``word_rst_n`` rises, with ``core_clk`` running at 72 MHz or faster. A packet whose start word
-arrives before that is dropped whole, and a packet is never stored in part
-because of a reset.
+ingress word is dropped. Whether the word sampled at the last ``word_clk`` edge
+before the fall is stored is free. The write side enters reset at the first
+``word_clk`` edge after the fall and raises its flush request at the second.
+The read side sees the request through a two-stage synchronizer and stops at
+the third or fourth ``core_clk`` edge after the request is raised (the third to
+sixth after the fall, with ``word_clk`` at 75 MHz and ``core_clk`` at 72 MHz).
+Words loaded before then leave normally, and a packet then open ends with the
+truncation mark at that edge, so it leaves the egress port with an end word
+and ``result_error`` 1. Every word still in the buffer is discarded. Packets
+already read out of the buffer finish normally. The registers and the table
+keep their values.
+
+A start word sampled at the 16th rising ``word_clk`` edge after the release,
+or later, is accepted, with ``core_clk`` running at 72 MHz or faster. A packet
+whose start word arrives before that is dropped whole, and a packet is never
+stored in part because of a reset.
 
 8.3 Core domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,9 +387,9 @@ While ``core_rst_n`` is low the egress and result outputs are 0, words inside
 the core pipeline are lost, and a packet partly sent on the egress port is not
 completed. The write side stops storing, discards the buffer's contents, closes
 an open packet without a mark and drops words until the next start word that
-arrives after the flush handshake has finished. It accepts a start word again
-no later than 16 ``word_clk`` cycles after ``core_rst_n`` rises, with
-``core_clk`` running at 72 MHz or faster. The table
+arrives after the flush handshake has finished. A start word sampled at the
+16th rising ``word_clk`` edge after the release of ``core_rst_n``, or later, is
+accepted, with ``core_clk`` running at 72 MHz or faster. The table
 contents and the configuration fields without a reset value are kept.
 
 8.4 Flush handshake
@@ -445,5 +455,5 @@ Figure                                 Value
 Latency, read register to egress       12 ``core_clk`` cycles
 Throughput                             4 payload bytes per cycle
 Ingress word rate                      Up to one per ``word_clk`` cycle, while the buffer does not overflow
-Reset recovery, either domain          16 ``word_clk`` cycles at most
+Reset recovery, either domain          Start word accepted from the 16th ``word_clk`` edge after release
 =====================================  =========================
