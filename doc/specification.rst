@@ -1307,66 +1307,66 @@ figure below that includes a macro path is an estimate.
      - 77,295 cells with taps, 506,781 um², utilization 0.263. Setup WNS
        +0.583 ns and hold WNS +0.277 ns at ss after detailed placement, with
        ideal clocks (R024)
-   * - Flow, floorplan and SRAM driver checks
+   * - Flow, floorplan, SRAM driver, store decision and scan enable checks
      - Passed
      - Every endpoint timed in some mode, no unmatched constraint, macros
        legal, supplies connected, floorplan items with the utilization and
-       the cells centred on an SRAM open, in CI on commit 48e1fd8
+       the cells centred on an SRAM open, no asynchronous clear behind a
+       store decision for either reset pin, and all 8,054 SCE pins timed
+       from ``scan_en`` in capture, in CI on commit ce80f2a
    * - Early sign-off
-     - Passed
-     - placement, constrained, exceptions and sdc, in CI on commit 48e1fd8
+     - Passed, open
+     - placement, exceptions and sdc pass; constrained is open on the pairs
+       of ``scan_en`` across the clocks (a ``tool:`` row), in CI on commit
+       ce80f2a
    * - Clock trees
      - Run, open
-     - Placed trunk with a spine driver for each branch: core_clk 4.192 to
-       4.530 ns at the flops (skew 0.338 ns against 0.30) on the final
-       database, with placement parasitics, since the merge unit's 64 slice
-       gates load the east spine driver. Setup +0.718 ns and hold +0.085 ns
-       after the stage (R035). With the gate hub (section 7.1) the stage
-       gave 3.673 to 3.964 ns and 0.292 ns (trial R035b)
+     - Placed trunk with a spine driver for each branch and the gate hub:
+       core_clk 3.550 to 3.878 ns at the flops (skew 0.328 ns against 0.30)
+       on the final database, with placement parasitics, and four SRAM clock
+       pins 12 to 71 ps outside their windows. Setup +0.610 ns and hold
+       +0.085 ns after the stage (R042)
    * - Global route
      - Overflows
-     - 456 after ten rounds of congestion repair, usage 40%, mostly in
-       the macro edges' cells of no capacity (R029: 1,439). Repair on the
-       global route took setup to +0.311 ns with global route parasitics
-       (R035)
+     - 119 in 78 routing cells after the congestion repair, usage 39.3%
+       (R040: 234). Repair on the global route took setup to +0.105 ns with
+       global route parasitics (R042)
    * - Detailed route
      - Markers
-     - Six rounds left 1,065 router markers (R029: 1,751), none in the
-       east end, most among the trigger patterns' cells in the center
-       channel (R035)
+     - Six rounds left 756 router markers (R040: 1,148) and 1,033 antenna
+       nets (R042)
    * - Repair on the extracted route
      - Run
-     - Section 9.5: extracted setup +0.214 ns taken to +0.348 ns with 2
-       added and 7 resized cells; the 85 changed and neighbouring nets
-       routed again along the kept guides in ten rounds, which left 196
-       router markers and 859 antenna nets (R035)
+     - Section 9.5: extracted setup -0.188 ns taken to +0.335 ns with 3
+       added and 9 resized cells; the changed and neighbouring nets routed
+       again along the kept guides, which left 47 router markers and 1,031
+       antenna nets (R042)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
-       corners, parasitics, constrained, exceptions, sdc and power on the
-       routed database (R035)
+       corners, parasitics, exceptions, sdc and power on the routed
+       database (R042)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
-     - The full sign-off run on the routed database: static IR drop
-       0.88% on VPWR and 0.87% on VGND, 149.1 mW; setup +0.375 ns at ss in
-       func, recovery and hold met in every mode and corner (worst hold
-       +0.049 ns at ff); clock checks pass (clock slew at tt 130.95 ps);
-       slew and capacitance over at 32 and 3 pins; 859 antenna nets; LVS
-       with 18 shorts; DRC with 5 rule items failing (77 markers); routing
-       check 42 shorts; verdict SIGNOFF OPEN on routing, antenna, drc,
-       lvs, electrical and goals (R035)
+     - The full sign-off run on the routed database: static IR drop 0.88%,
+       148.4 mW; setup +0.283 ns at ss in func, recovery and hold met in
+       every mode and corner (worst hold +0.069 ns at ff); clock checks
+       pass (clock slew at tt 133.99 ps); slew and capacitance over at 22
+       and 7 pins; 1,031 antenna nets; LVS with 8 shorts; DRC with 2 rule
+       items failing (19 markers); routing check 8 shorts; open on
+       routing, antenna, drc, lvs, electrical, constrained and goals (R042)
    * - Hand-off views
      - Run
      - ``make views`` wrote every view of the base and of the ECO round 3
-       database and read each back (R035)
+       database and read each back (R042)
    * - 75 MHz ECO
      - Run, open
-     - Round 1 resized 5 cells and routed 60 nets again on the kept
-       guides, leaving 132 router markers; rounds 2 and 3 changed nothing
+     - Round 1 resized 5 cells and routed their nets again on the kept
+       guides, leaving 40 router markers; rounds 2 and 3 changed nothing
        (0.01% in all). Each round proved equivalent, frozen set PASS,
-       gatesim 24 of 24; setup +0.101 ns at 13.333 ns at ss in func, hold
-       +0.049 ns; verdict SIGNOFF FAIL on the stale slack pending row only,
-       open on routing, antenna, drc, lvs, electrical and goals (R035)
+       gatesim 24 of 24; setup +0.130 ns at 13.333 ns at ss in func, hold
+       +0.069 ns; open on routing, antenna, drc, lvs, electrical,
+       constrained and goals (R042)
 
 12. Timing ECO to 75 MHz
 ------------------------

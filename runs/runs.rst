@@ -178,6 +178,14 @@ R041   48bad76    Detailed placement   +0.513      0.000       +0.276    not run
 R041   48bad76    Clock tree           +0.589      0.000       +0.080    not run              none   not kept
 R041   48bad76    Global route         -0.093      -0.093      +0.060    129 (39% use)        none   not kept
 R041   48bad76    Repair, routed       not run     not run     not run   kept guides          1.7 k  not kept
+R042   be5f578    Detailed placement   +0.590      0.000       +0.276    not run              none   511,761
+R042   be5f578    Clock tree           +0.610      0.000       +0.085    not run              none   not kept
+R042   be5f578    Global route         +0.105      0.000       +0.053    119 (39% use)        none   not kept
+R042   be5f578    Detailed route       not run     not run     not run   119 (39% use)        756    not kept
+R042   be5f578    Route repair         +0.335      0.000       +0.068    kept guides          none   not kept
+R042   be5f578    Repair, routed       not run     not run     not run   kept guides          47     not kept
+R042   a530bf5    Sign-off, routed     +0.283      0.000       +0.069    kept guides          47     524,191
+R042   a530bf5    ECO round 1, routed  +0.130      0.000       +0.069    kept guides          40     524,214
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -360,6 +368,11 @@ R038 is ``make route-repair`` of commit 41a1a85 on a copy of R037's build
 folder, with the pin access retry (record R038). R038a is a trial at four
 threads with column 2's patterns stacked, taken to the route stage's global
 route.
+
+R042 ran its flow on commit be5f578, and its sign-off rows are the runs
+repeated on commit a530bf5, which changes no input of the flow (record
+R042). Its ECO row is round 3's sign-off, rounds 2 and 3 having changed
+nothing after round 1.
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial

@@ -12,50 +12,49 @@ into keep and trigger on the packet's last egress word, exactly 12 core
 cycles after the word leaves the elastic buffer. Configuration packets arrive
 in-band and are answered in place.
 
-![Routed layout](runs/psf_routed.png)
+![Placed logic of run R042](runs/psf_routed.png)
 
 ## Targets and results
 
-Base figures come from run R040 (record `runs/R040_south_row.rst`): `make
-signoff` of commit 48e9a8e, whose flow HEAD keeps with the route repair's
-antenna round off (that round ran in R040 and was not kept, so HEAD's flow
-gives R040's final database). R040 adds, over the release run R035, the
-psf_queue RTL and the clock gate hub (commits 9be2461, 6f2ad0c), the pin
-access retry of the route repair (commit 41a1a85), a buffer in front of
-every SRAM input and the pattern fanout buffers held in their regions
-(commits 0bc4ef9, d8f48b8, record `runs/R039_sram_input_buffers.rst`), and
-the south SRAM row 14.28 um lower, so that its top edge no longer blocks a
-row of routing cells (commit 48e9a8e). R040's ECO chain was stopped, so the
-75 MHz figures are still R035's, on R035's base (record
-`runs/R035_eco_rounds.rst`, commit 8942431). `runs/signoff.csv` holds
-R040's base figures. The picture is R040's final database after routing and
-fill, with the supply straps hidden. Every figure through a macro rests on
-the SRAM's typical-only timing view and is an estimate.
+Figures come from run R042 (record `runs/R042_store_decisions.rst`):
+`make signoff` of commit be5f578, with both sign-off runs repeated on
+commit a530bf5, whose reference model follows the mended word reset and
+whose bench places a core reset's packet at the end of the reset; commits
+after be5f578 change no input of the flow. R042 is the first layout of the RTL
+whose store decisions take synchronous reset copies, with `scan_en` timed
+in capture (commit 5e1f1dd), and its ECO chain ran the three 75 MHz rounds
+on it. `runs/signoff.csv` holds both levels' figures. The picture shows
+the logic cells (fill, decap and taps left out) and the macro outlines of
+R042's final database, drawn by `scripts/layout_picture.tcl` and
+`scripts/layout_picture.py`. Every figure through a macro rests on the
+SRAM's typical-only timing view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | CI, R026 |
-| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL; the bench's 12 runs, each checking every word's latency, pass on the base netlist and on the ECO round 3 netlist from four initial states (gatesim 24 of 24 in each sign-off run) | R035 |
-| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.301 ns at ss in func with extracted parasitics, +1.749 ns at tt, +2.167 ns at ff; shift and capture +3.968 ns at ss; recovery met everywhere (R035: +0.375 ns) | R040 |
-| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.055 ns at ff, +0.141 ns at tt, +0.322 ns at ss (ECO database of R035: +0.049 ns at ff) | R040, R035 |
-| Core clock, ECO | 75 MHz (13.333 ns) | met on R035's base: round 1 resized 5 cells and rounds 2 and 3 found nothing to repair (5 of 55,677 logic cells, 0.01%, change count PASS), each round proved equivalent, frozen set PASS; setup +0.101 ns at ss in func, +1.570 ns at tt, +2.041 ns at ff, shift and capture +2.229 ns; not run on R040's base, where 3 of 17,671 endpoints are negative at 13.333 ns (WNS -0.237 ns) | R035, R040 |
-| Setup margin for the ECO | about 0.55 ns | +0.743 ns after the clock tree, +0.219 ns after the repair on the global route, -0.190 ns on the extracted detailed route and +0.276 ns projected after its repair, +0.301 ns at sign-off; at 13.333 ns 3 of 17,671 endpoints negative, WNS -0.237 ns, TNS -0.555 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics) | R040 |
-| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 56,163 placed without taps on the final database, with 570 SRAM input buffers (46,944 synthesized with the macros; R035: 53,125 after detailed placement) | R040 |
-| Utilization | 45% | 26.3% after detailed placement, 28.5% on the final database; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R040 |
-| Outline | about 1.7:1, long side east-west | core 2,781.16 x 1,724.48 um, 1.613:1; die 4,821,149 um² against the goal of 3,950,000 um²; south gap 11.71 um, center channel 322.62 um | R040 |
+| Throughput | 4 bytes per core cycle | 4.0 (`bench_bytes_per_cycle`) | R042 |
+| Latency, buffer to egress | fixed, at most 13 cycles | 12 on every word of every run (`bench_latency_cycles`) on RTL at 72 and 75 MHz; the bench's 12 runs pass on the base netlist and on the ECO round 3 netlist from four initial states (gatesim 24 of 24 at each level) | R042 |
+| Core clock, base | 72 MHz (13.888 ns) at ss, 1.60 V, 100 C | met: setup +0.283 ns at ss in func with extracted parasitics, +1.716 ns at tt, +2.149 ns at ff; shift and capture +4.055 ns at ss; recovery met everywhere (R040: +0.301 ns) | R042 |
+| Hold | no violation at ss and ff | met in every mode at ss, tt and ff, worst +0.069 ns at ff, +0.155 ns at tt, +0.375 ns at ss, on the base and on the ECO database | R042 |
+| Core clock, ECO | 75 MHz (13.333 ns) | met: round 1 resized 5 cells and rounds 2 and 3 found nothing to repair (5 of 55,888 placed cells, 0.01%, change count PASS), each round proved equivalent, frozen set PASS; setup +0.130 ns at ss in func, +1.640 ns at tt, +2.103 ns at ff, shift and capture +4.055 ns | R042 |
+| Setup margin for the ECO | about 0.55 ns | +0.610 ns after the clock tree, +0.105 ns after the repair on the global route, -0.188 ns on the extracted detailed route and +0.335 ns projected after its repair, +0.283 ns at sign-off; at 13.333 ns 11 of 17,593 endpoints negative, WNS -0.255 ns, TNS -0.857 ns (`scripts/eco_endpoints.tcl` on the sign-off parasitics) | R042 |
+| `scan_en` budget | 10 ns outside, both clocks, 25 MHz | timed in capture into all 8,054 SCE pins and clock gates on each pin's own clock, worst setup in capture +4.055 ns and hold met at ss and ff (sign-off), scan enable check PASS; the pairs across the clocks are false and stand as a `tool:` row | R042 |
+| Placed cells | about 34,000 estimated; 50,671 planned (first synthesis at 6 patterns, R008) | 55,888 placed without taps on the final database, with 570 SRAM input buffers (46,667 synthesized with the macros) | R042 |
+| Utilization | 45% | 26.3% after detailed placement, 28.6% on the final database; at 45% the nets asked for 92.6% of the routing resources and overflowed by 168,360 (R018) | R018, R042 |
+| Outline | about 1.7:1, long side east-west | core 2,781.86 x 1,721.76 um, 1.616:1; die 4,814,363 um² against the goal of 3,950,000 um² | R042 |
 | Pins | streams west and east, clocks, reset and scan south | on their sides, streams facing the center channel; `core_clk` 0.059 of the width from the middle of the south edge | R026 |
-| Scan | 8 chains, 25 MHz shift | 627, 627 and 1,117 or 1,118 flops in nearest-flop order; the shift simulation passes all eight chains on the final netlist | R026, R035 |
-| Clock tree | placed trunk; clock pins at most 150 ps at tt | sign-off's clock slew at tt fails: 194.79 ps at column 3's `capture[121]`, 13 of 7,959 pins over 150 ps (R035: 130.95 ps, pass), cause not traced; port skew at most 0.212 ns; the clock report meets its insertion target (3.707 to 4.051 ns against 4.20; R035: 4.530) but not the skew (0.344 ns against 0.30), and two SRAM clk0 pins are 1 and 5 ps after their windows | R040 |
-| Global route | no overflow | 234 in the route stage (39.0% usage; R035: 456), 65 in the macro edges' cells of no capacity (25 at the north row's top edge), most of the rest horizontal in the center channel at column 2 | R040 |
-| Detailed route | no marker | 1,148 router markers after the route stage's six rounds, 811 of them in the center channel at column 2 (x 1,300 to 1,500 um); 114 after the route repair stage (R035: 196); 940 antenna nets; sign-off's routing check counts 20 shorts (R035: 42) | R040 |
-| Sign-off netlist checks | pass | lock, design, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, constrained, exceptions, sdc, power, macros, grid, placement, slack, bench, coverage and mutants pass on the base; clocks fails on the clock slew at tt | R040 |
-| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% (typical corner, workload activity, 5 mW per SRAM), 149.2 mW; 0.90% and 152.8 mW on R035's ECO database | R040, R035 |
-| Slew, capacitance | kit limits | 5 slew pins over at ss in each mode (R035: 32), 4 of them inputs of the SRAM data buffers, worst 2.064 ns against 1.5 ns; capacitance over at 7 SRAM dout pins, worst 30.52 fF against 27.56 fF | R040 |
-| DRC, LVS | clean on the kit's decks | 3 DRC rule items fail, 47 markers (m1.2 45, ct.2 1, m2.2 1; R035: 77), 16 LVS shorts (R035: 18) | R040 |
-| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for R040's base and for R035's ECO round 3 database by `make views`, each corner in a run of its own (fast view's clock-to-output 1.87 ns against 5.25 ns at ss on R035), and read back (`VIEWS PASS`) | R040, R035 |
-| Mutants | 85% of all, 70% in control | 29 of 30 caught with 4 equivalent, 20 of 20 in control (one set aside, one equivalent); the survivor at `psf_repack.v:168` is proved equivalent by `make proofs` (R020), as is the evaluation queue's mutant when drawn (R030) | R035, R020, R030 |
-| Coverage | 90% lines and branches | 499 of 499 lines, 244 of 244 branches | R035 |
-| Formal proofs | | evaluation queue, result queue and both surviving mutants proved without a bound; every task passes on commit 148ccf2 | R020, R030, R033 |
+| Scan | 8 chains, 25 MHz shift | 628, 627 and 1,117 or 1,118 flops in nearest-flop order; the shift simulation passes all eight chains on the final netlist | R042 |
+| Clock tree | placed trunk; clock pins at most 150 ps at tt | clock slew at tt 133.99 ps (pass; R040: 194.79 ps); port skew at most 0.257 ns; the clock report meets its insertion target (3.550 to 3.878 ns against 4.20) but not the skew (0.328 ns against 0.30), and four SRAM clock pins stand 12 to 71 ps outside their windows | R042 |
+| Global route | no overflow | 119 in 78 routing cells in the route stage (39.3% usage; R040: 234) | R042 |
+| Detailed route | no marker | 756 router markers after the route stage's six rounds (R040: 1,148), 47 after the route repair stage (R040: 114); 1,031 antenna nets; sign-off's routing check counts 8 shorts (R040: 20), 7 on the ECO database | R042 |
+| Sign-off netlist checks | pass | lock, design, size, structure, equiv, crossings, gatesim (24 of 24), rtl, corners, parasitics, exceptions, sdc, power, ir, macros, grid, placement, slack, clocks, bench, coverage and mutants pass at both levels, frozen on the ECO | R042 |
+| Store decisions | no asynchronous clear between edges behind a store (interface specification, section 8) | `scripts/check_store_decisions.tcl` PASS for `word_rst_n` (93 registers) and `core_rst_n` (3,121 registers) in CI; 12 and 13 registers failed before the mend | CI, R042 |
+| Static IR drop | 3% per rail, 2.0% of it in the block | 0.88% (typical corner, workload activity, 5 mW per SRAM), 148.4 mW; 0.90% and 152.1 mW on the ECO database | R042 |
+| Slew, capacitance | kit limits | 22 slew pins over at ss in each mode (R040: 5): inputs of the SRAM data buffers, worst 2.422 ns against 1.5 ns, and the scan enable of two west-end flops at 4.271 ns on a net that global placement's fanout buffering left 2.3 mm long; capacitance over at 7 SRAM dout pins, worst 32.31 fF against 27.56 fF | R042 |
+| DRC, LVS | clean on the kit's decks | 2 DRC rule items fail, 19 markers (m1.2 18, m2.2 1; R040: 47), 16 on the ECO database; 8 LVS shorts (R040: 16), 7 on the ECO database | R042 |
+| Hand-off views | GDS, LEF, Liberty, SPEF, netlists, SDC | written for R042's base and ECO round 3 databases by `make views`, each corner in a run of its own, and read back (`VIEWS PASS` for both) | R042 |
+| Mutants | 85% of all, 70% in control | 29 of 30 caught with 2 equivalent, 20 of 20 in control (one set aside, one equivalent), at both levels; the survivor at `psf_repack.v:168` is proved equivalent by `make proofs` (R020) | R042, R020 |
+| Coverage | 90% lines and branches | 484 of 484 lines, 236 of 236 branches, at both levels | R042 |
+| Formal proofs | | evaluation queue, result queue and both surviving mutants proved without a bound; every task of `make proofs` passes on commit ce80f2a | R020, R030, R042 |
 
 ## State
 
@@ -64,36 +63,37 @@ the reference model, the full RTL of every unit at full size with six
 trigger patterns beside the table columns and the merge unit in eight group
 slices, the self-checking testbench (12 runs, every egress word checked),
 mutants and coverage above their bars and both in CI, the formal proofs,
-constraints for the three modes, the sign-off configurations of the base
-and of the 75 MHz ECO, the flow from synthesis to GDS with its settings
-split by stage, scan chains in nearest-flop order, a repair stage on the
-extraction of the detailed route that keeps the route guides, an SRAM
-abstract that follows the macro's layout, the placed clock trunk with its
-gate hub, the power grid derived from the IR budget, buffered SRAM inputs,
-the south macro row placed on its routing cells, and the three ECO rounds
-with their change count and equivalence. On R040 setup, hold and recovery
-pass in every mode and corner at 72 MHz (+0.301 ns), as do IR drop,
-gate-level simulation with the 12-cycle latency, equivalence, scan shift,
-the four-state reset simulation, the floorplan check and the base views; on
-R035 the ECO database met 75 MHz (+0.101 ns, five resized cells).
+constraints for the three modes with `scan_en` timed in capture, the
+sign-off configurations of the base and of the 75 MHz ECO, the flow from
+synthesis to GDS with its settings split by stage, scan chains in
+nearest-flop order, a repair stage on the extraction of the detailed route
+that keeps the route guides, an SRAM abstract that follows the macro's
+layout, the placed clock trunk with its gate hub, the power grid derived
+from the IR budget, buffered SRAM inputs, the south macro row placed on its
+routing cells, store decisions that a reset can only complete or cancel,
+and the three ECO rounds with their change count and equivalence. On R042
+setup, hold and recovery pass in every mode and corner at 72 MHz
+(+0.283 ns) and at 75 MHz on the ECO database (+0.130 ns, five resized
+cells), as do clocks, IR drop, gate-level simulation with the 12-cycle
+latency, equivalence, scan shift, the four-state reset simulation, the
+floorplan check and the views of both databases.
 
-Open: the design is not signed off at either level. R040's verdict is
-SIGNOFF FAIL psf (22 passed; clocks failed on 13 clock pins over 150 ps at
-tt; routing, antenna, drc, lvs, electrical and goals open on their pending
-rows); the clock slew now stands in the pending row `psf:clocks`, under
-which `--only clocks` gives OPEN on R040's build. What is left: router markers in the center channel at column 2,
-where half the nets crossing the column are its own, from its window copy
-east of it to trigger pattern 2 across pattern 5 (114 after the route
-repair, 20 shorts, 47 DRC markers, 16 LVS shorts); 940 antenna nets, now
-mostly at the inputs of the SRAM input buffers and of scan flops, which
-neither the antenna round after the detailed route (2,268 markers, not
-kept) nor repair on the overflowing global route (GRT-0232, trial R040b)
-fixed; 5 slew and 7 capacitance pins; the clock slew at tt and the clock
-report's skew (0.344 ns); the utilization and die area goals (0.285,
-4,821,149 um²); and the ECO rounds on the new base, which were not run.
-`signoff/pending` lists every miss with its figure and cause. Run R041
-(buf_8 SRAM input buffers, pattern buffers free) was stopped in its route
-repair stage at 1,668 markers, and its flow changes are reverted.
+Open: the design is not signed off at either level. R042's verdicts are SIGNOFF OPEN psf (22 passed) and SIGNOFF OPEN psf_eco (23 passed), open at both levels on routing, antenna, drc, lvs, electrical, constrained and goals. The
+misses, each with its figure and cause in `signoff/pending`: router
+markers left in the center channel among the cells of trigger patterns 1
+to 3 and at x 2,396 um (8 shorts, DRC and LVS as above), 1,031 antenna
+nets, which neither the antenna round after the detailed route (R040:
+2,268 markers, not kept) nor repair on the overflowing global route
+(GRT-0232, trial R040b) fixed, 22 slew and 7 capacitance pins, the clock
+report's skew and four SRAM clock pins, and the utilization and die area
+goals. The capture mode's pairs of `scan_en` across the clocks stand in
+`tool:` rows: they are false, since a bound within the 10 ns limit on
+`set_max_delay` cannot hold a path that starts 10 ns after the edge, and
+the `constrained` check asks every crossing for one;
+`scripts/check_scan_enable.tcl` stands in and shows every SCE pin timed
+from `scan_en` on its own clock. The ECO rounds are scripts of generic
+repair commands that name no cell of an earlier layout, so every one of
+them runs on this base and none was set aside.
 
 ## Release 1.0
 
@@ -133,7 +133,10 @@ reasons of run R016's reports and the third review round
 4's own decode, which takes 18 signals off every column boundary. Later RTL
 changes need a reason from a report, a review finding or a failing test:
 commit 148ccf2 holds the merge unit in eight group slices, for the east
-end's overflow in the merge unit's own nets in runs R029 and R032.
+end's overflow in the merge unit's own nets in runs R029 and R032, and
+commit 5e1f1dd puts every store decision on synchronous reset copies, for a
+word reset that meets a storing edge, which the structural check
+`scripts/check_store_decisions.tcl` shows (record R042).
 
 ## Using the repository
 
@@ -145,7 +148,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, and `signoff run --early` on the placed database |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants` and `--only coverage`, the four-state reset simulation, the flow through global placement with its checks, the floorplan and scan check, the SRAM driver check, the store decision check for each reset pin, the scan enable check in capture, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, grid, scan flops, global and detailed placement |
 | `make route-repair` | Through the clock trees, the global and detailed route, the extraction of the detailed route at ss and ff, and the repair on it with the changed nets routed again (`build/flow/9_repair.odb`) |
 | `make signoff` | The whole flow to GDS, the full sign-off run and the project's own checks: scan shift, four-state reset simulation, floorplan and scan check, clock report and the 75 MHz endpoint count, then the ECO rounds with their sign-off and the hand-off views |
@@ -153,7 +156,7 @@ flow reads the sky130hd platform files of `$FLOW_HOME`.
 | `make eco-signoff` | `make eco`, then the full sign-off run of the last round with `signoff/psf_eco.toml` |
 | `make views` | Hand-off views of the final database (and of the last ECO round, once built) in `build/views/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, and the SDC of each mode, each read back by `flow/check_views.tcl` |
 | `make -j3 pin-access` | The SRAM pin access test of record R027: one macro with a buffer on each signal pin, routed alone at column 0's position and 0.14 um west of it, with the router's markers counted by macro edge in `build/pin_access/`; about 5 minutes, outside CI (R028: no marker in any case, R027: 50 to 116) |
-| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the equivalence of the two surviving mutants (repack and queue), each without a bound (runs R020, R030); about 12 minutes, outside CI |
+| `make proofs` | The formal proofs of `formal/` with SymbiYosys: the evaluation queue's and the result queue's assertions and the equivalence of the two surviving mutants (repack and queue), each without a bound (runs R020, R030); about 7 minutes (R042), outside CI |
 
 `build/` holds every result and is not committed. A stage is rebuilt when the
 content of one of its inputs changes.
@@ -167,7 +170,7 @@ content of one of its inputs changes.
 | `constraints/` | SDC by mode, and the 75 MHz func and flow SDC in `constraints/eco/` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `eco/` | Timing ECO rounds to 75 MHz and their make targets |
-| `scripts/` | Floorplan and scan check, scan shift and four-state simulations, ECO change count |
+| `scripts/` | Floorplan and scan check, SRAM driver, store decision and scan enable checks, scan shift and four-state simulations, ECO change count |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface specification, integration notes, review record |
 | `runs/` | Table of runs, run records, layout picture and report excerpts |
