@@ -175,7 +175,7 @@ Table 2 lists the cases of the second round. Each held for the plan.
      - Bench run ``test=config``: every answer's result checked.
 
 3a. Third round: trigger patterns beside the columns
----------------------------------------------------
+----------------------------------------------------
 
 The architecture change of specification sections 4.4, 4.6, 5.1 and 5.6 was
 reviewed by one reviewer who had no part in it and had only the statement of
