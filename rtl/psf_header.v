@@ -112,7 +112,11 @@ module psf_header #(
 
     wire       mask_target = (command_address[15:6] == 10'h010) & (command_address[2:0] == 3'd2);
     wire [2:0] mask_rule   = command_address[5:3];
-    wire       mask_write  = value_word & command_write & mask_target;
+    // The read register takes the synchronous reset, so it still loads a
+    // word at the first core edge after core_rst_n falls. That word was in
+    // the buffer, whose contents the reset discards: the synchronous copy,
+    // low from that edge on, keeps it from writing a mask.
+    wire       mask_write  = core_sync_reset_n & value_word & command_write & mask_target;
     wire [7:0] mask_select = mask_write ? (8'b0000_0001 << mask_rule) : 8'b0000_0000;
 
     psf_clock_gate u_mask_gate (
