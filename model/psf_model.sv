@@ -440,6 +440,7 @@ package psf_model_pkg;
     int          error_packets;
     int          commands_executed;
     int          partial_answers;
+    int          partial_mask_answers;
     int          max_occupancy;
     int          marks_at_command;
     int          marks_at_data;
@@ -496,6 +497,7 @@ package psf_model_pkg;
       error_packets       = 0;
       commands_executed   = 0;
       partial_answers     = 0;
+      partial_mask_answers = 0;
       max_occupancy       = 0;
       marks_at_command    = 0;
       marks_at_data       = 0;
@@ -835,8 +837,11 @@ package psf_model_pkg;
       registers.read(address, out.data, out.data_known);
       commands_executed++;
       past_last_pattern += registers.past_patterns(address);
-      if (out.data_known != '1)
+      if (out.data_known != '1) begin
         partial_answers++;
+        if (address[15:6] == 10'h010 && address[2:0] == 3'd2)
+          partial_mask_answers++;
+      end
     endfunction
 
     // A packet cut by a reset: drop its state without a result.

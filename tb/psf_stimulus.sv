@@ -22,7 +22,7 @@ package psf_stimulus_pkg;
   typedef struct packed {
     slot_kind_t kind;
     bit         forced;
-    bit [1:0]   round;
+    bit [2:0]   round;
     bit [1:0]   reset;
     link_word_t word;
   } slot_t;
@@ -88,6 +88,7 @@ package psf_stimulus_pkg;
     trigger_pattern_t triggers [TRIGGER_PATTERNS];
     bit [8:0]         hash_rows [HASH_ROWS];
     int               index_bits;
+    int               cut_rule;
 
     function new(string test_name, int seed);
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17);
@@ -96,6 +97,7 @@ package psf_stimulus_pkg;
       void'(random32());
       unthrottled = 0;
       index_bits  = 0;
+      cut_rule    = 0;
       foreach (hash_rows[b])
         hash_rows[b] = 0;
     endfunction
@@ -125,7 +127,7 @@ package psf_stimulus_pkg;
 
     function void add_slot(slot_kind_t kind, link_word_t w = '0, bit forced = 0, int round = 0,
                            int reset = 0);
-      burst.push_back({kind, forced || unthrottled, 2'(round), 2'(reset), w});
+      burst.push_back({kind, forced || unthrottled, 3'(round), 2'(reset), w});
     endfunction
 
     function void add_word(link_word_t w, bit forced = 0);
@@ -696,11 +698,17 @@ package psf_stimulus_pkg;
 
     // Traffic until the round's reset point, where the driver replaces the
     // rest of the stretch with the reset sequence of 'kind'. Round 3 sends
-    // table writes to entries that hold no pattern.
+    // table writes to entries that hold no pattern. Round 4 sends one-command
+    // packets that write HEADER_MASK of rule cut_rule, 20 word cycles apart,
+    // so that each write has left the pipeline before the next one starts.
     function void add_reset_in_traffic(int round, int kind);
       add_slot(ARM, '0, 0, round, kind);
       repeat (300)
-        if (round == 3) begin
+        if (round == 4) begin
+          write_register(header_mask_address(cut_rule), random32());
+          add_config();
+          add_idle(20);
+        end else if (round == 3) begin
           for (int e = 0; e < (1 << index_bits); e++)
             if (!entry_in_use(e) && chance(25))
               write_entry(e, random_table_pattern(6'(random32())), 0);
@@ -1410,7 +1418,8 @@ package psf_stimulus_pkg;
       add_config();
     endfunction
 
-    // Core reset alone in mid-traffic, and with table writes in flight
+    // Core reset alone in mid-traffic, with table writes in flight, and
+    // between the loads of a HEADER_MASK write's command and data words
     function void core_reset();
       add_power_up_release(1);
       setup_search(5, 10);
@@ -1445,6 +1454,22 @@ package psf_stimulus_pkg;
         load_rules();
         repeat (6)
           add_random_packet(40);
+      end
+
+      // For each rule, a core reset that falls after the core edge that
+      // loads a HEADER_MASK write's command word and before the edge that
+      // would load its data word, then every mask read back: the data word
+      // was in the buffer, so the write is not made and each mask keeps the
+      // value written before.
+      for (int r = 0; r < RULES; r++)
+        write_register(header_mask_address(r), random32());
+      add_config();
+      for (int r = 0; r < RULES; r++) begin
+        cut_rule = r;
+        add_reset_in_traffic(4, 1);
+        for (int m = 0; m < RULES; m++)
+          read_register(header_mask_address(m));
+        add_config();
       end
     endfunction
 

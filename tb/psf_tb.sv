@@ -95,6 +95,7 @@ module psf_tb #(
   psf_model #(TRIGGER_PATTERNS)    model;
   psf_stimulus #(TRIGGER_PATTERNS) stim;
   int                              core_cycle;
+  realtime                         last_core_edge;
   int                              errors;
   bit                              finished;
 
@@ -136,6 +137,7 @@ module psf_tb #(
 
   always @(posedge core_clk)
     if (model != null) begin
+      last_core_edge = $realtime;
       core_cycle++;
       model.core_edge(core_cycle);
     end
@@ -395,6 +397,7 @@ module psf_tb #(
   int armed_kind;
   int armed_words;
   int drain_waited;
+  int mask_cuts;
 
   function automatic void apply(link_word_t w, bit valid);
     in_valid     = valid;
@@ -471,10 +474,11 @@ module psf_tb #(
     else
       apply(stim.junk_word(), 0);
 
-    // Reset point
-    if (armed_round >= 0 && slot.kind == SLOT_WORD) begin
-      armed_words++;
+    // Reset point, after a word, or in round 4 after any slot
+    if (armed_round >= 0 && (slot.kind == SLOT_WORD || armed_round == 4)) begin
+      armed_words += slot.kind == SLOT_WORD;
       if (armed_words > 40 && reset_point(armed_round)) begin
+        mask_cuts  += armed_round == 4;
         armed_round = -1;
         stim.cut_to_reset(armed_kind);
       end
@@ -530,8 +534,11 @@ module psf_tb #(
   // Reset points: 0 read side inside a packet with words waiting, 1 read side
   // between packets with words waiting, 2 read side inside a packet with the
   // buffer empty, all with no configuration packet in flight; 3 a
-  // configuration packet in the core pipeline.
+  // configuration packet in the core pipeline; 4 a HEADER_MASK write cut
+  // between the loads of its command word and its data word.
   function automatic bit reset_point(int round);
+    if (round == 4)
+      return mask_cut_point();
     if (round == 3)
       return model.read_config && model.read_open && model.expected.size() >= 8;
     if (model.config_in_flight() || model.expected.size() == 0)
@@ -541,6 +548,23 @@ module psf_tb #(
       1:       return !model.read_open && model.stored.size() >= 3 && model.expected.size() >= 4;
       default: return model.read_open && model.stored.size() == 0 && model.open;
     endcase
+  endfunction
+
+  // The last core edge loaded the command word of a HEADER_MASK write, the
+  // next one loads its data word, and that edge comes at least 0.5 ns after
+  // the reset falls, which is 1 ns from now.
+  function automatic bit mask_cut_point();
+    entry_t command_entry;
+    if (model.expected.size() < 2 || model.stored.size() == 0)
+      return 0;
+    command_entry = model.expected[model.expected.size() - 1];
+    return command_entry.load_cycle == core_cycle && !command_entry.word.sop
+           && command_entry.word.data[31] && command_entry.word.data[15:6] == 10'h010
+           && command_entry.word.data[2:0] == 3'd2
+           && model.expected[model.expected.size() - 2].word.sop
+           && is_config_start(model.expected[model.expected.size() - 2].word)
+           && model.stored[0].word.eop && model.freed < model.written_seen[1]
+           && last_core_edge + real'(core_period_ps) / 1000.0 - ($realtime + 1.0) >= 0.5;
   endfunction
 
   // ==========================================================================
@@ -628,6 +652,14 @@ module psf_tb #(
       "core_reset", "test_mode": begin
         require_case("table hits", model.registers.table_hits);
         require_case("egress words cut by a core reset", model.words_cut_by_reset);
+        if (test_name == "core_reset") begin
+          if (mask_cuts != RULES)
+            error($sformatf("header mask writes cut by a core reset: %0d of %0d rules", mask_cuts, RULES));
+          require_case("header mask writes cut by a core reset", mask_cuts);
+          if (model.partial_mask_answers != 0)
+            error($sformatf("%0d header mask answers partly unknown, where every mask is known",
+                            model.partial_mask_answers));
+        end
       end
       "word_reset", "power_up":
         require_case("table hits", model.registers.table_hits);
@@ -708,6 +740,8 @@ module psf_tb #(
     armed_kind        = 0;
     armed_words       = 0;
     drain_waited      = 0;
+    mask_cuts         = 0;
+    last_core_edge    = 0;
     core_clk          = 0;
     word_clk          = 0;
     core_rst_n        = 1;
