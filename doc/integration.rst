@@ -260,7 +260,7 @@ and the configuration fields without a reset value keep their contents
 through either reset. The block bounds the path from each reset pin to its
 flops at 10 ns. Under ``test_mode`` the reset pins drive the flops'
 asynchronous clears directly, and the tester's reset timing must allow for
-that bound.
+that bound and hold each pin low over two rising edges of its clock.
 
 7. Test
 -------

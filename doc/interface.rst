@@ -53,7 +53,7 @@ Port                    Dir    Clock       Description
 ``result_trigger``      out    core_clk    Trigger (valid with ``egress_eop``)
 ``result_error``        out    core_clk    Truncated packet or no header vector
 ``core_clk``            in                 Core clock, 72 MHz (75 MHz after the ECO)
-``word_clk``            in                 Word clock, 75 MHz, asynchronous
+``word_clk``            in                 Word clock, at most 75 MHz, asynchronous
 ``core_rst_n``          in     async       Core domain reset, active low
 ``word_rst_n``          in     async       Word domain reset, active low
 ``scan_en``             in     async       Scan shift enable, 0 in functional mode
@@ -406,10 +406,11 @@ clear from the other.
 ~~~~~~~~~~~~~
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset
-pins act directly, so that a tester controls every reset. With ``scan_en`` at 1
-every clock gate is open and the flops shift from ``scan_in`` to ``scan_out``
-along eight chains. Chains 0 and 1 hold the word domain and chains 2 to 7 the
-core domain.
+pins drive the asynchronous clears directly. A reset takes full effect only
+if its pin stays low over two rising edges of its own clock. With
+``scan_en`` at 1 every clock gate is open and the flops shift from
+``scan_in`` to ``scan_out`` along eight chains. Chains 0 and 1 hold the word
+domain and chains 2 to 7 the core domain.
 
 9. Where requests meet
 ----------------------
