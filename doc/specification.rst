@@ -81,10 +81,14 @@ and the SRAM input registers with the stage before them. No register with an
 asynchronous clear reaches such a decision except through a register of the
 same clock. A reset that arrives at a storing edge can then only complete or
 cancel the store, never write an entry without stepping the pointer, or write
-part of a register or a table word at a mixed address. The other control
-registers keep the asynchronous reset. A structural check on the placed
-netlist (``scripts/check_store_decisions.tcl``, run in CI for each reset pin)
-holds the block to this rule.
+part of a register or a table word at a mixed address. The read register still
+loads a word at the first core edge after ``core_rst_n`` falls. That word was
+in the buffer, whose contents the reset discards, so the header mask write,
+which acts on the read register directly, is also qualified with
+``core_sync_reset_n``. The other control registers keep the asynchronous
+reset. A structural check on the placed netlist
+(``scripts/check_store_decisions.tcl``, run in CI for each reset pin) holds
+the block to this rule.
 
 3.3 Flush handshake
 ~~~~~~~~~~~~~~~~~~~
