@@ -59,21 +59,28 @@ set congested [congested_cells build/flow/reports/9_route.congestion.rpt]
 write_db $eco_dir/groute_$round.odb
 
 # ----------------------------------------------------------------------------
-# Detailed route and antenna rounds
+# Detailed route
 # ----------------------------------------------------------------------------
 # As in the base flow, an overflowing global route gets only a few router
-# rounds, and only a route that the router leaves clean gets antenna rounds.
+# rounds. The rounds run no antenna repair, as the base's route repair stage
+# runs none: the antenna nets are the base's, and their diodes would exceed
+# a round's change budget of at most 1.5% of the logic cells (on run R040
+# the base's antenna round placed 3,801 diodes for 940 nets). In run R043,
+# round 1's incremental route reported no marker, so an antenna round
+# followed; repair_antennas tried to put a diode on the frozen net word_clk
+# and stopped (ODB-0373), and the round then took up every signal wire to
+# route them again.
 # A round that changed no cell keeps the previous round's route as it is.
 file delete $report.txt
 if {$changes} {
-    if {[catch {route_detail_kept $report $congested 3 ""} result]} {
+    if {[catch {route_detail_kept $report $congested 0 ""} result]} {
         puts "round $round: WARNING, incremental route stopped: $result"
         foreach net [$block getNets] {
             if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        set result [route_detail $report $congested 3]
+        set result [route_detail $report $congested 0]
     }
     lassign $result markers antennas
     puts [format "round %d: %d router markers, %d antenna nets" $round $markers $antennas]
