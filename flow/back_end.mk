@@ -7,7 +7,7 @@ cell_gds     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 sram_gds     := $(sram_kit)/gds/$(sram).gds
 final_views  := $(build)/10_final.odb $(build)/final.odb $(build)/final.def $(build)/final.v
 
-.PHONY: stitch cts route-global route route-repair finish gds scan-shift
+.PHONY: stitch cts route-global route route-repair route-clean finish gds scan-shift
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -22,7 +22,9 @@ inputs_route  := flow/detail_route.tcl flow/corners.tcl flow/reroute.tcl $(setti
 inputs_extract := flow/extract.tcl $(settings_kit) $(macro_views) $(build)/9_route.odb
 inputs_route_repair := flow/route_repair.tcl flow/route_retry.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
                        $(build)/9_route.odb $(route_spef)
-inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_repair.odb
+inputs_route_clean := flow/route_clean.tcl flow/corners.tcl flow/reroute.tcl $(settings_route) $(macro_views) $(sdc_files) \
+                      $(build)/9_repair.odb
+inputs_finish := flow/finish.tcl $(common) $(settings_route) $(build)/9_clean.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -55,6 +57,10 @@ $(route_spef) &: $(stamps)/extract.sum
 route-repair: $(build)/9_repair.odb
 $(build)/9_repair.odb: $(stamps)/route_repair.sum
 	$(openroad) -log $(logs)/9_repair.log flow/route_repair.tcl
+
+route-clean: $(build)/9_clean.odb
+$(build)/9_clean.odb: $(stamps)/route_clean.sum
+	$(openroad) -log $(logs)/9_clean.log flow/route_clean.tcl
 
 # The layout picture is drawn offscreen, with no display attached.
 finish: $(final_views)

@@ -4,7 +4,7 @@
 
 source flow/libraries.tcl
 set_thread_count $thread_count
-read_db $build_dir/9_repair.odb
+read_db $build_dir/9_clean.odb
 
 # ----------------------------------------------------------------------------
 # Fill
