@@ -1230,6 +1230,14 @@ jumpers, placed 2,433 diodes, and then stopped after 22 minutes in its
 incremental global route (GRT-0232, routing congestion too high; trial
 R040b).
 
+The route clean stage follows: where the route repair stage's router left
+markers, it calls the router once more on the kept wires and guides, for
+six rounds (``route_clean.tcl``), and changes no cell. A new call starts
+the router's schedule of rounds again and works only round the markers. On
+run R044 it took the 71 markers of R043's route repair stage to none in 13
+minutes, and sign-off's routing, DRC and LVS checks then passed, with
+setup at ss 0.2 ps lower and the 1,018 antenna nets as they were.
+
 10. SRAM read timing
 --------------------
 
@@ -1317,60 +1325,63 @@ figure below that includes a macro path is an estimate.
        legal, supplies connected, floorplan items with the utilization and
        the cells centred on an SRAM open, no asynchronous clear behind a
        store decision for either reset pin, and all 8,054 SCE pins timed
-       from ``scan_en`` in capture, in CI on commit ce80f2a
+       from ``scan_en`` in capture, in CI on commit b3000e2
    * - Early sign-off
      - Passed, open
      - placement, exceptions and sdc pass; constrained is open on the pairs
        of ``scan_en`` across the clocks (a ``tool:`` row), in CI on commit
-       ce80f2a
+       b3000e2
    * - Clock trees
      - Run, open
      - Placed trunk with a spine driver for each branch and the gate hub:
-       core_clk 3.550 to 3.878 ns at the flops (skew 0.328 ns against 0.30)
-       on the final database, with placement parasitics, and four SRAM clock
-       pins 12 to 71 ps outside their windows. Setup +0.610 ns and hold
-       +0.085 ns after the stage (R042)
+       core_clk 3.628 to 3.952 ns at the flops (skew 0.324 ns against 0.30)
+       on the final database, with placement parasitics, and three SRAM
+       clock pins up to 9 ps outside their windows. Setup +0.520 ns and hold
+       +0.080 ns after the stage (R043)
    * - Global route
      - Overflows
-     - 119 in 78 routing cells after the congestion repair, usage 39.3%
-       (R040: 234). Repair on the global route took setup to +0.105 ns with
-       global route parasitics (R042)
+     - 236 in 258 routing cells after the congestion repair, usage 39.4%
+       (R042: 119). Repair on the global route took setup to +0.034 ns with
+       global route parasitics (R043)
    * - Detailed route
      - Markers
-     - Six rounds left 756 router markers (R040: 1,148) and 1,033 antenna
-       nets (R042)
+     - Six rounds left 952 router markers (R042: 756) and 1,020 antenna
+       nets (R043)
    * - Repair on the extracted route
      - Run
-     - Section 9.5: extracted setup -0.188 ns taken to +0.335 ns with 3
-       added and 9 resized cells; the changed and neighbouring nets routed
-       again along the kept guides, which left 47 router markers and 1,031
-       antenna nets (R042)
+     - Section 9.5: extracted setup +0.050 ns taken to +0.339 ns with 2
+       added and 12 resized cells; the changed and neighbouring nets routed
+       again along the kept guides, which left 71 router markers and 1,018
+       antenna nets (R043)
+   * - Route clean
+     - Run
+     - One more call of the router on the kept wires: 71 router markers to
+       none, 1,018 antenna nets, no cell changed (R044)
    * - Sign-off netlist checks
      - Passed
      - size, structure, equiv, crossings, gatesim (24 of 24), rtl,
        corners, parasitics, exceptions, sdc and power on the routed
-       database (R042)
+       database (R044)
    * - Fill, GDS, IR drop, timing and layout sign-off
      - Run, open
      - The full sign-off run on the routed database: static IR drop 0.88%,
-       148.4 mW; setup +0.283 ns at ss in func, recovery and hold met in
-       every mode and corner (worst hold +0.069 ns at ff); clock checks
-       pass (clock slew at tt 133.99 ps); slew and capacitance over at 22
-       and 7 pins; 1,031 antenna nets; LVS with 8 shorts; DRC with 2 rule
-       items failing (19 markers); routing check 8 shorts; open on
-       routing, antenna, drc, lvs, electrical, constrained and goals (R042)
+       148.5 mW; setup +0.342 ns at ss in func, recovery and hold met in
+       every mode and corner (worst hold +0.062 ns at ff); clock checks
+       pass (clock slew at tt 132.86 ps); routing, DRC and LVS clean; slew
+       and capacitance over at 36 and 3 pins; 1,018 antenna nets; open on
+       antenna, electrical, constrained and goals (R044)
    * - Hand-off views
      - Run
      - ``make views`` wrote every view of the base and of the ECO round 3
-       database and read each back (R042)
+       database and read each back (R044)
    * - 75 MHz ECO
      - Run, open
-     - Round 1 resized 5 cells and routed their nets again on the kept
-       guides, leaving 40 router markers; rounds 2 and 3 changed nothing
-       (0.01% in all). Each round proved equivalent, frozen set PASS,
-       gatesim 24 of 24; setup +0.130 ns at 13.333 ns at ss in func, hold
-       +0.069 ns; open on routing, antenna, drc, lvs, electrical,
-       constrained and goals (R042)
+     - Round 1 resized 3 cells and round 2 one, each routing their nets
+       again on the kept guides with no router marker left; round 3
+       changed nothing (0.01% in all). Each round proved equivalent,
+       frozen set PASS, gatesim 24 of 24; setup +0.125 ns at 13.333 ns at
+       ss in func, hold +0.062 ns; routing, DRC and LVS clean; open on
+       antenna, electrical, constrained and goals (R044)
 
 12. Timing ECO to 75 MHz
 ------------------------

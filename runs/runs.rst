@@ -186,6 +186,17 @@ R042   be5f578    Route repair         +0.335      0.000       +0.068    kept gu
 R042   be5f578    Repair, routed       not run     not run     not run   kept guides          47     not kept
 R042   a530bf5    Sign-off, routed     +0.283      0.000       +0.069    kept guides          47     524,191
 R042   a530bf5    ECO round 1, routed  +0.130      0.000       +0.069    kept guides          40     524,214
+R043   f8df830    Detailed placement   +0.603      0.000       +0.276    not run              none   511,522
+R043   f8df830    Clock tree           +0.520      0.000       +0.080    not run              none   not kept
+R043   f8df830    Global route         +0.034      0.000       +0.048    236 (39% use)        none   not kept
+R043   f8df830    Detailed route       not run     not run     not run   236 (39% use)        952    not kept
+R043   f8df830    Route repair         +0.339      0.000       +0.062    kept guides          none   not kept
+R043   f8df830    Repair, routed       not run     not run     not run   kept guides          71     not kept
+R043   c99f366    Sign-off, routed     +0.342      0.000       +0.062    kept guides          71     524,573
+R043   e4c439b    ECO round 3, routed  +0.126      0.000       +0.062    kept guides          0      524,589
+R044   b3000e2    Route clean          not run     not run     not run   kept guides          0      not kept
+R044   b3000e2    Sign-off, routed     +0.342      0.000       +0.062    kept guides          0      524,573
+R044   b3000e2    ECO round 3, routed  +0.125      0.000       +0.062    kept guides          0      524,589
 =====  =========  ===================  ==========  ==========  ========  ===================  =====  ===========
 
 R001 ran on the RTL as it stood before commit b74b795, with the flow's files
@@ -373,6 +384,15 @@ R042 ran its flow on commit be5f578, and its sign-off rows are the runs
 repeated on commit a530bf5, which changes no input of the flow (record
 R042). Its ECO row is round 3's sign-off, rounds 2 and 3 having changed
 nothing after round 1.
+
+R043 ran its flow on commit f8df830, and its sign-off row is the run on
+commit c99f366, which changes no input of the flow (record R043). Its ECO
+row is round 3's sign-off, run on commit e4c439b, which changes only the
+ECO rounds' route.
+
+R044 is ``make signoff`` of commit b3000e2 on R043's build folder, from the
+new route clean stage on, with its ECO chain (record R044). Its route clean
+row gives the router's markers after the stage.
 
 R033 is ``make finish gds`` on commit 3db8a62, the merge unit in group
 slices, stopped in its route repair stage (record R033). R033a is a trial
