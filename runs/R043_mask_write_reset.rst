@@ -28,10 +28,11 @@ word was in the buffer when the pin fell (interface specification, sections
 8.3 and 9). The units behind the read register that keep the asynchronous
 clear (repack, egress) drop it.
 
-The other store decisions on the synchronous copy (the evaluation queue's
-stage 9 controls, the columns' decode flops, the merge unit's command
-valid) load at that edge only from registers that the asynchronous clear
-has already emptied, so no word loaded at or after that edge reaches them.
+No other store decision sees a word that the read side loads at or after
+that edge. The evaluation queue's stage 9 controls, which take the
+synchronous copy, load from registers that the asynchronous clear has
+already emptied, and the columns' decode flops and the merge unit's command
+valid load only from those controls.
 
 Fix and test
 ------------
